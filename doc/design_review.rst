@@ -1,0 +1,110 @@
+Design review
+=============
+
+The architecture plan was reviewed by readers who had only the requirements and the plan, and who worked concrete cases
+through it. Each row below is a fault they showed with a failing case. The plan and the specification carry the fixes.
+Rows P1 to P6 come from a second reading of the plan, made later on the same terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Rows 4 to 6 um long in the macro pin channels get no tap cells, so the tap rule fails for every cell placed there.
+     - high
+     - Rows cut and a hard blockage over the whole macro strip; interface flip-flops, hold buffers and SRAM clock leaf
+       buffers in full rows at the channel mouths.
+     - early sign-off on the placed DEF; floorplan check (no row or cell in the strip)
+   * - R2
+     - A change flag cleared by the next measurement leaves the other bank's copy old, so reports alternate between the
+       old and the new configuration.
+     - high
+     - One active set in the core, loaded once per handshake; each bank copies it at measurement start.
+     - bench run ``config_mid``; sign-off crossings
+   * - R3
+     - A toggle request cancels two applies, and single-domain resets lose, invent or tear an apply.
+     - high
+     - Four-phase level handshake idle at reset, committed registers held until acknowledged, copy confirmed over four
+       cycles, ring reset cancels a capture, deferred apply.
+     - bench runs ``handshake_sweep``, ``reset_core``, ``reset_ring``
+   * - R4
+     - A bank released at the end of its reads is overwritten by measurement k+2 while k still waits for the report FIFO.
+     - high
+     - Bank and copy released when the fourth report word enters the FIFO; ``cir_ready`` falls when both are held.
+     - bench run ``backpressure``
+   * - R5
+     - A closed clock gate hides the reset edge from its flip-flops, which stay unknown after reset.
+     - medium
+     - Every clock gate's enable is ORed with its domain's reset; reset lengths count the gate's latch.
+     - four-state reset simulation; gate-level runs from random starts
+   * - R6
+     - A port handshake completes in the cycle between the synchronizer output and the logic's reset register.
+     - medium
+     - Handshake outputs forced low from the synchronizer output.
+     - assertion in ``aoa``; bench runs ``reset_core``, ``reset_ring``, ``reset_both``
+   * - R7
+     - The SRAM row draws about 3 W/mm2, and point feeds give about 5% of drop against the 2% limit.
+     - medium
+     - M8 and M9 sized for the row, bump footprints as sources, drop analysis from the floorplan on.
+     - flow drop analysis; sign-off ``ir``
+   * - R8
+     - The outline sized without the scan swap and padding starts at 57% utilization, not 52%.
+     - medium
+     - Utilization defined with scan cells and padding; outline derived from the scan-swapped netlist.
+     - floorplan check, beside sign-off's utilization
+   * - R9
+     - West-edge pins on M4 put the ``ring_clk`` net on a layer outside M5 to M7.
+     - medium
+     - Only the via stack onto a pin is allowed; ``clk`` on M5 or M7 and ``ring_clk`` on M6 off the reserved tracks.
+     - clock layer rule check on the routed DEF; floorplan check of clock pin layers
+   * - R10
+     - A hand-off LEF that obstructs M6 and M7 over the whole block hides the reserved tracks from the chip.
+     - medium
+     - M6 and M7 obstructions written as the complement of the reserved tracks.
+     - reserved-track check of the hand-off LEF
+   * - R11
+     - The clock section put ``clk`` inside ``cir_data`` while the port table put it between the buses.
+     - medium
+     - ``clk`` and ``rst_n`` between the buses; the trunk is planned from there.
+     - floorplan check of pin order against the pin list
+   * - P1
+     - Threshold 50 and peaks 100, 200, 300, 400 and 500 at taps 40 to 120: a list keyed on power drops the first path at
+       tap 40.
+     - high
+     - Entry 0 is reserved for the earliest candidate and never evicted; entries 1 to 3 rank later peaks by power.
+     - model test of the example; sorter unit test; bench run ``workload``
+   * - P2
+     - Square half-wavelength array, u = v = 0.6: the diagonal phase of 216 degrees wraps to -144, and the fit gives
+       u = 0.1.
+     - high
+     - Long baselines unwrapped against the closure sums of the three short ones; short baselines at most half a
+       wavelength.
+     - model test of the example and of accuracy; bench run ``workload``
+   * - P3
+     - G times the phases gives direction cosines, so 60 degrees of azimuth is reported as 49.6.
+     - high
+     - Azimuth and elevation computed from the direction cosines by square roots and the CORDIC.
+     - model accuracy test against the true angles
+   * - P4
+     - With an apply deferred, a half-written staging set is committed when the handshake ends.
+     - high
+     - Staging writes are refused and flagged while an apply is deferred.
+     - bench run ``handshake_sweep``
+   * - P5
+     - A core reset after 200 taps leaves the stream misaligned, and it is open whether a bad frame is reported.
+     - medium
+     - ``cir_last`` always ends a frame; taps past the 512th are discarded; every frame gives four words, flagged on a
+       bad frame; a sequence number in each word.
+     - bench runs ``framing``, ``reset_core``
+   * - P6
+     - A ring reset clears the request and committed registers while the core copies them, and a check one cycle later
+       still sees the stale request.
+     - high
+     - Copy into a holding register, loaded only if the synchronized request stays high and the ring reset stays low
+       for four cycles after the copy.
+     - bench run ``handshake_sweep``

@@ -1,0 +1,317 @@
+Viseu-AOA interface specification
+=================================
+
+This is what the block shows at its ports and registers. It is written so that a testbench can be built from it alone,
+together with the numbers of the block specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz in function, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low, at least 8 ``clk`` cycles
+   * - ``cir_data``
+     - in
+     - 128
+     - ``clk``
+     - one tap of all antennas; antenna a in bits 32a+31 to 32a, I in the low and Q in the high half, signed 16-bit
+   * - ``cir_valid``
+     - in
+     - 1
+     - ``clk``
+     - tap present
+   * - ``cir_last``
+     - in
+     - 1
+     - ``clk``
+     - last tap of a frame
+   * - ``cir_ready``
+     - out
+     - 1
+     - ``clk``
+     - tap accepted when high with ``cir_valid``
+   * - ``rpt_data``
+     - out
+     - 64
+     - ``clk``
+     - report word
+   * - ``rpt_valid``
+     - out
+     - 1
+     - ``clk``
+     - report word present
+   * - ``rpt_last``
+     - out
+     - 1
+     - ``clk``
+     - fourth word of a measurement
+   * - ``rpt_ready``
+     - in
+     - 1
+     - ``clk``
+     - word taken when high with ``rpt_valid``
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - ring reset, active low, at least 8 ``ring_clk`` cycles
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring word present
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ``ring_clk``
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring word present, to the next node
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ``ring_clk``
+     - ring word, to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in function
+   * - ``scan_in``
+     - in
+     - 24
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 24
+     -
+     - scan chain outputs
+
+All outputs come from flip-flops, apart from the forcing of ``cir_ready``, ``rpt_valid`` and ``ring_out_valid`` to 0
+during reset. ``rpt_ready`` and ``cir_valid`` go into flip-flops through at most one gate.
+
+Ingest stream
+-------------
+
+A transfer happens on a rising edge of ``clk`` where ``cir_valid`` and ``cir_ready`` are both high. ``cir_data`` and
+``cir_last`` are sampled with it. The stream may stall on either side at any cycle. A frame is the run of transfers up to
+and including the one with ``cir_last`` high. A good frame has exactly 512 transfers, tap 0 first. Short and long frames
+are defined in the block specification under Framing, and each frame gives four report words.
+
+``cir_ready`` is low while the block is in reset, and after the last tap of a frame while the other bank is still held
+by a measurement whose report words have not all entered the report FIFO. It comes from a flip-flop, and a tap is never
+accepted into a held bank.
+
+Report stream
+-------------
+
+A transfer happens on a rising edge of ``clk`` where ``rpt_valid`` and ``rpt_ready`` are both high. Once raised,
+``rpt_valid`` stays high and ``rpt_data`` and ``rpt_last`` stay unchanged until the transfer. Each measurement gives four
+words in entry order 0 to 3, with ``rpt_last`` high on the fourth. Measurements are reported in the order of their
+frames.
+
+.. list-table:: Report word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63
+     - ``valid``
+     - the entry holds a path
+   * - 62
+     - ``frame_error``
+     - the frame was short or long; ``valid`` is then 0
+   * - 61:60
+     - ``entry``
+     - 0 is the first path, 1 to 3 the strongest later paths from strongest to weakest
+   * - 59:56
+     - ``sequence``
+     - frame count modulo 16, from 0 after a core reset
+   * - 55:47
+     - ``delay``
+     - aligned tap index p of the path, 0 to 511
+   * - 46:31
+     - ``azimuth``
+     - signed 16-bit binary angle, 65,536 per turn
+   * - 30:15
+     - ``elevation``
+     - signed 16-bit binary angle
+   * - 14:7
+     - ``power``
+     - power code of ``A[p]``
+   * - 6:0
+     - ``residual``
+     - closure residual code
+
+In a word whose ``valid`` bit is 0, ``delay``, ``azimuth``, ``elevation``, ``power`` and ``residual`` are 0.
+
+Register ring
+-------------
+
+The ring carries 16-bit words on ``ring_clk``. The node registers every word it passes on, so a word that enters on
+``ring_in_data`` with ``ring_in_valid`` leaves on ``ring_out_data`` with ``ring_out_valid`` exactly one ``ring_clk`` cycle
+later, possibly changed as below. Words may come on any cycles. An access is two consecutive valid words, a header and a
+data word. The node counts valid words from its reset, so the first valid word after a ring reset is a header.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:14
+     - ``command``
+     - 0 no operation, 1 write, 2 read, 3 no operation
+   * - 13
+     - ``done``
+     - set by the node that carried out the access
+   * - 12:8
+     - ``hop``
+     - the number of nodes to pass before the addressed one
+   * - 7:0
+     - ``address``
+     - register address
+
+A node that receives a header with ``done`` at 0 and ``hop`` above 0 passes it on with ``hop`` less one. A header with
+``done`` at 0 and ``hop`` at 0 is addressed to this node. The node then sets ``done``, and for a read replaces the data
+word that follows with the register's value. For a write the data word passes unchanged and is written to the register.
+Headers with ``done`` at 1, and accesses with a no-operation command, pass unchanged apart from the ``hop`` rule. Reads
+of unused addresses return 0, and writes to them and to read-only registers are ignored but still marked ``done``.
+
+Registers
+---------
+
+Configuration registers are staging registers in the ring domain. They take effect only through an apply. Reads return
+the staging value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ``ID``
+     - read
+     - 0xA0A4
+     - block identifier
+   * - 0x01
+     - ``APPLY``
+     - write
+     - 0
+     - writing 1 to bit 0 applies the staging registers; reads return 0
+   * - 0x02
+     - ``STATUS``
+     - read, write 1 to clear
+     - 0
+     - 0 ``apply_busy``, 1 ``apply_deferred``, 2 ``write_refused`` (sticky, write 1 to clear), 3 ``core_default``
+   * - 0x03
+     - ``FRAMES``
+     - read
+     - 0
+     - frames whose four report words have entered the report FIFO, modulo 2^16
+   * - 0x04
+     - ``FRAME_ERRORS``
+     - read
+     - 0
+     - short and long frames, modulo 2^16
+   * - 0x08
+     - ``THRESHOLD``
+     - read and write
+     - 0x2440
+     - 7:0 ``noise_factor``, 11:8 ``peak_shift``, 13:12 ``noise_window``
+   * - 0x0C to 0x0F
+     - ``OFFSET0`` to ``OFFSET3``
+     - read and write
+     - 0
+     - 5:0 signed delay offset ``d_a`` of antenna 0 to 3
+   * - 0x10 to 0x17
+     - ``CAL_RE0``, ``CAL_IM0`` to ``CAL_RE3``, ``CAL_IM3``
+     - read and write
+     - 0x400, 0
+     - 11:0 signed calibration ``c_a`` of antenna 0 to 3, real part at the even address
+   * - 0x20 to 0x25
+     - ``G_U0`` to ``G_U5``
+     - read and write
+     - -8192, -8192, 0, 0, 8192, 8192
+     - 15:0 signed row u of G, cross terms (0,1), (0,2), (0,3), (1,2), (1,3), (2,3)
+   * - 0x26 to 0x2B
+     - ``G_V0`` to ``G_V5``
+     - read and write
+     - 0, -8192, -8192, -8192, -8192, 0
+     - 15:0 signed row v of G
+
+Unused bits read as 0. ``STATUS`` bits 0 to 2 come from the ring domain. ``core_default``, ``FRAMES`` and
+``FRAME_ERRORS`` come from the core through the status transfer, so they lag the core by a few ring cycles. They are
+reset by ``rst_n`` in the core, and the ring's copies are reset by ``ring_rst_n`` and refreshed by the next transfer.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ring write to a staging register while a handshake is in flight and no apply is deferred
+     - the write lands in staging; the handshake carries the committed registers, unchanged
+   * - ring write to a staging register while an apply is deferred
+     - the write is refused and ``write_refused`` is set; staging keeps its value
+   * - apply while idle (``apply_busy`` 0)
+     - staging is committed at once and the request is raised
+   * - apply while a handshake is in flight
+     - ``apply_deferred`` is set; the apply runs when the handshake ends, with staging as it stood at the apply
+   * - apply while an apply is already deferred
+     - no further effect, since staging cannot change while deferred
+   * - write of 1 to ``write_refused`` and a refused write in the same cycle
+     - the refused write wins and the bit stays set
+   * - active set update on the edge where a bank takes its copy
+     - the bank takes the active set as it was before the update
+   * - ingest to a held bank
+     - not possible; ``cir_ready`` is low until the bank is released
+   * - two candidates of equal power
+     - the earlier tap ranks higher
+   * - ``cir_last`` before tap 511, or no ``cir_last`` on tap 511
+     - frame error; taps after the 512th are discarded until ``cir_last``
+   * - ``rst_n`` during a handshake
+     - the core drops its acknowledge and its copy; after the reset it completes the handshake
+   * - ``ring_rst_n`` during a handshake
+     - request and committed registers return to reset; the core discards its copy and keeps its active set
+
+Resets
+------
+
+Both resets are asynchronous inputs, active low. ``rst_n`` must be held low for at least 8 ``clk`` cycles, and
+``ring_rst_n`` for at least 8 ``ring_clk`` cycles. The first access may come in the first cycle after a reset is released.
+While a domain is in reset its handshake outputs (``cir_ready`` and ``rpt_valid``, or ``ring_out_valid``) are 0.
+
+A core reset clears the banks' state, the path pipeline, the report FIFO, the sequence number and the status counters,
+and loads the reset configuration into the active set. A frame in progress is not reported. A ring reset returns the
+staging and committed registers to their reset values, clears the ring-side status bits and drops any word in the node.

@@ -1,0 +1,356 @@
+Viseu-AOA specification
+=======================
+
+Viseu-AOA estimates the angle of arrival of up to four propagation paths of one NR positioning reference signal (PRS)
+resource. The upstream PRS correlator delivers, for each measurement, a 512-tap channel impulse response for each of
+four antennas. The block stores the responses, finds the first path and the three strongest later peaks, accumulates a
+4x4 spatial covariance around each, and solves for azimuth and elevation. It reports four 64-bit words per measurement.
+
+The block is one flat level, ``aoa``, on ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C). It contains about 50,000
+placed standard cells and eight ``fakeram_256x64`` SRAM macros. Configuration and calibration arrive over a daisy-chained
+register ring on its own 100 MHz clock. Ports, registers and the report word are defined in the interface
+specification (``doc/interface.rst`` is its source in this repository).
+
+Normal operation
+----------------
+
+A measurement streams in at one tap of all four antennas per cycle, so ingest is busy for exactly 512 cycles and sets
+the throughput of one measurement per 512 cycles. Two banks of four macros alternate. While one bank is written by
+measurement k+1, the other is read for measurement k. Processing of one measurement (search, covariance, angle solver,
+report) takes about 400 cycles, so it always ends before the next bank is full.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - ingest
+     - ``aoa_ingest``
+     - pairs taps into 64-bit words, writes one word per antenna every second cycle, accumulates power statistics,
+       checks framing
+   * - tap store
+     - ``aoa_tap_store``
+     - two banks of four macros behind ``aoa_sram_256x64``, bank roles and read multiplexers
+   * - search
+     - ``aoa_search``, ``aoa_path_sorter``
+     - aligned power of two taps per cycle, threshold, local-maximum test, path list
+   * - covariance
+     - ``aoa_covariance``
+     - 4x4 Hermitian covariance over five taps around each kept path
+   * - angle solver
+     - ``aoa_angle_solver``, ``aoa_cordic``
+     - calibration, phases, unwrapping, least-squares fit, azimuth and elevation
+   * - report
+     - ``aoa_report``
+     - report word FIFO with registered outputs
+   * - ring and configuration
+     - ``aoa_ring_node``, ``aoa_config_cdc``
+     - register ring node, staging and committed registers, four-phase transfer to the core's active set, status
+   * - control
+     - ``aoa_ctrl``
+     - bank roles, phase sequencing, ``cir_ready``
+   * - wrappers
+     - ``aoa_sram_256x64``, ``aoa_clock_gate``, ``aoa_sync``, ``aoa_reset_sync``
+     - SRAM, clock gate with test enable, two-flop synchronizer, reset synchronizer
+
+Numbers
+-------
+
+All arithmetic is fixed point and two's complement. ``>>`` is an arithmetic shift right (floor division by a power of
+two), and ``bitlen(m)`` of an unsigned number is the position of its leading one plus one (``bitlen(0) = 0``). The
+Python reference model in ``model/`` implements every formula below and is bit-exact with the RTL in every field of
+every report word.
+
+Samples
+~~~~~~~
+
+A tap holds, for each antenna a (0 to 3), a complex sample ``x_a[n] = I + jQ`` with I and Q signed 16-bit, for tap
+index n from 0 to 511. The power datapath uses 12-bit samples ``I12 = I >> 4`` and ``Q12 = Q >> 4``.
+
+Ingest statistics
+~~~~~~~~~~~~~~~~~
+
+For each stored tap the antenna-summed power is
+
+    ``P[n] = (sum over a of I12^2 + Q12^2) >> 2``
+
+which fits in 24 unsigned bits (at most 2^23). Over the 512 taps of a frame, ingest keeps:
+
+- ``peak_power``, the largest ``P[n]``;
+- ``noise_sum``, the sum of ``P[n]`` over the last ``2^k`` taps (n from ``512 - 2^k`` to 511), with
+  ``k = 5 + noise_window`` from the threshold register, so the window is 32, 64, 128 or 256 taps;
+- ``peak_mag``, the largest of ``|I|`` and ``|Q|`` over all taps and antennas (17 bits, since ``|-32768|`` is 32768).
+
+The noise floor is ``noise_mean = noise_sum >> k``, and the threshold is
+
+    ``thr = max(min(2^24 - 1, (noise_mean * noise_factor) >> 3), peak_power >> peak_shift)``
+
+with ``noise_factor`` (8 bits, in eighths) and ``peak_shift`` (4 bits) from the threshold register. The defaults
+(64 and 4) put the threshold 9 dB above the noise mean or 12 dB below the peak, whichever is higher.
+
+Alignment and aligned power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each antenna has a signed 6-bit delay offset ``d_a`` (-32 to 31 taps). The aligned sample is
+
+    ``y_a[n] = x_a[n + d_a]`` if ``0 <= n + d_a <= 511``, else 0
+
+for aligned tap index n from 0 to 511. Taps beyond the profile read as zero and never as a wrapped address. The aligned
+power ``A[n]`` is computed from ``y_a[n]`` exactly as ``P[n]`` is from ``x_a[n]``. It is the 24-bit sorter key.
+
+Path detection
+~~~~~~~~~~~~~~
+
+Aligned tap n is a candidate when all three hold, with ``A[-1] = A[512] = 0``:
+
+- ``A[n] > thr``;
+- ``A[n] > A[n-1]``;
+- ``A[n] >= A[n+1]``.
+
+The path list has four entries. Entry 0 is the first path, the candidate with the smallest n. It is never replaced by a
+stronger later candidate, because the direct path is often the weakest one and it is the path that positioning needs.
+Entries 1 to 3 hold the three strongest of the remaining candidates, ordered by ``A`` from high to low, and between equal
+powers the earlier tap ranks higher. An entry without a candidate is reported as not valid.
+
+Covariance
+~~~~~~~~~~
+
+Each valid entry with aligned tap p uses the five aligned taps t = p-2 to p+2. A tap outside 0 to 511, or whose
+``t + d_a`` lies outside 0 to 511, reads as zero. All antennas and all entries of a measurement share one scale shift
+
+    ``s = max(0, bitlen(peak_mag) - 11)``
+
+so the scaled samples ``zI = I >> s`` and ``zQ = Q >> s`` fit in 12 signed bits. For each pair of antennas i < j and for
+each antenna, the accumulators are
+
+- ``R_aa = sum over t of zI_a^2 + zQ_a^2`` (four diagonal terms, unsigned);
+- ``Re R_ij = sum over t of zI_i zI_j + zQ_i zQ_j``;
+- ``Im R_ij = sum over t of zQ_i zI_j - zI_i zQ_j``.
+
+``R_ij`` is the five-tap sum of ``y_i conj(y_j)``. Each accumulator holds 28 signed bits. The 32 real products per tap
+are spread over ``COV_MULTIPLIERS`` 12x12 multipliers, so a tap takes ``32 / COV_MULTIPLIERS`` cycles. The diagonal terms
+are accumulated for the power of the path and take no further part in the angle.
+
+Calibration and phase
+~~~~~~~~~~~~~~~~~~~~~
+
+The six cross terms are taken in the fixed order (0,1), (0,2), (0,3), (1,2), (1,3), (2,3). For each:
+
+1. Normalization. ``m = max(|Re R_ij|, |Im R_ij|)``, ``h = max(0, bitlen(m) - 15)``, and ``nr = Re R_ij >> h``,
+   ``ni = Im R_ij >> h`` (16 signed bits).
+2. Calibration weight. Each antenna has a complex correction ``c_a = cr_a + j ci_a`` with signed 12-bit parts and unity
+   at 1024. ``wr = (cr_i cr_j + ci_i ci_j) >> 10`` and ``wi = (ci_i cr_j - cr_i ci_j) >> 10`` form ``c_i conj(c_j)``
+   (15 signed bits).
+3. Calibrated term. ``zr = (nr wr - ni wi) >> 12`` and ``zi = (nr wi + ni wr) >> 12`` (19 signed bits).
+4. Phase. ``phi_ij = cordic(zi, zr)``, a 16-bit binary angle (2^16 is one turn).
+
+A correction ``c_a`` removes an antenna phase error ``e^(j theta_a)`` when ``c_a = e^(-j theta_a)``, scaled by 1024.
+
+CORDIC
+~~~~~~
+
+``cordic(y, x)`` is the vectoring CORDIC that returns the angle of (x, y). Inputs are signed and are sign-extended to a
+22-bit datapath (x, y) with a 16-bit angle a that wraps modulo 2^16.
+
+1. If ``x < 0``, then ``x = -x``, ``y = -y`` and ``a = 32768`` (half a turn), else ``a = 0``.
+2. For i from 0 to 15: if ``y >= 0``, then ``x' = x + (y >> i)``, ``y' = y - (x >> i)``, ``a' = a + T[i]``; else
+   ``x' = x - (y >> i)``, ``y' = y + (x >> i)``, ``a' = a - T[i]``.
+3. The result is a, read as a signed 16-bit angle.
+
+``T[i] = round(2^16 * atan(2^-i) / (2 pi))``, which gives 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3,
+1, 1, 0. One iteration is one pipeline stage.
+
+Phase unwrapping
+~~~~~~~~~~~~~~~~
+
+Antennas are numbered so that each of the three short baselines (0,1), (1,2) and (2,3) is at most half a wavelength
+long, so that their phases are unambiguous. The three long baselines are unwrapped against the closure sums of the short
+ones. With ``wrap(x)`` the low 16 bits of x read as a signed number, and 18-bit signed arithmetic:
+
+- ``r02 = phi01 + phi12`` and ``u02 = r02 + wrap(phi02 - r02)``;
+- ``r13 = phi12 + phi23`` and ``u13 = r13 + wrap(phi13 - r13)``;
+- ``r03 = phi01 + phi12 + phi23`` and ``u03 = r03 + wrap(phi03 - r03)``;
+- ``u01 = phi01``, ``u12 = phi12`` and ``u23 = phi23``.
+
+The closure residual is the largest of ``|wrap(phi02 - r02)|``, ``|wrap(phi13 - r13)|`` and ``|wrap(phi03 - r03)|``. It
+is near zero for one clean plane wave, and it is reported as the path's quality.
+
+Least-squares fit
+~~~~~~~~~~~~~~~~~
+
+The geometry matrix G (2x6, signed 16-bit entries, in the order of the cross terms) maps the unwrapped phases to the
+direction cosines u (horizontal) and v (vertical), in units of 2^-14:
+
+    ``u = (sum over k of G[0][k] * u_k) >> 16`` and ``v = (sum over k of G[1][k] * u_k) >> 16``
+
+The sums need 37 signed bits, and u and v 21 signed bits before the clamp below, so nothing is truncated ahead of it.
+
+For antennas at positions ``p_a`` (in wavelengths, horizontal and vertical in the array plane) the phase of baseline
+(i,j) in turns is ``(p_i - p_j) . (u, v)``. With B the 6x2 matrix of baselines, ``G = round(2^14 (B^T B)^-1 B^T)``.
+The reset value of G is for a square array of half-wavelength sides with antennas 0, 1, 2 and 3 at (0, 0), (0.5, 0),
+(0.5, 0.5) and (0, 0.5): row u is (-8192, -8192, 0, 0, 8192, 8192) and row v is (0, -8192, -8192, -8192, -8192, 0).
+
+Angles
+~~~~~~
+
+u and v are clamped to -16384 to 16384. With ``isqrt`` the integer square root (floor):
+
+- ``c = isqrt(max(0, 2^28 - v^2))``, the cosine of the elevation;
+- ``w = isqrt(max(0, 2^28 - u^2 - v^2))``, the component along the array normal;
+- elevation ``el = cordic(v, c)`` and azimuth ``az = cordic(u, w)``.
+
+``cordic(0, 0)`` returns 18182 (about 99.9 degrees), which is what a path whose direction is undefined reports.
+Azimuth is measured in the horizontal plane from the array normal, and elevation from the horizontal plane, both as
+16-bit binary angles. A constant G alone would give direction cosines and not angles, which differ by up to 10 degrees
+at 60 degrees.
+
+Report fields
+~~~~~~~~~~~~~
+
+Each entry gives one report word (see the interface specification): validity, frame error, entry number, a 4-bit
+measurement sequence number, the aligned delay p, azimuth, elevation, a power code and the closure residual. The power
+code is ``8 * bitlen(A[p])`` plus the three bits that follow the leading one of ``A[p]``, with zero bits appended
+where there are fewer (``A = 5`` gives ``8 * 3 + 2 = 26``). The residual code is ``min(127, residual >> 8)``.
+
+Accuracy
+~~~~~~~~
+
+The model is held to this bound by its own test. A single plane wave at 30 dB signal-to-noise ratio arrives on the reset
+geometry from a direction within 50 degrees of the array normal. Antenna phase errors of up to 90 degrees are applied
+and removed by the matching calibration. Over the noise, the RMS error of azimuth and of elevation at each direction is
+at most 1.0 degree, and without the calibration it exceeds that. Later paths of a three-path profile, separated by at
+least eight taps and within 6 dB of the strongest, meet the same bound at 30 dB each. The signal-to-noise ratio is the
+power of the path's peak tap on one antenna over the noise power per tap and antenna. The fixed-point arithmetic alone
+adds at most 0.06 degree, and single trials at 30 dB reach about 1.5 degrees, so the bound is on the RMS figure.
+
+Framing
+-------
+
+``cir_last`` always ends a frame. A frame is good when ``cir_last`` comes with its 512th tap (tap 511). A frame that ends
+earlier is short. Taps after the 512th of a frame are accepted and discarded until ``cir_last``, and such a frame is
+long. Every frame, good or bad, gives four report words in order. A bad frame (short or long) is not searched, and its
+four words have the frame error bit set and the valid bit clear. A partial frame after a core reset is handled like any
+other frame, so the tap stream realigns at the next ``cir_last``. The sequence number counts frames from 0 after a core
+reset and wraps at 16.
+
+Pipeline and timeline
+---------------------
+
+Ingest writes one 64-bit word per antenna every second cycle, tap 2w in bits 31:0 and tap 2w+1 in bits 63:32 of word w.
+The statistics of a frame are final one cycle after its last tap.
+
+Processing of a measurement runs in one pass through the processing units. Search reads word w + floor(d_a / 2) from
+each antenna's macro on every cycle, so that it produces aligned taps 2w and 2w+1 of every antenna per cycle. An odd
+offset is realigned with the word read in the previous cycle, so the pass reads 257 words per antenna. Covariance re-reads
+three words per antenna for each valid entry, which cover any five consecutive aligned taps. The solver takes the 24 cross
+terms of the four entries at one a cycle through the calibration and the CORDIC, then fits, takes the square roots and
+the two angles of each entry.
+
+.. list-table:: Timeline at 16 multipliers, from the last tap of a good frame (cycles, estimates)
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - threshold ready
+     - 5
+   * - search done
+     - about 270
+   * - covariance done
+     - about 330
+   * - solver done
+     - about 430
+   * - last report word
+     - about 440
+
+The stated bound is 600 cycles from the last accepted tap to the last report word without back-pressure. The
+testbench measures it.
+
+Banks and configuration copies
+------------------------------
+
+The core keeps one active configuration set. On the clock edge after the first tap of a frame is accepted, the bank
+that the frame is written to takes its own copy of the active set, within the core domain. The bank and its copy are held until
+the frame's fourth report word has entered the report FIFO. Ingest uses the copy's noise window, and search, covariance
+and the solver use the copy's offsets, threshold settings, calibration and geometry. A measurement therefore uses the
+active set as it stood one cycle after its first tap was accepted.
+
+``cir_ready`` is high while the bank for the next tap is free or being written. Under long report back-pressure both
+banks end up held, ``cir_ready`` falls, and nothing is overwritten or lost.
+
+Configuration transfer
+----------------------
+
+The ring node writes staging registers. An apply copies the staging registers into the committed registers and raises
+a level request toward the core. The committed registers stay unchanged while the request is high or the acknowledge has
+not yet returned low (four-phase handshake, idle on both sides at reset).
+
+On the core side, the request is synchronized by two flip-flops. When the synchronized request is high and the
+synchronized ring reset is not asserted, the core copies the committed registers into a holding register on one edge. It
+then waits four core cycles (the synchronizer depth plus two). If the synchronized request stayed high and the
+synchronized ring reset stayed low in each of them, the holding register is loaded into the active set and the
+acknowledge is raised. Otherwise the copy is discarded and no acknowledge is given. The core lowers the acknowledge once
+the synchronized request is low.
+
+An apply while a handshake is in flight (request high, or acknowledge not yet seen low) is deferred and runs when the
+handshake ends. While an apply is deferred, ring writes to staging registers are refused and flagged, so that the
+deferred apply commits exactly the staging registers as they stood at the apply.
+
+Status (frame counters and the default-configuration flag) is carried from the core to the ring by a second four-phase
+handshake that runs continuously. The core captures its status into a snapshot register, and the ring copies it once the
+acknowledge has been synchronized.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - domain
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the ring node
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - ring node, staging and committed registers, status shadow
+
+The clocks are asynchronous. Modes are ``func`` and ``shift`` (scan shift, ``scan_en`` at 1). Uncertainty is 30 ps for
+setup and 8 ps for hold on both clocks in both modes.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is taken through a two-flop synchronizer in its own
+domain. Every flip-flop is reset synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The
+synchronizer output drives a reset register whose output resets the logic one cycle later. The port handshake outputs
+``cir_ready``, ``rpt_valid`` and ``ring_out_valid`` are forced low from the synchronizer output, so no port completes a
+transfer while the logic behind it is in reset. Each clock gate's enable is ORed with its domain's reset, so the
+flip-flops behind it see the reset edge.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - made of
+   * - ``rst_n``
+     - 8 cycles of ``clk``
+     - synchronizer 2, reset register 1, clock gate latch 1, flip-flop edge 1, margin 3
+   * - ``ring_rst_n``
+     - 8 cycles of ``ring_clk``
+     - the same count on the ring clock; the core sees the ring reset through its own synchronizer well within it
+
+After ``rst_n`` alone the core runs on the reset configuration, shown by the status bit ``core_default``, until the next
+apply reaches it. A handshake that was in flight is completed after the reset ends, and that counts as the next apply.
+After ``ring_rst_n`` alone the core keeps its active set. A ring reset during a handshake clears the request and the
+committed registers, and the core discards any copy it was taking, so a half-written configuration is never used.
+
+Scan
+----
+
+Full scan, with chains of at most 600 flip-flops, one clock domain per chain, on ``scan_in[i]`` and ``scan_out[i]``.
+Flip-flops are swapped to ``SDFH`` cells after the floorplan and stitched by location after global placement. ``SDFH`` has
+only an inverted output, so a chain inverts at each stage. The SRAM chip enables are held off while ``scan_en`` is high.
+Clock gates have ``scan_en`` as their test enable.
