@@ -1,0 +1,217 @@
+import math
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "model"))
+
+import aoa_model as model
+import channel
+
+TURN = 65536
+
+
+def turns(value):
+    return model.wrap(int(round(value * TURN)), 16)
+
+
+def single_tap_frame(tap, sample):
+    taps = [((0, 0),) * 4] * model.TAPS
+    taps[tap] = (sample,) * 4
+    return taps
+
+
+class ResetValues(unittest.TestCase):
+
+    def test_cordic_table(self):
+        self.assertEqual(model.CORDIC_TABLE, (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0))
+
+    def test_threshold_register(self):
+        setting = model.settings()
+        self.assertEqual(model.reset_config()["THRESHOLD"], 0x2440)
+        self.assertEqual((setting.noise_factor, setting.peak_shift, setting.noise_window), (64, 4, 2))
+
+    def test_square_geometry(self):
+        geom_u, geom_v = channel.geometry_matrix(channel.SQUARE)
+        setting = model.settings()
+        self.assertEqual(geom_u, (-8192, -8192, 0, 0, 8192, 8192))
+        self.assertEqual(geom_v, (0, -8192, -8192, -8192, -8192, 0))
+        self.assertEqual((setting.geom_u, setting.geom_v), (geom_u, geom_v))
+
+    def test_unity_calibration(self):
+        setting = model.settings()
+        self.assertEqual(setting.cal_re, (1024,) * 4)
+        self.assertEqual(model.calibration_weight(1024, 0, 1024, 0), (1024, 0))
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_tap_power(self):
+        self.assertEqual(model.tap_power(((-32768, -32768),) * 4), 1 << 23)
+        self.assertEqual(model.tap_power(((16, -16), (0, 0), (0, 0), (0, 0))), 0)
+        self.assertEqual(model.tap_power(((32, 0), (0, 32), (-17, 0), (0, 0))), (4 + 4 + 4) >> 2)
+
+    def test_threshold(self):
+        self.assertEqual(model.threshold(1600, 128 * 200, 64, 4, 2), 1600)
+        self.assertEqual(model.threshold(32000, 128 * 100, 64, 4, 2), 2000)
+        self.assertEqual(model.threshold(0, (1 << 31), 255, 4, 3), (1 << 24) - 1)
+
+    def test_scale_shift(self):
+        self.assertEqual(model.scale_shift(0), 0)
+        self.assertEqual(model.scale_shift(2047), 0)
+        self.assertEqual(model.scale_shift(2048), 1)
+        self.assertEqual(model.scale_shift(32768), 5)
+
+    def test_normalize(self):
+        self.assertEqual(model.normalize(1 << 20, -3), (1 << 14, -1))
+        self.assertEqual(model.normalize(-32767, 5), (-32767, 5))
+        self.assertEqual(model.normalize(-32768, 5), (-16384, 2))
+
+    def test_calibrated_term(self):
+        self.assertEqual(model.calibrated_term(4000, -4000, 1024, 0), (1000, -1000))
+        self.assertEqual(model.calibrated_term(4000, 0, 0, 1024), (0, 1000))
+
+    def test_cordic(self):
+        self.assertEqual(model.cordic(0, 0), sum(model.CORDIC_TABLE))
+        for degrees in range(-179, 180, 7):
+            x = int(round(20000 * math.cos(math.radians(degrees))))
+            y = int(round(20000 * math.sin(math.radians(degrees))))
+            expected = degrees * TURN / 360.0
+            self.assertLessEqual(abs(model.cordic(y, x) - expected), 8)
+
+    def test_unwrap_square_example(self):
+        # u = v = 0.6 on the square array
+        phases = [turns(-0.3), turns(-0.6), turns(-0.3), turns(-0.3), turns(0.0), turns(0.3)]
+        self.assertEqual(phases[1], turns(0.4))
+        unwrapped, residual = model.unwrap(phases)
+        self.assertEqual(unwrapped[1], -39322)
+        self.assertEqual(unwrapped[2], turns(-0.3))
+        self.assertEqual(residual, 0)
+
+    def test_angles_on_axis(self):
+        self.assertEqual(model.direction_angles(0, 0), (model.cordic(0, 16384), model.cordic(0, 16384)))
+        azimuth, elevation = model.direction_angles(11585, 0)
+        self.assertLessEqual(abs(azimuth - 8192), 8)
+        self.assertLessEqual(abs(elevation), 8)
+        self.assertEqual(model.direction_angles(40000, -40000), model.direction_angles(16384, -16384))
+
+    def test_power_code(self):
+        self.assertEqual(model.power_code(1), 8)
+        self.assertEqual(model.power_code(0b101), 24 + 0b010)
+        self.assertEqual(model.power_code(0b1111), 32 + 0b111)
+        self.assertEqual(model.power_code(0b110110), 48 + 0b101)
+        self.assertEqual(model.power_code(1 << 23), 192)
+        self.assertEqual(model.power_code((1 << 24) - 1), 199)
+
+    def test_residual_code(self):
+        self.assertEqual(model.residual_code(255), 0)
+        self.assertEqual(model.residual_code(300), 1)
+        self.assertEqual(model.residual_code(32768), 127)
+
+
+class Search(unittest.TestCase):
+
+    def test_sorter_example(self):
+        powers = [0] * model.TAPS
+        for power, tap in ((100, 40), (200, 60), (300, 80), (400, 100), (500, 120)):
+            powers[tap] = power
+        self.assertEqual([path.delay for path in model.path_list(powers, 50)], [40, 120, 100, 80])
+
+    def test_ties_and_plateaus(self):
+        powers = [0] * model.TAPS
+        powers[10] = 60
+        powers[30] = powers[31] = 90
+        powers[50] = 90
+        powers[70] = 90
+        self.assertEqual(model.candidates(powers, 50), [10, 30, 50, 70])
+        self.assertEqual([path.delay for path in model.path_list(powers, 50)], [10, 30, 50, 70])
+
+    def test_profile_ends(self):
+        powers = [0] * model.TAPS
+        powers[0] = 70
+        powers[511] = 70
+        self.assertEqual(model.candidates(powers, 50), [0, 511])
+        self.assertEqual(model.candidates(powers, 70), [])
+
+    def test_empty_list(self):
+        paths = model.path_list([0] * model.TAPS, 0)
+        self.assertEqual(paths, [model.Path(False, 0, 0)] * 4)
+
+    def test_alignment_reads_zero_outside(self):
+        samples = model.frame_samples([((n, -n), (n, 0), (0, n), (1, 1)) for n in range(model.TAPS)])
+        self.assertEqual(model.aligned_sample(samples, 0, 0, -32), (0, 0))
+        self.assertEqual(model.aligned_sample(samples, 0, 32, -32), (0, 0))
+        self.assertEqual(model.aligned_sample(samples, 0, 33, -32), (1, -1))
+        self.assertEqual(model.aligned_sample(samples, 1, 480, 31), (511, 0))
+        self.assertEqual(model.aligned_sample(samples, 1, 481, 31), (0, 0))
+        self.assertEqual(model.aligned_sample(samples, 3, -1, 5), (0, 0))
+        self.assertEqual(model.aligned_sample(samples, 3, 512, -5), (0, 0))
+
+    def test_covariance_of_one_tap(self):
+        taps = [((0, 0),) * 4] * model.TAPS
+        taps[200] = ((1000, 0), (0, 1000), (-1000, 0), (0, -1000))
+        cov = model.covariance(taps, (0, 0, 0, 0), 201, 0)
+        self.assertEqual(cov.diag, (10 ** 6,) * 4)
+        self.assertEqual(cov.cross_re, (0, -10 ** 6, 0, 0, -10 ** 6, 0))
+        self.assertEqual(cov.cross_im, (-10 ** 6, 0, 10 ** 6, -10 ** 6, 0, -10 ** 6))
+
+
+class Framing(unittest.TestCase):
+
+    def test_bad_frames(self):
+        frame = single_tap_frame(100, (8000, 0))
+        for length in (511, 513, 1):
+            taps = (frame * 2)[:length]
+            words = model.measure(taps, None, 9)
+            self.assertEqual(words, [(1 << 62) | (entry << 60) | (9 << 56) for entry in range(4)])
+
+    def test_good_frame_fields(self):
+        frame = single_tap_frame(100, (8000, 0))
+        words = model.measure(frame, None, 3)
+        first = model.unpack_report(words[0])
+        self.assertEqual((first["valid"], first["frame_error"], first["entry"], first["sequence"]), (1, 0, 0, 3))
+        self.assertEqual(first["delay"], 100)
+        self.assertEqual(first["power"], model.power_code(4 * 500 * 500 >> 2))
+        self.assertEqual(words[1:], [(entry << 60) | (3 << 56) for entry in (1, 2, 3)])
+
+    def test_sequence_wraps(self):
+        frames = [single_tap_frame(100, (8000, 0))] * 18
+        words = model.stream_reports(frames)
+        self.assertEqual([model.unpack_report(word)["sequence"] for word in words[::4]], list(range(16)) + [0, 1])
+
+    def test_report_packing(self):
+        word = model.pack_report(1, 0, 2, 0xA, 511, -1, -32768, 199, 127)
+        self.assertEqual(word, (1 << 63) | (2 << 60) | (0xA << 56) | (511 << 47) | (0xFFFF << 31) | (0x8000 << 15)
+                         | (199 << 7) | 127)
+        fields = model.unpack_report(word)
+        self.assertEqual((fields["azimuth"], fields["elevation"], fields["delay"]), (-1, -32768, 511))
+
+    def test_tap_packing(self):
+        tap = ((-32768, 32767), (1, -1), (0x1234, -0x1234), (0, 0))
+        value = model.pack_tap(tap)
+        self.assertEqual(value & 0xFFFFFFFF, 0x7FFF8000)
+        self.assertEqual((value >> 32) & 0xFFFFFFFF, 0xFFFF0001)
+        self.assertEqual(model.unpack_tap(value), tap)
+
+
+class Registers(unittest.TestCase):
+
+    def test_writes(self):
+        config = model.config_from_writes([(0x0C, 0xFFE0), (0x0F, 0x1F), (0x11, 0xF800), (0x00, 0x1234),
+                                           (0x05, 0x1), (0x08, 0xFFFF), (0x2B, 0x8000)])
+        setting = model.settings(config)
+        self.assertEqual(setting.offsets, (-32, 0, 0, 31))
+        self.assertEqual(setting.cal_im[0], -2048)
+        self.assertEqual((setting.noise_factor, setting.peak_shift, setting.noise_window), (255, 15, 3))
+        self.assertEqual(setting.geom_v[5], -32768)
+        self.assertEqual(model.config_from_writes(model.config_writes(config)), config)
+
+    def test_config_record(self):
+        packed = model.pack_config(model.settings())
+        self.assertEqual(packed >> 312, (64 << 6) | (4 << 2) | 2)
+        self.assertEqual(packed & 0xFFFF, 0)
+        self.assertEqual((packed >> 16) & 0xFFFF, (-8192) & 0xFFFF)
+
+
+if __name__ == "__main__":
+    unittest.main()
