@@ -108,3 +108,9 @@ Rows P1 to P6 come from a second reading of the plan, made later on the same ter
      - Copy into a holding register, loaded only if the synchronized request stays high and the ring reset stays low
        for four cycles after the copy.
      - bench run ``handshake_sweep``
+   * - P7
+     - The plan's sorter inserts two candidates per cycle, but two neighbouring taps can never both pass the
+       local-maximum test, so the second compare path is logic that never acts.
+     - low
+     - One candidate per pair of taps reaches the sorter, which inserts one per cycle.
+     - sorter unit test with adjacent equal powers; bench run ``edges``

@@ -163,7 +163,7 @@ frames.
      - signed 16-bit binary angle
    * - 14:7
      - ``power``
-     - power code of ``A[p]``
+     - power code of the path's energy over five taps
    * - 6:0
      - ``residual``
      - closure residual code
@@ -301,7 +301,8 @@ Requests that meet
    * - ``cir_last`` before tap 511, or no ``cir_last`` on tap 511
      - frame error; taps after the 512th are discarded until ``cir_last``
    * - ``rst_n`` during a handshake
-     - the core drops its acknowledge and its copy; after the reset it completes the handshake
+     - the core drops its acknowledge and any copy in progress; if the ring had not yet seen the acknowledge, the core
+       completes the handshake after the reset, else the core runs on the reset set with ``core_default`` at 1
    * - ``ring_rst_n`` during a handshake
      - request and committed registers return to reset; the core discards its copy and keeps its active set
 
@@ -309,8 +310,12 @@ Resets
 ------
 
 Both resets are asynchronous inputs, active low. ``rst_n`` must be held low for at least 8 ``clk`` cycles, and
-``ring_rst_n`` for at least 8 ``ring_clk`` cycles. The first access may come in the first cycle after a reset is released.
-While a domain is in reset its handshake outputs (``cir_ready`` and ``rpt_valid``, or ``ring_out_valid``) are 0.
+``ring_rst_n`` for at least 8 ``ring_clk`` cycles. Each domain leaves reset three edges of its own clock after its reset
+input rises (two synchronizer stages and the reset register). While a domain is in reset its handshake outputs
+(``cir_ready`` and ``rpt_valid``, or ``ring_out_valid``) are 0. The ingest stream may offer a tap at any time, and the
+first one is taken in the first cycle in which ``cir_ready`` is high. The ring has no back-pressure, so the node drops
+the words on the first three ``ring_clk`` edges after ``ring_rst_n`` rises, and the first ring word may come on the
+fourth.
 
 A core reset clears the banks' state, the path pipeline, the report FIFO, the sequence number and the status counters,
 and loads the reset configuration into the active set. A frame in progress is not reported. A ring reset returns the

@@ -128,9 +128,10 @@ each antenna, the accumulators are
 - ``Re R_ij = sum over t of zI_i zI_j + zQ_i zQ_j``;
 - ``Im R_ij = sum over t of zQ_i zI_j - zI_i zQ_j``.
 
-``R_ij`` is the five-tap sum of ``y_i conj(y_j)``. Each accumulator holds 28 signed bits. The 32 real products per tap
-are spread over ``COV_MULTIPLIERS`` 12x12 multipliers, so a tap takes ``32 / COV_MULTIPLIERS`` cycles. The diagonal terms
-are accumulated for the power of the path and take no further part in the angle.
+``R_ij`` is the five-tap sum of ``y_i conj(y_j)``. Each cross accumulator holds 28 signed bits and each diagonal one 26
+unsigned bits. The 32 real products per tap are spread over ``COV_MULTIPLIERS`` 12x12 multipliers, so a tap takes
+``32 / COV_MULTIPLIERS`` cycles. The diagonal terms give the energy of the path over the window,
+``E = R_00 + R_11 + R_22 + R_33`` (28 unsigned bits), and take no part in the angle.
 
 Calibration and phase
 ~~~~~~~~~~~~~~~~~~~~~
@@ -210,8 +211,10 @@ Report fields
 
 Each entry gives one report word (see the interface specification): validity, frame error, entry number, a 4-bit
 measurement sequence number, the aligned delay p, azimuth, elevation, a power code and the closure residual. The power
-code is ``8 * bitlen(A[p])`` plus the three bits that follow the leading one of ``A[p]``, with zero bits appended
-where there are fewer (``A = 5`` gives ``8 * 3 + 2 = 26``). The residual code is ``min(127, residual >> 8)``.
+code is a logarithmic code of the path energy at the input scale, ``E * 4^s``, computed by the solver. It is 0 when E
+is 0, and otherwise ``4 * (bitlen(E) + 2 * s)`` plus the two bits that follow the leading one of E, with zero bits
+appended where there are fewer (``E = 5`` and ``s = 1`` give ``4 * 5 + 1 = 21``). It reaches at most 155, and one step
+is about 0.75 dB. The residual code is ``min(127, residual >> 8)``.
 
 Accuracy
 ~~~~~~~~
@@ -238,9 +241,11 @@ Pipeline and timeline
 ---------------------
 
 Ingest writes one 64-bit word per antenna every second cycle, tap 2w in bits 31:0 and tap 2w+1 in bits 63:32 of word w.
-The statistics of a frame are final one cycle after its last tap.
+The statistics of a frame are final five cycles after its last tap is accepted.
 
-Processing of a measurement runs in one pass through the processing units. Search reads word w + floor(d_a / 2) from
+Processing of a measurement runs in one pass through the processing units. Two neighbouring taps can never both be
+candidates, because ``A[n] >= A[n+1]`` and ``A[n+1] > A[n]`` exclude each other. Of each pair of aligned taps at most
+one reaches the sorter, which therefore inserts one candidate per cycle against entries 1 to 3 in parallel. Search reads word w + floor(d_a / 2) from
 each antenna's macro on every cycle, so that it produces aligned taps 2w and 2w+1 of every antenna per cycle. An odd
 offset is realigned with the word read in the previous cycle, so the pass reads 257 words per antenna. Covariance re-reads
 three words per antenna for each valid entry, which cover any five consecutive aligned taps. The solver takes the 24 cross
@@ -298,7 +303,9 @@ deferred apply commits exactly the staging registers as they stood at the apply.
 
 Status (frame counters and the default-configuration flag) is carried from the core to the ring by a second four-phase
 handshake that runs continuously. The core captures its status into a snapshot register, and the ring copies it once the
-acknowledge has been synchronized.
+acknowledge has been synchronized. After a core reset the core holds the status acknowledge low for 15 cycles before it
+takes a new snapshot. A short core reset can otherwise change the snapshot while the ring, which has already seen the
+acknowledge, copies it. The hold-off covers that window while ``clk`` is at least 1.7 times as fast as ``ring_clk``.
 
 Clocks, resets and modes
 ------------------------
@@ -337,13 +344,15 @@ flip-flops behind it see the reset edge.
      - made of
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - synchronizer 2, reset register 1, clock gate latch 1, flip-flop edge 1, margin 3
+     - late first sample 1, synchronizer 2, reset register 1, flip-flop edge 1, margin 3; the clock gate's latch opens
+       in the half cycle before that edge and adds none
    * - ``ring_rst_n``
      - 8 cycles of ``ring_clk``
      - the same count on the ring clock; the core sees the ring reset through its own synchronizer well within it
 
 After ``rst_n`` alone the core runs on the reset configuration, shown by the status bit ``core_default``, until the next
-apply reaches it. A handshake that was in flight is completed after the reset ends, and that counts as the next apply.
+apply reaches it. A handshake is in flight until the ring has seen the acknowledge. One that was in flight when the
+reset began is completed after the reset ends, and that counts as the next apply.
 After ``ring_rst_n`` alone the core keeps its active set. A ring reset during a handshake clears the request and the
 committed registers, and the core discards any copy it was taking, so a half-written configuration is never used.
 

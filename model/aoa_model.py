@@ -372,13 +372,20 @@ def solve_entry(cov, setting):
 
 # REPORT
 
-def power_code(power):
-    length = bitlen(power)
-    if length >= 4:
-        mantissa = (power >> (length - 4)) & 0x7
+def energy_code(energy, shift):
+    """Logarithmic code of E * 4^shift from bitlen(E) and the two bits after the leading one."""
+    if energy == 0:
+        return 0
+    length = bitlen(energy)
+    if length >= 3:
+        fraction = (energy >> (length - 3)) & 0x3
     else:
-        mantissa = (power << (4 - length)) & 0x7
-    return _check(8 * length + mantissa, 8, False, "power code")
+        fraction = (energy << (3 - length)) & 0x3
+    return _check(4 * (length + 2 * shift) + fraction, 8, False, "power code")
+
+
+def path_energy(cov):
+    return _check(sum(cov.diag), 28, False, "energy")
 
 
 def residual_code(residual):
@@ -446,7 +453,7 @@ def measure_detail(taps, config=None, sequence=0):
         covariances.append(cov)
         angles.append(result)
         words.append(pack_report(1, 0, entry, sequence, path.delay, result.azimuth, result.elevation,
-                                 power_code(path.power), residual_code(result.residual)))
+                                 energy_code(path_energy(cov), shift), residual_code(result.residual)))
     detail.update(threshold=thr, powers=powers, paths=paths, shift=shift, covariances=covariances, angles=angles,
                   words=words)
     return detail

@@ -61,6 +61,7 @@ package aoa_pkg;
     logic [15:0] azimuth;
     logic [15:0] elevation;
     logic [15:0] residual;
+    logic [7:0]  power;      // code of the window energy
   } angles_t;
 
   // REPORT WORD

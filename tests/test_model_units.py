@@ -95,13 +95,22 @@ class Arithmetic(unittest.TestCase):
         self.assertLessEqual(abs(elevation), 8)
         self.assertEqual(model.direction_angles(40000, -40000), model.direction_angles(16384, -16384))
 
-    def test_power_code(self):
-        self.assertEqual(model.power_code(1), 8)
-        self.assertEqual(model.power_code(0b101), 24 + 0b010)
-        self.assertEqual(model.power_code(0b1111), 32 + 0b111)
-        self.assertEqual(model.power_code(0b110110), 48 + 0b101)
-        self.assertEqual(model.power_code(1 << 23), 192)
-        self.assertEqual(model.power_code((1 << 24) - 1), 199)
+    def test_energy_code(self):
+        self.assertEqual(model.energy_code(0, 0), 0)
+        self.assertEqual(model.energy_code(0, 5), 0)
+        self.assertEqual(model.energy_code(1, 0), 4)
+        self.assertEqual(model.energy_code(1, 3), 28)
+        self.assertEqual(model.energy_code(0b10, 0), 8 + 0b00)
+        self.assertEqual(model.energy_code(0b11, 0), 8 + 0b10)
+        self.assertEqual(model.energy_code(0b101, 1), 20 + 0b01)
+        self.assertEqual(model.energy_code(0b1111, 0), 16 + 0b11)
+        self.assertEqual(model.energy_code(0b110110, 2), 40 + 0b10)
+        self.assertEqual(model.energy_code(20 << 23, 5), 152 + 0b01)
+        self.assertEqual(model.energy_code((1 << 28) - 1, 5), 155)
+
+    def test_path_energy(self):
+        cov = model.Covariance((1, 2, 3, (1 << 26) - 1), (0,) * 6, (0,) * 6)
+        self.assertEqual(model.path_energy(cov), (1 << 26) + 5)
 
     def test_residual_code(self):
         self.assertEqual(model.residual_code(255), 0)
@@ -171,7 +180,9 @@ class Framing(unittest.TestCase):
         first = model.unpack_report(words[0])
         self.assertEqual((first["valid"], first["frame_error"], first["entry"], first["sequence"]), (1, 0, 0, 3))
         self.assertEqual(first["delay"], 100)
-        self.assertEqual(first["power"], model.power_code(4 * 500 * 500 >> 2))
+        # 8000 >> 2 on four antennas at one of the five taps
+        self.assertEqual(first["power"], model.energy_code(4 * 2000 * 2000, 2))
+        self.assertEqual(first["power"], 4 * (24 + 4) + 0b11)
         self.assertEqual(words[1:], [(entry << 60) | (3 << 56) for entry in (1, 2, 3)])
 
     def test_sequence_wraps(self):
@@ -180,9 +191,9 @@ class Framing(unittest.TestCase):
         self.assertEqual([model.unpack_report(word)["sequence"] for word in words[::4]], list(range(16)) + [0, 1])
 
     def test_report_packing(self):
-        word = model.pack_report(1, 0, 2, 0xA, 511, -1, -32768, 199, 127)
+        word = model.pack_report(1, 0, 2, 0xA, 511, -1, -32768, 155, 127)
         self.assertEqual(word, (1 << 63) | (2 << 60) | (0xA << 56) | (511 << 47) | (0xFFFF << 31) | (0x8000 << 15)
-                         | (199 << 7) | 127)
+                         | (155 << 7) | 127)
         fields = model.unpack_report(word)
         self.assertEqual((fields["azimuth"], fields["elevation"], fields["delay"]), (-1, -32768, 511))
 
