@@ -1,0 +1,176 @@
+include flow/config.mk
+include tools/tools.mk
+
+PYTHON     ?= python3
+B          ?= build/flow
+REPORTS    := $(B)/reports
+SIGNOFF    ?= signoff
+SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v $(SIGNOFF))))/../sdc.tcl)
+
+export TOP RTL_FILES RTL_INCLUDE SDC_FUNC SDC_SHIFT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
+export RC_RULES DONT_USE_CELLS PNR_DONT_USE SYNTH_EFFORT THREADS SIGNOFF_SDC_HELPER
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_SIZE PIN_CHANNEL MACRO_HALO STRAP_PITCH MACRO_STRAP_PITCH MESH_WIDTH MESH_PITCH BUMP_PITCH BUMP_SIZE SRAM_POWER_MW IR_VOLTAGE
+export SIGNAL_LAYERS CLOCK_LAYERS RESERVED_LAYERS RESERVED_EVERY SCAN_CHAINS SCAN_MAX_LENGTH RING_SCAN_CHAINS PLACE_DENSITY
+export FLOW_DIR := flow
+export REPORTS
+export SYNTH_LIBS := $(SLOW_LIBS)
+
+.PHONY: all synth synth-units floorplan pdn place_global scan place_detail equivalence image check-layout check-tests ci run \
+  clean FORCE
+.DELETE_ON_ERROR:
+
+all: place_detail image check-layout
+
+# STAMPS
+# A stage is redone when the content of its inputs or settings changes, not their dates.
+define stamp
+	@mkdir -p $(REPORTS)
+	@{ cat $(1) | sha256sum; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+FLOW_SCRIPTS := flow/load.tcl flow/config.mk $(SDC_FUNC)
+
+# SYNTHESIS
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) tools/tools.mk flow/config.mk
+$(B)/synth.stamp: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(TOP) $(SYNTH_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
+
+$(B)/synth/$(TOP).v: $(B)/synth.stamp
+	@mkdir -p $(B)/synth/stages
+	SYNTH_UNITS=0 SYNTH_NETLIST=$@ SYNTH_STAGES=$(B)/synth/stages SYNTH_WORDS=$(B)/synth/words.v SYNTH_REPORTS=$(REPORTS) \
+	  $(call synthesize,$(B)/synth/synth.log)
+	$(PYTHON) scripts/cell_counts.py $@ > $(REPORTS)/synth_counts.txt
+
+synth: $(B)/synth/$(TOP).v
+
+$(REPORTS)/units/synth_cells.txt: $(B)/synth/$(TOP).v
+	@mkdir -p $(B)/synth_units/stages $(REPORTS)/units
+	SYNTH_UNITS=1 SYNTH_NETLIST=$(B)/synth_units/$(TOP).v SYNTH_STAGES=$(B)/synth_units/stages \
+	  SYNTH_WORDS=$(B)/synth_units/words.v SYNTH_REPORTS=$(REPORTS)/units \
+	  $(call synthesize,$(B)/synth_units/synth.log)
+	$(PYTHON) scripts/unit_counts.py $@ $(TOP) > $(REPORTS)/units/unit_counts.txt
+
+synth-units: $(REPORTS)/units/synth_cells.txt
+
+# FLOORPLAN
+FLOORPLAN_INPUTS := $(B)/synth/$(TOP).v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/padding.tcl flow/macros.tcl \
+  flow/reserved_tracks.tcl flow/pins.tcl flow/pin_list.py flow/scan_swap.tcl doc/pin_list.rst
+$(B)/floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(CORE_SIZE) $(PIN_CHANNEL) $(MACRO_HALO) $(RESERVED_EVERY))
+
+$(B)/1_floorplan.odb: $(B)/floorplan.stamp
+	$(PYTHON) flow/pin_list.py doc/pin_list.rst $(B)/pins.csv
+	NETLIST=$(B)/synth/$(TOP).v STAGE_INPUT= STAGE_OUTPUT=$@ PIN_TABLE=$(B)/pins.csv \
+	  $(call layout,flow/floorplan.tcl,$(B)/floorplan.log)
+
+floorplan: $(B)/1_floorplan.odb
+
+# POWER GRID
+PDN_INPUTS := $(B)/1_floorplan.odb $(FLOW_SCRIPTS) flow/pdn.tcl flow/reserved_tracks.tcl flow/ir.tcl
+$(B)/pdn.stamp: $(PDN_INPUTS) FORCE
+	$(call stamp,$(PDN_INPUTS),$(STRAP_PITCH) $(MACRO_STRAP_PITCH) $(MESH_WIDTH) $(MESH_PITCH) $(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(RESERVED_EVERY))
+
+$(B)/2_pdn.odb: $(B)/pdn.stamp
+	STAGE_INPUT=$(B)/1_floorplan.odb STAGE_OUTPUT=$@ $(call layout,flow/pdn.tcl,$(B)/pdn.log)
+
+pdn: $(B)/2_pdn.odb
+
+# GLOBAL PLACEMENT
+PLACE_GLOBAL_INPUTS := $(B)/2_pdn.odb $(FLOW_SCRIPTS) flow/place_global.tcl flow/padding.tcl flow/checks.tcl
+$(B)/place_global.stamp: $(PLACE_GLOBAL_INPUTS) FORCE
+	$(call stamp,$(PLACE_GLOBAL_INPUTS),$(PLACE_DENSITY))
+
+$(B)/3_place_global.odb: $(B)/place_global.stamp
+	STAGE_INPUT=$(B)/2_pdn.odb STAGE_OUTPUT=$@ $(call layout,flow/place_global.tcl,$(B)/place_global.log)
+
+place_global: $(B)/3_place_global.odb
+
+# SCAN STITCHING
+SCAN_INPUTS := $(B)/3_place_global.odb $(FLOW_SCRIPTS) flow/scan_stitch.tcl flow/checks.tcl
+$(B)/scan.stamp: $(SCAN_INPUTS) FORCE
+	$(call stamp,$(SCAN_INPUTS),$(SCAN_CHAINS) $(SCAN_MAX_LENGTH) $(RING_SCAN_CHAINS))
+
+$(B)/4_scan.odb: $(B)/scan.stamp
+	STAGE_INPUT=$(B)/3_place_global.odb STAGE_OUTPUT=$@ $(call layout,flow/scan_stitch.tcl,$(B)/scan.log)
+
+scan: $(B)/4_scan.odb
+
+# DETAILED PLACEMENT AND REPAIR
+PLACE_DETAIL_INPUTS := $(B)/4_scan.odb $(FLOW_SCRIPTS) flow/place_detail.tcl flow/padding.tcl flow/report.tcl \
+  flow/ir.tcl flow/checks.tcl
+$(B)/place_detail.stamp: $(PLACE_DETAIL_INPUTS) FORCE
+	$(call stamp,$(PLACE_DETAIL_INPUTS),)
+
+$(B)/5_place_detail.odb: $(B)/place_detail.stamp
+	STAGE_INPUT=$(B)/4_scan.odb STAGE_OUTPUT=$@ $(call layout,flow/place_detail.tcl,$(B)/place_detail.log)
+
+place_detail: $(B)/5_place_detail.odb
+
+# EQUIVALENCE
+# The last netlist of the placement flow, stitched and repaired, is proved equal register by register to the RTL as
+# synthesis read it, with scan_en held low and the scan outputs left out of both.
+$(B)/eq/pass: $(B)/5_place_detail.odb tools/equivalence.yaml
+	@mkdir -p $(B)/eq
+	$(PYTHON) flow/strip_ports.py $(B)/synth/words.v $(B)/eq/words.v scan_out
+	$(PYTHON) flow/strip_ports.py $(B)/5_place_detail.v $(B)/eq/netlist.v scan_out
+	$(call prove,$(B),$(SLOW_LIBS))
+	touch $@
+
+equivalence: $(B)/eq/pass
+
+# CONTINUOUS INTEGRATION
+# Sign-off's source checks, the flow to a placed design with scan, its equivalence with the RTL, the early sign-off
+# run on the placed DEF, and the layout check; each step fails the run.
+ci:
+	$(SIGNOFF) run signoff/aoa.toml --only lock,design,bench
+	$(MAKE) place_detail
+	$(MAKE) equivalence
+	$(SIGNOFF) run signoff/aoa.toml --early $(B)/5_place_detail.def
+	$(MAKE) check-layout check-tests image
+
+
+# PICTURE
+runs/layout.png: $(B)/5_place_detail.odb flow/image.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(B)/5_place_detail.def IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.25 \
+	  openroad -exit flow/image.tcl > $(B)/image.log 2>&1 || { tail -20 $(B)/image.log; exit 1; }
+
+image: runs/layout.png
+
+# LAYOUT CHECK
+# The placed design and the flow's settings against the floorplan and scan targets.
+$(REPORTS)/layout_check.txt: $(B)/5_place_detail.odb scripts/check_layout.py doc/pin_list.rst flow/config.mk signoff/aoa.toml
+	openroad -python -exit scripts/check_layout.py --def $(B)/5_place_detail.def --floorplan-def $(B)/1_floorplan.def \
+	  --chains $(REPORTS)/scan_chains.tsv > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@grep -v "^\[" $@
+
+check-layout: $(REPORTS)/layout_check.txt
+
+# CHECKS SEEN FAILING
+# Each own check runs once on a damaged input and must fail with the fault it was given.
+check-tests: $(B)/5_place_detail.odb $(B)/3_place_global.odb
+	$(PYTHON) scripts/damage_layout.py $(B)/5_place_detail.def $(B)/damaged.def
+	! openroad -python -exit scripts/check_layout.py --def $(B)/damaged.def > $(B)/damaged_check.txt 2>&1
+	grep -q "u_sram_b1_a2.*turned MX" $(B)/damaged_check.txt
+	grep -q "south edge out of order at cir_data" $(B)/damaged_check.txt
+	grep -q "row STRIP_ROW reaches into the macro strip" $(B)/damaged_check.txt
+	grep -q "clk is on M4, not M5 or M7" $(B)/damaged_check.txt
+	grep -q "reserved M6 tracks have no obstruction" $(B)/damaged_check.txt
+	sed 's/^set_load 4 \[all_outputs\]$$/&\nset_load 4 [get_ports no_such_port]/' $(SDC_FUNC) > $(B)/damaged.sdc
+	! STAGE_OUTPUT=$(B)/run.odb STAGE_INPUT=$(B)/2_pdn.odb SDC_FUNC=$(B)/damaged.sdc $(call layout,flow/load.tcl,$(B)/damaged_sdc.log)
+	grep -q "constraints:.*no_such_port" $(B)/damaged_sdc.log
+	printf 'source flow/load.tcl\nset block [ord::get_db_block]\nset chains_open 0\nsource flow/checks.tcl\n' > $(B)/unstitched.tcl
+	! STAGE_OUTPUT=$(B)/run.odb STAGE_INPUT=$(B)/3_place_global.odb $(call layout,$(B)/unstitched.tcl,$(B)/unstitched.log)
+	grep -q "unconstrained or unclocked: .*/SI" $(B)/unstitched.log
+	@echo "every own check failed on its damaged input"
+
+# A script of one's own in the setting of a stage, for study: make run SCRIPT=x.tcl STAGE_INPUT=$(B)/2_pdn.odb
+run:
+	STAGE_OUTPUT=$(B)/run.odb $(call layout,$(SCRIPT),$(B)/run.log)
+
+clean:
+	rm -rf $(B)
+
+FORCE:

@@ -1,0 +1,73 @@
+# DESIGN
+TOP              ?= aoa
+RTL_DIR          ?= rtl
+RTL_FILES        ?= $(RTL_DIR)/aoa_pkg.sv $(filter-out $(RTL_DIR)/aoa_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+RTL_INCLUDE      ?= $(RTL_DIR)
+SDC_FUNC         := constraints/aoa_func.sdc
+SDC_SHIFT        := constraints/aoa_shift.sdc
+
+# PLATFORM
+PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR          := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF         := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS       := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+MACRO_LIBS       := $(LIB_DIR)/fakeram_256x64.lib
+RC_RULES         := $(PLATFORM_DIR)/rcx_patterns.rules
+VT_FLAVOURS      := RVT LVT SLVT
+
+# Liberty of one corner, with each Vt flavour
+corner_libs = $(foreach vt,$(VT_FLAVOURS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS        := $(call corner_libs,SS) $(MACRO_LIBS)
+FAST_LIBS        := $(call corner_libs,FF) $(MACRO_LIBS)
+
+# SYNTHESIS
+# DFFHQx4 has no scan twin, and scan flops, clock gates and latches come only from the RTL or the scan swap.
+DONT_USE_CELLS   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
+SYNTH_EFFORT     ?= medium
+
+# LAYOUT
+PNR_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*
+
+# FLOORPLAN
+# Utilization counts scan-swapped cell area with padding sites, plus the macros, over the core.
+CORE_UTILIZATION := 0.52
+CORE_ASPECT      := 1.4
+CORE_SIZE        ?=
+CORE_MARGIN      := 1.08
+PIN_CHANNEL      := 9.0
+MACRO_HALO       := 1.0
+
+# ROUTING
+SIGNAL_LAYERS    := M2-M7
+CLOCK_LAYERS     := M5-M7
+RESERVED_LAYERS  := M6 M7
+RESERVED_EVERY   := 4
+
+# SCAN
+SCAN_CHAINS      := 24
+SCAN_MAX_LENGTH  := 600
+RING_SCAN_CHAINS := 10 11 12 13
+
+# PLACEMENT
+PLACE_DENSITY    ?= 0.62
+THREADS          ?= 8
+
+# POWER GRID
+# Strap pitches are whole periods of the reserved tracks (0.256 um), so every via stack finds a free track.
+STRAP_PITCH      := 2.304
+MACRO_STRAP_PITCH := 1.536
+MESH_WIDTH       := 1.6
+MESH_PITCH       := 5.376
+
+# DROP
+# Bumps of each net stand BUMP_PITCH apart, drawn as pads of BUMP_SIZE; the drop is taken at the slow corner's supply.
+BUMP_PITCH       := 50
+BUMP_SIZE        := 16
+SRAM_POWER_MW    := 3.0
+IR_VOLTAGE       := 0.63

@@ -1,0 +1,22 @@
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# The supply mesh and the reserved-track obstructions would cover the cells, so this session drops them.
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)

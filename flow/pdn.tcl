@@ -1,0 +1,67 @@
+source $::env(FLOW_DIR)/load.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRAP PLACES
+# The via stacks from M5 to M8 climb on an M7 track at the centre of each M5 strap and land on M6 at the centre of each
+# M8 strap. Both centres are put on the free track midway between two reserved ones, so no supply shape touches a
+# reserved track.
+proc free_centre {layer_name origin pitch} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set tracks [expr {$layer_name eq "M6" ? [$grid getGridY] : [$grid getGridX]}]
+  set centre [expr {[lindex $tracks [expr {$::env(RESERVED_EVERY) / 2}]] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  return [expr {fmod($centre - $origin + 100 * $pitch, $pitch)}]
+}
+set strap_width 0.12
+set strap_offset [expr {[free_centre M7 $core_lx $::env(STRAP_PITCH)] - $strap_width / 2}]
+set mesh_offset [expr {[free_centre M6 $core_ly $::env(MESH_PITCH)] - $::env(MESH_WIDTH) / 2}]
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $::env(STRAP_PITCH) -offset $strap_offset
+add_pdn_stripe -grid core -layer M8 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) -offset $::env(MESH_WIDTH)
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -ongrid {M6 M7} -min_width_layers {M6 M7}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# The macros' supply pins are M4 stripes, crossed by M5 straps at a finer pitch than the core's, since the macro row
+# draws about twice the block's mean current density.
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set macro_lx [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    break
+  }
+}
+add_pdn_stripe -grid sram -layer M5 -width $strap_width -pitch $::env(MACRO_STRAP_PITCH) \
+  -offset [expr {[free_centre M7 $macro_lx $::env(MACRO_STRAP_PITCH)] - $strap_width / 2}]
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -ongrid {M6 M7} -min_width_layers {M6 M7}
+
+pdngen
+
+# RESERVED TRACKS
+# The obstructions come after the grid, which pdngen would otherwise refuse to stack through; the grid was laid
+# off them above, and the check below holds it to that.
+source $::env(FLOW_DIR)/reserved_tracks.tcl
+
+source $::env(FLOW_DIR)/ir.tcl
+
+write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def

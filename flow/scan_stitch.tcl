@@ -1,0 +1,141 @@
+source $::env(FLOW_DIR)/load.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# CLOCK DOMAINS
+# A flip-flop belongs to the clock port that its clock pin leads back to, through buffers, inverters and clock gates.
+proc clock_port {net} {
+  for {set level 0} {$level < 100} {incr level} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstDriverTerm]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+    }]
+    set clock_input [$inst findITerm CLK]
+    if {$clock_input ne "NULL"} {
+      set net [$clock_input getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master findMTerm SI] eq "NULL"} continue
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {$port eq ""} {
+    error "no clock port found for [$inst getName]"
+  }
+  set box [$inst getBBox]
+  dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# CHAIN PORTS
+# The ring domain's chains use the scan ports beside the ring's pins, as the constraints time them; the core domain
+# takes all other ports. Within a domain the flip-flops are cut into horizontal bands of equal count, and bands and
+# ports are matched in order of height, so each chain starts and ends beside its own pins.
+set ports [dict create ring_clk $::env(RING_SCAN_CHAINS) clk {}]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  if {$chain ni $::env(RING_SCAN_CHAINS)} {
+    dict lappend ports clk $chain
+  }
+}
+if {[lsort [dict keys $domains]] ne [lsort [dict keys $ports]]} {
+  error "clock domains [dict keys $domains] do not match the scan plan's [dict keys $ports]"
+}
+set bands {}
+dict for {domain flops} $domains {
+  set chains [lmap chain [dict get $ports $domain] {
+    set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    list $chain [$box yMin]
+  }]
+  set chains [lsort -integer -index 1 $chains]
+  set count [llength $chains]
+  if {[llength $flops] > $count * $::env(SCAN_MAX_LENGTH)} {
+    error "[llength $flops] flip-flops on $domain need more than its $count chains"
+  }
+  set flops [lsort -integer -index 2 $flops]
+  for {set band 0} {$band < $count} {incr band} {
+    set first [expr {$band * [llength $flops] / $count}]
+    set last [expr {($band + 1) * [llength $flops] / $count - 1}]
+    lappend bands [list [lindex $chains $band 0] $domain [lrange $flops $first $last]]
+  }
+}
+
+# STITCHING
+# Within its band a chain runs east along the lower half and back west along the upper half. SDFH has only QN, so
+# each stage inverts. A chain never ends on a synchronizer's first stage.
+set record [open $::env(REPORTS)/scan_chains.tsv w]
+puts $record "chain\tposition\tinstance\tdomain"
+foreach band $bands {
+  lassign $band chain port members
+  set members [lsort -integer -index 2 $members]
+  set half [expr {[llength $members] / 2}]
+  set order [concat [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
+  set order [lmap flop $order { lindex $flop 0 }]
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index > 0 && [string match *stage1* [[lindex $order $index] getName]]} {incr index -1} {}
+  if {$index != $last} {
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  set position 0
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $previous
+    }
+    puts $record "$chain\t$position\t[$inst getName]\t$port"
+    incr position
+  }
+
+  # The scan output was tied low until now; its tie cell goes.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  if {$tied ne "NULL"} {
+    $scan_out disconnect
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  $scan_out connect $previous
+  puts [format "chain %2d  %-8s %4d flip-flops" $chain $port [llength $order]]
+}
+close $record
+
+# REPORTS
+estimate_parasitics -placement
+report_tns > $::env(REPORTS)/scan_timing.txt
+report_wns >> $::env(REPORTS)/scan_timing.txt
+set chains_open 0
+source $::env(FLOW_DIR)/checks.tcl
+
+write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def
+write_verilog [file rootname $::env(STAGE_OUTPUT)].v
