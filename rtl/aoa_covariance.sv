@@ -279,10 +279,14 @@ module aoa_covariance
     logic       odd;
     logic [2:0] position;
 
+    logic       present;
+
+    // Slots past the fifth tap carry no products, and their positions would index past the window
     assign odd = sample_delay[0] ^ offset[a][0];
     assign position = tap + 3'(odd);
-    assign selected[2*a] = tap_inside ? window_i[a][position] : 12'sd0;
-    assign selected[2*a+1] = tap_inside ? window_q[a][position] : 12'sd0;
+    assign present = tap_inside & (position <= 3'd5);
+    assign selected[2*a] = present ? window_i[a][position] : 12'sd0;
+    assign selected[2*a+1] = present ? window_q[a][position] : 12'sd0;
   end
 
   // PHASE
