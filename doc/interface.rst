@@ -231,7 +231,8 @@ the staging value.
      - ``STATUS``
      - read, write 1 to clear
      - 0
-     - 0 ``apply_busy``, 1 ``apply_deferred``, 2 ``write_refused`` (sticky, write 1 to clear), 3 ``core_default``
+     - 0 ``apply_busy``, 1 ``apply_deferred``, 2 ``write_refused`` (sticky, write 1 to clear), 3 ``core_default``;
+       bits 0, 1 and 3 are read only
    * - 0x03
      - ``FRAMES``
      - read
@@ -268,7 +269,8 @@ the staging value.
      - 0, -8192, -8192, -8192, -8192, 0
      - 15:0 signed row v of G
 
-Unused bits read as 0. ``STATUS`` bits 0 to 2 come from the ring domain. ``core_default``, ``FRAMES`` and
+Unused bits read as 0. ``apply_busy`` is 1 while a handshake is in flight or an apply is deferred, so it clears only
+once the last apply has reached the core. ``STATUS`` bits 0 to 2 come from the ring domain. ``core_default``, ``FRAMES`` and
 ``FRAME_ERRORS`` come from the core through the status transfer, so they lag the core by a few ring cycles. They are
 reset by ``rst_n`` in the core, and the ring's copies are reset by ``ring_rst_n`` and refreshed by the next transfer.
 

@@ -229,7 +229,8 @@ module aoa_ring_node
   // READ DATA
   always_comb begin
     read_value = {16{id_hit}} & BLOCK_ID;
-    read_value |= {16{status_hit}} & {12'd0, core_default_shadow, write_refused, apply_deferred, apply_busy};
+    // A deferred apply counts as busy, so software that waits for busy to clear also waits for it
+    read_value |= {16{status_hit}} & {12'd0, core_default_shadow, write_refused, apply_deferred, apply_busy | apply_deferred};
     read_value |= {16{frames_hit}} & frames_shadow;
     read_value |= {16{frame_errors_hit}} & frame_errors_shadow;
     read_value |= {16{threshold_hit}} & {2'd0, staging.noise_window, staging.peak_shift, staging.noise_factor};
