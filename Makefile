@@ -2,20 +2,23 @@ include flow/config.mk
 include tools/tools.mk
 
 PYTHON     ?= python3
+PYTHON_EXE ?= python3
 B          ?= build/flow
 REPORTS    := $(B)/reports
 SIGNOFF    ?= signoff
 SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v $(SIGNOFF))))/../sdc.tcl)
 
 export TOP RTL_FILES RTL_INCLUDE SDC_FUNC SDC_SHIFT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
-export RC_RULES DONT_USE_CELLS PNR_DONT_USE SYNTH_EFFORT THREADS SIGNOFF_SDC_HELPER
+export RC_RULES FILL_CELLS DONT_USE_CELLS PNR_DONT_USE SYNTH_EFFORT THREADS SIGNOFF_SDC_HELPER
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_SIZE PIN_CHANNEL MACRO_HALO STRAP_PITCH MACRO_STRAP_PITCH MESH_WIDTH MESH_PITCH BUMP_PITCH BUMP_SIZE SRAM_POWER_MW IR_VOLTAGE
 export SIGNAL_LAYERS CLOCK_LAYERS RESERVED_LAYERS RESERVED_EVERY SCAN_CHAINS SCAN_MAX_LENGTH RING_SCAN_CHAINS PLACE_DENSITY
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_CLUSTER_SIZE SRAM_CLOCK_OFFSET SRAM_LEAF_DELAY SRAM_LEAF_BUFFER
+export SRAM_LEAF_LAYERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 export FLOW_DIR := flow
 export REPORTS
 export SYNTH_LIBS := $(SLOW_LIBS)
 
-.PHONY: all synth synth-units floorplan pdn place_global scan place_detail equivalence image check-layout check-tests ci run \
+.PHONY: all synth synth-units floorplan pdn place_global scan place_detail cts route_global route_detail gds clock-figures equivalence image check-layout check-tests ci run \
   clean FORCE
 .DELETE_ON_ERROR:
 
@@ -107,6 +110,69 @@ $(B)/5_place_detail.odb: $(B)/place_detail.stamp
 
 place_detail: $(B)/5_place_detail.odb
 
+# CLOCK TREE AND REPAIR
+CTS_INPUTS := $(B)/5_place_detail.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_nets.tcl flow/padding.tcl flow/report.tcl \
+  flow/checks.tcl tools/tools.mk tools/layout_hooks.tcl
+$(B)/cts.stamp: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_LIMITS) \
+	  $(SRAM_CLOCK_OFFSET) $(SRAM_LEAF_DELAY) $(SRAM_LEAF_BUFFER) $(SRAM_LEAF_LAYERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+
+$(B)/6_cts.odb: $(B)/cts.stamp
+	STAGE_INPUT=$(B)/5_place_detail.odb STAGE_OUTPUT=$@ $(call layout,flow/cts.tcl,$(B)/cts.log)
+
+cts: $(B)/6_cts.odb
+
+# GLOBAL ROUTE
+ROUTE_GLOBAL_INPUTS := $(B)/6_cts.odb $(FLOW_SCRIPTS) flow/route_global.tcl flow/clock_nets.tcl flow/padding.tcl \
+  flow/report.tcl flow/checks.tcl tools/tools.mk tools/layout_hooks.tcl
+$(B)/route_global.stamp: $(ROUTE_GLOBAL_INPUTS) FORCE
+	$(call stamp,$(ROUTE_GLOBAL_INPUTS),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+
+$(B)/7_route_global.odb: $(B)/route_global.stamp
+	STAGE_INPUT=$(B)/6_cts.odb STAGE_OUTPUT=$@ $(call layout,flow/route_global.tcl,$(B)/route_global.log)
+
+route_global: $(B)/7_route_global.odb
+
+# DETAILED ROUTE, FILL AND EXTRACTION
+ROUTE_DETAIL_INPUTS := $(B)/7_route_global.odb $(FLOW_SCRIPTS) flow/route_detail.tcl flow/report.tcl flow/ir.tcl \
+  tools/tools.mk tools/layout_hooks.tcl
+$(B)/route_detail.stamp: $(ROUTE_DETAIL_INPUTS) FORCE
+	$(call stamp,$(ROUTE_DETAIL_INPUTS),$(FILL_CELLS) $(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(IR_VOLTAGE))
+
+$(B)/final.odb: $(B)/route_detail.stamp
+	STAGE_INPUT=$(B)/7_route_global.odb STAGE_OUTPUT=$@ $(call layout,flow/route_detail.tcl,$(B)/route_detail.log)
+
+route_detail: $(B)/final.odb
+
+# GDS
+# The routed DEF with the cells' layouts, in KLayout with the platform's technology and layer map.
+$(B)/final.gds: $(B)/final.odb scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(B)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $@.new > $(B)/gds.log 2>&1 || { tail -5 $(B)/gds.log; exit 1; }
+	mv $@.new $@
+	@tail -1 $(B)/gds.log
+
+gds: $(B)/final.gds
+
+# CLOCK FIGURES
+# Insertion delay, skew and the SRAMs' offset at each corner in each mode, in OpenROAD sessions of their own.
+CLOCK_DEF  ?= $(B)/final.def
+CLOCK_SPEF ?= $(B)/final_@CORNER@.spef
+$(REPORTS)/clock_figures.txt: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(REPORTS)
+	@for mode in func shift; do for corner in ss ff; do \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT=$(REPORTS)/clock_$${mode}_$${corner}.txt \
+	  CLOCK_SPEF=$(if $(CLOCK_SPEF),$(subst @CORNER@,$$corner,$(CLOCK_SPEF))) \
+	  openroad -exit scripts/clock_report.tcl > $(REPORTS)/clock_$${mode}_$${corner}.log 2>&1 & done; done; wait
+	@for mode in func shift; do for corner in ss ff; do test -s $(REPORTS)/clock_$${mode}_$${corner}.txt || \
+	  { tail -5 $(REPORTS)/clock_$${mode}_$${corner}.log; exit 1; }; done; done
+	cat $(REPORTS)/clock_func_ss.txt $(REPORTS)/clock_func_ff.txt $(REPORTS)/clock_shift_ss.txt \
+	  $(REPORTS)/clock_shift_ff.txt > $@
+
+clock-figures: $(REPORTS)/clock_figures.txt
+	@cat $<
+
 # EQUIVALENCE
 # The last netlist of the placement flow, stitched and repaired, is proved equal register by register to the RTL as
 # synthesis read it, with scan_en held low and the scan outputs left out of both.
@@ -123,7 +189,7 @@ equivalence: $(B)/eq/pass
 # Sign-off's source checks, the flow to a placed design with scan, its equivalence with the RTL, the early sign-off
 # run on the placed DEF, and the layout check; each step fails the run.
 ci:
-	$(SIGNOFF) run signoff/aoa.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/aoa.toml --only lock,design,bench,mutants
 	$(MAKE) place_detail
 	$(MAKE) equivalence
 	$(SIGNOFF) run signoff/aoa.toml --early $(B)/5_place_detail.def

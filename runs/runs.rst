@@ -1,0 +1,39 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the SS corner in function mode. Placement figures use
+ideal clocks and estimated wires. Area is the standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - stub-placement
+     - before the first commit
+     - detailed placement of a 19,600-cell stand-in
+     - +35
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - `power grid <power_grid.rst>`_
+   * - placement-1
+     - b538e32
+     - detailed placement, scan stitched
+     - +27.7
+     - 0
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 8,679 (scan cells, padded)
+     - `first placement <placement_1.rst>`_
