@@ -68,7 +68,8 @@
       "+test=handshake_sweep",
       "+test=framing",
       "+test=edges",
-      "+test=registers"
+      "+test=registers",
+      "+test=corners +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -363,3 +363,84 @@ Full scan, with chains of at most 600 flip-flops, one clock domain per chain, on
 Flip-flops are swapped to ``SDFH`` cells after the floorplan and stitched by location after global placement. ``SDFH`` has
 only an inverted output, so a chain inverts at each stage. The SRAM chip enables are held off while ``scan_en`` is high.
 Clock gates have ``scan_en`` as their test enable.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.4:1 whose area gives 52% utilization at the start. Utilization counts the standard cells
+after the scan swap, with one padding site on each side of every padded cell, plus the macros, over the core area.
+From the first full synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, scan-swapped and padded
+     - 8,658 um2
+   * - eight ``fakeram_256x64`` (16.72 x 42.0 um each)
+     - 5,618 um2
+   * - core area at 52%
+     - 27,453 um2
+   * - core, width x height
+     - 196.07 x 140.13 um (height rounded to whole rows)
+
+The eight macros stand in one row along the north edge of the core, as four pairs from west to east for antennas 0 to
+3, each pair centred on its quarter of the width. In a pair, bank 0 is mirrored (MY) with its pins on its east side and
+bank 1 is unmirrored (R0) with its pins on its west side, so both face a pin channel of 9 um. Macros sit on a 0.768 um
+grid, which keeps the supply straps over them aligned. The whole macro strip, from the core's north edge to one halo
+(1 um) below the macros and rounded down to a row, has no rows and carries a hard placement blockage, since the short
+rows of the channels would get no tap cells.
+
+The ingest pins run along the south edge from the west in antenna order, then ``clk`` and ``rst_n``, then the report
+pins on the east third, in the order of the pin list. The ring and scan pins are on the west edge, with the scan ports
+of the ring's chains (10 to 13) beside the ring pins.
+
+Clock tree
+----------
+
+``clk`` enters on the south edge between the two buses, and ``ring_clk`` on the west edge. Above the last buffer level
+the clock nets are routed on M5 to M7 only, and the tree is estimated with M5's resistance. The SRAM clock pins are
+driven by a leaf of their own at each channel mouth, which is clocked earlier than the registers' mean arrival, so
+that the 50 ps hold of the SRAM inputs is met at every corner with few buffers. Their read data has slack to spare. The
+clock gates cover the covariance, solver, search and sorter datapaths, the report entry buffer and the configuration
+copies, and every gate's enable is ORed with its domain's reset.
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pin rails. M5 straps run over the rows at a pitch of 2.304 um and over the macros at
+1.536 um, where they cross the macros' M4 supply stripes. An M8 and M9 mesh at a pitch of 5.376 um, with straps
+1.6 um wide, feeds the grid from the block's M9 pins. The chip's bumps are modelled as 16 um pads, with the pads of each
+net 50 um apart, and the feed points lie on the M9 straps under each pad.
+
+The limit is a static drop of 2% of 0.63 V, 12.6 mV, on each rail at the workload's power with 3 mW per SRAM. We
+budget 0.8% for the M8 and M9 mesh, 0.4% for the via stacks down to M5, and 0.8% for M5 and the rails. The SRAM row
+draws about 3 W/mm2, twice the block average, which is why the M5 pitch over the macros is the finer one.
+
+Technology rules
+----------------
+
+Three rules of the product's yield program tighten the kit. Each is applied by a flow script and checked on the
+routed database by a script of its own, and each must show zero violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - applied
+     - checked
+   * - Clock nets above the last buffer level route on M5 to M7 only.
+     - clock routing layers M5 to M7 in global and detailed routing
+     - every wire and via of a clock net that drives a clock buffer, a clock gate or a clock port lies on M5 to M7,
+       apart from the via stack from M5 down onto a cell or macro pin
+   * - One placement site of padding on each side of every cell with six or more signal pins, scan flip-flops
+       included.
+     - placement padding on the masters found by query, set again before each legalization
+     - no other cell, filler cells aside, lies within one site (0.054 um) of either side of such an instance
+       in its row
+   * - One track in four on M6 and M7 is reserved across the block for the chip's routing.
+     - routing obstructions over every fourth track of M6 and M7, drawn after the power grid
+     - no wire, via or pin shape of any net, supply nets included, overlaps a reserved track
+
+The hand-off LEF obstructs M6 and M7 only off the reserved tracks, so the chip can use them.

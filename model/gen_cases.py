@@ -49,6 +49,146 @@ def multipath_frames(rng, count, array, path_counts=(1, 2, 3, 4, 5), snr_range=(
     return frames
 
 
+# CORNER FRAMES
+
+CORNER_ARRAY = ((0.0, 0.0), (0.48, 0.02), (0.46, 0.47), (-0.01, 0.44))
+CORNER_OFFSETS = (-27, 22, -10, 31)
+CORNER_PHASE_ERRORS = (35.0, -80.0, 10.0, 65.0)
+SEARCH_TRIALS = 100000
+STEP = 1 << 16
+STEP_MARGIN = 128
+
+
+# A peak shift of 15 lets a path 45 dB under the strongest sample through, the only way to a five-tap energy
+# below 64. G describes the array at half its width, so that directions beyond 30 degrees of azimuth clamp.
+def corner_setup():
+    array = array_setup(CORNER_ARRAY, CORNER_OFFSETS, CORNER_PHASE_ERRORS,
+                        threshold=aoa_model.threshold_register(75, 15, 3))
+    config = array["config"]
+    geom_u, geom_v = channel.geometry_matrix(tuple((x / 2, y) for x, y in CORNER_ARRAY))
+    for k in range(len(aoa_model.PAIRS)):
+        config["G_U%d" % k] = geom_u[k] & 0xFFFF
+        config["G_V%d" % k] = geom_v[k] & 0xFFFF
+    for name in config:
+        if name.startswith(("G_", "CAL_")):
+            config[name] |= 1
+    return array
+
+
+def silent_frame():
+    return np.zeros((aoa_model.TAPS, aoa_model.ANTENNAS), dtype=complex)
+
+
+def place(taps, tap, samples, offsets=CORNER_OFFSETS):
+    """Samples of one aligned tap, one per antenna, written at their delayed source taps."""
+    for a, sample in enumerate(samples):
+        taps[tap + offsets[a], a] = sample
+
+
+def quantized(values):
+    return [complex(np.floor(value.real + 0.5), np.floor(value.imag + 0.5)) for value in values]
+
+
+def window_result(window, setting):
+    """Closure residual and the sums behind u and v of a path whose taps are window, at scale shift 0."""
+    samples = aoa_model.frame_samples([[0j] * aoa_model.ANTENNAS] * 2 + list(window))
+    cov = aoa_model.covariance(samples, (0,) * aoa_model.ANTENNAS, 2, 0)
+    unwrapped, residual = aoa_model.unwrap(aoa_model.pair_phases(cov, setting.cal_re, setting.cal_im))
+    u_sum = sum(g * phase for g, phase in zip(setting.geom_u, unwrapped))
+    v_sum = sum(g * phase for g, phase in zip(setting.geom_v, unwrapped))
+    return residual, u_sum, v_sum
+
+
+def search_window(rng, setting, make, accept):
+    for _ in range(SEARCH_TRIALS):
+        window = make(rng)
+        if accept(*window_result(window, setting)):
+            return window
+    raise RuntimeError("no corner path found in %d trials" % SEARCH_TRIALS)
+
+
+def plane_wave_tap(rng, amplitude=1400.0):
+    u, v = channel.direction(rng.uniform(-60.0, 60.0), rng.uniform(-45.0, 45.0))
+    carrier = rng.uniform(0.0, 2 * np.pi)
+    tap = [amplitude * np.exp(1j * (carrier + 2 * np.pi * (px * u + py * v) + np.radians(theta)))
+           for (px, py), theta in zip(CORNER_ARRAY, CORNER_PHASE_ERRORS)]
+    return [quantized(tap)]
+
+
+def scattered_tap(rng, amplitude=1400.0):
+    return [quantized(amplitude * np.exp(1j * rng.uniform(0.0, 2 * np.pi, aoa_model.ANTENNAS)))]
+
+
+def closure_pair(rng, amplitude=800.0):
+    """Two taps of real patterns whose covariance puts baseline (0,2) half a turn from the closure sum."""
+    jitter = rng.integers(-4, 5, (2, aoa_model.ANTENNAS, 2))
+    first = [complex(amplitude * base + i, q) for base, (i, q) in zip((2, 1, -1, 1), jitter[0])]
+    second = [complex(0.9 * amplitude * base + i, q) for base, (i, q) in zip((-1, 1, 2, 1), jitter[1])]
+    return [quantized(first), quantized(second)]
+
+
+def on_step(which, above):
+    """A path whose u or v sum lies within STEP_MARGIN above or below a multiple of 2^16, where one step moves
+    an angle."""
+    def accept(residual, *sums):
+        position = sums[which] % STEP
+        if (position >= STEP_MARGIN) if above else (position < STEP - STEP_MARGIN):
+            return False
+        direction = [value >> 16 for value in sums]
+        moved = list(direction)
+        moved[which] += -1 if above else 1
+        inside = max(abs(value) for value in direction) < aoa_model.DIRECTION_MAX
+        return inside and aoa_model.direction_angles(*direction) != aoa_model.direction_angles(*moved)
+    return accept
+
+
+def half_turn_closure(residual, u_sum, v_sum):
+    return residual == 32768
+
+
+def beyond_range(which, sign):
+    """A path whose u or v lies beyond the 16-bit range, where only the clamp keeps its angle."""
+    return lambda residual, *sums: sign * (sums[which] >> 16) > 2 * aoa_model.DIRECTION_MAX
+
+
+def crafted_frame(windows):
+    taps = silent_frame()
+    for tap, window in windows:
+        for index, samples in enumerate(window):
+            place(taps, tap + index, samples)
+    return taps
+
+
+def weak_frame(strong, weak_paths):
+    """Weak paths, in multiples of a unit, and one strong sample on antenna 0 at aligned tap 150, without noise."""
+    taps = silent_frame()
+    taps[150 + CORNER_OFFSETS[0], 0] = strong
+    for tap, unit, samples in weak_paths:
+        place(taps, tap, [complex(unit * i, unit * q) for i, q in samples])
+    return taps
+
+
+def threshold_probes(rng, taps, array, probes):
+    """Paths outside the noise window whose aligned power is the given multiple of the threshold of taps."""
+    setting = aoa_model.settings(array["config"])
+    stats = aoa_model.ingest_statistics(aoa_model.frame_samples(taps), setting.noise_window)
+    level = aoa_model.threshold(stats.peak_power, stats.noise_sum, setting.noise_factor, setting.peak_shift,
+                                setting.noise_window)
+    paths = [(tap, 16.0 * np.sqrt(ratio * level), rng.uniform(-40.0, 40.0), rng.uniform(-30.0, 30.0),
+              rng.uniform(0.0, 360.0)) for tap, ratio in probes]
+    return channel.synthesize(paths, rng, 0.0, positions=CORNER_ARRAY, antenna_delays=array["offsets"],
+                              phase_errors=array["phase_errors"])
+
+
+def ghost_frame(rng, array):
+    """One path, and on each antenna a sample beyond the aligned profile, near the end that its offset cuts off."""
+    taps = channel.synthesize([(100.0, 9000.0, 25.0, -15.0, 30.0)], rng, 0.0, positions=CORNER_ARRAY,
+                              antenna_delays=array["offsets"], phase_errors=array["phase_errors"])
+    for a, source in enumerate((500, 6, 506, 12)):
+        taps[source, a] = complex(4200, -3100)
+    return taps
+
+
 # CASES
 
 def case_workload():
@@ -124,6 +264,43 @@ def case_resets():
     return {"config": first["config"], "config_b": second["config"], "frames": frames, "alternatives": True}
 
 
+def case_corners():
+    rng = np.random.default_rng(808)
+    array = corner_setup()
+    setting = aoa_model.settings(array["config"])
+    frames = multipath_frames(rng, 4, array, path_counts=(2, 3, 4), snr_range=(24.0, 32.0))
+
+    # noise in the first half of the window only, and paths at 1.5 and 0.6 times the threshold
+    quiet = frame(rng, [(90.0, 9000.0, -30.0, 10.0, 0.0), (200.0, 6000.0, 40.0, -20.0, 120.0)], 25.0, array)
+    quiet[384:, :] = 0
+    frames.append(quiet + threshold_probes(rng, quiet, array, ((140.0, 1.5), (170.0, 0.6))))
+
+    # weak paths at scale shifts 4 and 5
+    # At shift 5 a part of 32 z + 16 has I >> 4 = 2 z + 1 but I >> 5 = z, so the energy stays under 32.
+    frames.append(weak_frame(16384, [(40, 16, ((3, 2), (2, -2), (-2, 3), (-2, -1))),
+                                     (80, 16, ((4, 2), (-3, 2), (2, -3), (1, 3)))]))
+    frames.append(weak_frame(-32768, [(40, 32, ((5.5, 0.5), (2.5, 0.5), (0.5, 0.5), (0.5, 0.5))),
+                                      (80, 32, ((6.5, 0.5), (-1, 0.5), (0.5, -1), (0.5, 0.5)))]))
+    frames.append(ghost_frame(rng, array))
+
+    # closure residual of half a turn, and clamped directions
+    for accepts in ((half_turn_closure, beyond_range(0, 1), beyond_range(0, -1), beyond_range(1, 1)),
+                    (half_turn_closure, beyond_range(1, -1))):
+        windows = []
+        for index, accept in enumerate(accepts):
+            make = closure_pair if accept is half_turn_closure else scattered_tap
+            windows.append((40 + 40 * index, search_window(rng, setting, make, accept)))
+        frames.append(crafted_frame(windows))
+
+    # u and v sums just above and just below a step, where the lowest bits of G show
+    for _ in range(2):
+        windows = []
+        for index, (which, above) in enumerate(((0, True), (1, True), (0, False), (1, False))):
+            windows.append((40 + 40 * index, search_window(rng, setting, plane_wave_tap, on_step(which, above))))
+        frames.append(crafted_frame(windows))
+    return {"config": array["config"], "frames": frames}
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -132,6 +309,7 @@ CASES = {
     "framing": case_framing,
     "edges": case_edges,
     "resets": case_resets,
+    "corners": case_corners,
 }
 
 
