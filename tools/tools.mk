@@ -15,3 +15,8 @@ prove = sed 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(foreach lib,$(2),'
 
 comma := ,
 space := $(subst ,, )
+
+# Limits of the layout tool's tree builder, which spends skew on timing unless it is bounded, and the procedures
+# that the layout scripts call for its own commands.
+export CTS_LIMITS   := -max_skew 30 -max_slew 50
+export LAYOUT_HOOKS := tools/layout_hooks.tcl

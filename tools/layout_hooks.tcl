@@ -1,0 +1,29 @@
+# LAYERS OF NETS
+proc keep_nets_on_layers {nets layers} {
+  if {[llength $nets]} {
+    set_net_routing -layers $layers [lmap net $nets { $net getName }]
+  }
+}
+
+# ROUTE CLEAN-UP
+# The layout tool's router leaves the last markers to a step of its own, which also opens rings of wire.
+proc finish_routing {} {
+  set left [finish_route]
+  set faults [check_wiring]
+  puts "router markers left: $left, wiring faults: $faults"
+  if {$left || $faults} {
+    error "routing ends with $left markers and $faults wiring faults"
+  }
+}
+
+# REPAIR AFTER ROUTING
+# The layout tool repairs on extracted wires in rounds, routes and extracts again, and takes back a round that loses.
+proc repair_after_route {rules setup_margin hold_margin design_args} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -route_args {-verbose 0} -design_args $design_args
+}
+
+# NET LAYERS
+proc report_net_layers {file} {
+  report_net_routing > $file
+}
