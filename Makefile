@@ -13,16 +13,16 @@ export RC_RULES FILL_CELLS DONT_USE_CELLS PNR_DONT_USE SYNTH_EFFORT THREADS SIGN
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_SIZE PIN_CHANNEL MACRO_HALO STRAP_PITCH MACRO_STRAP_PITCH MESH_WIDTH MESH_PITCH BUMP_PITCH BUMP_SIZE SRAM_POWER_MW IR_VOLTAGE
 export SIGNAL_LAYERS CLOCK_LAYERS RESERVED_LAYERS RESERVED_EVERY SCAN_CHAINS SCAN_MAX_LENGTH RING_SCAN_CHAINS PLACE_DENSITY
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_CLUSTER_SIZE SRAM_CLOCK_OFFSET SRAM_LEAF_DELAY SRAM_LEAF_BUFFER
-export SRAM_LEAF_LAYERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+export SRAM_LEAF_LAYERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN
 export FLOW_DIR := flow
 export REPORTS
 export SYNTH_LIBS := $(SLOW_LIBS)
 
-.PHONY: all synth synth-units floorplan pdn place_global scan place_detail cts route_global route_detail gds clock-figures equivalence image check-layout check-tests ci run \
+.PHONY: all synth synth-units floorplan pdn place_global scan place_detail cts route_global route_detail gds check-rules clock-figures equivalence image check-layout check-tests ci signoff run \
   clean FORCE
 .DELETE_ON_ERROR:
 
-all: place_detail image check-layout
+all: gds image check-layout check-rules clock-figures
 
 # STAMPS
 # A stage is redone when the content of its inputs or settings changes, not their dates.
@@ -149,16 +149,25 @@ route_detail: $(B)/final.odb
 $(B)/final.gds: $(B)/final.odb scripts/def_to_gds.py
 	$(PYTHON_EXE) scripts/def_to_gds.py --def $(B)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
-	  --out $@.new > $(B)/gds.log 2>&1 || { tail -5 $(B)/gds.log; exit 1; }
-	mv $@.new $@
+	  --out $(B)/final_new.gds > $(B)/gds.log 2>&1 || { tail -5 $(B)/gds.log; exit 1; }
+	mv $(B)/final_new.gds $@
 	@tail -1 $(B)/gds.log
 
 gds: $(B)/final.gds
 
+# TECHNOLOGY RULES
+# Clock trunk layers, padding and the reserved tracks, on the routed DEF, with the SLVT share and utilization.
+$(REPORTS)/rule_check.txt: $(B)/final.odb scripts/check_rules.py scripts/check_layout.py flow/config.mk
+	openroad -python -exit scripts/check_rules.py --def $(B)/final.def > $@.new 2>&1 || { grep -v "^\[" $@.new; exit 1; }
+	mv $@.new $@
+	@grep -v "^\[" $@
+
+check-rules: $(REPORTS)/rule_check.txt
+
 # CLOCK FIGURES
 # Insertion delay, skew and the SRAMs' offset at each corner in each mode, in OpenROAD sessions of their own.
 CLOCK_DEF  ?= $(B)/final.def
-CLOCK_SPEF ?= $(B)/final_@CORNER@.spef
+CLOCK_SPEF ?= $(B)/final.spef
 $(REPORTS)/clock_figures.txt: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	@mkdir -p $(REPORTS)
 	@for mode in func shift; do for corner in ss ff; do \
@@ -197,10 +206,12 @@ ci:
 
 
 # PICTURE
-runs/layout.png: $(B)/5_place_detail.odb flow/image.tcl
+# Cells need 0.2 um a pixel to show, and a palette keeps the file small.
+runs/layout.png: $(B)/final.odb flow/image.tcl scripts/png_palette.py
 	@mkdir -p runs
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(B)/5_place_detail.def IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(B)/final.def IMAGE_FILE=$(abspath $(B))/layout.png IMAGE_RESOLUTION=0.2 \
 	  openroad -exit flow/image.tcl > $(B)/image.log 2>&1 || { tail -20 $(B)/image.log; exit 1; }
+	$(PYTHON_EXE) scripts/png_palette.py $(B)/layout.png $@
 
 image: runs/layout.png
 
@@ -216,7 +227,7 @@ check-layout: $(REPORTS)/layout_check.txt
 
 # CHECKS SEEN FAILING
 # Each own check runs once on a damaged input and must fail with the fault it was given.
-check-tests: $(B)/5_place_detail.odb $(B)/3_place_global.odb
+check-tests: $(B)/5_place_detail.odb $(B)/3_place_global.odb $(B)/final.odb
 	$(PYTHON) scripts/damage_layout.py $(B)/5_place_detail.def $(B)/damaged.def
 	! openroad -python -exit scripts/check_layout.py --def $(B)/damaged.def > $(B)/damaged_check.txt 2>&1
 	grep -q "u_sram_b1_a2.*turned MX" $(B)/damaged_check.txt
@@ -230,6 +241,11 @@ check-tests: $(B)/5_place_detail.odb $(B)/3_place_global.odb
 	printf 'source flow/load.tcl\nset block [ord::get_db_block]\nset chains_open 0\nsource flow/checks.tcl\n' > $(B)/unstitched.tcl
 	! STAGE_OUTPUT=$(B)/run.odb STAGE_INPUT=$(B)/3_place_global.odb $(call layout,$(B)/unstitched.tcl,$(B)/unstitched.log)
 	grep -q "unconstrained or unclocked: .*/SI" $(B)/unstitched.log
+	$(PYTHON) scripts/damage_rules.py $(B)/final.def $(B)/damaged_route.def
+	! openroad -python -exit scripts/check_rules.py --def $(B)/damaged_route.def > $(B)/damaged_rules.txt 2>&1
+	grep -q "clock trunk net clk has M4 at (19" $(B)/damaged_rules.txt
+	grep -q "wire shapes on reserved tracks, the first of clk on M6" $(B)/damaged_rules.txt
+	grep -q "SDFH.*has 0 dbu free on its left" $(B)/damaged_rules.txt
 	@echo "every own check failed on its damaged input"
 
 # A script of one's own in the setting of a stage, for study: make run SCRIPT=x.tcl STAGE_INPUT=$(B)/2_pdn.odb
@@ -240,3 +256,15 @@ clean:
 	rm -rf $(B)
 
 FORCE:
+
+# SIGN-OFF
+# The layout from whatever the build folder lacks to GDS and views, the project's own checks, then the sign-off
+# command on every check. An empty build folder rebuilds everything from the committed files.
+signoff:
+	$(MAKE) gds image check-layout check-rules clock-figures check-tests
+	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault
+	$(MAKE) views check-views-lef-fault
+	$(SIGNOFF) run signoff/aoa.toml
+
+include tools/sim.mk
+include tools/views.mk

@@ -49,6 +49,13 @@ CLOCK_LAYERS     := M5-M7
 RESERVED_LAYERS  := M6 M7
 RESERVED_EVERY   := 4
 
+# FILL AND GDS
+# Plain fillers only: decap cells put in after routing can break spacing to the wires.
+FILL_CELLS       := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+CELL_GDS         := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The SRAM has no layout in the kit and stays a black box.
+GDS_ALLOW_EMPTY  := fakeram.*
+
 # SCAN
 SCAN_CHAINS      := 24
 SCAN_MAX_LENGTH  := 600
@@ -57,6 +64,25 @@ RING_SCAN_CHAINS := 10 11 12 13
 # PLACEMENT
 PLACE_DENSITY    ?= 0.62
 THREADS          ?= 8
+
+# CLOCK TREE
+# Clock buffers are LVT, for a shorter insertion delay than RVT's.
+CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
+CTS_LEAF_BUFFER  := BUFx4_ASAP7_75t_L
+CTS_CLUSTER_SIZE := 32
+# The SRAMs are clocked this much (ps, slow corner) before the registers' mean, by a leaf of their own.
+SRAM_CLOCK_OFFSET := 80
+SRAM_LEAF_DELAY  := 40
+SRAM_LEAF_BUFFER := BUFx12f_ASAP7_75t_L
+SRAM_LEAF_LAYERS := M7
+
+# TIMING REPAIR
+SETUP_SLACK_MARGIN := 5
+HOLD_SLACK_MARGIN  := 5
+# A little slew and load in hand for the difference between the flow's extraction and sign-off's.
+SLEW_MARGIN        := 5
+CAP_MARGIN         := 5
 
 # POWER GRID
 # Strap pitches are whole periods of the reserved tracks (0.256 um), so every via stack finds a free track.

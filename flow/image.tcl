@@ -19,4 +19,16 @@ foreach net {VDD VSS} {
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
+
+# Signal wires would hide the cells, and fillers would grey out every row, so both go too.
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)

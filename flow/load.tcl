@@ -25,11 +25,14 @@ if {$::env(STAGE_INPUT) ne ""} {
   link_design $::env(TOP)
 }
 # A constraint that names nothing stops the flow, since it would silently leave paths untimed.
-with_output_to_variable constraint_messages { read_sdc $::env(SDC_FUNC) }
-puts -nonewline $constraint_messages
-if {[regexp -line {^.*(not found|does nothing).*$} $constraint_messages unmatched]} {
-  error "constraints: $unmatched"
+proc read_constraints {} {
+  with_output_to_variable messages { read_sdc $::env(SDC_FUNC) }
+  puts -nonewline $messages
+  if {[regexp -line {^.*(not found|does nothing).*$} $messages unmatched]} {
+    error "constraints: $unmatched"
+  }
 }
+read_constraints
 
 # PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -56,10 +56,38 @@ add_pdn_connect -grid sram -layers {M5 M8} -ongrid {M6 M7} -min_width_layers {M6
 
 pdngen
 
+
 # RESERVED TRACKS
 # The obstructions come after the grid, which pdngen would otherwise refuse to stack through; the grid was laid
 # off them above, and the check below holds it to that.
 source $::env(FLOW_DIR)/reserved_tracks.tcl
+
+# V7 ENCLOSURE
+# The pads follow the removal of stacks on reserved tracks, so none is left without its vias.
+# The kit's via rule from M7 to M8 has no M7 enclosure, so the ends of each cut column stand flush with the M7 pad,
+# and the deck wants 11 nm on two opposite sides (V7.M7.EN.1). Each column gets an M7 pad 11 nm longer at both
+# ends, along its own track.
+set m7 [$tech findLayer M7]
+set pads 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set columns {}
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set cuts [lmap part [$box getViaBoxes] { expr {[[$part getTechLayer] getName] eq "V7" ? $part : [continue]} }]
+      if {![llength $cuts]} continue
+      lappend columns [list [tcl::mathfunc::min {*}[lmap cut $cuts { $cut xMin }]] \
+        [expr {[tcl::mathfunc::min {*}[lmap cut $cuts { $cut yMin }]] - 11}] \
+        [tcl::mathfunc::max {*}[lmap cut $cuts { $cut xMax }]] \
+        [expr {[tcl::mathfunc::max {*}[lmap cut $cuts { $cut yMax }]] + 11}]]
+    }
+    foreach column $columns {
+      odb::dbSBox_create $swire $m7 {*}$column STRIPE
+      incr pads
+    }
+  }
+}
+puts "M7 pads under V7 columns: $pads"
 
 source $::env(FLOW_DIR)/ir.tcl
 

@@ -5,6 +5,8 @@ proc report_stage_timing {name} {
   set out [open $file w]
   puts $out [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $out [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $out [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts $out [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
   puts $out [format "%-8s %-6s %-60s %s" slack depth startpoint endpoint]
   foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
     set cells {}
@@ -20,4 +22,5 @@ proc report_stage_timing {name} {
   }
   close $out
   report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $file
 }

@@ -1,0 +1,156 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/padding.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/clock_nets.tcl
+source $::env(LAYOUT_HOOKS)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The SRAMs are clocked early by a set offset, which the tree builder has no setting for, so their clock pins come
+# off for the tree and get a leaf each after it.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set pin [$inst findITerm clk]
+  lappend srams [list $inst [$pin getNet]]
+  $pin disconnect
+}
+
+# CLOCK TREES
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_LIMITS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SMALL CLOCKS
+# A clock net that drives registers straight from its port or from a clock gate, as the builder may leave a clock of
+# ten registers or fewer, gets a buffer of its own, so every register sits behind a tree.
+lassign [clock_network $block {clk ring_clk}] trunk leaves
+set small 0
+foreach net $leaves {
+  set driver [$net getFirstDriverTerm]
+  if {[llength [$net getBTerms]] || [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+    insert_buffer -net [$net getName] -buffer_cell $::env(CTS_LEAF_BUFFER) -buffer_name clock_small -net_name clock_small
+    incr small
+  }
+}
+puts "clock nets buffered behind a port or gate: $small"
+
+# SRAM CLOCK LEAVES
+# Each SRAM gets a leaf buffer at its channel mouth, fed from a net of the free tree near it, so that its clock pin
+# comes SRAM_CLOCK_OFFSET before the registers' mean at the slow corner. A leaf that comes late is fed one level
+# higher up. The early clock meets the SRAMs' 50 ps input hold at the fast corner with few hold buffers, and their
+# read data has the slack to give.
+lassign [clock_network $block clk 0] trunk leaves
+set register_arrivals {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} continue
+  lappend register_arrivals [get_property $pin arrival_max_rise]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set target [expr {$register_mean - $::env(SRAM_CLOCK_OFFSET)}]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set strip_bottom [tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] yMax }]]
+set leaf_master [[ord::get_db] findMaster $::env(SRAM_LEAF_BUFFER)]
+
+proc driver_pin {net} {
+  set driver [$net getFirstDriverTerm]
+  get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+
+set sram_leaves {}
+set fed {}
+foreach entry $srams {
+  lassign $entry sram old_net
+  regexp {u_sram_b(\d)_a(\d)} [$sram getName] -> bank antenna
+  set box [$sram getBBox]
+  set channel_x [expr {$bank == 0 ? [$box xMax] : [$box xMin]}]
+  set mouth_x [expr {$channel_x + ($bank == 0 ? 1 : -1) * 2 * $dbu}]
+  set mouth_y [expr {$strip_bottom - $row_height}]
+  set best ""
+  foreach net $trunk {
+    if {[llength [$net getBTerms]]} continue
+    set driver_box [[[$net getFirstDriverTerm] getInst] getBBox]
+    set distance [expr {(abs([$driver_box xMin] - $mouth_x) + abs([$driver_box yMin] - $mouth_y)) / double($dbu)}]
+    set arrival [get_property [driver_pin $net] arrival_max_rise]
+    set cost [expr {abs($arrival + $::env(SRAM_LEAF_DELAY) - $target) + $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net]
+    }
+  }
+  set name "[$sram getName]_clock_leaf"
+  set leaf [odb::dbInst_create $block $leaf_master $name]
+  $leaf setLocation [expr {$mouth_x - ($bank == 0 ? 0 : [$leaf_master getWidth])}] $mouth_y
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block "${name}_net"]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect [lindex $best 1]
+  [$leaf findITerm Y] connect $leaf_net
+  [$sram findITerm clk] connect $leaf_net
+  if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+    odb::dbNet_destroy $old_net
+  }
+  lappend sram_leaves $leaf_net
+  dict set fed $sram $leaf
+}
+global_connect
+apply_padding
+detailed_placement
+
+set report [open $::env(REPORTS)/cts_sram_clock.txt w]
+puts $report [format "registers' mean at the slow corner %.1f ps, SRAM target %.1f ps" $register_mean $target]
+dict for {sram leaf} $fed {
+  set input [$leaf findITerm A]
+  for {set step 0} {$step < 4} {incr step} {
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins "[$sram getName]/clk"] arrival_max_rise]
+    set feed [$input getNet]
+    set driver [[$feed getFirstDriverTerm] getInst]
+    set upper [[lindex [clock_passes $driver] 0] getNet]
+    if {$arrival <= $target + 5 || [llength [$upper getBTerms]]} break
+    $input disconnect
+    $input connect $upper
+  }
+  puts $report [format "%-40s fed from %-24s clock at %.1f ps, %.1f ps before the registers' mean" [$sram getName] \
+    [$feed getName] $arrival [expr {$register_mean - $arrival}]]
+}
+close $report
+keep_nets_on_layers $sram_leaves $::env(SRAM_LEAF_LAYERS)
+estimate_parasitics -placement
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets now count from the registers' mean arrival, which the constraints take once the tree is built.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing cts_before_repair
+
+# REPAIR
+# Both corners are loaded, so hold is repaired at the fast one while setup is kept at the slow one.
+
+# The scan enable's nets are constant under case analysis, and the repair leaves constant nets alone while sign-off
+# still holds them to their slew limit, so the case analysis is lifted while limits are repaired.
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+apply_padding
+detailed_placement
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+apply_padding
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_timing cts
+report_clock_skew > $::env(REPORTS)/cts_clock.txt
+report_clock_skew -hold >> $::env(REPORTS)/cts_clock.txt
+report_clock_latency >> $::env(REPORTS)/cts_clock.txt
+set chains_open 0
+source $::env(FLOW_DIR)/checks.tcl
+
+write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def
+write_verilog [file rootname $::env(STAGE_OUTPUT)].v
