@@ -37,3 +37,33 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - not run
      - 8,679 (scan cells, padded)
      - `first placement <placement_1.rst>`_
+   * - route-7
+     - 6a07881
+     - detailed route, extracted, GDS
+     - +28.0
+     - 0
+     - +7.3
+     - 0
+     - 0 (router)
+     - 8,533
+     - `clock tree and routing <route_1.rst>`_
+   * - signoff-1
+     - 6a07881 less its grid and slew fixes
+     - whole sign-off, failed
+     - +35.4
+     - 0
+     - +7.7
+     - 0
+     - 178 (V7.M7.EN.1)
+     - 8,557
+     - `first sign-off runs <signoff_1.rst>`_
+   * - signoff-3
+     - 6a07881
+     - whole sign-off, SIGNOFF PASS
+     - +32.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 8,533
+     - `first sign-off runs <signoff_1.rst>`_
