@@ -198,7 +198,7 @@ equivalence: $(B)/eq/pass
 # Sign-off's source checks, the flow to a placed design with scan, its equivalence with the RTL, the early sign-off
 # run on the placed DEF, and the layout check; each step fails the run.
 ci:
-	$(SIGNOFF) run signoff/aoa.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/aoa.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place_detail
 	$(MAKE) equivalence
 	$(SIGNOFF) run signoff/aoa.toml --early $(B)/5_place_detail.def

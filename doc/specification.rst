@@ -364,6 +364,26 @@ Flip-flops are swapped to ``SDFH`` cells after the floorplan and stitched by loc
 only an inverted output, so a chain inverts at each stage. The SRAM chip enables are held off while ``scan_en`` is high.
 Clock gates have ``scan_en`` as their test enable.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0e6dcf2, and the outline with it. Later RTL changes need a reason from a report, a review
+or a failing test, and are listed here.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - core
+     - 196.074 x 140.130 um, from (1.080, 1.080)
+   * - die
+     - 198.234 x 142.290 um, 28,207 um2
+   * - aspect ratio of the core
+     - 1.399:1
+   * - starting utilization, as defined below
+     - 52.0%
+
 Floorplan
 ---------
 

@@ -2,66 +2,71 @@
 
 Viseu-AOA is the downlink angle-of-arrival processor for NR positioning reference signals in a four-antenna handset
 modem. It takes the 512-tap channel impulse responses of four antennas, finds the first path and the three strongest
-later peaks, and reports delay, azimuth, elevation and quality for each. It is one flat block on ASAP7 at 1.0 GHz at
-SS, with about 51,000 placed cells and eight 256x64 SRAMs.
+later peaks, and reports delay, azimuth, elevation, power and quality for each. It is one flat block on ASAP7 at
+1.0 GHz at SS, with about 54,000 placed cells and eight 256x64 SRAMs.
 
 ![layout](runs/layout.png)
 
-The block is not signed off yet. The layout has been taken through placement with scan; the clock tree, routing and
-sign-off runs are the open work, listed below.
+The routed block gives SIGNOFF PASS in a whole run of the sign-off command with the three technology rules in force,
+and the project's own checks pass on it. The RTL is frozen at commit 0e6dcf2.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | placed WNS +27.7 ps, ideal clocks | placement-1 (b538e32) |
-| throughput | 512 cycles per measurement | 512 | bench workload (0e6dcf2) |
-| latency, last tap to last report word | at most 600 cycles | 432 | bench workload (0e6dcf2) |
-| placed cells | about 50,000 | 51,217 | placement-1 (b538e32) |
-| outline | 1.4:1 from 52% | 196.18 x 140.13 um, 52.0% | placement-1 (b538e32) |
-| scan chains | at most 600 flip-flops | 24 chains, at most 505 | placement-1 (b538e32) |
-| SLVT share | at most 25% of cells | 4.5% | placement-1 (b538e32) |
-| static drop | at most 2% per rail | 0.92% VDD, 0.77% VSS (flow estimate, placed) | placement-1 (b538e32) |
-| hold at SS and FF | closed | not run | |
-| technology rules in the routed database | zero violations | not run | |
-| sign-off | SIGNOFF PASS | not run | |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +32.4 ps, extracted | signoff-3 (6a07881) |
+| hold at SS and FF | closed | +23.2 ps at SS, +7.2 ps at FF | signoff-3 (6a07881) |
+| scan shift at 100 MHz | closed | setup +787 ps, hold +7.2 ps | signoff-3 (6a07881) |
+| throughput | 512 cycles per measurement | 512 | signoff-3 bench (6a07881) |
+| latency, last tap to last report word | at most 600 cycles | 432 | signoff-3 bench (6a07881) |
+| placed cells | about 50,000 | 53,785 | signoff-3 (6a07881) |
+| outline | 1.4:1 from 52% | 196.074 x 140.130 um core, 51.7% routed | route-7 (6a07881) |
+| scan chains | at most 600 flip-flops | 24 chains, at most 505, all flushed | route-7 (6a07881) |
+| SLVT share | at most 25% of cells | 4.0% | route-7 (6a07881) |
+| static drop | at most 2% per rail | 0.54% (3.8 mV) | signoff-3 (6a07881) |
+| technology rules in the routed database | zero violations | 0 on each rule | route-7 (6a07881) |
+| DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | signoff-3 (6a07881) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-3 (6a07881) |
 
-The run records are in [runs/](runs/runs.rst).
+The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded figures.
 
 ## Contents
 
 | folder | what |
 |---|---|
-| `doc/` | specification, interface specification, pin list, integration notes, design review |
+| `doc/` | specification, interface specification, pin list, integration notes, design review, verification |
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/` | model tests and the generated cases (`tests/cases/`) |
-| `tb/` | self-checking testbench and the four-state reset bench |
+| `tb/` | self-checking testbench, the four-state reset bench and the scan shift bench |
 | `constraints/` | SDC for the function and scan shift modes |
 | `flow/` | layout stages (OpenROAD commands) and their settings |
-| `scripts/` | the project's own layout and scan checks |
-| `signoff/` | sign-off configuration, the locked limits and the list of open items |
+| `scripts/` | the project's own layout, rule, scan and view checks |
+| `signoff/` | sign-off configuration and the locked limits |
 | `tools/` | the synthesis, layout, simulation and equivalence tools: commands, scripts and versions |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, recorded sign-off figures and the layout picture |
 
 ## Building and testing
 
-The machine needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator, Python 3.11 with
-NumPy, the tools listed in [tools/README.rst](tools/README.rst), and the `signoff` command, which is the project's
-sign-off.
+The machine needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, KLayout with its Python module
+(`$PYTHON_EXE`), Verilator, Python 3.11 with NumPy, the tools listed in [tools/README.rst](tools/README.rst), and the
+`signoff` command, which is the project's sign-off.
 
-- `make ci` is the test command. It runs the sign-off source checks (lock, design, bench and mutants), the flow through
-  placement with its stage checks, the equivalence proof of the placed netlist, the early sign-off on the placed
-  design and the layout check. `.ci/run` installs what it needs and calls it.
-- `make place_detail` builds the layout through placement in `build/flow`.
+- `make ci` is the test command, and `.ci/run` installs what it needs and calls it. It runs the sign-off source checks
+  (lock, design, bench, coverage and mutants), the flow with its stage checks, the equivalence proof of the placed
+  netlist with the RTL, the early sign-off on the placed design, and the layout and rule checks with their fault runs.
+- `make signoff` builds the block to GDS and its hand-off views, runs every own check, and runs the sign-off command
+  on every check. It runs outside CI and takes about 20 minutes.
+- `make views` writes the hand-off views into `build/views/`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS.
 - `python3 model/gen_cases.py` regenerates `tests/cases/`, and
   `python3 -m unittest discover -s tests -p 'test_model_*.py'` runs the model tests.
 
-`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes.
+`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes, so an empty
+build folder rebuilds every result from the committed files.
 
 ## Open items
 
-- Clock tree, hold repair at SS and FF, routing, GDS and the hand-off views are not built yet.
-- No whole sign-off run has been made, so timing with extracted parasitics, DRC, LVS and the drop at the workload's
-  power are unmeasured.
-- RTL freeze is not declared; coverage joins CI at RTL freeze.
+- The SRAM clocks arrive 84 to 117 ps before the registers' mean at SS against an aim of 80 ps, because moving a leaf
+  by one tree level shifts it by about 40 ps. Their hold and read paths pass.
+- The SRAM has a typical timing view only, so every figure on an SRAM path is an estimate with a 10% derate.
+- Sign-off's DRC runs on 60 of the die's 300 windows.
