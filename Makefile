@@ -134,8 +134,8 @@ $(B)/7_route_global.odb: $(B)/route_global.stamp
 route_global: $(B)/7_route_global.odb
 
 # DETAILED ROUTE, FILL AND EXTRACTION
-ROUTE_DETAIL_INPUTS := $(B)/7_route_global.odb $(FLOW_SCRIPTS) flow/route_detail.tcl flow/report.tcl flow/ir.tcl \
-  tools/tools.mk tools/layout_hooks.tcl
+ROUTE_DETAIL_INPUTS := $(B)/7_route_global.odb $(FLOW_SCRIPTS) flow/route_detail.tcl flow/padding.tcl flow/report.tcl \
+  flow/ir.tcl tools/tools.mk tools/layout_hooks.tcl
 $(B)/route_detail.stamp: $(ROUTE_DETAIL_INPUTS) FORCE
 	$(call stamp,$(ROUTE_DETAIL_INPUTS),$(FILL_CELLS) $(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(IR_VOLTAGE))
 
@@ -156,9 +156,11 @@ $(B)/final.gds: $(B)/final.odb scripts/def_to_gds.py
 gds: $(B)/final.gds
 
 # TECHNOLOGY RULES
-# Clock trunk layers, padding and the reserved tracks, on the routed DEF, with the SLVT share and utilization.
+# Clock trunk layers, padding and the reserved tracks, on the routed DEF, with the SLVT share and utilization. The
+# report shows 20 faults of a check, rule_faults.txt all of them.
 $(REPORTS)/rule_check.txt: $(B)/final.odb scripts/check_rules.py scripts/check_layout.py flow/config.mk
-	openroad -python -exit scripts/check_rules.py --def $(B)/final.def > $@.new 2>&1 || { grep -v "^\[" $@.new; exit 1; }
+	openroad -python -exit scripts/check_rules.py --def $(B)/final.def --faults $(REPORTS)/rule_faults.txt > $@.new 2>&1 || \
+	  { grep -v "^\[" $@.new; exit 1; }
 	mv $@.new $@
 	@grep -v "^\[" $@
 
@@ -245,6 +247,9 @@ check-tests: $(B)/5_place_detail.odb $(B)/3_place_global.odb $(B)/final.odb
 	! openroad -python -exit scripts/check_rules.py --def $(B)/damaged_route.def > $(B)/damaged_rules.txt 2>&1
 	grep -q "clock trunk net clk has M4 at (19" $(B)/damaged_rules.txt
 	grep -q "wire shapes on reserved tracks, the first of clk on M6" $(B)/damaged_rules.txt
+	grep -q "supply of VDD on M6 at .*, 21 nm from the wire on the reserved track at y = .*, where the spacing rule asks 72 nm" \
+	  $(B)/damaged_rules.txt
+	grep -q "wire shapes within spacing of reserved tracks, the first of clk on M7" $(B)/damaged_rules.txt
 	grep -q "SDFH.*has 0 dbu free on its left" $(B)/damaged_rules.txt
 	@echo "every own check failed on its damaged input"
 

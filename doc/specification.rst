@@ -424,7 +424,7 @@ the clock nets are routed on M5 to M7 only, and the tree is estimated with M5's 
 driven by a BUFx12f leaf of their own at each channel mouth, fed from the ungated tree and aimed at 80 ps before the
 registers' mean arrival at SS, so that the 50 ps hold of the SRAM inputs is met at every corner with few buffers. Their
 read data has slack to spare. A leaf that arrives late is moved up one tree level, which shifts it by about 40 ps, so
-the offsets come out between 80 and 120 ps at SS and about half that at FF. The
+the offsets come out between 80 and 125 ps at SS and about half that at FF. The
 clock gates cover the covariance, solver, search and sorter datapaths, the report entry buffer and the configuration
 copies, and every gate's enable is ORed with its domain's reset.
 
@@ -462,7 +462,9 @@ routed database by a script of its own, and each must show zero violations.
      - no other cell, filler cells aside, lies within one site (0.054 um) of either side of such an instance
        in its row
    * - One track in four on M6 and M7 is reserved across the block for the chip's routing.
-     - routing obstructions over every fourth track of M6 and M7, drawn after the power grid
-     - no wire, via or pin shape of any net, supply nets included, overlaps a reserved track
+     - supply via stacks on the free track midway between two reserved ones, and routing obstructions over every
+       fourth track of M6 and M7, drawn after the power grid
+     - no wire, via or pin shape of any net, supply nets included, lies closer to a wire of minimum width on a
+       reserved track than the technology LEF's spacing for the pair, which depends on the shape's width
 
 The hand-off LEF obstructs M6 and M7 only off the reserved tracks, so the chip can use them.

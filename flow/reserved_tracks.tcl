@@ -11,24 +11,35 @@ foreach layer_name $::env(RESERVED_LAYERS) {
   }
 }
 
-proc on_reserved {reserved layer_name x0 y0 x1 y1} {
+# A shape keeps from a wire of minimum width on a reserved track the technology LEF's spacing for the pair, which
+# grows with the shape's width (72 nm on M6 and M7 beside a shape over 32 nm wide).
+proc track_spacing {layer width run} {
+  if {[$layer hasV55SpacingRules]} {
+    return [$layer findV55Spacing [expr {max($width, [$layer getWidth])}] $run]
+  }
+  return [$layer getSpacing]
+}
+
+proc near_reserved {reserved layer_name x0 y0 x1 y1} {
   if {![dict exists $reserved $layer_name]} {
     return 0
   }
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set half [expr {[$layer getWidth] / 2}]
-  lassign [expr {[$layer getDirection] eq "HORIZONTAL" ? [list $y0 $y1] : [list $x0 $x1]}] low high
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  lassign [expr {$horizontal ? [list $y0 $y1] : [list $x0 $x1]}] low high
+  set need [track_spacing $layer [expr {min($x1 - $x0, $y1 - $y0)}] [expr {$horizontal ? $x1 - $x0 : $y1 - $y0}]]
   foreach track [dict get $reserved $layer_name] {
-    if {$track + $half > $low && $track - $half < $high} {
+    if {$track + $half + $need > $low && $track - $half - $need < $high} {
       return 1
     }
   }
   return 0
 }
 
-# STACKS ON RESERVED TRACKS
-# Where a strap is cut short at the macro strip, pdngen may land a stack on a reserved track. Such a stack goes whole,
-# every via that holds its centre, and the stacks beside it carry the current.
+# STACKS BESIDE RESERVED TRACKS
+# Where a strap is cut short at the macro strip, pdngen may land a stack on a reserved track or beside one. Such a
+# stack goes whole, every via that holds its centre, and the stacks beside it carry the current.
 set removed 0
 foreach net {VDD VSS} {
   set centres {}
@@ -36,7 +47,7 @@ foreach net {VDD VSS} {
     foreach box [$swire getWires] {
       if {![$box isVia]} continue
       foreach part [$box getViaBoxes] {
-        if {[on_reserved $reserved [[$part getTechLayer] getName] [$part xMin] [$part yMin] [$part xMax] [$part yMax]]} {
+        if {[near_reserved $reserved [[$part getTechLayer] getName] [$part xMin] [$part yMin] [$part xMax] [$part yMax]]} {
           lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
           break
         }
@@ -59,7 +70,7 @@ foreach net {VDD VSS} {
     }
   }
 }
-puts "removed $removed supply vias on reserved tracks"
+puts "removed $removed supply vias on or beside reserved tracks"
 
 # OBSTRUCTIONS
 dict for {layer_name tracks} $reserved {
@@ -76,14 +87,14 @@ dict for {layer_name tracks} $reserved {
 }
 
 # CHECK
-# No supply shape or pin may be left on a reserved track.
+# No supply shape or pin may be left on a reserved track or within spacing of one.
 set touching 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set parts [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
       foreach part $parts {
-        if {[on_reserved $reserved [[$part getTechLayer] getName] [$part xMin] [$part yMin] [$part xMax] [$part yMax]]} {
+        if {[near_reserved $reserved [[$part getTechLayer] getName] [$part xMin] [$part yMin] [$part xMax] [$part yMax]]} {
           incr touching
         }
       }
@@ -93,12 +104,12 @@ foreach net [$block getNets] {
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[on_reserved $reserved [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      if {[near_reserved $reserved [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
         incr touching
       }
     }
   }
 }
 if {$touching} {
-  error "$touching supply or pin shapes lie on reserved tracks"
+  error "$touching supply or pin shapes lie on or beside reserved tracks"
 }

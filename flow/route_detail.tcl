@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/padding.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(LAYOUT_HOOKS)
 set block [ord::get_db_block]
@@ -13,11 +14,13 @@ detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
 finish_routing
 
 # REPAIR ON EXTRACTED WIRES
-# Setup and hold are repaired on the extracted routes at both corners, and the changed nets are routed again.
+# Setup and hold are repaired on the extracted routes at both corners, and the changed nets are routed again. The
+# repair legalizes the cells it adds, so the padding is set for it as for every other legalization.
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef [file rootname $::env(STAGE_OUTPUT)]_routed.spef
 read_spef [file rootname $::env(STAGE_OUTPUT)]_routed.spef
 report_stage_timing route_detail_before_repair
+apply_padding
 repair_after_route $::env(RC_RULES) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) \
   [list -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
 finish_routing

@@ -1,4 +1,5 @@
 import argparse
+import bisect
 import os
 import re
 import sys
@@ -23,6 +24,10 @@ def load(def_path):
 
 def microns(block, value):
     return value / block.getDbUnitsPerMicron()
+
+
+def nanometres(block, value):
+    return f"{1000 * value / block.getDbUnitsPerMicron():g}"
 
 
 class Check:
@@ -187,8 +192,20 @@ def check_padding(check, block):
     check.note(f"padded cells: {count}, masters padded: {sum(padded.values())}")
 
 
+def spacing_rule(layer):
+    """The technology LEF's spacing between two shapes of a layer, from their widths and parallel run length."""
+    if layer.hasTwoWidthsSpacingRules():
+        return lambda width, other, run: layer.findTwSpacing(width, other, run)
+    if layer.hasV55SpacingRules():
+        return lambda width, other, run: layer.findV55Spacing(max(width, other), run)
+    if layer.getSpacing() > 0:
+        return lambda width, other, run: layer.getSpacing()
+    raise SystemExit(f"the technology LEF gives {layer.getName()} no spacing rule")
+
+
 def check_reserved(check, block, config):
-    """No wire, via or pin of any net on a reserved track of M6 or M7."""
+    """No wire, via or pin of any net, supplies included, on M6 or M7 closer to a wire of minimum width on a reserved
+    track than the technology LEF's spacing for the pair."""
     tech = block.getDataBase().getTech()
     every = int(config["RESERVED_EVERY"])
     reserved = {}
@@ -196,43 +213,63 @@ def check_reserved(check, block, config):
         layer = tech.findLayer(layer_name)
         grid = block.findTrackGrid(layer)
         tracks = grid.getGridY() if layer.getDirection() == "HORIZONTAL" else grid.getGridX()
-        reserved[layer_name] = (layer, sorted(list(tracks)[::every]))
+        reserved[layer_name] = (layer, sorted(list(tracks)[::every]), spacing_rule(layer))
 
-    def hits(layer_name, rect):
+    # A shape on a track and one only too close to it are counted apart, and each is listed once, by its nearest
+    # reserved track.
+    overlaps = {}
+    near = {}
+    listed = []
+
+    def test(kind, name, layer_name, rect):
         if layer_name not in reserved:
-            return False
-        layer, tracks = reserved[layer_name]
+            return
+        layer, tracks, rule = reserved[layer_name]
         half = layer.getWidth() // 2
-        low, high = (rect.yMin(), rect.yMax()) if layer.getDirection() == "HORIZONTAL" else (rect.xMin(), rect.xMax())
-        return any(track + half > low and track - half < high for track in tracks)
+        horizontal = layer.getDirection() == "HORIZONTAL"
+        low, high = (rect.yMin(), rect.yMax()) if horizontal else (rect.xMin(), rect.xMax())
+        need = rule(min(rect.dx(), rect.dy()), layer.getWidth(), rect.dx() if horizontal else rect.dy())
+        index = bisect.bisect_left(tracks, low - half - need)
+        gaps = []
+        while index < len(tracks) and tracks[index] - half - high < need:
+            gap = max(low - (tracks[index] + half), (tracks[index] - half) - high)
+            if gap < need:
+                gaps.append((gap, tracks[index]))
+            index += 1
+        if not gaps:
+            return
+        gap, track = min(gaps)
+        place = f"{name} on {layer_name} at ({microns(block, rect.xMin()):.3f}, {microns(block, rect.yMin()):.3f})"
+        axis = f"{'y' if horizontal else 'x'} = {microns(block, track):.3f}"
+        if gap < 0:
+            overlaps.setdefault(kind, [0, place])[0] += 1
+            listed.append(f"{kind} of {place} lies on the reserved track at {axis}")
+            return
+        near.setdefault(kind, [0, place])[0] += 1
+        listed.append(f"{kind} of {place}, {nanometres(block, rect.dx())} x {nanometres(block, rect.dy())} nm, "
+                      f"{nanometres(block, gap)} nm from the wire on the reserved track at {axis}, where the spacing "
+                      f"rule asks {nanometres(block, need)} nm")
 
-    counts = {"wire": 0, "via": 0, "supply": 0, "pin": 0}
-    first = {}
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             for layer_name, rect in special_shapes(net):
-                if hits(layer_name, rect):
-                    counts["supply"] += 1
-                    first.setdefault("supply", (net.getName(), layer_name, rect))
+                test("supply", net.getName(), layer_name, rect)
             continue
         for layer_name, rect, via in wire_shapes(net):
-            if hits(layer_name, rect):
-                kind = "via" if via else "wire"
-                counts[kind] += 1
-                first.setdefault(kind, (net.getName(), layer_name, rect))
+            test("via" if via else "wire", net.getName(), layer_name, rect)
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
                 rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                if hits(box.getTechLayer().getName(), rect):
-                    counts["pin"] += 1
-                    first.setdefault("pin", (bterm.getName(), box.getTechLayer().getName(), rect))
-    for kind, count in counts.items():
-        if count:
-            name, layer_name, rect = first[kind]
-            check.fail(f"{count} {kind} shapes on reserved tracks, the first of {name} on {layer_name} at "
-                       f"({microns(block, rect.xMin()):.3f}, {microns(block, rect.yMin()):.3f})")
-    check.note("reserved tracks: " + ", ".join(f"{name} {len(tracks)}" for name, (_, tracks) in reserved.items()))
+                test("pin", bterm.getName(), box.getTechLayer().getName(), rect)
+
+    for kind, (count, place) in overlaps.items():
+        check.fail(f"{count} {kind} shapes on reserved tracks, the first of {place}")
+    for kind, (count, place) in near.items():
+        check.fail(f"{count} {kind} shapes within spacing of reserved tracks, the first of {place}")
+    for text in listed:
+        check.fail(text)
+    check.note("reserved tracks: " + ", ".join(f"{name} {len(tracks)}" for name, (_, tracks, _) in reserved.items()))
 
 
 def figures(check, block):
@@ -259,6 +296,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     # A stack onto a pin may land off the pin by a short jog, where the M5 track above the pin is taken.
     parser.add_argument("--pin-slack", type=float, default=0.3, help="um around a pin that its via stack may use")
+    parser.add_argument("--faults", help="file for every fault, where the report shows the first 20 of a check")
     arguments = parser.parse_args()
 
     config = settings(arguments.config)
@@ -268,6 +306,12 @@ def main():
     check_padding(checks[1], block)
     check_reserved(checks[2], block, config)
     figures(checks[3], block)
+
+    if arguments.faults:
+        with open(arguments.faults, "w") as faults:
+            for check in checks:
+                for failure in check.failures:
+                    print(f"{check.name}: {failure}", file=faults)
 
     failed = 0
     for check in checks:

@@ -11,11 +11,26 @@ net = re.compile(r"^ *- clk .*?;\n", re.S | re.M).search(text, nets)
 text = text.replace(net.group(0), net.group(0)[:-2] + "\n      NEW M4 ( 20000 30000 ) ( 25000 30000 ) ;\n")
 
 # A wire of clk along the first reserved M6 track
-track = re.search(r"^TRACKS Y (\d+) DO \d+ STEP \d+ LAYER M6 ;", text, re.M)
+track = re.search(r"^TRACKS Y (\d+) DO \d+ STEP (\d+) LAYER M6 ;", text, re.M)
 assert track, "no M6 tracks"
-y = int(track.group(1))
+y, step = int(track.group(1)), int(track.group(2))
 net = re.compile(r"^ *- clk .*?;\n", re.S | re.M).search(text, nets)
 text = text.replace(net.group(0), net.group(0)[:-2] + f"\n      NEW M6 ( 20000 {y} ) ( 21000 {y} ) ;\n")
+
+# A supply via pad 21 nm from the wire on a reserved M6 track, where its width asks 72 nm
+every = int(os.environ["RESERVED_EVERY"])
+pad_y = y + 10 * every * step + step
+supply = text.index("\n    - VDD ", text.index("\nSPECIALNETS "))
+route = text.index("+ ROUTED ", supply)
+end = text.index("\n", route)
+text = text[:end] + f"\n      NEW M6 54 + SHAPE STRIPE ( 40000 {pad_y} ) ( 40104 {pad_y} )" + text[end:]
+
+# A wire of clk 16 nm from the wire on a reserved M7 track
+track = re.search(r"^TRACKS X (\d+) DO \d+ STEP (\d+) LAYER M7 ;", text, re.M)
+assert track, "no M7 tracks"
+x = int(track.group(1)) + 10 * every * int(track.group(2)) + 48
+net = re.compile(r"^ *- clk .*?;\n", re.S | re.M).search(text, nets)
+text = text.replace(net.group(0), net.group(0)[:-2] + f"\n      NEW M7 ( {x} 30000 ) ( {x} 31000 ) ;\n")
 
 # A scan flip-flop pushed against its left neighbour
 sizes = {}
