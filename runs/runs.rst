@@ -67,3 +67,13 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 8,533
      - `first sign-off runs <signoff_1.rst>`_
+   * - signoff-4
+     - 156e005
+     - whole sign-off, SIGNOFF PASS
+     - +28.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,617
+     - `spacing to the reserved tracks <reserved_spacing.rst>`_

@@ -3,7 +3,7 @@
 Viseu-AOA is the downlink angle-of-arrival processor for NR positioning reference signals in a four-antenna handset
 modem. It takes the 512-tap channel impulse responses of four antennas, finds the first path and the three strongest
 later peaks, and reports delay, azimuth, elevation, power and quality for each. It is one flat block on ASAP7 at
-1.0 GHz at SS, with about 54,000 placed cells and eight 256x64 SRAMs.
+1.0 GHz at SS, with about 55,000 placed cells and eight 256x64 SRAMs.
 
 ![layout](runs/layout.png)
 
@@ -14,19 +14,20 @@ and the project's own checks pass on it. The RTL is frozen at commit 0e6dcf2.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +32.4 ps, extracted | signoff-3 (6a07881) |
-| hold at SS and FF | closed | +23.2 ps at SS, +7.2 ps at FF | signoff-3 (6a07881) |
-| scan shift at 100 MHz | closed | setup +787 ps, hold +7.2 ps | signoff-3 (6a07881) |
-| throughput | 512 cycles per measurement | 512 | signoff-3 bench (6a07881) |
-| latency, last tap to last report word | at most 600 cycles | 432 | signoff-3 bench (6a07881) |
-| placed cells | about 50,000 | 53,785 | signoff-3 (6a07881) |
-| outline | 1.4:1 from 52% | 196.074 x 140.130 um core, 51.7% routed | route-7 (6a07881) |
-| scan chains | at most 600 flip-flops | 24 chains, at most 505, all flushed | route-7 (6a07881) |
-| SLVT share | at most 25% of cells | 4.0% | route-7 (6a07881) |
-| static drop | at most 2% per rail | 0.54% (3.8 mV) | signoff-3 (6a07881) |
-| technology rules in the routed database | zero violations | 0 on each rule | route-7 (6a07881) |
-| DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | signoff-3 (6a07881) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-3 (6a07881) |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +28.6 ps, extracted | signoff-4 (156e005) |
+| hold at SS and FF | closed | +25.2 ps at SS, +9.9 ps at FF | signoff-4 (156e005) |
+| scan shift at 100 MHz | closed | setup +790 ps, hold +9.9 ps | signoff-4 (156e005) |
+| throughput | 512 cycles per measurement | 512 | signoff-4 bench (156e005) |
+| latency, last tap to last report word | at most 600 cycles | 432 | signoff-4 bench (156e005) |
+| placed cells | about 50,000 | 54,833 | signoff-4 (156e005) |
+| outline | 1.4:1 from 52% | 196.074 x 140.130 um core, 52.0% routed | check-rules on signoff-4's layout (156e005) |
+| scan chains | at most 600 flip-flops | 24 chains, at most 505, all flushed | scan-sim on signoff-4's layout (156e005) |
+| SLVT share | at most 25% of cells | 3.9% | check-rules on signoff-4's layout (156e005) |
+| static drop | at most 2% per rail | 0.53% (3.7 mV) at the workload's power | signoff-4 (156e005) |
+| technology rules in the routed database | zero violations | 0 on each rule | check-rules on signoff-4's layout (156e005) |
+| DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | signoff-4 (156e005) |
+| coverage and mutants | 90%, 85% and 70% | 99.6% lines, 98.5% branches, mutants 100% and 100% | signoff-4 (156e005) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-4 (156e005) |
 
 The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded figures.
 
@@ -66,7 +67,7 @@ build folder rebuilds every result from the committed files.
 
 ## Open items
 
-- The SRAM clocks arrive 84 to 117 ps before the registers' mean at SS against an aim of 80 ps, because moving a leaf
+- The SRAM clocks arrive 83 to 123 ps before the registers' mean at SS against an aim of 80 ps, because moving a leaf
   by one tree level shifts it by about 40 ps. Their hold and read paths pass.
 - The SRAM has a typical timing view only, so every figure on an SRAM path is an estimate with a 10% derate.
 - Sign-off's DRC runs on 60 of the die's 300 windows.
