@@ -28,7 +28,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers, which the sign-off helper measures.
+# Port budgets count from the mean clock arrival at the registers, which the sign-off command's SDC procedures measure.
 if {[info commands at_mean_arrival] eq ""} {
   source $::env(SIGNOFF_SDC_HELPER)
 }

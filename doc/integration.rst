@@ -67,3 +67,19 @@ Physical
   M6 and M7 everywhere else.
 - The eight SRAMs stand on the north edge. Static drop in the block is at most 2% of the supply on each rail at the
   workload's power, with 3 mW per SRAM, and the chip's own drop adds to it.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views/``:
+
+- ``aoa.lef``, the abstract, with M6 and M7 obstructed only off the reserved tracks (each obstruction carries a design
+  rule width of 0.032 um, so a wire on a reserved track keeps the minimum spacing);
+- ``aoa_ss.lib``, ``aoa_tt.lib`` and ``aoa_ff.lib``, each written in a session with one corner loaded, from the
+  function SDC without its driving cells;
+- ``aoa_routed.v``, the routed netlist with scan stitched;
+- ``aoa_nominal.spef``, since the kit's extraction rules hold one model for all corners;
+- ``aoa_func.sdc`` and ``aoa_shift.sdc``;
+- ``aoa.gds``, in which the SRAMs are empty cells, since the kit has no layout for them.
+
+The timing views keep the block's 5% derates. The abstract also obstructs all of M9 apart from the supply pins.
