@@ -82,4 +82,4 @@ Hand-off views
 - ``aoa_func.sdc`` and ``aoa_shift.sdc``;
 - ``aoa.gds``, in which the SRAMs are empty cells, since the kit has no layout for them.
 
-The timing views keep the block's 5% derates. The abstract also obstructs all of M9 apart from the supply pins.
+The timing views keep the block's 5% derates. The abstract also obstructs the whole of M9, over the supply pins too.
