@@ -53,3 +53,7 @@ on 223 cells. That repair now sets the padding first.
 
 The SRAM clock offsets at SS now come out at 83 to 123 ps before the registers' mean. The hand-off views, the scan
 shift run and the reset run were made again on the new layout and pass.
+
+``make signoff`` was then run in a clean checkout of commit 9c3d622 with an empty build folder. It rebuilt the layout, the
+views and every own check in 14 minutes 42 seconds and gave SIGNOFF PASS with the same setup and hold slack to the
+picosecond, so the figures above follow from the committed files.

@@ -77,3 +77,13 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 8,617
      - `spacing to the reserved tracks <reserved_spacing.rst>`_
+   * - rebuild-1
+     - 9c3d622
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +28.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,617
+     - `spacing to the reserved tracks <reserved_spacing.rst>`_
