@@ -131,7 +131,8 @@ Report stream
 
 A transfer happens on a rising edge of ``clk`` where ``rpt_valid`` and ``rpt_ready`` are both high. Once raised,
 ``rpt_valid`` stays high and ``rpt_data`` and ``rpt_last`` stay unchanged until the transfer. Each measurement gives four
-words in entry order 0 to 3, with ``rpt_last`` high on the fourth. Measurements are reported in the order of their
+words in entry order 0 to 3, with ``rpt_last`` high on the fourth. ``rpt_valid`` falls for one cycle after each
+transfer, so words come at most every second cycle. This keeps ``rpt_ready`` one gate from its flip-flop. Measurements are reported in the order of their
 frames.
 
 .. list-table:: Report word
