@@ -149,7 +149,8 @@ frames.
      - the frame was short or long; ``valid`` is then 0
    * - 61:60
      - ``entry``
-     - 0 is the first path, 1 to 3 the strongest later paths from strongest to weakest
+     - 0 is the first path (the earliest tap above the threshold), 1 to 3 the strongest later peaks from strongest
+       to weakest
    * - 59:56
      - ``sequence``
      - frame count modulo 16, from 0 after a core reset
