@@ -756,14 +756,27 @@ module aoa_angle_solver
   end
 
   // CHECKS
-  // A new entry may only come once the previous one has left the feed.
+  // A new entry may only come once the previous one has left the feed. The checks start at the first reset,
+  // since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       start_when_idle : assert (!(solver_start && busy));
     end
-    if (!rst && cov_valid) begin
+    if (reset_seen && !rst && cov_valid) begin
       entry_after_feed : assert (busy && (!feed_valid || feed_position == 3'(PAIRS - 1)));
     end
   end
+`endif
 
 endmodule

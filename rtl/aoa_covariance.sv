@@ -496,10 +496,23 @@ module aoa_covariance
   end
 
   // CHECKS
+  // The check starts at the first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       start_when_idle : assert (!(cov_start && busy));
     end
   end
+`endif
 
 endmodule

@@ -1,10 +1,11 @@
-// Four-entry path list: the first candidate, then the three strongest later ones.
+// Four-entry path list: the first path, then the three strongest later candidates.
 module aoa_path_sorter
   import aoa_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 clear,
+  input  path_t                first,
   input  path_t                candidate,
   output path_t [ENTRIES-1:0]  paths
 );
@@ -13,8 +14,6 @@ module aoa_path_sorter
   logic [8:0]                entry_delay [ENTRIES];
   logic [23:0]               entry_power [ENTRIES];
 
-  logic                      take_first;
-  logic                      insert;
   logic [ENTRIES-1:1]        below;   // weaker than the candidate, or empty
   logic [ENTRIES-1:1]        place;
   logic [ENTRIES-1:1]        shift;
@@ -22,9 +21,6 @@ module aoa_path_sorter
   // COMPARE
   // Entries 1 to 3 stay sorted and fill from the top, so below is a thermometer code. A tie is not below,
   // which ranks the earlier tap higher.
-  assign take_first = candidate.valid & ~entry_valid[0];
-  assign insert = candidate.valid & entry_valid[0];
-
   for (genvar i = 1; i < ENTRIES; i++) begin : g_compare
     assign below[i] = ~entry_valid[i] | (entry_power[i] < candidate.power);
   end
@@ -33,25 +29,26 @@ module aoa_path_sorter
   // A shift from the entry above wins over a place, which leaves the candidate in exactly one entry.
   assign shift[1] = 1'b0;
   for (genvar i = 1; i < ENTRIES; i++) begin : g_priority
-    assign place[i] = insert & below[i];
+    assign place[i] = candidate.valid & below[i];
     if (i > 1) begin : g_shift
-      assign shift[i] = insert & below[i-1];
+      assign shift[i] = candidate.valid & below[i-1];
     end
   end
 
   // FIRST PATH
+  // The search gives one first path a pass, so entry 0 is written at most once.
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       entry_valid[0] <= 1'b0;
-    end else if (take_first) begin
+    end else if (first.valid) begin
       entry_valid[0] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_first) begin
-      entry_delay[0] <= candidate.delay;
-      entry_power[0] <= candidate.power;
+    if (first.valid) begin
+      entry_delay[0] <= first.delay;
+      entry_power[0] <= first.power;
     end
   end
 

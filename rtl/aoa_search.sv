@@ -227,9 +227,47 @@ module aoa_search
     end
   end
 
+  // CROSSING
+  // The first path is the earliest tap above the threshold. No candidate lies before it, since a candidate is
+  // above the threshold too.
+  logic         above_seen;   // an earlier pair had a tap above the threshold
+  logic         crossing;
+  logic         first_valid;
+  logic [8:0]   first_delay;
+  logic [23:0]  first_power;
+  path_t        first;
+
+  assign crossing = stage_valid[COMPARE] & ~above_seen & (compare_above[0] | compare_above[1]);
+
+  always_ff @(posedge search_clk) begin
+    if (search_start) begin
+      above_seen <= 1'b0;
+    end else if (stage_valid[COMPARE] & (compare_above[0] | compare_above[1])) begin
+      above_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    if (rst) begin
+      first_valid <= 1'b0;
+    end else begin
+      first_valid <= crossing;
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    first_delay <= {pair_index, ~compare_above[0]};
+    first_power <= compare_above[0] ? compare_power[0] : compare_power[1];
+  end
+
+  assign first.valid = first_valid;
+  assign first.delay = first_delay;
+  assign first.power = first_power;
+
   // CANDIDATE
   // Neighbouring taps are never both local maxima, so a pair gives at most one candidate: tap 2w when
-  // A[2w] >= A[2w+1], else tap 2w+1. The sorter therefore takes one candidate per cycle.
+  // A[2w] >= A[2w+1], else tap 2w+1. The sorter therefore takes one candidate per cycle. Only candidates after
+  // the crossing count, and in the crossing's own pair that is tap 2w+1 with the crossing at tap 2w.
   logic         candidate_valid;
   logic [8:0]   candidate_delay;
   logic [23:0]  candidate_power;
@@ -239,9 +277,9 @@ module aoa_search
     if (rst) begin
       candidate_valid <= 1'b0;
     end else if (compare_level) begin
-      candidate_valid <= stage_valid[COMPARE] & compare_above[0] & compare_rise;
+      candidate_valid <= stage_valid[COMPARE] & compare_above[0] & compare_rise & above_seen;
     end else begin
-      candidate_valid <= stage_valid[COMPARE] & compare_above[1] & falling;
+      candidate_valid <= stage_valid[COMPARE] & compare_above[1] & falling & (above_seen | compare_above[0]);
     end
   end
 
@@ -259,15 +297,29 @@ module aoa_search
     .clk       (search_clk),
     .rst       (rst),
     .clear     (search_start),
+    .first     (first),
     .candidate (candidate),
     .paths     (paths)
   );
 
   // CHECKS
+  // The check starts at the first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       start_when_idle : assert (!(search_start && busy));
     end
   end
+`endif
 
 endmodule

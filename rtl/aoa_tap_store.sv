@@ -176,8 +176,21 @@ module aoa_tap_store
   end
 
   // CHECKS
-  // Search and covariance read the bank that ingest is not writing.
-  a_no_read_during_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Search and covariance read the bank that ingest is not writing. The check starts at the first reset, since the
+  // state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_read_during_write : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(wr_en && (|rd_en) && (wr_bank == rd_bank)));
+`endif
 
 endmodule
