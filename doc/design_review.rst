@@ -3,7 +3,9 @@ Design review
 
 The architecture plan was reviewed by readers who had only the requirements and the plan, and who worked concrete cases
 through it. Each row below is a fault they showed with a failing case. The plan and the specification carry the fixes.
-Rows P1 to P6 come from a second reading of the plan, made later on the same terms.
+Rows P1 to P6 come from a second reading of the plan, made later on the same terms. Rows F1 to F7 come from a reading
+of the change of the first path after RTL freeze, by a reader who had only the requirements and the changed sections of
+the specification.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +116,46 @@ Rows P1 to P6 come from a second reading of the plan, made later on the same ter
      - low
      - One candidate per pair of taps reaches the sorter, which inserts one per cycle.
      - sorter unit test with adjacent equal powers; bench run ``edges``
+   * - F1
+     - Threshold 50, taps 100 to 102 at 50, 140, 30 and later single-tap paths of 120, 110 and 100 give entry 0 at 101
+       and all three later paths. Tap 100 at 51 moves entry 0 to 100, the lobe's peak at 101 takes entry 1, and the path
+       of 100 is lost.
+     - medium
+     - Kept as specified, since the lobe's peak carries the first arrival's direction at full power and a merged
+       second arrival would otherwise be lost. Path detection now states that the first lobe's peak and ripples can
+       take entries 1 to 3, with this pair as its example.
+     - model tests of the pair; directed frames in the bench case ``edges``
+   * - F2
+     - The requirements give the sorter two inserts per cycle; the specification's one insert is not named as a
+       change.
+     - medium
+     - The change is row P7, made before freeze, and Pipeline and timeline gives its argument.
+     - as P7
+   * - F3
+     - Read literally, reading word w + floor(d_a / 2) with the previous word puts an odd offset one pair late.
+     - low
+     - Pipeline and timeline gives the request address i - 1 + ceil(d_a / 2) and how each offset forms its pair.
+     - bench runs with odd offsets (``workload``, ``edges``)
+   * - F4
+     - Whether tap 2w+1 is a candidate depends on tap 2w+2 of the next pair, so a pair cannot be judged in its own
+       cycle.
+     - low
+     - A pair is judged one cycle after the next pair's power is formed, with ``A[512] = 0`` for the last one, and the
+       crossing is judged with it.
+     - directed frames in the bench case ``edges``
+   * - F5
+     - With one later candidate it is open whether it is reported in entry 1 or entry 3.
+     - low
+     - Valid entries are packed from entry 1.
+     - model tests; bench case ``edges``
+   * - F6
+     - The worked example leaves taps 106 to 511 open, on which its only candidate depends.
+     - low
+     - Taps 106 to 511 are below the threshold in the example.
+     - model test of the example
+   * - F7
+     - The change after freeze names no failing test as its reason.
+     - low
+     - The reason is the example of Path detection, a model test and a directed bench frame that the frozen rule
+       fails.
+     - model test of the example

@@ -112,21 +112,24 @@ The path list has four entries. Entry 0 is the first path, the earliest aligned 
 threshold crossing on the rising edge of the first lobe and not that lobe's peak, because its delay is the arrival time
 that positioning uses. It is never replaced by a stronger later tap, since the direct path is often the weakest one.
 Entries 1 to 3 hold the three strongest candidates with n > f, ordered by ``A`` from high to low, and between equal
-powers the earlier tap ranks higher. An entry without a tap is reported as not valid. When no tap exceeds the
-threshold, all four entries are not valid.
+powers the earlier tap ranks higher. Valid entries are packed from entry 1, so an entry without a tap is reported as
+not valid and follows the valid ones. When no tap exceeds the threshold, all four entries are not valid.
 
 The peak of the first lobe is a candidate after f and can stand among entries 1 to 3. We keep it for two reasons. Two
 arrivals a few taps apart merge into one lobe, so a rule that dropped the first lobe's peak would also drop a distinct
 later path. The lobe's peak also gives the direction of the first arrival at full power, where the crossing tap lies on
-the edge. When f is itself a candidate, it is entry 0 only, because it is not later than itself.
+the edge. When f is itself a candidate, it is entry 0 only, because it is not later than itself. Note that the first
+lobe's peak and any ripple on its falling edge can then take one or more of entries 1 to 3, so a frame keeps two or
+three distinct later arrivals, and one step of one tap can change which (taps 100 to 102 at 50, 140 and 30 with a
+threshold of 50 give entry 0 at 101 alone, and 51, 140 and 30 give entry 0 at 100 and entry 1 at 101).
 
 Every candidate has ``A[n] > thr``, so none lies before f, and entries 1 to 3 are still empty when the crossing is
 found. Search takes the pair of taps 2w and 2w+1 in one cycle. When the crossing is tap 2w and the candidate is tap
 2w+1 of the same pair, both are kept in that cycle: the crossing goes into entry 0 and the candidate into entry 1. A
 crossing at tap 2w+1 leaves no later candidate in its pair.
 
-Example with threshold 50: taps 0 to 99 below 50, then 40, 60, 90, 140, 120 and 30 at taps 100 to 105. Tap 101 is the
-crossing and entry 0, and tap 103, the only candidate, is entry 1.
+Example with threshold 50: taps 0 to 99 below 50, then 40, 60, 90, 140, 120 and 30 at taps 100 to 105, and taps 106
+to 511 below 50. Tap 101 is the crossing and entry 0, and tap 103, the only candidate, is entry 1.
 
 Covariance
 ~~~~~~~~~~
@@ -260,13 +263,15 @@ The statistics of a frame are final five cycles after its last tap is accepted.
 
 Processing of a measurement runs in one pass through the processing units. Two neighbouring taps can never both be
 candidates, because ``A[n] >= A[n+1]`` and ``A[n+1] > A[n]`` exclude each other. Of each pair of aligned taps at most
-one reaches the sorter, which therefore inserts one candidate per cycle against entries 1 to 3 in parallel. The
-crossing is found in the same cycle, from a flag that records whether an earlier pair had a tap above the threshold. Search reads word w + floor(d_a / 2) from
-each antenna's macro on every cycle, so that it produces aligned taps 2w and 2w+1 of every antenna per cycle. An odd
-offset is realigned with the word read in the previous cycle, so the pass reads 257 words per antenna. Covariance re-reads
-three words per antenna for each valid entry, which cover any five consecutive aligned taps. The solver takes the 24 cross
-terms of the four entries at one a cycle through the calibration and the CORDIC, then fits, takes the square roots and
-the two angles of each entry.
+one reaches the sorter, which therefore inserts one candidate per cycle against entries 1 to 3 in parallel. The crossing
+is found in the same cycle, from a flag that records whether an earlier pair had a tap above the threshold. Search makes
+257 read requests to each antenna's macro, one a cycle. Request i reads word i - 1 + ceil(d_a / 2), so that an even
+offset gives aligned taps 2i - 2 and 2i - 1 whole from that word, and an odd offset joins tap 1 of the word read by the
+previous request with tap 0 of this one. The candidate test of a pair needs the first tap of the next pair, so a pair is
+judged one cycle after the next pair's power is formed, and the last pair takes ``A[512] = 0``. The crossing of a pair
+is judged in the same cycle as its candidate. Covariance re-reads three words per antenna for each valid entry, which
+cover any five consecutive aligned taps. The solver takes the 24 cross terms of the four entries at one a cycle through
+the calibration and the CORDIC, then fits, takes the square roots and the two angles of each entry.
 
 .. list-table:: Timeline at 16 multipliers, from the last tap of a good frame (cycles, estimates)
    :header-rows: 1
@@ -409,8 +414,8 @@ or a failing test, and are listed here.
    * - search and path sorter
      - entry 0 takes the earliest tap above the threshold, and entries 1 to 3 the strongest candidates after it
      - the statement of work's search keeps the earliest tap above the threshold, and the frozen rule (the earliest
-       candidate) reported the example of Path detection at tap 103 instead of 101, two taps late in the figure that
-       positioning uses
+       candidate) fails the example of Path detection, a model test and a directed bench frame, with tap 103 instead
+       of 101, two taps late in the figure that positioning uses
    * - search
      - the start-while-busy assertion is disabled until the first reset
      - from a random start state it fired before any reset had been applied
