@@ -219,7 +219,8 @@ image: runs/layout.png
 
 # LAYOUT CHECK
 # The placed design and the flow's settings against the floorplan and scan targets.
-$(REPORTS)/layout_check.txt: $(B)/5_place_detail.odb scripts/check_layout.py doc/pin_list.rst flow/config.mk signoff/aoa.toml
+$(REPORTS)/layout_check.txt: $(B)/5_place_detail.odb scripts/check_layout.py doc/pin_list.rst flow/config.mk signoff/aoa.toml \
+  doc/specification.rst
 	openroad -python -exit scripts/check_layout.py --def $(B)/5_place_detail.def --floorplan-def $(B)/1_floorplan.def \
 	  --chains $(REPORTS)/scan_chains.tsv > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
@@ -237,6 +238,8 @@ check-tests: $(B)/5_place_detail.odb $(B)/3_place_global.odb $(B)/final.odb
 	grep -q "row STRIP_ROW reaches into the macro strip" $(B)/damaged_check.txt
 	grep -q "clk is on M4, not M5 or M7" $(B)/damaged_check.txt
 	grep -q "reserved M6 tracks have no obstruction" $(B)/damaged_check.txt
+	grep -q "die 198.234 x 142.560 um, not the frozen 198.234 x 142.290 um" $(B)/damaged_check.txt
+	grep -q "core 196.074 x 140.400 um from (1.080, 1.080), not the frozen 196.074 x 140.130 um" $(B)/damaged_check.txt
 	sed 's/^set_load 4 \[all_outputs\]$$/&\nset_load 4 [get_ports no_such_port]/' $(SDC_FUNC) > $(B)/damaged.sdc
 	! STAGE_OUTPUT=$(B)/run.odb STAGE_INPUT=$(B)/2_pdn.odb SDC_FUNC=$(B)/damaged.sdc $(call layout,flow/load.tcl,$(B)/damaged_sdc.log)
 	grep -q "constraints:.*no_such_port" $(B)/damaged_sdc.log

@@ -423,9 +423,10 @@ or a failing test, and are listed here.
 Floorplan
 ---------
 
-The core is a rectangle of 1.4:1 whose area gives 52% utilization at the start. Utilization counts the standard cells
+The core is a rectangle of 1.4:1 whose area gave 52% utilization at the start. Utilization counts the standard cells
 after the scan swap, with one padding site on each side of every padded cell, plus the macros, over the core area.
-From the first full synthesis:
+Since RTL freeze the flow draws the frozen outline (``CORE_SIZE``), reports the utilization that the netlist gives in
+it, and the layout check fails on any other die or core. From the first full synthesis:
 
 .. list-table::
    :header-rows: 1

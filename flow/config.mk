@@ -35,10 +35,11 @@ SYNTH_EFFORT     ?= medium
 PNR_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*
 
 # FLOORPLAN
-# Utilization counts scan-swapped cell area with padding sites, plus the macros, over the core.
+# The core was sized at RTL freeze for 52% utilization at 1.4:1, and is fixed from then on. Utilization counts
+# scan-swapped cell area with padding sites, plus the macros, over the core, and is now only reported.
 CORE_UTILIZATION := 0.52
 CORE_ASPECT      := 1.4
-CORE_SIZE        ?=
+CORE_SIZE        := 196.074 140.130
 CORE_MARGIN      := 1.08
 PIN_CHANNEL      := 9.0
 MACRO_HALO       := 1.0

@@ -31,21 +31,21 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $width * $height}]
 }
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
-set core_height [expr {$core_width / $::env(CORE_ASPECT)}]
-if {$::env(CORE_SIZE) ne ""} {
-  lassign $::env(CORE_SIZE) core_width core_height
+# The frozen core is used as given, and the size that the count would give is reported beside it.
+set counted_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
+lassign $::env(CORE_SIZE) core_width core_height
+set snapped_width [expr {round($core_width / $site_width) * $site_width}]
+set snapped_height [expr {round($core_height / $row_height) * $row_height}]
+if {abs($snapped_width - $core_width) > 1e-6 || abs($snapped_height - $core_height) > 1e-6} {
+  error "core $core_width x $core_height um is not a whole number of sites and rows"
 }
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
 
 set sizes [open $::env(REPORTS)/floorplan_size.txt w]
 puts $sizes [format "cell_area_um2 %.1f" $cell_area]
 puts $sizes [format "macro_area_um2 %.1f" $macro_area]
-puts $sizes [format "utilization %.3f" $::env(CORE_UTILIZATION)]
-puts $sizes [format "core_from_count_um2 %.1f" $core_area]
+puts $sizes [format "core_from_count_um2 %.1f" $counted_area]
 puts $sizes [format "core_um %.3f %.3f" $core_width $core_height]
+puts $sizes [format "utilization %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $sizes
 
 # OUTLINE

@@ -94,13 +94,44 @@ def core_area(block):
     return odb.Rect(x, y, die.xMax() - x, die.yMax() - y)
 
 
+def frozen_outline(specification):
+    """Core origin and size and die size, in um, from the specification's table of the frozen outline."""
+    text = Path(specification).read_text()
+    core = re.search(r"\* - core\n\s+- ([\d.]+) x ([\d.]+) um, from \(([\d.]+), ([\d.]+)\)", text)
+    die = re.search(r"\* - die\n\s+- ([\d.]+) x ([\d.]+) um", text)
+    if not core or not die:
+        raise SystemExit(f"no frozen outline found in {specification}")
+    width, height, x, y = (float(value) for value in core.groups())
+    return (x, y, width, height), tuple(float(value) for value in die.groups())
+
+
+def check_outline(check, block, config, specification):
+    """Die and core against the outline frozen with the RTL, and the flow's setting against both."""
+    (x, y, width, height), (die_width, die_height) = frozen_outline(specification)
+    die = block.getDieArea()
+    core = core_area(block)
+    dbu = block.getDbUnitsPerMicron()
+    drawn_die = (microns(block, die.dx()), microns(block, die.dy()))
+    drawn_core = (microns(block, core.xMin()), microns(block, core.yMin()), microns(block, core.dx()),
+                  microns(block, core.dy()))
+    check.note(f"die {drawn_die[0]:.3f} x {drawn_die[1]:.3f} um, core {drawn_core[2]:.3f} x {drawn_core[3]:.3f} um "
+               f"from ({drawn_core[0]:.3f}, {drawn_core[1]:.3f})")
+    if die.xMin() != 0 or die.yMin() != 0 or any(abs(a - b) * dbu > 0.5 for a, b in
+                                                  zip(drawn_die, (die_width, die_height))):
+        check.fail(f"die {drawn_die[0]:.3f} x {drawn_die[1]:.3f} um, not the frozen {die_width:.3f} x "
+                   f"{die_height:.3f} um")
+    if any(abs(a - b) * dbu > 0.5 for a, b in zip(drawn_core, (x, y, width, height))):
+        check.fail(f"core {drawn_core[2]:.3f} x {drawn_core[3]:.3f} um from ({drawn_core[0]:.3f}, "
+                   f"{drawn_core[1]:.3f}), not the frozen {width:.3f} x {height:.3f} um from ({x:.3f}, {y:.3f})")
+    setting = [float(value) for value in config.get("CORE_SIZE", "").split()]
+    if setting != [width, height]:
+        check.fail(f"CORE_SIZE is '{config.get('CORE_SIZE', '')}', not the frozen {width:.3f} {height:.3f}")
+
+
 def check_floorplan(check, block, config, floorplan_block):
-    target = float(config["CORE_UTILIZATION"])
     if floorplan_block is not None:
-        start = utilization(floorplan_block)
-        check.note(f"utilization at the floorplan, with padding: {100 * start:.1f}%")
-        if abs(start - target) > 0.01:
-            check.fail(f"utilization at the floorplan is {100 * start:.1f}%, not {100 * target:.0f}%")
+        check.note(f"utilization at the floorplan, with padding: {100 * utilization(floorplan_block):.1f}% "
+                   f"(52.0% at RTL freeze)")
     check.note(f"utilization of the placed design, with padding: {100 * utilization(block):.1f}%")
     core = core_area(block)
     aspect = core.dx() / core.dy()
@@ -426,6 +457,7 @@ def main():
     parser.add_argument("--pins", default="doc/pin_list.rst")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--signoff", default="signoff/aoa.toml")
+    parser.add_argument("--specification", default="doc/specification.rst")
     arguments = parser.parse_args()
 
     config = settings(arguments.config)
@@ -435,6 +467,7 @@ def main():
     floorplan_block = load(arguments.floorplan_def)[1] if arguments.floorplan_def else None
 
     check = Check()
+    check_outline(check, block, config, arguments.specification)
     check_floorplan(check, block, config, floorplan_block)
     check_macros(check, block, config)
     check_strip(check, block, config)

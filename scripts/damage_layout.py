@@ -26,4 +26,8 @@ text = text.replace(clock.group(0), clock.group(0).replace("+ LAYER M5", "+ LAYE
 text, count = re.subn(r"^(\s*- LAYER M6\s*\n?\s*RECT [^;]*;\n)", "", text, count=1, flags=re.M)
 assert count == 1, "no M6 obstruction found"
 text = re.sub(r"^BLOCKAGES (\d+) ;", lambda match: f"BLOCKAGES {int(match.group(1)) - 1} ;", text, flags=re.M)
+# The die made one row taller than the frozen outline
+area = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+assert area, "no DIEAREA found"
+text = text.replace(area.group(0), f"DIEAREA ( 0 0 ) ( {area.group(1)} {int(area.group(2)) + 270} ) ;")
 open(target, "w").write(text)
