@@ -5,29 +5,10 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from reserved_lef import read_macro  # noqa: E402
+from reserved_lef import read_macro, technology  # noqa: E402
 
 
 # INPUTS
-def technology(path, names):
-    """Direction, width and spacing of each named routing layer, in microns."""
-    layers = {}
-    text = Path(path).read_text()
-    for name in names:
-        match = re.search(rf"^LAYER {name}\s*$(.*?)^END {name}\s*$", text, re.M | re.S)
-        if not match:
-            raise ValueError(f"{path}: no layer {name}")
-        body = match.group(1)
-        values = {}
-        for key in ("DIRECTION", "WIDTH", "SPACING"):
-            found = re.search(rf"^\s*{key}\s+(\S+)\s*;", body, re.M)
-            if not found:
-                raise ValueError(f"{path}: layer {name} has no {key}")
-            values[key] = found.group(1)
-        layers[name] = values
-    return layers
-
-
 def def_header(path):
     """Units, die and track grids from the head of a DEF, which ends where the components begin."""
     units, die, tracks = None, None, {}
@@ -53,7 +34,9 @@ def def_header(path):
 
 # CHECK
 # A reserved track is free where no obstruction comes within the layer's spacing of a wire on it. All other area of
-# the layer is obstructed, but for each pin shape there grown by the spacing, where the chip's wire joins the pin.
+# the layer is obstructed, but for each pin shape there grown by the spacing, where the chip's wire joins the pin. A
+# supply layer is judged the same way without tracks, and on every layer no obstruction may come within the spacing
+# of a pin shape.
 def lanes(tracks, half_width, spacing, low, high):
     return [(max(low, track - half_width - spacing), min(high, track + half_width + spacing)) for track in tracks]
 
@@ -61,6 +44,24 @@ def lanes(tracks, half_width, spacing, low, high):
 def pin_holes(macro, layer_name, spacing, die):
     return [(max(die[0], x0 - spacing), max(die[1], y0 - spacing), min(die[2], x1 + spacing), min(die[3], y1 + spacing))
             for shapes in macro.pins.values() for layer, (x0, y0, x1, y1) in shapes if layer == layer_name]
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def pin_clearance(macro, layer_name, spacing, obstructions):
+    """Pin shapes of the layer under an obstruction, and those with one nearer than the spacing."""
+    shapes = sorted((rect, pin) for pin, pin_shapes in macro.pins.items() for layer, rect in pin_shapes
+                    if layer == layer_name)
+    covered, crowded = [], []
+    for rect, pin in shapes:
+        grown = (rect[0] - spacing, rect[1] - spacing, rect[2] + spacing, rect[3] + spacing)
+        if any(overlaps(rect, obstruction) for obstruction in obstructions):
+            covered.append((pin, rect))
+        elif any(overlaps(grown, obstruction) for obstruction in obstructions):
+            crowded.append((pin, rect))
+    return shapes, covered, crowded
 
 
 def check_layer(name, horizontal, tracks, half_width, spacing, die, obstructions, holes):
@@ -129,6 +130,24 @@ def check_layer(name, horizontal, tracks, half_width, spacing, die, obstructions
     return track_lanes, blocked_tracks, [box(row, column) for row, column in open_cells]
 
 
+def pin_faults(name, macro, spacing, obstructions, units):
+    """Faults of the pin shapes of a layer, with the count of shapes and of those clear."""
+    shapes, covered, crowded = pin_clearance(macro, name, spacing, obstructions)
+
+    def place(pin, rect):
+        x0, y0, x1, y1 = (value / units for value in rect)
+        return f"{pin} at ({x0:.3f} {y0:.3f}) ({x1:.3f} {y1:.3f})"
+
+    faults = []
+    if covered:
+        faults.append(f"{name}: pin shapes under an obstruction: {len(covered)} of {len(shapes)}, the first "
+                      + place(*covered[0]))
+    if crowded:
+        faults.append(f"{name}: pin shapes with an obstruction nearer than {spacing / units} um: {len(crowded)} of "
+                      f"{len(shapes)}, the first " + place(*crowded[0]))
+    return len(shapes), len(shapes) - len(covered) - len(crowded), faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True, help="hand-off abstract of the block")
@@ -136,10 +155,12 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--layers", nargs="+", default=["M6", "M7"])
     parser.add_argument("--every", type=int, default=4, help="one track in this many is reserved")
+    parser.add_argument("--supply-layers", nargs="*", default=[],
+                        help="layers obstructed whole but for a hole around each pin shape")
     arguments = parser.parse_args()
 
     units, die, grids = def_header(arguments.def_path)
-    layers = technology(arguments.tech_lef, arguments.layers)
+    layers = technology(arguments.tech_lef, arguments.layers + arguments.supply_layers)
     macro, lef_units = read_macro(arguments.lef)
 
     faults = []
@@ -180,13 +201,40 @@ def main():
             x0, y0, x1, y1 = open_boxes[0]
             faults.append(f"{name}: {area:.3f} um2 off the reserved tracks not obstructed, the first at "
                           f"({x0 / units:.3f} {y0 / units:.3f}) ({x1 / units:.3f} {y1 / units:.3f})")
+        faults += pin_faults(name, macro, spacing, obstructions, units)[2]
+
+    for name in arguments.supply_layers:
+        values = layers[name]
+        width = round(float(values["WIDTH"]) * units)
+        spacing = round(float(values["SPACING"]) * units)
+        obstructions = macro.obstructions.get(name, [])
+        rule_width = macro.rule_widths.get(name)
+        if not obstructions:
+            faults.append(f"{name}: no obstructions")
+        elif rule_width is None or rule_width > width:
+            faults.append(f"{name}: obstructions without a design rule width of {width / units} um, so a wire on a "
+                          f"pin is held to the wide-metal spacing")
+        holes = pin_holes(macro, name, spacing, die)
+        if not holes:
+            faults.append(f"{name}: no pin shapes")
+            continue
+        _, _, open_boxes = check_layer(name, values["DIRECTION"] == "HORIZONTAL", [], 0, 0, die, obstructions, holes)
+        shapes, clear, pin_lines = pin_faults(name, macro, spacing, obstructions, units)
+        print(f"{name}: {clear} of {shapes} pin shapes clear of the obstructions by {values['SPACING']} um, "
+              f"{len(obstructions)} obstructions")
+        if open_boxes:
+            area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in open_boxes) / units ** 2
+            x0, y0, x1, y1 = open_boxes[0]
+            faults.append(f"{name}: {area:.3f} um2 off the pins not obstructed, the first at "
+                          f"({x0 / units:.3f} {y0 / units:.3f}) ({x1 / units:.3f} {y1 / units:.3f})")
+        faults += pin_lines
 
     for fault in faults:
         print(f"FAIL: {fault}")
     if faults:
-        print(f"RESERVED TRACK CHECK FAILED: {len(faults)} faults")
+        print(f"ABSTRACT CHECK FAILED: {len(faults)} faults")
         sys.exit(1)
-    print("RESERVED TRACK CHECK PASSED")
+    print("ABSTRACT CHECK PASSED")
 
 
 if __name__ == "__main__":

@@ -92,6 +92,35 @@ def read_macro(path):
     return macro, units
 
 
+def technology(path, names):
+    """Direction, width and spacing of each named routing layer, in microns.
+
+    A layer without a SPACING statement takes the first entry of its spacing table, the spacing of narrow wires at the
+    shortest parallel run.
+    """
+    layers = {}
+    text = Path(path).read_text()
+    for name in names:
+        match = re.search(rf"^LAYER {name}\s*$(.*?)^END {name}\s*$", text, re.M | re.S)
+        if not match:
+            raise ValueError(f"{path}: no layer {name}")
+        body = match.group(1)
+        values = {}
+        for key in ("DIRECTION", "WIDTH", "SPACING"):
+            found = re.search(rf"^\s*{key}\s+(\S+)\s*;", body, re.M)
+            if found:
+                values[key] = found.group(1)
+        if "SPACING" not in values:
+            found = re.search(r"^\s*SPACINGTABLE\s+PARALLELRUNLENGTH\s[^;]*?\bWIDTH\s+\S+\s+(\S+)", body, re.M)
+            if found:
+                values["SPACING"] = found.group(1)
+        for key in ("DIRECTION", "WIDTH", "SPACING"):
+            if key not in values:
+                raise ValueError(f"{path}: layer {name} has no {key}")
+        layers[name] = values
+    return layers
+
+
 def read_tracks(path):
     """The list that the layout script wrote: units, die and, per layer, direction, width, spacing and tracks."""
     units, die, layers = None, None, {}
@@ -174,33 +203,25 @@ def microns(value, units):
     return "0" if text == "-0" else text
 
 
-def rewrite(abstract_text, macro, units, die, layers):
-    """The abstract with the obstructions of the reserved layers replaced by their complement."""
+def rewrite(abstract_text, units, replacements):
+    """The abstract with the obstructions of some layers replaced, each group where the layer first stood."""
     obs = re.search(r"^([ \t]*)OBS[ \t]*\n(.*?)^[ \t]*END[ \t]*$", abstract_text, re.M | re.S)
     if not obs:
         raise ValueError("the abstract has no OBS section")
     indent = obs.group(1)
-    groups = re.split(r"(?m)^(?=[ \t]*LAYER\s)", obs.group(2))
-    kept, placed = [], False
-    new_groups = []
-    for name, layer in layers.items():
-        rects = complement(die, layer["horizontal"], layer["tracks"], layer["width"] // 2, layer["spacing"],
-                           pin_holes(macro, name, layer["spacing"], die))
-        # An obstruction three tracks wide would get the wide-metal spacing of the width table (0.072 um on M6). Its
-        # design rule width holds a wire on a reserved track to the ordinary spacing.
-        statements = [f"{indent}  LAYER {name} DESIGNRULEWIDTH {microns(layer['width'], units)} ;\n"]
+    new_groups = {}
+    for name, (rule_width, rects) in replacements.items():
+        statements = [f"{indent}  LAYER {name} DESIGNRULEWIDTH {microns(rule_width, units)} ;\n"]
         statements += [f"{indent}   RECT  {' '.join(microns(value, units) for value in rect)} ;\n" for rect in rects]
-        new_groups.append("".join(statements))
-    for group in groups:
+        new_groups[name] = "".join(statements)
+    kept = []
+    for group in re.split(r"(?m)^(?=[ \t]*LAYER\s)", obs.group(2)):
         match = re.match(r"\s*LAYER\s+(\S+)", group)
-        if match and match.group(1) in layers:
-            if not placed:
-                kept.extend(new_groups)
-                placed = True
+        if match and match.group(1) in replacements:
+            kept.append(new_groups.pop(match.group(1), ""))
             continue
         kept.append(group)
-    if not placed:
-        kept.extend(new_groups)
+    kept.extend(new_groups.values())
     return abstract_text[:obs.start(2)] + "".join(kept) + abstract_text[obs.end(2):]
 
 
@@ -208,8 +229,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--abstract", required=True, help="abstract as the layout tool wrote it")
     parser.add_argument("--tracks", required=True, help="reserved tracks as the layout script listed them")
+    parser.add_argument("--tech-lef", help="technology LEF, for the width and spacing of the supply layers")
+    parser.add_argument("--supply-layers", nargs="*", default=[],
+                        help="layers obstructed whole but for a hole around each pin shape")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    if arguments.supply_layers and not arguments.tech_lef:
+        parser.error("--supply-layers needs --tech-lef")
 
     units, die, layers = read_tracks(arguments.tracks)
     macro, lef_units = read_macro(arguments.abstract)
@@ -217,10 +243,38 @@ def main():
         sys.exit(f"abstract in {lef_units} units a micron, tracks in {units}")
     if macro.origin != (0, 0) or die[:2] != (0, 0) or macro.size != die[2:]:
         sys.exit(f"abstract at {macro.origin} of size {macro.size} does not match the die {die}")
-    text = rewrite(Path(arguments.abstract).read_text(), macro, units, die, layers)
-    Path(arguments.out).write_text(text)
+
+    # RESERVED LAYERS
+    # An obstruction three tracks wide would get the wide-metal spacing of the width table (0.072 um on M6). Its
+    # design rule width holds a wire on a reserved track to the ordinary spacing.
+    replacements = {}
     for name, layer in layers.items():
-        print(f"{name}: {len(layer['tracks'])} reserved tracks left open")
+        holes = pin_holes(macro, name, layer["spacing"], die)
+        rects = complement(die, layer["horizontal"], layer["tracks"], layer["width"] // 2, layer["spacing"], holes)
+        replacements[name] = (layer["width"], rects)
+        print(f"{name}: {len(layer['tracks'])} reserved tracks left open, {len(rects)} obstructions, "
+              f"{len(holes)} pin holes")
+
+    # SUPPLY LAYERS
+    # The obstruction stops the minimum spacing short of every pin shape, so a chip via or wire that lands on a strap
+    # keeps the spacing. It stands over no metal of the block and carries the minimum width as its design rule width,
+    # because at its drawn width of 1 um or more it would ask the 1.0 um wide-metal spacing of every chip wire
+    # beside it.
+    supply = technology(arguments.tech_lef, arguments.supply_layers) if arguments.supply_layers else {}
+    for name, values in supply.items():
+        width = round(float(values["WIDTH"]) * units)
+        spacing = round(float(values["SPACING"]) * units)
+        holes = pin_holes(macro, name, spacing, die)
+        if not holes:
+            sys.exit(f"{name}: no pin shapes in the abstract")
+        before = len(macro.obstructions.get(name, []))
+        rects = complement(die, values["DIRECTION"] == "HORIZONTAL", [], 0, 0, holes)
+        replacements[name] = (width, rects)
+        print(f"{name}: {before} obstructions replaced by {len(rects)}, {len(holes)} pin holes "
+              f"{values['SPACING']} um wider than the pins")
+
+    text = rewrite(Path(arguments.abstract).read_text(), units, replacements)
+    Path(arguments.out).write_text(text)
 
 
 if __name__ == "__main__":
