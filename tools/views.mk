@@ -39,10 +39,11 @@ $(VIEW_WORK)/$(TOP)_abstract.lef $(VIEW_WORK)/reserved_tracks.txt &: $(VIEW_WORK
 $(VIEW_LEF): $(VIEW_WORK)/$(TOP)_abstract.lef $(VIEW_WORK)/reserved_tracks.txt scripts/reserved_lef.py \
   scripts/check_reserved_lef.py
 	$(PYTHON) scripts/reserved_lef.py --abstract $(VIEW_WORK)/$(TOP)_abstract.lef \
-	  --tracks $(VIEW_WORK)/reserved_tracks.txt --out $(VIEW_WORK)/$(TOP)_reserved.lef
+	  --tracks $(VIEW_WORK)/reserved_tracks.txt --tech-lef $(TECH_LEF) --supply-layers M9 \
+	  --out $(VIEW_WORK)/$(TOP)_reserved.lef
 	$(PYTHON) scripts/check_reserved_lef.py --lef $(VIEW_WORK)/$(TOP)_reserved.lef --def $(B)/final.def \
-	  --tech-lef $(TECH_LEF) --layers $(RESERVED_LAYERS) --every $(RESERVED_EVERY) > $(VIEW_WORK)/lef_check.txt \
-	  || { cat $(VIEW_WORK)/lef_check.txt; exit 1; }
+	  --tech-lef $(TECH_LEF) --layers $(RESERVED_LAYERS) --every $(RESERVED_EVERY) --supply-layers M9 \
+	  > $(VIEW_WORK)/lef_check.txt || { cat $(VIEW_WORK)/lef_check.txt; exit 1; }
 	cp $(VIEW_WORK)/$(TOP)_reserved.lef $@
 
 views-lef: $(VIEW_LEF)
@@ -50,22 +51,28 @@ views-lef: $(VIEW_LEF)
 # The check of the hand-off abstract, shown on the screen
 check-views-lef: $(VIEW_LEF)
 	$(PYTHON) scripts/check_reserved_lef.py --lef $(VIEW_LEF) --def $(B)/final.def --tech-lef $(TECH_LEF) \
-	  --layers $(RESERVED_LAYERS) --every $(RESERVED_EVERY)
+	  --layers $(RESERVED_LAYERS) --every $(RESERVED_EVERY) --supply-layers M9
 
 # The check must fail on a damaged copy of the hand-off abstract, and on the abstract as the layout tool wrote it,
-# whose M6 and M7 are obstructed whole.
+# whose M6 and M7 are obstructed whole and whose M9 obstruction covers the supply pins.
 check-views-lef-fault: $(VIEW_LEF) $(VIEW_WORK)/$(TOP)_abstract.lef
 	$(PYTHON) scripts/damage_lef.py $(VIEW_LEF) $(VIEW_WORK)/damaged.lef
 	! $(PYTHON) scripts/check_reserved_lef.py --lef $(VIEW_WORK)/damaged.lef --def $(B)/final.def \
-	  --tech-lef $(TECH_LEF) --layers $(RESERVED_LAYERS) --every $(RESERVED_EVERY) > $(VIEW_WORK)/damaged_lef_check.txt
+	  --tech-lef $(TECH_LEF) --layers $(RESERVED_LAYERS) --every $(RESERVED_EVERY) --supply-layers M9 \
+	  > $(VIEW_WORK)/damaged_lef_check.txt
 	grep -q "FAIL: M7: obstructed reserved tracks: 1, the first at x=" $(VIEW_WORK)/damaged_lef_check.txt
 	grep -q "FAIL: M6: .* um2 off the reserved tracks not obstructed" $(VIEW_WORK)/damaged_lef_check.txt
+	grep -q "FAIL: M9: pin shapes under an obstruction: 1 of [0-9]*, the first VDD at" $(VIEW_WORK)/damaged_lef_check.txt
+	grep -q "FAIL: M9: pin shapes with an obstruction nearer than 0.04 um: 1 of [0-9]*, the first VSS at" \
+	  $(VIEW_WORK)/damaged_lef_check.txt
 	! $(PYTHON) scripts/check_reserved_lef.py --lef $(VIEW_WORK)/$(TOP)_abstract.lef --def $(B)/final.def \
-	  --tech-lef $(TECH_LEF) --layers $(RESERVED_LAYERS) --every $(RESERVED_EVERY) > $(VIEW_WORK)/stock_lef_check.txt
+	  --tech-lef $(TECH_LEF) --layers $(RESERVED_LAYERS) --every $(RESERVED_EVERY) --supply-layers M9 \
+	  > $(VIEW_WORK)/stock_lef_check.txt
 	grep -q "^M6: 0 of [0-9]* reserved tracks free" $(VIEW_WORK)/stock_lef_check.txt
 	grep -q "^M7: 0 of [0-9]* reserved tracks free" $(VIEW_WORK)/stock_lef_check.txt
+	grep -q "^FAIL: M9: pin shapes under an obstruction: \([0-9]*\) of \1, the first" $(VIEW_WORK)/stock_lef_check.txt
 	@grep "^FAIL" $(VIEW_WORK)/damaged_lef_check.txt $(VIEW_WORK)/stock_lef_check.txt
-	@echo "the reserved track check failed on the damaged and on the unedited abstract"
+	@echo "the abstract check failed on the damaged and on the unedited abstract"
 
 # TIMING VIEWS
 # Each corner in a session of its own, from a copy of the functional constraints without set_driving_cell.
