@@ -73,8 +73,7 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views/``:
 
-- ``aoa.lef``, the abstract, with M6 and M7 obstructed only off the reserved tracks (each obstruction carries a design
-  rule width of 0.032 um, so a wire on a reserved track keeps the minimum spacing);
+- ``aoa.lef``, the abstract, whose upper layers are described below;
 - ``aoa_ss.lib``, ``aoa_tt.lib`` and ``aoa_ff.lib``, each written in a session with one corner loaded, from the
   function SDC without its driving cells;
 - ``aoa_routed.v``, the routed netlist with scan stitched;
@@ -82,4 +81,16 @@ Hand-off views
 - ``aoa_func.sdc`` and ``aoa_shift.sdc``;
 - ``aoa.gds``, in which the SRAMs are empty cells, since the kit has no layout for them.
 
-The timing views keep the block's 5% derates. The abstract also obstructs the whole of M9, over the supply pins too.
+The timing views keep the block's 5% derates.
+
+The upper layers of the abstract are obstructed as follows:
+
+- M6 and M7 are obstructed only off the reserved tracks and around the ``ring_clk`` pin. Each obstruction carries a
+  design rule width of 0.032 um, so a wire on a reserved track keeps the minimum spacing, not the wide-metal one.
+- M8 is obstructed over the mesh, not whole, and the strips of 1.2 to 4.7 um between the mesh and the block edge hold
+  no M8 shape. M8 has no pin, and the obstruction costs the chip nothing because it connects to the supply on M9.
+- M9 is obstructed over the whole block except for a hole around each VDD and VSS strap, which are the block's M9
+  pins. Each hole is the strap grown by the minimum M9 spacing of 0.04 um, to keep a bump via or a chip wire that
+  lands on a strap legal against the obstruction. The obstruction stands over no metal and carries a design rule
+  width of 0.04 um, because at its drawn width of 1 um or more it would ask the 1.0 um wide-metal spacing of every
+  chip wire beside it.
