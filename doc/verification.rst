@@ -74,11 +74,11 @@ Own checks
    * - the three technology rules on the routed DEF, SLVT share and utilization
      - ``check-rules``
      - a damaged routed DEF (``check-tests``)
-   * - floorplan and scan targets on the placed design: utilization, macro strip, pin order and sides, macro
-       orientation, clock pin layers, chains
+   * - floorplan and scan targets on the placed design: the frozen die and core, utilization, macro strip, pin order
+       and sides, macro orientation, clock pin layers, chains
      - ``check-layout``
      - a damaged placed DEF (``check-tests``)
-   * - reserved tracks free in the hand-off LEF
+   * - reserved tracks free and the M9 supply pins clear of obstructions in the hand-off LEF
      - ``check-views-lef``
      - a damaged LEF and the tool's unedited abstract (``check-views-lef-fault``)
    * - insertion delay, skew and SRAM clock offset at SS and FF in both modes
@@ -88,9 +88,6 @@ Own checks
 Not run
 -------
 
-- The RTL's own immediate assertions (start while busy, in search, covariance and the solver) fire in a simulation from
-  a random start state before the reset has acted, so the project's random-start RTL runs judge only after reset.
-  Sign-off's gate-level runs carry no assertions.
 - ``scan_out`` is not compared by the functional testbench, since stitching rewires it in the netlist. The scan shift
   run covers it.
 - A write of 1 to ``write_refused`` in the same cycle as a refused write cannot be produced from the ports and is not
