@@ -18,7 +18,7 @@ export FLOW_DIR := flow
 export REPORTS
 export SYNTH_LIBS := $(SLOW_LIBS)
 
-.PHONY: all synth synth-units floorplan pdn place_global scan place_detail cts route_global route_detail gds check-rules clock-figures equivalence image check-layout check-tests ci signoff run \
+.PHONY: all synth synth-units floorplan pdn place_global scan place_detail cts route_global route_detail eco gds check-rules clock-figures equivalence image check-layout check-tests ci signoff run \
   clean FORCE
 .DELETE_ON_ERROR:
 
@@ -133,16 +133,31 @@ $(B)/7_route_global.odb: $(B)/route_global.stamp
 
 route_global: $(B)/7_route_global.odb
 
-# DETAILED ROUTE, FILL AND EXTRACTION
-ROUTE_DETAIL_INPUTS := $(B)/7_route_global.odb $(FLOW_SCRIPTS) flow/route_detail.tcl flow/padding.tcl flow/report.tcl \
-  flow/ir.tcl tools/tools.mk tools/layout_hooks.tcl
+# DETAILED ROUTE AND EXTRACTION
+ROUTE_DETAIL_INPUTS := $(B)/7_route_global.odb $(FLOW_SCRIPTS) flow/route_detail.tcl flow/report.tcl tools/tools.mk \
+  tools/layout_hooks.tcl
 $(B)/route_detail.stamp: $(ROUTE_DETAIL_INPUTS) FORCE
-	$(call stamp,$(ROUTE_DETAIL_INPUTS),$(FILL_CELLS) $(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(IR_VOLTAGE))
+	$(call stamp,$(ROUTE_DETAIL_INPUTS),)
 
-$(B)/final.odb: $(B)/route_detail.stamp
+$(B)/8_route_detail.odb: $(B)/route_detail.stamp
 	STAGE_INPUT=$(B)/7_route_global.odb STAGE_OUTPUT=$@ $(call layout,flow/route_detail.tcl,$(B)/route_detail.log)
 
-route_detail: $(B)/final.odb
+route_detail: $(B)/8_route_detail.odb
+
+# ECO
+# The last repair on the routed and extracted database, its incremental route, fill and the final extraction. It
+# writes final.*, which every later step reads, and lists what it changed in eco_changes.txt.
+ECO_INPUTS := $(B)/8_route_detail.odb $(FLOW_SCRIPTS) flow/eco.tcl flow/padding.tcl flow/report.tcl flow/ir.tcl \
+  tools/tools.mk tools/layout_hooks.tcl
+$(B)/eco.stamp: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS),$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(RESERVED_LAYERS) \
+	  $(RESERVED_EVERY) $(FILL_CELLS) $(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(IR_VOLTAGE))
+
+$(B)/final.odb: $(B)/eco.stamp
+	STAGE_INPUT=$(B)/8_route_detail.odb STAGE_OUTPUT=$@ $(call layout,flow/eco.tcl,$(B)/eco.log)
+	@cat $(REPORTS)/eco_changes.txt
+
+eco: $(B)/final.odb
 
 # GDS
 # The routed DEF with the cells' layouts, in KLayout with the platform's technology and layer map.
