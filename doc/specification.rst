@@ -500,3 +500,21 @@ routed database by a script of its own, and each must show zero violations.
        reserved track than the technology LEF's spacing for the pair, which depends on the shape's width
 
 The hand-off LEF obstructs M6 and M7 only off the reserved tracks, so the chip can use them.
+
+ECO stage
+---------
+
+We keep the last repair on the routed database apart from detailed routing. ``make route_detail`` ends at the routed
+and extracted database ``8_route_detail`` (database, DEF, netlist and SPEF). Its rows are not filled yet, because the
+repair still places cells. ``make eco`` reads that database and its SPEF and reports setup and hold at SS and FF. It
+repairs what the extracted wires still miss, with the padding set and the reserved-track obstructions in place, and
+routes the changed nets again around the wires already there. It then fills the rows, connects the supplies, checks
+the placement and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.spef``, which the GDS merge, the rule
+checks, the views and sign-off read. The stage fails on any router marker or wiring fault left, and ends with the drop
+analysis.
+
+The report ``eco_changes.txt`` lists the cells added, resized and removed, the nets whose wiring changed, and the
+worst setup and hold slack at SS and FF before and after the stage. A change to the ECO script redoes only this stage
+and the steps after it. An RTL change asked for as an ECO would come as a patch in ``eco/`` that make applies to a
+copy of the frozen RTL, with a sign-off configuration of its own under the same limits. The stage does not need one
+yet.
