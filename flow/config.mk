@@ -85,6 +85,12 @@ HOLD_SLACK_MARGIN  := 5
 SLEW_MARGIN        := 5
 CAP_MARGIN         := 5
 
+# ECO
+# The last repair keeps 12 ps of hold in hand, since the chip's flat timing reads hold inside a block 4 to 6 ps worse
+# than the block alone, and sign-off's extraction differs from the flow's by a few more.
+ECO_SETUP_MARGIN   := 5
+ECO_HOLD_MARGIN    := 12
+
 # POWER GRID
 # Strap pitches are whole periods of the reserved tracks (0.256 um), so every via stack finds a free track.
 STRAP_PITCH      := 2.304

@@ -83,7 +83,7 @@ set wiring_before [net_wiring $block]
 # Setup, hold and limits are repaired on extracted wires in rounds. Each round legalizes its cells with the padding
 # set, routes only the nets it changed around the wires in place, extracts again and is taken back if it loses.
 apply_padding
-repair_after_route $::env(RC_RULES) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) \
+repair_after_route $::env(RC_RULES) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
   [list -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
 finish_routing
 set antennas [check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt]
