@@ -167,17 +167,19 @@ $(REPORTS)/rule_check.txt: $(B)/final.odb scripts/check_rules.py scripts/check_l
 check-rules: $(REPORTS)/rule_check.txt
 
 # CLOCK FIGURES
-# Insertion delay, skew and the SRAMs' offset at each corner in each mode, in OpenROAD sessions of their own.
+# Insertion delay, skew and the SRAMs' offset at each corner in each mode, in OpenROAD sessions of their own. A session
+# fails when a register has no clock arrival.
 CLOCK_DEF  ?= $(B)/final.def
 CLOCK_SPEF ?= $(B)/final.spef
 $(REPORTS)/clock_figures.txt: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	@mkdir -p $(REPORTS)
-	@for mode in func shift; do for corner in ss ff; do \
+	@sessions=""; for mode in func shift; do for corner in ss ff; do \
 	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT=$(REPORTS)/clock_$${mode}_$${corner}.txt \
 	  CLOCK_SPEF=$(if $(CLOCK_SPEF),$(subst @CORNER@,$$corner,$(CLOCK_SPEF))) \
-	  openroad -exit scripts/clock_report.tcl > $(REPORTS)/clock_$${mode}_$${corner}.log 2>&1 & done; done; wait
-	@for mode in func shift; do for corner in ss ff; do test -s $(REPORTS)/clock_$${mode}_$${corner}.txt || \
-	  { tail -5 $(REPORTS)/clock_$${mode}_$${corner}.log; exit 1; }; done; done
+	  openroad -threads 1 -exit scripts/clock_report.tcl > $(REPORTS)/clock_$${mode}_$${corner}.log 2>&1 & \
+	  sessions="$$sessions $$!:$${mode}_$${corner}"; done; done; \
+	failed=0; for session in $$sessions; do wait $${session%%:*} || \
+	  { tail -5 $(REPORTS)/clock_$${session#*:}.log; failed=1; }; done; exit $$failed
 	cat $(REPORTS)/clock_func_ss.txt $(REPORTS)/clock_func_ff.txt $(REPORTS)/clock_shift_ss.txt \
 	  $(REPORTS)/clock_shift_ff.txt > $@
 

@@ -25,53 +25,134 @@ if {$::env(CLOCK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# SCAN ENABLE AT THE CLOCK GATES
+# The timer passes no rising edge through an ICG cell whose SE is held at 1, which would leave every register behind
+# a gate unclocked in shift. The case analysis is moved from the port to each pin that the scan enable's buffers and
+# inverters reach, with its value there, except the gates' SE pins at 1. A gate with SE at 1 is open, and with SE free
+# it is timed by its clock arc, which has no condition, so the arrivals are those of the open gate while every other
+# load keeps its value.
+if {$mode eq "shift"} {
+  set held [dict create 0 {} 1 {}]
+  set gates {}
+  set front [list [get_nets scan_en] 1]
+  while {[llength $front]} {
+    set next {}
+    foreach {net value} $front {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {[get_property $cell is_buffer]} {
+          lappend next $output $value
+        } elseif {[get_property $cell is_inverter]} {
+          lappend next $output [expr {!$value}]
+        } elseif {$value && [get_property $cell is_clock_gate]} {
+          lappend gates $pin
+        } else {
+          dict lappend held $value $pin
+        }
+      }
+    }
+    set front $next
+  }
+  unset_case_analysis [get_ports scan_en]
+  dict for {value pins} $held {
+    if {[llength $pins]} {
+      set_case_analysis $value $pins
+    }
+  }
+  puts "scan_en held on [llength [concat {*}[dict values $held]]] pins and left free on [llength $gates] clock gate pins"
+}
+
 # FIGURES
 # Latency is taken midway between the early and late arrival of the rising edge, as the port budgets take it.
 proc latency {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
 }
 
-# A register that the mode leaves without a clock edge has no arrival, and is counted apart.
 proc clocked {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   expr {[string is double -strict $early] && [string is double -strict $late] && abs($early) < 1e9 && abs($late) < 1e9}
 }
 
+set faults {}
 set out [open $::env(CLOCK_REPORT) w]
-puts $out [format "%-6s %-6s %-9s %8s %10s %10s %10s %10s %10s %8s" mode corner clock sinks mean_ps min_ps max_ps \
-  skew_ps late_skew_ps slew_ps]
-set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
+puts $out [format "%-6s %-6s %-9s %8s %10s %10s %10s %10s %10s %8s %10s" mode corner clock sinks mean_ps min_ps max_ps \
+  skew_ps late_skew_ps slew_ps no_arrival]
+set reached {}
 foreach clock {clk ring_clk} {
-  set unclocked 0
+  set unclocked {}
   set latencies {}
   set late {}
   set slews {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    dict set reached [get_full_name $pin] $clock
     if {[get_property [$pin instance] ref_name] eq "fakeram_256x64"} continue
     if {![clocked $pin]} {
-      incr unclocked
+      lappend unclocked [get_full_name $pin]
       continue
     }
     lappend latencies [latency $pin]
     lappend late [get_property $pin arrival_max_rise]
     lappend slews [get_property $pin slew_max_rise]
   }
+  if {[llength $latencies] == 0} {
+    lappend faults "no register of $clock has a clock arrival"
+    continue
+  }
   set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
   set low [tcl::mathfunc::min {*}$latencies]
   set high [tcl::mathfunc::max {*}$latencies]
   set late_skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
-  puts $out [format "%-6s %-6s %-9s %8d %10.1f %10.1f %10.1f %10.1f %10.1f %8.1f" $mode $corner $clock [llength $latencies] \
-    $mean $low $high [expr {$high - $low}] $late_skew [tcl::mathfunc::max {*}$slews]]
-  if {$unclocked} {
-    puts $out "  $unclocked registers of $clock have no arrival in this mode"
+  puts $out [format "%-6s %-6s %-9s %8d %10.1f %10.1f %10.1f %10.1f %10.1f %8.1f %10d" $mode $corner $clock \
+    [llength $latencies] $mean $low $high [expr {$high - $low}] $late_skew [tcl::mathfunc::max {*}$slews] \
+    [llength $unclocked]]
+  if {[llength $unclocked]} {
+    lappend faults "[llength $unclocked] registers of $clock have no clock arrival, the first [lindex $unclocked 0]"
   }
   set means($clock) $mean
 }
+
+# A register whose clock pin no clock reaches is in neither clock's list.
+set stray {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![dict exists $reached [get_full_name $pin]]} {
+    lappend stray [get_full_name $pin]
+  }
+}
+if {[llength $stray]} {
+  lappend faults "[llength $stray] registers are reached by no clock, the first [lindex $stray 0]"
+}
+
+# SRAM CLOCK OFFSET
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
+if {[llength $sram_pins] == 0} {
+  lappend faults "no SRAM clock pin found"
+}
 puts $out ""
-puts $out [format "%-45s %10s %12s" sram latency_ps offset_ps]
+puts $out [format "%-45s %10s %10s %10s %12s" sram early_ps late_ps latency_ps offset_ps]
+set unclocked {}
 foreach pin $sram_pins {
+  set name [get_full_name $pin]
+  if {![clocked $pin] || ![info exists means(clk)]} {
+    lappend unclocked $name
+    puts $out [format "%-45s %10s %10s %10s %12s" $name - - - -]
+    continue
+  }
   set value [latency $pin]
-  puts $out [format "%-45s %10.1f %12.1f" [get_full_name $pin] $value [expr {$means(clk) - $value}]]
+  puts $out [format "%-45s %10.1f %10.1f %10.1f %12.1f" $name [get_property $pin arrival_min_rise] \
+    [get_property $pin arrival_max_rise] $value [expr {$means(clk) - $value}]]
+}
+if {[llength $unclocked]} {
+  lappend faults "[llength $unclocked] SRAM clocks have no arrival, the first [lindex $unclocked 0]"
+}
+
+# FAULTS
+foreach fault $faults {
+  puts $out "fault: $fault"
+  puts "fault: $mode $corner: $fault"
 }
 close $out
+if {[llength $faults]} {
+  exit 1
+}
