@@ -168,14 +168,16 @@ check-rules: $(REPORTS)/rule_check.txt
 
 # CLOCK FIGURES
 # Insertion delay, skew and the SRAMs' offset at each corner in each mode, in OpenROAD sessions of their own. A session
-# fails when a register has no clock arrival.
-CLOCK_DEF  ?= $(B)/final.def
-CLOCK_SPEF ?= $(B)/final.spef
-$(REPORTS)/clock_figures.txt: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT)
+# fails when a register has no clock arrival or an SRAM clock lies outside the offset window of its corner.
+CLOCK_DEF    ?= $(B)/final.def
+CLOCK_SPEF   ?= $(B)/final.spef
+CLOCK_WINDOW  = SRAM_OFFSET_MIN_SS=$(SRAM_OFFSET_MIN_SS) SRAM_OFFSET_MAX_SS=$(SRAM_OFFSET_MAX_SS) \
+  SRAM_OFFSET_MIN_FF=$(SRAM_OFFSET_MIN_FF) SRAM_OFFSET_MAX_FF=$(SRAM_OFFSET_MAX_FF)
+$(REPORTS)/clock_figures.txt: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT) flow/config.mk
 	@mkdir -p $(REPORTS)
 	@sessions=""; for mode in func shift; do for corner in ss ff; do \
 	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT=$(REPORTS)/clock_$${mode}_$${corner}.txt \
-	  CLOCK_SPEF=$(if $(CLOCK_SPEF),$(subst @CORNER@,$$corner,$(CLOCK_SPEF))) \
+	  CLOCK_SPEF=$(if $(CLOCK_SPEF),$(subst @CORNER@,$$corner,$(CLOCK_SPEF))) $(CLOCK_WINDOW) \
 	  openroad -threads 1 -exit scripts/clock_report.tcl > $(REPORTS)/clock_$${mode}_$${corner}.log 2>&1 & \
 	  sessions="$$sessions $$!:$${mode}_$${corner}"; done; done; \
 	failed=0; for session in $$sessions; do wait $${session%%:*} || \

@@ -459,6 +459,71 @@ the offsets come out between 80 and 125 ps at SS and about half that at FF. The
 clock gates cover the covariance, solver, search and sorter datapaths, the report entry buffer and the configuration
 copies, and every gate's enable is ORed with its domain's reset.
 
+SRAM clock offset window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The offset ``d`` is the SRAM clock pin's latency before the registers' mean latency, both taken midway between the
+early and late arrival. It is bounded by the four checks of the SRAM paths. Each check counts from the registers' mean,
+with the launching or capturing register moved to the earliest early arrival (``r_e`` before the mean) or the latest
+late arrival (``r_l`` after it) that any register has at that corner. This covers the 5% derate on the tree and the
+tree's skew, because the registers at the SRAMs sit anywhere in it. The SRAM clock moves by half its own early to late
+spread (``s``), and the trunk that both share gets no credit. The SRAM's setup and hold are 50 ps on every input. Its
+clock-to-output of 218 ps is derated by 10%, to 239.8 ps late and 196.2 ps early. With ``T`` = 1000 ps:
+
+- SRAM input setup: ``d <= T - 30 - 50 - D_in,max - r_l - s``
+- SRAM input hold: ``d >= 50 + 8 - D_in,min + r_e + s``
+- read setup: ``d >= 239.8 + D_rd,max + t_su + 30 - T + r_e + s``
+- read hold: ``d <= 196.2 + D_rd,min - t_h - 8 - r_l - s``
+
+``D_in`` runs from a register's clock pin to an SRAM input (clock-to-output, gates and wires), and ``D_rd`` from an
+SRAM output to the D pin of the register that captures it, whose setup and hold are ``t_su`` and ``t_h``. These terms
+are the worst of the routed layout's paths into and out of all eight SRAMs, with the 5% derate on cells and nets.
+
+.. list-table:: Terms of the window, from the routed layout (ps)
+   :header-rows: 1
+
+   * - term
+     - SS
+     - FF
+   * - ``D_in,max``
+     - 237.6 (``ce_in``)
+     - 108.6 (``addr_in``)
+   * - ``D_in,min``
+     - 130.1 (``addr_in``)
+     - 63.1 (``we_in``)
+   * - ``D_rd,max`` and ``D_rd,min``
+     - 59.9 and 27.9
+     - 30.6 and 14.9
+   * - ``t_su`` and ``t_h`` of the read registers
+     - 40.1 and 3.3
+     - 18.7 and 1.1
+   * - ``r_l`` and ``r_e``
+     - 43.4 and 36.5
+     - 25.3 and 23.6
+   * - ``s``, the largest of the eight SRAMs
+     - 14.4
+     - 8.5
+
+.. list-table:: SRAM clock offset window (ps before the registers' mean)
+   :header-rows: 1
+
+   * - corner
+     - earliest offset
+     - latest offset
+   * - SS
+     - -20 (input hold -21.2, read setup -579.3)
+     - 155 (read hold 155.0, input setup 624.6)
+   * - FF
+     - 30 (input hold 27.0, read setup -648.8)
+     - 165 (read hold 168.2, input setup 777.6)
+
+Hold sets both ends. The SRAM's input hold at FF gives the earliest offset, and the read path's hold at SS gives the
+latest, while both setup checks leave most of the cycle. The bounds are rounded inward to 5 ps and kept in the flow's
+clock tree settings, and the clock figures fail when any SRAM clock pin lies outside them at either corner in either
+mode. On the routed layout the offsets are 82.7 to 122.8 ps at SS and 40.2 to 61.5 ps at FF, so every leaf lies
+inside, with 10 ps to spare at FF (``u_sram_b0_a2``) and 32 ps at SS (``u_sram_b1_a1``). The window rests on the SRAM's
+typical-only view and is an estimate. Its terms must be read again whenever the paths at the SRAMs change.
+
 Power grid
 ----------
 

@@ -76,6 +76,11 @@ SRAM_CLOCK_OFFSET := 80
 SRAM_LEAF_DELAY  := 40
 SRAM_LEAF_BUFFER := BUFx12f_ASAP7_75t_L
 SRAM_LEAF_LAYERS := M7
+# The offsets (ps before the registers' mean) that the SRAM paths allow at each corner.
+SRAM_OFFSET_MIN_SS := -20
+SRAM_OFFSET_MAX_SS := 155
+SRAM_OFFSET_MIN_FF := 30
+SRAM_OFFSET_MAX_FF := 165
 
 # TIMING REPAIR
 SETUP_SLACK_MARGIN := 5

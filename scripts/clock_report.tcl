@@ -2,6 +2,8 @@
 # read from a DEF with its extracted parasitics, or with placement estimates where none are given.
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
+set offset_min $::env(SRAM_OFFSET_MIN_[string toupper $corner])
+set offset_max $::env(SRAM_OFFSET_MAX_[string toupper $corner])
 
 # LIBRARIES
 read_lef $::env(TECH_LEF)
@@ -130,21 +132,29 @@ if {[llength $sram_pins] == 0} {
   lappend faults "no SRAM clock pin found"
 }
 puts $out ""
+puts $out "SRAM clock offset window at $corner: $offset_min to $offset_max ps before the registers' mean"
 puts $out [format "%-45s %10s %10s %10s %12s" sram early_ps late_ps latency_ps offset_ps]
-set unclocked {}
+set outside {}
 foreach pin $sram_pins {
   set name [get_full_name $pin]
   if {![clocked $pin] || ![info exists means(clk)]} {
-    lappend unclocked $name
+    lappend outside "$name (no arrival)"
     puts $out [format "%-45s %10s %10s %10s %12s" $name - - - -]
     continue
   }
   set value [latency $pin]
-  puts $out [format "%-45s %10.1f %10.1f %10.1f %12.1f" $name [get_property $pin arrival_min_rise] \
-    [get_property $pin arrival_max_rise] $value [expr {$means(clk) - $value}]]
+  set offset [expr {$means(clk) - $value}]
+  set verdict ""
+  if {$offset < $offset_min || $offset > $offset_max} {
+    lappend outside [format "%s (%.1f ps)" $name $offset]
+    set verdict outside
+  }
+  puts $out [string trimright [format "%-45s %10.1f %10.1f %10.1f %12.1f %s" $name [get_property $pin arrival_min_rise] \
+    [get_property $pin arrival_max_rise] $value $offset $verdict]]
 }
-if {[llength $unclocked]} {
-  lappend faults "[llength $unclocked] SRAM clocks have no arrival, the first [lindex $unclocked 0]"
+if {[llength $outside]} {
+  lappend faults "[llength $outside] SRAM clocks lie outside the offset window of $offset_min to $offset_max ps:\
+    [join $outside {, }]"
 }
 
 # FAULTS
