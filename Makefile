@@ -188,6 +188,23 @@ $(REPORTS)/clock_figures.txt: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_FUNC) 
 clock-figures: $(REPORTS)/clock_figures.txt
 	@cat $<
 
+# A shift session at SS on a damaged layout and constraints, with a narrowed window, must fail with each fault: the
+# solver's clock gate cut from the clock in the DEF, the covariance gate's enable held at 1, and SRAM clocks outside
+# the window.
+.PHONY: clock-figures-fault
+clock-figures-fault: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_SHIFT)
+	sed 's/ ( u_angle_solver.u_clock_gate.u_icg CLK )//' $(CLOCK_DEF) > $(B)/clock_damaged.def
+	sed '$$a set_case_analysis 1 [get_pins u_covariance.u_clock_gate.u_icg/ENA]' $(SDC_SHIFT) > $(B)/clock_damaged.sdc
+	! CLOCK_MODE=shift CLOCK_CORNER=ss CLOCK_DEF=$(B)/clock_damaged.def SDC_SHIFT=$(B)/clock_damaged.sdc \
+	  CLOCK_SPEF=$(if $(CLOCK_SPEF),$(subst @CORNER@,ss,$(CLOCK_SPEF))) CLOCK_REPORT=$(B)/clock_damaged.txt \
+	  $(CLOCK_WINDOW) SRAM_OFFSET_MAX_SS=100 openroad -threads 1 -exit scripts/clock_report.tcl > $(B)/clock_damaged.log 2>&1
+	grep -q "registers are reached by no clock, the first u_angle_solver\." $(B)/clock_damaged.log
+	grep -q "registers of clk have no clock arrival, the first u_covariance\." $(B)/clock_damaged.log
+	grep -q "SRAM clocks lie outside the offset window of .* to 100 ps" $(B)/clock_damaged.log
+	@echo "the clock figures failed on the damaged layout, constraints and window"
+
+check-tests: clock-figures-fault
+
 # EQUIVALENCE
 # The last netlist of the placement flow, stitched and repaired, is proved equal register by register to the RTL as
 # synthesis read it, with scan_en held low and the scan outputs left out of both.
