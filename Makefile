@@ -182,22 +182,43 @@ $(REPORTS)/rule_check.txt: $(B)/final.odb scripts/check_rules.py scripts/check_l
 check-rules: $(REPORTS)/rule_check.txt
 
 # CLOCK FIGURES
-# Insertion delay, skew and the SRAMs' offset at each corner in each mode, in OpenROAD sessions of their own.
-CLOCK_DEF  ?= $(B)/final.def
-CLOCK_SPEF ?= $(B)/final.spef
-$(REPORTS)/clock_figures.txt: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT)
+# Insertion delay, skew and the SRAMs' offset at each corner in each mode, in OpenROAD sessions of their own. A session
+# fails when a register has no clock arrival or an SRAM clock lies outside the offset window of its corner.
+CLOCK_DEF    ?= $(B)/final.def
+CLOCK_SPEF   ?= $(B)/final.spef
+CLOCK_WINDOW  = SRAM_OFFSET_MIN_SS=$(SRAM_OFFSET_MIN_SS) SRAM_OFFSET_MAX_SS=$(SRAM_OFFSET_MAX_SS) \
+  SRAM_OFFSET_MIN_FF=$(SRAM_OFFSET_MIN_FF) SRAM_OFFSET_MAX_FF=$(SRAM_OFFSET_MAX_FF)
+$(REPORTS)/clock_figures.txt: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT) flow/config.mk
 	@mkdir -p $(REPORTS)
-	@for mode in func shift; do for corner in ss ff; do \
+	@sessions=""; for mode in func shift; do for corner in ss ff; do \
 	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT=$(REPORTS)/clock_$${mode}_$${corner}.txt \
-	  CLOCK_SPEF=$(if $(CLOCK_SPEF),$(subst @CORNER@,$$corner,$(CLOCK_SPEF))) \
-	  openroad -exit scripts/clock_report.tcl > $(REPORTS)/clock_$${mode}_$${corner}.log 2>&1 & done; done; wait
-	@for mode in func shift; do for corner in ss ff; do test -s $(REPORTS)/clock_$${mode}_$${corner}.txt || \
-	  { tail -5 $(REPORTS)/clock_$${mode}_$${corner}.log; exit 1; }; done; done
+	  CLOCK_SPEF=$(if $(CLOCK_SPEF),$(subst @CORNER@,$$corner,$(CLOCK_SPEF))) $(CLOCK_WINDOW) \
+	  openroad -threads 1 -exit scripts/clock_report.tcl > $(REPORTS)/clock_$${mode}_$${corner}.log 2>&1 & \
+	  sessions="$$sessions $$!:$${mode}_$${corner}"; done; done; \
+	failed=0; for session in $$sessions; do wait $${session%%:*} || \
+	  { tail -5 $(REPORTS)/clock_$${session#*:}.log; failed=1; }; done; exit $$failed
 	cat $(REPORTS)/clock_func_ss.txt $(REPORTS)/clock_func_ff.txt $(REPORTS)/clock_shift_ss.txt \
 	  $(REPORTS)/clock_shift_ff.txt > $@
 
 clock-figures: $(REPORTS)/clock_figures.txt
 	@cat $<
+
+# A shift session at SS on a damaged layout and constraints, with a narrowed window, must fail with each fault: the
+# solver's clock gate cut from the clock in the DEF, the covariance gate's enable held at 1, and SRAM clocks outside
+# the window.
+.PHONY: clock-figures-fault
+clock-figures-fault: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_SHIFT)
+	sed 's/ ( u_angle_solver.u_clock_gate.u_icg CLK )//' $(CLOCK_DEF) > $(B)/clock_damaged.def
+	sed '$$a set_case_analysis 1 [get_pins u_covariance.u_clock_gate.u_icg/ENA]' $(SDC_SHIFT) > $(B)/clock_damaged.sdc
+	! CLOCK_MODE=shift CLOCK_CORNER=ss CLOCK_DEF=$(B)/clock_damaged.def SDC_SHIFT=$(B)/clock_damaged.sdc \
+	  CLOCK_SPEF=$(if $(CLOCK_SPEF),$(subst @CORNER@,ss,$(CLOCK_SPEF))) CLOCK_REPORT=$(B)/clock_damaged.txt \
+	  $(CLOCK_WINDOW) SRAM_OFFSET_MAX_SS=100 openroad -threads 1 -exit scripts/clock_report.tcl > $(B)/clock_damaged.log 2>&1
+	grep -q "registers are reached by no clock, the first u_angle_solver\." $(B)/clock_damaged.log
+	grep -q "registers of clk have no clock arrival, the first u_covariance\." $(B)/clock_damaged.log
+	grep -q "SRAM clocks lie outside the offset window of .* to 100 ps" $(B)/clock_damaged.log
+	@echo "the clock figures failed on the damaged layout, constraints and window"
+
+check-tests: clock-figures-fault
 
 # EQUIVALENCE
 # The last netlist of the placement flow, stitched and repaired, is proved equal register by register to the RTL as
