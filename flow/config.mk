@@ -72,8 +72,10 @@ CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
 CTS_LEAF_BUFFER  := BUFx4_ASAP7_75t_L
 CTS_CLUSTER_SIZE := 32
-# The SRAMs are clocked this much (ps, slow corner) before the registers' mean, by a leaf of their own.
-SRAM_CLOCK_OFFSET := 80
+# The SRAMs are clocked this much (ps, slow corner) before the registers' mean, by a leaf of their own. The FF offset
+# comes out at about half the SS one, so the window below leaves about 65 to 155 ps at SS, and a tree level moves a
+# leaf by about 40 ps either way of the aim.
+SRAM_CLOCK_OFFSET := 100
 SRAM_LEAF_DELAY  := 40
 SRAM_LEAF_BUFFER := BUFx12f_ASAP7_75t_L
 SRAM_LEAF_LAYERS := M7

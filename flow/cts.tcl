@@ -39,8 +39,8 @@ puts "clock nets buffered behind a port or gate: $small"
 
 # SRAM CLOCK LEAVES
 # Each SRAM gets a leaf buffer at its channel mouth, fed from a net of the free tree near it, so that its clock pin
-# comes SRAM_CLOCK_OFFSET before the registers' mean at the slow corner. A leaf that comes late is fed one level
-# higher up. The early clock meets the SRAMs' 50 ps input hold at the fast corner with few hold buffers, and their
+# comes SRAM_CLOCK_OFFSET before the registers' mean at the slow corner. A leaf that comes late is tried one level
+# higher up at a time, about 40 ps earlier each, and keeps the level nearest the target. The early clock meets the SRAMs' 50 ps input hold at the fast corner with few hold buffers, and their
 # read data has the slack to give.
 lassign [clock_network $block clk 0] trunk leaves
 set register_arrivals {}
@@ -102,16 +102,21 @@ set report [open $::env(REPORTS)/cts_sram_clock.txt w]
 puts $report [format "registers' mean at the slow corner %.1f ps, SRAM target %.1f ps" $register_mean $target]
 dict for {sram leaf} $fed {
   set input [$leaf findITerm A]
+  set tried {}
   for {set step 0} {$step < 4} {incr step} {
     estimate_parasitics -placement
     set arrival [get_property [get_pins "[$sram getName]/clk"] arrival_max_rise]
     set feed [$input getNet]
+    lappend tried [list [expr {abs($arrival - $target)}] $feed $arrival]
     set driver [[$feed getFirstDriverTerm] getInst]
     set upper [[lindex [clock_passes $driver] 0] getNet]
-    if {$arrival <= $target + 5 || [llength [$upper getBTerms]]} break
+    if {$arrival <= $target || [llength [$upper getBTerms]]} break
     $input disconnect
     $input connect $upper
   }
+  lassign [lindex [lsort -real -index 0 $tried] 0] miss feed arrival
+  $input disconnect
+  $input connect $feed
   puts $report [format "%-40s fed from %-24s clock at %.1f ps, %.1f ps before the registers' mean" [$sram getName] \
     [$feed getName] $arrival [expr {$register_mean - $arrival}]]
 }
