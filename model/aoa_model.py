@@ -229,10 +229,18 @@ def candidates(powers, thr):
     return result
 
 
+def first_crossing(powers, thr):
+    """Earliest aligned tap above the threshold, or None."""
+    return next((n for n in range(TAPS) if powers[n] > thr), None)
+
+
 def path_list(powers, thr):
-    """Entry 0 the earliest candidate, entries 1 to 3 the strongest later ones (ties to the earlier tap)."""
-    found = candidates(powers, thr)
-    chosen = found[:1] + sorted(found[1:], key=lambda n: (-powers[n], n))[:ENTRIES - 1]
+    """Entry 0 the threshold crossing, entries 1 to 3 the strongest candidates after it (ties to the earlier tap)."""
+    first = first_crossing(powers, thr)
+    chosen = []
+    if first is not None:
+        later = [n for n in candidates(powers, thr) if n > first]
+        chosen = [first] + sorted(later, key=lambda n: (-powers[n], n))[:ENTRIES - 1]
     entries = [Path(True, n, powers[n]) for n in chosen]
     return entries + [Path(False, 0, 0)] * (ENTRIES - len(entries))
 

@@ -35,10 +35,20 @@ def angle_error(angles, azimuth, elevation):
 
 
 def entry_at(detail, tap):
-    found = [angles for path, angles in zip(detail["paths"], detail["angles"]) if path.valid and abs(path.delay - tap) <= 1]
+    """Angles of the one candidate entry (1 to 3) within a tap of the path's peak."""
+    found = [angles for path, angles in zip(detail["paths"][1:], detail["angles"][1:])
+             if path.valid and abs(path.delay - tap) <= 1]
     if len(found) != 1:
         raise AssertionError("no single entry at tap %.1f in %s" % (tap, detail["paths"]))
     return found[0]
+
+
+def first_entry(detail, tap):
+    """Angles of entry 0, which must be the crossing on the rising edge of the lobe peaking at tap."""
+    first = detail["paths"][0]
+    if not (first.valid and tap - 3 <= first.delay < tap):
+        raise AssertionError("entry 0 is not on the rising edge of the lobe at tap %.1f in %s" % (tap, detail["paths"]))
+    return detail["angles"][0]
 
 
 def rms(errors):
@@ -54,21 +64,24 @@ class SinglePath(unittest.TestCase):
         rng = np.random.default_rng(31)
         sigma = channel.noise_sigma_for(AMPLITUDE, SNR_DB)
         for azimuth, elevation in directions():
-            calibrated = []
-            uncalibrated = []
+            calibrated = {first_entry: [], entry_at: []}
+            uncalibrated = {first_entry: [], entry_at: []}
             for _ in range(self.trials):
                 phase_errors = rng.uniform(-MAX_PHASE_ERROR, MAX_PHASE_ERROR, model.ANTENNAS)
                 tap = 100.0 + rng.uniform(-0.5, 0.5)
                 path = (tap, AMPLITUDE, azimuth, elevation, rng.uniform(0.0, 360.0))
                 taps = channel.synthesize([path], rng, sigma, phase_errors=phase_errors)
                 detail = model.measure_detail(taps, channel.config_for(phase_errors=phase_errors))
-                calibrated.append(angle_error(entry_at(detail, tap), azimuth, elevation))
-                detail = model.measure_detail(taps, channel.config_for())
-                uncalibrated.append(angle_error(entry_at(detail, tap), azimuth, elevation))
+                plain = model.measure_detail(taps, channel.config_for())
+                for pick in calibrated:
+                    calibrated[pick].append(angle_error(pick(detail, tap), azimuth, elevation))
+                    uncalibrated[pick].append(angle_error(pick(plain, tap), azimuth, elevation))
 
-            with self.subTest(azimuth=round(azimuth, 1), elevation=round(elevation, 1)):
-                self.assertLessEqual(max(rms(calibrated)), BOUND)
-                self.assertGreater(max(rms(uncalibrated)), BOUND)
+            # crossing and lobe peak entries
+            for pick in calibrated:
+                with self.subTest(entry=pick.__name__, azimuth=round(azimuth, 1), elevation=round(elevation, 1)):
+                    self.assertLessEqual(max(rms(calibrated[pick])), BOUND)
+                    self.assertGreater(max(rms(uncalibrated[pick])), BOUND)
 
 
 class LaterPaths(unittest.TestCase):

@@ -120,11 +120,60 @@ class Arithmetic(unittest.TestCase):
 
 class Search(unittest.TestCase):
 
+    def entries(self, powers, thr):
+        return [(path.delay, path.power) if path.valid else None for path in model.path_list(powers, thr)]
+
+    def test_specification_example(self):
+        powers = [(7 * n) % 50 for n in range(100)] + [40, 60, 90, 140, 120, 30] + [3] * (model.TAPS - 106)
+        self.assertEqual(model.first_crossing(powers, 50), 101)
+        self.assertEqual(model.candidates(powers, 50), [103])
+        self.assertEqual(self.entries(powers, 50), [(101, 60), (103, 140), None, None])
+
+    def test_crossing_and_candidate_in_one_pair(self):
+        powers = [0] * model.TAPS
+        powers[199:203] = [30, 70, 150, 80]
+        self.assertEqual(self.entries(powers, 50), [(200, 70), (201, 150), None, None])
+
+    def test_crossing_on_even_tap(self):
+        powers = [0] * model.TAPS
+        powers[199:205] = [40, 60, 90, 140, 120, 30]
+        self.assertEqual(self.entries(powers, 50), [(200, 60), (202, 140), None, None])
+
+    def test_crossing_is_candidate(self):
+        powers = [0] * model.TAPS
+        powers[299:302] = [40, 140, 90]
+        self.assertEqual(self.entries(powers, 50), [(300, 140), None, None, None])
+        powers[400:403] = [20, 100, 20]
+        self.assertEqual(self.entries(powers, 50), [(300, 140), (401, 100), None, None])
+
     def test_sorter_example(self):
         powers = [0] * model.TAPS
         for power, tap in ((100, 40), (200, 60), (300, 80), (400, 100), (500, 120)):
             powers[tap] = power
         self.assertEqual([path.delay for path in model.path_list(powers, 50)], [40, 120, 100, 80])
+
+    def test_strongest_three_after_crossing(self):
+        powers = [0] * model.TAPS
+        powers[100:106] = [40, 60, 90, 140, 120, 30]
+        for tap, power in ((150, 200), (180, 300), (220, 250), (260, 300), (300, 120), (340, 140)):
+            powers[tap] = power
+        self.assertEqual(self.entries(powers, 50), [(101, 60), (180, 300), (260, 300), (220, 250)])
+
+    def test_first_lobe_peak_wins_tie(self):
+        powers = [0] * model.TAPS
+        powers[100:106] = [40, 60, 90, 140, 120, 30]
+        for tap, power in ((150, 140), (200, 150), (250, 160)):
+            powers[tap] = power
+        self.assertEqual(self.entries(powers, 50), [(101, 60), (250, 160), (200, 150), (103, 140)])
+        powers[300] = 145
+        self.assertEqual(self.entries(powers, 50), [(101, 60), (250, 160), (200, 150), (300, 145)])
+
+    def test_nothing_above_threshold(self):
+        powers = [0] * model.TAPS
+        powers[50:53] = [20, 50, 20]
+        powers[511] = 50
+        self.assertIsNone(model.first_crossing(powers, 50))
+        self.assertEqual(model.path_list(powers, 50), [model.Path(False, 0, 0)] * 4)
 
     def test_ties_and_plateaus(self):
         powers = [0] * model.TAPS
@@ -141,6 +190,15 @@ class Search(unittest.TestCase):
         powers[511] = 70
         self.assertEqual(model.candidates(powers, 50), [0, 511])
         self.assertEqual(model.candidates(powers, 70), [])
+        self.assertEqual(self.entries(powers, 50), [(0, 70), (511, 70), None, None])
+
+        powers = [0] * model.TAPS
+        powers[0:4] = [60, 90, 140, 20]
+        self.assertEqual(self.entries(powers, 50), [(0, 60), (2, 140), None, None])
+
+        powers = [0] * model.TAPS
+        powers[510:512] = [40, 70]
+        self.assertEqual(self.entries(powers, 50), [(511, 70), None, None, None])
 
     def test_empty_list(self):
         paths = model.path_list([0] * model.TAPS, 0)
