@@ -1,4 +1,6 @@
 import argparse
+import itertools
+import math
 import os
 import sys
 
@@ -189,6 +191,122 @@ def ghost_frame(rng, array):
     return taps
 
 
+# FIRST PATH FRAMES
+
+# Antenna 1 reads source taps 0 to 30 at no aligned tap, so a sample there sets the peak power, and with it the
+# threshold, without adding a candidate.
+ANCHOR_TAP = 10
+ANCHOR_ANTENNA = 1
+LOBE_DIRECTIONS = ((20.0, -10.0, 0.0), (-35.0, 25.0, 90.0), (45.0, 5.0, 200.0), (-10.0, -30.0, 300.0))
+
+# Each frame gives its threshold, its lobes as a first aligned tap and aligned powers in fiftieths of the
+# threshold (the units of the example of Path detection), and the delays of its valid entries in order.
+FIRST_PATH_FRAMES = (
+    (50, ((60, (20, 45, 20)), (80, (30, 50, 30)), (100, (40, 60, 90, 140, 120, 30))), (101, 103)),
+    (3200, ((199, (40, 60, 90, 140, 120, 30)), (260, (100,)), (329, (30, 200, 60))), (200, 330, 202, 260)),
+    (3200, ((299, (40, 70, 150, 80)),), (300, 301)),
+    (3200, ((299, (40, 70, 150, 80)), (360, (200,)), (400, (150,)), (440, (150,))), (300, 360, 301, 400)),
+    (3200, ((149, (20, 140, 60)), (230, (100,)), (290, (180,)), (350, (120,)), (410, (60,))), (150, 290, 350, 230)),
+    (800, ((250, (10, 90, 30)),), (251,)),
+    (3200, ((0, (60, 90, 140, 20)), (120, (70, 70)), (200, (40,))), (0, 2, 120)),
+    (3200, ((510, (40, 100)),), (511,)),
+)
+
+
+def anchor_sample(level, peak_shift):
+    """I12 and Q12 of one antenna whose tap power, as the peak, gives the threshold level."""
+    low = level << (peak_shift + 2)
+    high = ((level + 1) << (peak_shift + 2)) - 1
+    for i12 in range(math.isqrt(high), 0, -1):
+        q12 = 0 if i12 * i12 >= low else math.isqrt(low - i12 * i12 - 1) + 1
+        if i12 * i12 + q12 * q12 <= high:
+            return i12, q12
+    raise RuntimeError("no anchor sample for threshold %d" % level)
+
+
+def circle_points(low, high):
+    """Integer points (i, q) with low <= i^2 + q^2 <= high."""
+    points = []
+    for i in range(-math.isqrt(high), math.isqrt(high) + 1):
+        rest = max(0, low - i * i)
+        for q in range(math.isqrt(rest - 1) + 1 if rest else 0, math.isqrt(high - i * i) + 1):
+            points.append((i, q))
+            if q:
+                points.append((i, -q))
+    return points
+
+
+def split_power(power, phases):
+    """I12 and Q12 per antenna, near the given phases, whose sum of squares is an aligned power of exactly power.
+
+    The last antenna takes the remainder exactly, and the one before it moves a few steps where no point fits."""
+    low = 4 * power
+    radius = math.sqrt(low / len(phases))
+    wanted = [(radius * math.cos(phase), radius * math.sin(phase)) for phase in phases]
+    nearest = [(int(round(i)), int(round(q))) for i, q in wanted]
+    for reach in range(8):
+        best = None
+        steps = itertools.product(range(-reach, reach + 1), repeat=2) if len(phases) > 1 else [(0, 0)]
+        for di, dq in steps:
+            trial = nearest[:-1]
+            if trial:
+                trial[-1] = (trial[-1][0] + di, trial[-1][1] + dq)
+            rest = low - sum(i * i + q * q for i, q in trial)
+            if rest < 0:
+                continue
+            for i, q in circle_points(rest, rest + 3):
+                cost = abs(di) + abs(dq) + math.hypot(i - wanted[-1][0], q - wanted[-1][1])
+                if best is None or cost < best[0]:
+                    best = (cost, trial + [(i, q)])
+        if best is not None:
+            return best[1]
+    raise RuntimeError("aligned power %d cannot be split over %d antennas" % (power, len(phases)))
+
+
+def first_path_frame(array, level, lobes):
+    """Noiseless frame whose aligned powers are exactly the lobes, and the aligned powers themselves."""
+    setting = aoa_model.settings(array["config"])
+    window_start = aoa_model.TAPS - aoa_model.noise_window_taps(setting.noise_window)
+    taps = silent_frame()
+    i12, q12 = anchor_sample(level, setting.peak_shift)
+    taps[ANCHOR_TAP, ANCHOR_ANTENNA] = complex(16 * i12, 16 * q12)
+    powers = [0] * aoa_model.TAPS
+
+    # Samples stay off the noise window and the anchor tap, so that the anchor alone sets the threshold.
+    for index, (start, shape) in enumerate(lobes):
+        azimuth, elevation, carrier = LOBE_DIRECTIONS[index % len(LOBE_DIRECTIONS)]
+        u, v = channel.direction(azimuth, elevation)
+        for n, power in enumerate(shape, start):
+            sources = [(a, n + offset) for a, offset in enumerate(setting.offsets)
+                       if 0 <= n + offset < window_start and n + offset != ANCHOR_TAP]
+            phases = []
+            for a, _ in sources:
+                px, py = array["positions"][a]
+                phases.append(math.radians(carrier + array["phase_errors"][a]) + 2 * math.pi * (px * u + py * v))
+            for (a, source), (i, q) in zip(sources, split_power(power, phases)):
+                if taps[source, a] != 0:
+                    raise RuntimeError("source tap %d of antenna %d is used twice" % (source, a))
+                taps[source, a] = complex(16 * i, 16 * q)
+            powers[n] = power
+    return taps, powers
+
+
+def first_path_frames(array):
+    """Directed frames of the first-path rule, each checked in the model against its stated entries."""
+    frames = []
+    for level, lobes, entries in FIRST_PATH_FRAMES:
+        lobes = [(start, [power * level // 50 for power in shape]) for start, shape in lobes]
+        taps, powers = first_path_frame(array, level, lobes)
+        detail = aoa_model.measure_detail(taps, array["config"])
+        found = [path.delay if path.valid else None for path in detail["paths"]]
+        wanted = list(entries) + [None] * (aoa_model.ENTRIES - len(entries))
+        if detail["threshold"] != level or detail["powers"] != powers or found != wanted:
+            raise RuntimeError("first-path frame at threshold %d gives threshold %d and entries %s, not %s"
+                               % (level, detail["threshold"], found, wanted))
+        frames.append(taps)
+    return frames
+
+
 # CASES
 
 def case_workload():
@@ -252,6 +370,7 @@ def case_edges():
     clamped = frame(rng, [(150.0, 10000.0, 0.0, 0.0, 0.0)], 30.0, array)
     clamped[480:, :] = np.where(np.arange(32)[:, None] % 2 == 0, -32768 - 32768j, 32767 + 32767j)
     frames.append(clamped)
+    frames.extend(first_path_frames(array))
     return {"config": array["config"], "frames": frames}
 
 
