@@ -168,6 +168,22 @@ class Search(unittest.TestCase):
         powers[300] = 145
         self.assertEqual(self.entries(powers, 50), [(101, 60), (250, 160), (200, 150), (300, 145)])
 
+    def test_one_step_moves_the_crossing(self):
+        powers = [0] * model.TAPS
+        powers[100:103] = [50, 140, 30]
+        for tap, power in ((200, 120), (300, 110), (400, 100)):
+            powers[tap] = power
+        self.assertEqual(self.entries(powers, 50), [(101, 140), (200, 120), (300, 110), (400, 100)])
+        powers[100] = 51
+        self.assertEqual(self.entries(powers, 50), [(100, 51), (101, 140), (200, 120), (300, 110)])
+
+    def test_ripple_after_first_peak(self):
+        powers = [0] * model.TAPS
+        powers[99:105] = [40, 60, 140, 90, 100, 30]
+        powers[250] = 120
+        powers[320] = 80
+        self.assertEqual(self.entries(powers, 50), [(100, 60), (101, 140), (250, 120), (103, 100)])
+
     def test_nothing_above_threshold(self):
         powers = [0] * model.TAPS
         powers[50:53] = [20, 50, 20]
