@@ -13,12 +13,13 @@ The model tests (``tests/test_model_*.py``) check the model's functions against 
 phase unwrapping of a square array at u = v = 0.6, and check that the committed cases are what the generator writes.
 The first-path tests take the example of Path detection, a crossing at tap 2w with its candidate at 2w+1, a crossing
 that is itself a candidate, crossings at both ends of the profile, no tap above the threshold (and one tap equal to
-it), and more than three candidates after the crossing, with ties. The accuracy test holds the model to the bound of
+it), more than three candidates after the crossing, with ties, a ripple after the first peak, and the pair of
+frames in which one step of one tap moves the crossing. The accuracy test holds the model to the bound of
 the specification: 1.0 degree RMS of azimuth and elevation at 30 dB with calibration applied and removed, and more
 than that without calibration. A single path is held to it both on entry 0, its crossing, and on the entry of its
 peak.
 
-The ``edges`` case also holds eight noiseless first-path frames. Their aligned powers have an exact shape after the
+The ``edges`` case also holds eleven noiseless first-path frames. Their aligned powers have an exact shape after the
 offsets, and their threshold is set by one sample that no aligned tap reads, so the generator checks each frame's
 threshold, aligned powers and entries in the model before it writes the case.
 
@@ -55,7 +56,8 @@ Testbench runs
    * - ``edges``
      - offsets at their limits, paths at taps 0, 1, 510 and 511, no path, full scale, and directed first paths (the
        example of Path detection, lobes rising from an odd and an even crossing, a crossing at 2w with its peak at
-       2w+1, crossings that are their own peak, crossings at taps 0 and 511)
+       2w+1, crossings that are their own peak, a ripple after the first peak, the one-step pair, crossings at taps 0
+       and 511)
    * - ``registers``
      - every address, every register and bit, foreign and finished headers, deferral, refusal and write-1-to-clear
    * - ``corners``
