@@ -239,11 +239,10 @@ def circle_points(low, high):
     return points
 
 
-def split_power(power, phases):
-    """I12 and Q12 per antenna, near the given phases, whose sum of squares is an aligned power of exactly power.
+def split_power(low, high, phases):
+    """I12 and Q12 per antenna, near the given phases, whose sum of squares lies in low to high.
 
     The last antenna takes the remainder exactly, and the one before it moves a few steps where no point fits."""
-    low = 4 * power
     radius = math.sqrt(low / len(phases))
     wanted = [(radius * math.cos(phase), radius * math.sin(phase)) for phase in phases]
     nearest = [(int(round(i)), int(round(q))) for i, q in wanted]
@@ -257,41 +256,95 @@ def split_power(power, phases):
             rest = low - sum(i * i + q * q for i, q in trial)
             if rest < 0:
                 continue
-            for i, q in circle_points(rest, rest + 3):
+            for i, q in circle_points(rest, rest + high - low):
                 cost = abs(di) + abs(dq) + math.hypot(i - wanted[-1][0], q - wanted[-1][1])
                 if best is None or cost < best[0]:
                     best = (cost, trial + [(i, q)])
         if best is not None:
             return best[1]
-    raise RuntimeError("aligned power %d cannot be split over %d antennas" % (power, len(phases)))
+    raise RuntimeError("a sum of squares of %d cannot be split over %d antennas" % (low, len(phases)))
+
+
+def lobe_phases(array, sources, direction):
+    azimuth, elevation, carrier = direction
+    u, v = channel.direction(azimuth, elevation)
+    phases = []
+    for a, _ in sources:
+        px, py = array["positions"][a]
+        phases.append(math.radians(carrier + array["phase_errors"][a]) + 2 * math.pi * (px * u + py * v))
+    return phases
+
+
+def anchored_frame(setting, level, fill=0j):
+    taps = np.full((aoa_model.TAPS, aoa_model.ANTENNAS), fill, dtype=complex)
+    i12, q12 = anchor_sample(level, setting.peak_shift)
+    taps[ANCHOR_TAP, :] = 0
+    taps[ANCHOR_TAP, ANCHOR_ANTENNA] = complex(16 * i12, 16 * q12)
+    return taps
+
+
+def free_sources(setting, n):
+    """Antennas and source taps of aligned tap n off the noise window and the anchor tap."""
+    window_start = aoa_model.TAPS - aoa_model.noise_window_taps(setting.noise_window)
+    return [(a, n + offset) for a, offset in enumerate(setting.offsets)
+            if 0 <= n + offset < window_start and n + offset != ANCHOR_TAP]
 
 
 def first_path_frame(array, level, lobes):
     """Noiseless frame whose aligned powers are exactly the lobes, and the aligned powers themselves."""
     setting = aoa_model.settings(array["config"])
-    window_start = aoa_model.TAPS - aoa_model.noise_window_taps(setting.noise_window)
-    taps = silent_frame()
-    i12, q12 = anchor_sample(level, setting.peak_shift)
-    taps[ANCHOR_TAP, ANCHOR_ANTENNA] = complex(16 * i12, 16 * q12)
+    taps = anchored_frame(setting, level)
     powers = [0] * aoa_model.TAPS
 
     # Samples stay off the noise window and the anchor tap, so that the anchor alone sets the threshold.
     for index, (start, shape) in enumerate(lobes):
-        azimuth, elevation, carrier = LOBE_DIRECTIONS[index % len(LOBE_DIRECTIONS)]
-        u, v = channel.direction(azimuth, elevation)
+        direction = LOBE_DIRECTIONS[index % len(LOBE_DIRECTIONS)]
         for n, power in enumerate(shape, start):
-            sources = [(a, n + offset) for a, offset in enumerate(setting.offsets)
-                       if 0 <= n + offset < window_start and n + offset != ANCHOR_TAP]
-            phases = []
-            for a, _ in sources:
-                px, py = array["positions"][a]
-                phases.append(math.radians(carrier + array["phase_errors"][a]) + 2 * math.pi * (px * u + py * v))
-            for (a, source), (i, q) in zip(sources, split_power(power, phases)):
+            sources = free_sources(setting, n)
+            for (a, source), (i, q) in zip(sources, split_power(4 * power, 4 * power + 3,
+                                                                lobe_phases(array, sources, direction))):
                 if taps[source, a] != 0:
                     raise RuntimeError("source tap %d of antenna %d is used twice" % (source, a))
                 taps[source, a] = complex(16 * i, 16 * q)
             powers[n] = power
     return taps, powers
+
+
+# At 3200 some tap fed by one antenna has no sum of two squares in its range.
+PROFILE_END_LEVEL = 3201
+
+
+# Every sample is -16 - 16j, all ones in its top 12 bits, so that a read beyond the profile that is not zero adds
+# to the power of its tap. Each aligned tap that an offset cuts short sits at the threshold, with a sum of squares
+# 2 or 3 above four times it, so that any such read lifts it across.
+def profile_end_frame(array):
+    """Frame without a path whose cut-short aligned taps would cross the threshold on any read beyond the profile."""
+    setting = aoa_model.settings(array["config"])
+    level = PROFILE_END_LEVEL
+    floor = complex(-16, -16)
+    taps = anchored_frame(setting, level, floor)
+    cut = []
+    for n in range(aoa_model.TAPS):
+        reads = [a for a, offset in enumerate(setting.offsets) if 0 <= n + offset < aoa_model.TAPS]
+        if len(reads) == aoa_model.ANTENNAS:
+            continue
+        sources = free_sources(setting, n)
+        fixed = sum(2 for a in reads if taps[n + setting.offsets[a], a] == floor and a not in dict(sources))
+        phases = lobe_phases(array, sources, LOBE_DIRECTIONS[0])
+        points = split_power(4 * level + 2 - fixed, 4 * level + 3 - fixed, phases)
+        for (a, source), (i, q) in zip(sources, points):
+            taps[source, a] = complex(16 * i, 16 * q)
+        cut.append(n)
+
+    detail = aoa_model.measure_detail(taps, array["config"])
+    samples = aoa_model.frame_samples(taps)
+    sums = [sum((i >> 4) ** 2 + (q >> 4) ** 2 for i, q in aoa_model.aligned_tap(samples, n, setting.offsets))
+            for n in cut]
+    if (detail["threshold"] != level or any(total not in (4 * level + 2, 4 * level + 3) for total in sums)
+            or any(path.valid for path in detail["paths"])):
+        raise RuntimeError("profile end frame gives threshold %d and entries %s"
+                           % (detail["threshold"], detail["paths"]))
+    return taps
 
 
 def first_path_frames(array):
@@ -374,6 +427,7 @@ def case_edges():
     clamped[480:, :] = np.where(np.arange(32)[:, None] % 2 == 0, -32768 - 32768j, 32767 + 32767j)
     frames.append(clamped)
     frames.extend(first_path_frames(array))
+    frames.append(profile_end_frame(array))
     return {"config": array["config"], "frames": frames}
 
 
