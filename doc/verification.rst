@@ -21,7 +21,9 @@ peak.
 
 The ``edges`` case also holds eleven noiseless first-path frames. Their aligned powers have an exact shape after the
 offsets, and their threshold is set by one sample that no aligned tap reads, so the generator checks each frame's
-threshold, aligned powers and entries in the model before it writes the case.
+threshold, aligned powers and entries in the model before it writes the case. One more frame has no path. Its samples
+are all -16 - 16j, and every aligned tap that an offset cuts short sits exactly at the threshold, so a read beyond
+the profile that is not zero would cross it.
 
 Testbench runs
 --------------
@@ -57,7 +59,7 @@ Testbench runs
      - offsets at their limits, paths at taps 0, 1, 510 and 511, no path, full scale, and directed first paths (the
        example of Path detection, lobes rising from an odd and an even crossing, a crossing at 2w with its peak at
        2w+1, crossings that are their own peak, a ripple after the first peak, the one-step pair, crossings at taps 0
-       and 511)
+       and 511), and taps cut short by the offsets at exactly the threshold
    * - ``registers``
      - every address, every register and bit, foreign and finished headers, deferral, refusal and write-1-to-clear
    * - ``corners``
