@@ -78,8 +78,9 @@ the specification.
      - Threshold 50 and peaks 100, 200, 300, 400 and 500 at taps 40 to 120: a list keyed on power drops the first path at
        tap 40.
      - high
-     - Entry 0 is reserved for the earliest candidate and never evicted; entries 1 to 3 rank later peaks by power.
-     - model test of the example; sorter unit test; bench run ``workload``
+     - Entry 0 is reserved for the first path and never evicted; entries 1 to 3 rank later peaks by power. Since the
+       change of row F1 to F7, the first path is the earliest tap above the threshold.
+     - model tests of the example and of the path list; bench run ``workload``
    * - P2
      - Square half-wavelength array, u = v = 0.6: the diagonal phase of 216 degrees wraps to -144, and the fit gives
        u = 0.1.
@@ -115,7 +116,7 @@ the specification.
        local-maximum test, so the second compare path is logic that never acts.
      - low
      - One candidate per pair of taps reaches the sorter, which inserts one per cycle.
-     - sorter unit test with adjacent equal powers; bench run ``edges``
+     - model test of the path list with adjacent equal powers; bench run ``edges``
    * - F1
      - Threshold 50, taps 100 to 102 at 50, 140, 30 and later single-tap paths of 120, 110 and 100 give entry 0 at 101
        and all three later paths. Tap 100 at 51 moves entry 0 to 100, the lobe's peak at 101 takes entry 1, and the path

@@ -458,11 +458,11 @@ Clock tree
 
 ``clk`` enters on the south edge between the two buses, and ``ring_clk`` on the west edge. Above the last buffer level
 the clock nets are routed on M5 to M7 only, and the tree is estimated with M5's resistance. The SRAM clock pins are
-driven by a BUFx12f leaf of their own at each channel mouth, fed from the ungated tree and aimed at 80 ps before the
+driven by a BUFx12f leaf of their own at each channel mouth, fed from the ungated tree and aimed at 100 ps before the
 registers' mean arrival at SS, so that the 50 ps hold of the SRAM inputs is met at every corner with few buffers. Their
-read data has slack to spare. A leaf that arrives late is moved up one tree level, which shifts it by about 40 ps, so
-the offsets come out between 80 and 125 ps at SS and about half that at FF. The
-clock gates cover the covariance, solver, search and sorter datapaths, the report entry buffer and the configuration
+read data has slack to spare. A leaf that arrives late is tried one tree level higher at a time, which shifts it by
+about 40 ps, and keeps the level nearest the aim. The offset at FF comes out at about half that at SS, so the window
+below leaves about 65 to 155 ps at SS, and the aim lies in its middle. The clock gates cover the covariance, solver, search and sorter datapaths, the report entry buffer and the configuration
 copies, and every gate's enable is ORed with its domain's reset.
 
 SRAM clock offset window
