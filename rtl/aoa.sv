@@ -312,16 +312,34 @@ module aoa
   );
 
   // CHECKS
-  // No port completes a transfer while the logic behind it is in reset. The checks start once the reset register
-  // holds a known value, since it powers up unknown.
+  // No port completes a transfer while the logic behind it is in reset. The checks start at the edge after the
+  // domain's reset register is first seen high, since before that the state is arbitrary. The flags are sampled with
+  // the rest of the expression, as a disable iff would read them after their own edge.
+`ifndef SYNTHESIS
+  logic core_reset_seen;
+  logic ring_reset_seen;
+
+  initial core_reset_seen = 1'b0;
+  initial ring_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset === 1'b1) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_reset === 1'b1) begin
+      ring_reset_seen <= 1'b1;
+    end
+  end
+
   a_ingest_quiet_in_reset : assert property (@(posedge clk)
-    disable iff (core_reset !== 1'b0 && core_reset !== 1'b1)
-    !(core_reset && cir_valid && cir_ready));
+    !(core_reset_seen && core_reset && cir_valid && cir_ready));
   a_report_quiet_in_reset : assert property (@(posedge clk)
-    disable iff (core_reset !== 1'b0 && core_reset !== 1'b1)
-    !(core_reset && rpt_valid && rpt_ready));
+    !(core_reset_seen && core_reset && rpt_valid && rpt_ready));
   a_ring_quiet_in_reset : assert property (@(posedge ring_clk)
-    disable iff (ring_reset !== 1'b0 && ring_reset !== 1'b1)
-    !(ring_reset && ring_out_valid));
+    !(ring_reset_seen && ring_reset && ring_out_valid));
+`endif
 
 endmodule

@@ -763,7 +763,7 @@ module aoa_angle_solver
 
   initial reset_seen = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst) begin
       reset_seen <= 1'b1;
     end
