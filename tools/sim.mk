@@ -3,7 +3,7 @@ SIM_THREADS ?= 4
 SIM_DIR     ?= build/sim
 SIM_RUN     := $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
-.PHONY: scan-sim scan-sim-fault reset-sim reset-sim-fault
+.PHONY: scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
 
 # Included ahead of the first target, this file must not take the default goal.
 SIM_DEFAULT_GOAL := $(.DEFAULT_GOAL)
@@ -72,5 +72,39 @@ reset-sim-fault: tb/aoa_reset_tb.sv tb/asap7_cells.v tb/fakeram_256x64.v $(RTL_F
 	@grep -m1 "^ERROR" $(SIM_DIR)/reset_fault.log
 	@grep "^BENCH" $(SIM_DIR)/reset_fault.log
 	@echo "the reset bench failed on the unreset flag, as it must"
+
+# RANDOM START
+# The RTL's own checks start at the first reset, so from any start state no check may fire in the workload and in the
+# run that resets both domains. Each seed draws another start state of the design.
+RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
+RANDOM_TESTS := workload reset_both
+# $(call random_run,RTL,SEED,TEST,LOG)
+random_run = $(SIM_RUN) +incdir+$(RTL_INCLUDE) --top aoa_tb $(1) tb/asap7_cells.v tb/fakeram_256x64.v tb/aoa_tb.sv \
+  --two-state=random:$(2) --two-state-module $(TOP) +test=$(3) > $(4) 2>&1
+
+random-start: tb/aoa_tb.sv tb/asap7_cells.v tb/fakeram_256x64.v $(RTL_FILES)
+	@mkdir -p $(SIM_DIR)/random
+	@for seed in $(RANDOM_SEEDS); do for test in $(RANDOM_TESTS); do \
+	  log=$(SIM_DIR)/random/$$test.$$seed.log; \
+	  $(call random_run,$(RTL_FILES),$$seed,$$test,$$log) || { grep -m5 "ERROR" $$log; tail -5 $$log; exit 1; }; \
+	  grep -q "^BENCH PASS" $$log || { tail -20 $$log; exit 1; }; \
+	  ! grep -q "ERROR" $$log || { grep -m5 "ERROR" $$log; exit 1; }; \
+	  echo "start state $$seed, $$test: no check fired, BENCH PASS"; done; done
+
+# Two damaged copies: the search stays busy after its first pass, and the ingest port stays ready in reset. The
+# start-while-busy check and the ingest check must both fire, after the reset and not before it.
+random-start-fault: tb/aoa_tb.sv tb/asap7_cells.v tb/fakeram_256x64.v $(RTL_FILES)
+	@mkdir -p $(SIM_DIR)/random_fault
+	sed 's/^\( *end else if (\)finishing\() begin\)$$/\11'"'"'b0\2/' $(RTL_DIR)/aoa_search.sv > $(SIM_DIR)/random_fault/aoa_search.sv
+	sed 's/^\(  assign cir_ready = ingest_ready\) & ~core_reset_sync;$$/\1;/' $(RTL_DIR)/aoa.sv > $(SIM_DIR)/random_fault/aoa.sv
+	! cmp -s $(RTL_DIR)/aoa_search.sv $(SIM_DIR)/random_fault/aoa_search.sv
+	! cmp -s $(RTL_DIR)/aoa.sv $(SIM_DIR)/random_fault/aoa.sv
+	! $(call random_run,$(subst $(RTL_DIR)/aoa_search.sv,$(SIM_DIR)/random_fault/aoa_search.sv,$(RTL_FILES)),1,workload,$(SIM_DIR)/random_fault/search.log)
+	grep -q "ERROR: .*aoa_search.sv:[0-9]*: .*assertion failed" $(SIM_DIR)/random_fault/search.log
+	! $(call random_run,$(subst $(RTL_DIR)/aoa.sv,$(SIM_DIR)/random_fault/aoa.sv,$(RTL_FILES)),1,reset_core +seed=3,$(SIM_DIR)/random_fault/ingest.log)
+	grep -A1 "ERROR: .*aoa.sv:[0-9]*: .*assertion failed" $(SIM_DIR)/random_fault/ingest.log | grep -q "a_ingest_quiet_in_reset"
+	@grep -m1 "ERROR" $(SIM_DIR)/random_fault/search.log
+	@grep -A1 "ERROR: .*assertion failed" $(SIM_DIR)/random_fault/ingest.log | head -2
+	@echo "the RTL's checks fired on both damaged copies, as they must"
 
 .DEFAULT_GOAL := $(SIM_DEFAULT_GOAL)
