@@ -306,7 +306,7 @@ FORCE:
 # command on every check. An empty build folder rebuilds everything from the committed files.
 signoff:
 	$(MAKE) gds image check-layout check-rules clock-figures check-tests
-	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault
+	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
 	$(MAKE) views check-views-lef-fault
 	$(SIGNOFF) run signoff/aoa.toml
 

@@ -85,6 +85,9 @@ Own checks
    * - four-state reset run: no control output unknown after both resets from an unknown start
      - ``reset-sim``
      - a copy without the reset of ``rpt_last`` (``reset-sim-fault``)
+   * - the RTL's own checks from eight random start states, in the workload and the reset of both domains: none may fire
+     - ``random-start``
+     - a search that stays busy and an ingest port ready in reset (``random-start-fault``)
    * - the three technology rules on the routed DEF, SLVT share and utilization
      - ``check-rules``
      - a damaged routed DEF (``check-tests``)
