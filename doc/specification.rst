@@ -483,7 +483,8 @@ clock-to-output of 218 ps is derated by 10%, to 239.8 ps late and 196.2 ps early
 
 ``D_in`` runs from a register's clock pin to an SRAM input (clock-to-output, gates and wires), and ``D_rd`` from an
 SRAM output to the D pin of the register that captures it, whose setup and hold are ``t_su`` and ``t_h``. These terms
-are the worst of the routed layout's paths into and out of all eight SRAMs, with the 5% derate on cells and nets.
+are the worst of the routed layout's paths into and out of all eight SRAMs, with the 5% derate on cells and nets, read
+on the layout of run signoff-4 (commit 156e005).
 
 .. list-table:: Terms of the window, from the routed layout (ps)
    :header-rows: 1
@@ -526,9 +527,10 @@ are the worst of the routed layout's paths into and out of all eight SRAMs, with
 Hold sets both ends. The SRAM's input hold at FF gives the earliest offset, and the read path's hold at SS gives the
 latest, while both setup checks leave most of the cycle. The bounds are rounded inward to 5 ps and kept in the flow's
 clock tree settings, and the clock figures fail when any SRAM clock pin lies outside them at either corner in either
-mode. On the routed layout the offsets are 82.7 to 122.8 ps at SS and 40.2 to 61.5 ps at FF, so every leaf lies
-inside, with 10 ps to spare at FF (``u_sram_b0_a2``) and 32 ps at SS (``u_sram_b1_a1``). The window rests on the SRAM's
-typical-only view and is an estimate. Its terms must be read again whenever the paths at the SRAMs change.
+mode. With the first-path netlist one leaf first came 164 ps early at SS and failed the figures, which led to the aim
+of 100 ps. The routed offsets of run signoff-5 are 96.5 to 112.9 ps at SS and 47.9 to 53.2 ps at FF, so every leaf
+lies inside, with 18 ps to spare at FF (``u_sram_b0_a3``) and 42 ps at SS (``u_sram_b1_a1``). The window rests on the
+SRAM's typical-only view and is an estimate. Its terms must be read again whenever the paths at the SRAMs change.
 
 Power grid
 ----------
