@@ -87,3 +87,43 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 8,617
      - `spacing to the reserved tracks <reserved_spacing.rst>`_
+   * - eco-1
+     - d53d108
+     - ECO stage at the flow's margins, GDS
+     - +27.5
+     - 0
+     - +6.0
+     - 0
+     - 0 (router)
+     - not recorded
+     - `closure of the first-path netlist <closure_1.rst>`_
+   * - eco-2
+     - 1ec48c8
+     - ECO stage with 12 ps of hold, GDS
+     - +27.5
+     - 0
+     - +13.0
+     - 0
+     - 0 (router)
+     - not recorded
+     - `closure of the first-path netlist <closure_1.rst>`_
+   * - clocks-1
+     - 2e38c2d
+     - GDS, clock figures failed (SRAM offset 164 ps)
+     - +26.3
+     - 0
+     - +13.2
+     - 0
+     - 0 (router)
+     - not recorded
+     - `closure of the first-path netlist <closure_1.rst>`_
+   * - signoff-5
+     - 1854eb5
+     - whole sign-off, SIGNOFF PASS
+     - +31.9
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 8,626
+     - `closure of the first-path netlist <closure_1.rst>`_

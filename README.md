@@ -8,26 +8,28 @@ later peaks, and reports delay, azimuth, elevation, power and quality for each. 
 ![layout](runs/layout.png)
 
 The routed block gives SIGNOFF PASS in a whole run of the sign-off command with the three technology rules in force,
-and the project's own checks pass on it. The RTL is frozen at commit 0e6dcf2.
+and the project's own checks pass on it. The RTL and the outline were frozen at commit 0e6dcf2, and the specification
+lists the RTL changes made since, with their reasons.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +28.6 ps, extracted | signoff-4 (156e005) |
-| hold at SS and FF | closed | +25.2 ps at SS, +9.9 ps at FF | signoff-4 (156e005) |
-| scan shift at 100 MHz | closed | setup +790 ps, hold +9.9 ps | signoff-4 (156e005) |
-| throughput | 512 cycles per measurement | 512 | signoff-4 bench (156e005) |
-| latency, last tap to last report word | at most 600 cycles | 432 | signoff-4 bench (156e005) |
-| placed cells | about 50,000 | 54,833 | signoff-4 (156e005) |
-| outline | 1.4:1 from 52% | 196.074 x 140.130 um core, 52.0% routed | check-rules on signoff-4's layout (156e005) |
-| scan chains | at most 600 flip-flops | 24 chains, at most 505, all flushed | scan-sim on signoff-4's layout (156e005) |
-| SLVT share | at most 25% of cells | 3.9% | check-rules on signoff-4's layout (156e005) |
-| static drop | at most 2% per rail | 0.53% (3.7 mV) at the workload's power | signoff-4 (156e005) |
-| technology rules in the routed database | zero violations | 0 on each rule | check-rules on signoff-4's layout (156e005) |
-| DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | signoff-4 (156e005) |
-| coverage and mutants | 90%, 85% and 70% | 99.6% lines, 98.5% branches, mutants 100% and 100% | signoff-4 (156e005) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-4 (156e005) |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +31.9 ps, extracted | signoff-5 (1854eb5) |
+| hold at SS and FF | closed | +27.2 ps at SS, +13.1 ps at FF | signoff-5 (1854eb5) |
+| scan shift at 100 MHz | closed | setup +809 ps, hold +13.1 ps | signoff-5 (1854eb5) |
+| throughput | 512 cycles per measurement | 512 | signoff-5 bench (1854eb5) |
+| latency, last tap to last report word | at most 600 cycles | 432 | signoff-5 bench (1854eb5) |
+| placed cells | about 50,000 | 54,978 | check-rules on signoff-5's layout (1854eb5) |
+| outline | 1.4:1 from 52%, fixed at RTL freeze | frozen 196.074 x 140.130 um core, die 28,207 um2, 52.1% routed | signoff-5 goals and check-layout (1854eb5) |
+| scan chains | at most 600 flip-flops | 24 chains, at most 505, all flushed | scan-sim on signoff-5's layout (1854eb5) |
+| SLVT share | at most 25% of cells | 3.9% | check-rules on signoff-5's layout (1854eb5) |
+| static drop | at most 2% per rail | 0.53% (3.7 mV) at the workload's power | signoff-5 (1854eb5) |
+| technology rules in the routed database | zero violations | 0 on each rule | check-rules on signoff-5's layout (1854eb5) |
+| SRAM clock offset, within the window of the SRAM paths | -20 to 155 ps at SS, 30 to 165 ps at FF (estimates) | 96.5 to 112.9 ps at SS, 47.9 to 53.2 ps at FF | clock-figures on signoff-5's layout (1854eb5) |
+| DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | signoff-5 (1854eb5) |
+| coverage and mutants | 90%, 85% and 70% | 99.6% lines, 98.6% branches, mutants 100% and 100% | signoff-5 (1854eb5) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-5 (1854eb5) |
 
 The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded figures.
 
@@ -58,6 +60,9 @@ The machine needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Op
   netlist with the RTL, the early sign-off on the placed design, and the layout and rule checks with their fault runs.
 - `make signoff` builds the block to GDS and its hand-off views, runs every own check, and runs the sign-off command
   on every check. It runs outside CI and takes about 20 minutes.
+- `make eco` runs the ECO stage, the last repair on the routed database with its incremental route, fill and
+  extraction, which writes the database that sign-off reads and lists its changes in
+  `build/flow/reports/eco_changes.txt`.
 - `make views` writes the hand-off views into `build/views/`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS.
 - `python3 model/gen_cases.py` regenerates `tests/cases/`, and
   `python3 -m unittest discover -s tests -p 'test_model_*.py'` runs the model tests.
@@ -67,7 +72,6 @@ build folder rebuilds every result from the committed files.
 
 ## Open items
 
-- The SRAM clocks arrive 83 to 123 ps before the registers' mean at SS against an aim of 80 ps, because moving a leaf
-  by one tree level shifts it by about 40 ps. Their hold and read paths pass.
-- The SRAM has a typical timing view only, so every figure on an SRAM path is an estimate with a 10% derate.
+- The SRAM has a typical timing view only, so every figure on an SRAM path is an estimate with a 10% derate, and so
+  is the window of SRAM clock offsets.
 - Sign-off's DRC runs on 60 of the die's 300 windows.
