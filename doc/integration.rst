@@ -1,18 +1,98 @@
 Integration notes
 =================
 
-The modem carries one instance of ``aoa``. These notes list what the chip must provide and what it can rely on. Port
-behaviour and registers are in the interface specification, and the pin order is in the pin list.
+The modem carries one instance of ``aoa``, a flat hard block on ASAP7 with eight ``fakeram_256x64`` SRAMs. These notes
+give what the chip must provide and what it can rely on. Port behaviour and registers are in the interface
+specification, and the order of every pin is in the pin list. The figures below come from run signoff-5 (commit
+1854eb5), whose layout gave SIGNOFF PASS.
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-- ``clk`` runs at 1.0 GHz in function and 100 MHz in scan shift. ``ring_clk`` runs at 100 MHz and has no phase
-  relation to ``clk``. Both enter on clock-rule layers (``clk`` on M5 or M7, ``ring_clk`` on M6) and must be routed to
-  the pins on M5 to M7 only.
-- ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Hold ``rst_n`` low for at least 8 ``clk`` cycles and
-  ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with the clock running. Either may be asserted alone at any time.
-- ``scan_en`` must be 0 in function. In shift mode both clocks are 10 ns.
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die (the abstract's size)
+     - 198.234 x 142.290 um, origin at the lower-left corner (0, 0)
+   * - core, inside the die
+     - 196.074 x 140.130 um from (1.080, 1.080)
+   * - symmetry
+     - none declared in the abstract
+   * - SRAMs
+     - in one row along the north edge, from 1 um below the core's north edge
+
+Both wide buses (``cir_*`` and ``rpt_*``), ``clk`` and ``rst_n`` are on the south edge, the ring, ``ring_rst_n``,
+``ring_clk`` and the scan ports on the west edge. The north and east edges have no pins. Signal pins are 0.024 um wide
+and reach 0.084 um into the block, on M5 on the south edge and on M4 on the west edge, apart from ``ring_clk``, which
+is on M6 and reaches 0.07 um in.
+
+Supply
+------
+
+- ``VDD`` and ``VSS`` are pins on M9 only: 36 VDD and 37 VSS straps, 1.6 um wide, running north to south over the
+  whole core, with the straps of each net 5.376 um apart. The chip joins them from above, by a via from its own grid or bump
+  redistribution onto each strap. The block's M8 and M9 mesh carries the current down to its M5 straps and rails.
+- The drop of the block was analysed with bumps modelled as 16 um pads, each net's pads 50 um apart in both
+  directions, and the feed points on the M9 straps under each pad. With these ideal sources the block drops 0.53% of
+  0.63 V on VDD and 0.51% on VSS at the workload's power (54.6 mW at TT, 3 mW for each SRAM).
+- The limit of 2% per rail covers the block and the chip together, since their drops add. At the block's measured
+  drop, 1.47% (9.3 mV) is left for the chip's bumps, package and redistribution down to the block's M9 straps. A
+  coarser bump pitch than 50 um raises the block's own share and must be analysed again.
+
+Routing over and beside the block
+---------------------------------
+
+- The block routes its signals on M1 to M7. One track in four on M6 and M7 is left free across the whole block for
+  the chip's own routing, with no block shape within the spacing rule of it.
+- The abstract obstructs M1 to M5 over the block. M6 and M7 are obstructed only off the reserved tracks and around
+  the ``ring_clk`` pin, and each obstruction carries a design rule width of 0.032 um, so a wire on a reserved track
+  keeps the minimum spacing, not the wide-metal one.
+- M8 is obstructed over the mesh, not whole. The strips of 1.2 to 4.7 um between the mesh and the block edge hold no
+  M8 shape. M8 has no pin, and the obstruction costs the chip nothing because the chip connects to the supply on M9.
+- M9 is obstructed over the whole block except for a hole around each VDD and VSS strap. Each hole is the strap grown
+  by the minimum M9 spacing of 0.04 um, which keeps a chip via or wire that lands on a strap legal against the
+  obstruction. The obstruction stands over no metal and carries a design rule width of 0.04 um, because at its drawn
+  width it would ask the 1.0 um wide-metal spacing of every chip wire beside it. The 1.07 um between each strap end
+  and the north or south edge stays obstructed, so a strap is reached from above and not end-on.
+- The core's edge stands 1.08 um inside the die on every side, and the block's rows and rails stop there. We assume
+  the chip keeps its own cells out of the die's outline and places no cell row against it closer than its own
+  spacing rules ask.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz in function and 100 MHz in scan shift. ``ring_clk`` runs at 100 MHz and has no phase relation
+to ``clk``. ``clk`` enters on M5 and ``ring_clk`` on M6, and the chip must route both to the pins on M5 to M7 only,
+as the clock rule asks above the last buffer level. Each clock drives its own tree inside the block, so the chip sees
+one clock pin load and the insertion delay below.
+
+.. list-table:: Clock insertion delay and skew at the registers, routed and extracted, function mode (ps)
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - mean insertion delay SS
+     - skew SS
+     - mean insertion delay FF
+     - skew FF
+   * - ``clk``
+     - 10,100
+     - 279.6
+     - 43.8
+     - 160.0
+     - 22.5
+   * - ``ring_clk``
+     - 724
+     - 116.0
+     - 3.1
+     - 68.1
+     - 2.9
+
+Shift mode gives the same figures, since the clock gates pass the clock while ``scan_en`` is high. The port budgets
+count from the mean arrival, so the chip balances its clock to the block's pin by the mean insertion delay. The port
+registers of ``clk`` lie within 20.3 ps of the mean at SS.
 
 Timing budgets
 --------------
@@ -44,6 +124,41 @@ and 4 fF on each output.
      - 40% of the clock
      - ``clk``
 
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is synchronized inside the block. Hold
+``rst_n`` low for at least 8 ``clk`` cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with the clock
+running. Each domain leaves reset three edges of its own clock after its reset rises. Either reset may be asserted
+alone at any time, and the interface specification says what each does alone. No port accepts a transfer while the
+logic behind it is in reset.
+
+Scan
+----
+
+The block has 24 scan chains, each in one clock domain, on ``scan_in[i]`` and ``scan_out[i]`` with the shared
+``scan_en``. The flip-flops are ``SDFH`` cells, which have only an inverted output, so each stage inverts the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length and inversions
+     - polarity, scan_in to scan_out
+   * - 0 to 9, 14 to 23
+     - ``clk``
+     - 505 flip-flops, 505 inversions
+     - inverting
+   * - 10 to 13
+     - ``ring_clk``
+     - 181 flip-flops, 181 inversions
+     - inverting
+
+Shift runs at 100 MHz on both clocks. The tester must hold ``scan_en`` at 1 for the whole shift, which opens every
+clock gate and holds the SRAMs' chip enables off, and hold ``rst_n`` and ``ring_rst_n`` low. The scan ports of chains
+10 to 13 sit beside the ring pins on the west edge. ``scan_en`` must be 0 in function.
+
 Register ring
 -------------
 
@@ -59,38 +174,47 @@ The ingest stream must deliver frames of exactly 512 taps ending in ``cir_last``
 frame errors and the stream realigns at the next ``cir_last``. Report words carry a 4-bit sequence number, so the
 consumer can match words to frames after a frame error or a reset.
 
-Physical
---------
+SRAM views
+----------
 
-- Signals use M1 to M7. M8 and M9 carry the supply mesh, which is fed from the chip's bumps over the block's M9 pins.
-- One track in four on M6 and M7 is left free across the block for the chip's own routing. The hand-off LEF obstructs
-  M6 and M7 everywhere else.
-- The eight SRAMs stand on the north edge. Static drop in the block is at most 2% of the supply on each rail at the
-  workload's power, with 3 mW per SRAM, and the chip's own drop adds to it.
+The kit's ``fakeram_256x64`` has a typical timing view only and no layout. The block's timing derates its arcs by 10%
+each way in place of the 5% of the cells, and every figure on an SRAM path is an estimate, as is the window of SRAM
+clock offsets in the specification. In the GDS the SRAMs are empty cells, and LVS takes them as their LEF pins. The
+chip must replace them with the production memory's views, check its timing against the typical model's, and run DRC
+and LVS with its layout in place.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views/``:
+``make views`` writes the views into ``build/views/`` from the routed database that sign-off read:
 
-- ``aoa.lef``, the abstract, whose upper layers are described below;
+- ``aoa.lef``, the abstract, with the obstructions described above;
 - ``aoa_ss.lib``, ``aoa_tt.lib`` and ``aoa_ff.lib``, each written in a session with one corner loaded, from the
   function SDC without its driving cells;
 - ``aoa_routed.v``, the routed netlist with scan stitched;
 - ``aoa_nominal.spef``, since the kit's extraction rules hold one model for all corners;
 - ``aoa_func.sdc`` and ``aoa_shift.sdc``;
-- ``aoa.gds``, in which the SRAMs are empty cells, since the kit has no layout for them.
+- ``aoa.gds``, in which the SRAMs are empty cells.
 
-The timing views keep the block's 5% derates.
+The timing views keep the block's 5% derates. No view is committed: each is built from the checkout.
 
-The upper layers of the abstract are obstructed as follows:
+ECO stage
+---------
 
-- M6 and M7 are obstructed only off the reserved tracks and around the ``ring_clk`` pin. Each obstruction carries a
-  design rule width of 0.032 um, so a wire on a reserved track keeps the minimum spacing, not the wide-metal one.
-- M8 is obstructed over the mesh, not whole, and the strips of 1.2 to 4.7 um between the mesh and the block edge hold
-  no M8 shape. M8 has no pin, and the obstruction costs the chip nothing because it connects to the supply on M9.
-- M9 is obstructed over the whole block except for a hole around each VDD and VSS strap, which are the block's M9
-  pins. Each hole is the strap grown by the minimum M9 spacing of 0.04 um, to keep a bump via or a chip wire that
-  lands on a strap legal against the obstruction. The obstruction stands over no metal and carries a design rule
-  width of 0.04 um, because at its drawn width of 1 um or more it would ask the 1.0 um wide-metal spacing of every
-  chip wire beside it.
+The last repair on the routed database is a stage of its own. ``make route_detail`` ends at the routed and extracted
+database, and ``make eco`` repairs what remains with the padding and the reserved tracks in force, routes the changed
+nets incrementally, fills the rows, extracts again, and writes the database, DEF, netlist and SPEF that the GDS merge,
+the views and sign-off read. ``build/flow/reports/eco_changes.txt`` lists the cells added, resized and removed, the
+nets rerouted and the slack before and after at SS and FF. In run signoff-5 it added 1,053 hold buffers and resized
+204 cells.
+
+Not checked
+-----------
+
+- Sign-off's DRC reads 60 of the die's 300 windows, a fifth of the die, drawn at random. The other windows were not
+  run.
+- The SRAMs have no layout, so DRC and LVS inside and at the edge of each SRAM are left to the chip.
+- The drop was analysed with ideal sources at the modelled bumps, not with the chip's package or grid.
+- No chip-level router was run on the abstract, so access to the pins and the reserved tracks rests on the abstract
+  check alone.
+- Timing at TT was read by sign-off; the insertion delays above are given at SS and FF only.
