@@ -462,7 +462,7 @@ driven by a BUFx12f leaf of their own at each channel mouth, fed from the ungate
 registers' mean arrival at SS, so that the 50 ps hold of the SRAM inputs is met at every corner with few buffers. Their
 read data has slack to spare. A leaf that arrives late is tried one tree level higher at a time, which shifts it by
 about 40 ps, and keeps the level nearest the aim. The offset at FF comes out at about half that at SS, so the window
-below leaves about 65 to 155 ps at SS, and the aim lies in its middle. The clock gates cover the covariance, solver, search and sorter datapaths, the report entry buffer and the configuration
+below leaves about 70 to 150 ps at SS, and the aim lies in its middle. The clock gates cover the covariance, solver, search and sorter datapaths, the report entry buffer and the configuration
 copies, and every gate's enable is ORed with its domain's reset.
 
 SRAM clock offset window
@@ -484,7 +484,7 @@ clock-to-output of 218 ps is derated by 10%, to 239.8 ps late and 196.2 ps early
 ``D_in`` runs from a register's clock pin to an SRAM input (clock-to-output, gates and wires), and ``D_rd`` from an
 SRAM output to the D pin of the register that captures it, whose setup and hold are ``t_su`` and ``t_h``. These terms
 are the worst of the routed layout's paths into and out of all eight SRAMs, with the 5% derate on cells and nets, read
-on the layout of run signoff-4 (commit 156e005).
+on the layout of run signoff-5.
 
 .. list-table:: Terms of the window, from the routed layout (ps)
    :header-rows: 1
@@ -493,23 +493,23 @@ on the layout of run signoff-4 (commit 156e005).
      - SS
      - FF
    * - ``D_in,max``
-     - 237.6 (``ce_in``)
-     - 108.6 (``addr_in``)
+     - 219.3 (``ce_in``)
+     - 102.0 (``addr_in``)
    * - ``D_in,min``
-     - 130.1 (``addr_in``)
-     - 63.1 (``we_in``)
+     - 122.9 (``we_in``)
+     - 59.7 (``we_in``)
    * - ``D_rd,max`` and ``D_rd,min``
-     - 59.9 and 27.9
-     - 30.6 and 14.9
+     - 69.1 and 28.0
+     - 36.0 and 14.8
    * - ``t_su`` and ``t_h`` of the read registers
-     - 40.1 and 3.3
-     - 18.7 and 1.1
+     - 47.4 and 5.7
+     - 21.3 and 3.3
    * - ``r_l`` and ``r_e``
-     - 43.4 and 36.5
-     - 25.3 and 23.6
+     - 44.9 and 48.6
+     - 23.8 and 24.6
    * - ``s``, the largest of the eight SRAMs
-     - 14.4
-     - 8.5
+     - 14.9
+     - 8.4
 
 .. list-table:: SRAM clock offset window (ps before the registers' mean)
    :header-rows: 1
@@ -518,18 +518,18 @@ on the layout of run signoff-4 (commit 156e005).
      - earliest offset
      - latest offset
    * - SS
-     - -20 (input hold -21.2, read setup -579.3)
-     - 155 (read hold 155.0, input setup 624.6)
+     - 0 (input hold -1.4, read setup -550.2)
+     - 150 (read hold 150.7, input setup 640.9)
    * - FF
-     - 30 (input hold 27.0, read setup -648.8)
-     - 165 (read hold 168.2, input setup 777.6)
+     - 35 (input hold 31.3, read setup -639.9)
+     - 165 (read hold 167.5, input setup 785.8)
 
 Hold sets both ends. The SRAM's input hold at FF gives the earliest offset, and the read path's hold at SS gives the
 latest, while both setup checks leave most of the cycle. The bounds are rounded inward to 5 ps and kept in the flow's
 clock tree settings, and the clock figures fail when any SRAM clock pin lies outside them at either corner in either
 mode. With the first-path netlist one leaf first came 164 ps early at SS and failed the figures, which led to the aim
 of 100 ps. The routed offsets of run signoff-5 are 96.5 to 112.9 ps at SS and 47.9 to 53.2 ps at FF, so every leaf
-lies inside, with 18 ps to spare at FF (``u_sram_b0_a3``) and 42 ps at SS (``u_sram_b1_a1``). The window rests on the
+lies inside, with 13 ps to spare at FF (``u_sram_b0_a3``) and 37 ps at SS (``u_sram_b1_a1``). The window rests on the
 SRAM's typical-only view and is an estimate. Its terms must be read again whenever the paths at the SRAMs change.
 
 Power grid

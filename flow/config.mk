@@ -73,16 +73,16 @@ CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
 CTS_LEAF_BUFFER  := BUFx4_ASAP7_75t_L
 CTS_CLUSTER_SIZE := 32
 # The SRAMs are clocked this much (ps, slow corner) before the registers' mean, by a leaf of their own. The FF offset
-# comes out at about half the SS one, so the window below leaves about 65 to 155 ps at SS, and a tree level moves a
+# comes out at about half the SS one, so the window below leaves about 70 to 150 ps at SS, and a tree level moves a
 # leaf by about 40 ps either way of the aim.
 SRAM_CLOCK_OFFSET := 100
 SRAM_LEAF_DELAY  := 40
 SRAM_LEAF_BUFFER := BUFx12f_ASAP7_75t_L
 SRAM_LEAF_LAYERS := M7
 # The offsets (ps before the registers' mean) that the SRAM paths allow at each corner.
-SRAM_OFFSET_MIN_SS := -20
-SRAM_OFFSET_MAX_SS := 155
-SRAM_OFFSET_MIN_FF := 30
+SRAM_OFFSET_MIN_SS := 0
+SRAM_OFFSET_MAX_SS := 150
+SRAM_OFFSET_MIN_FF := 35
 SRAM_OFFSET_MAX_FF := 165
 
 # TIMING REPAIR
