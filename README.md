@@ -26,7 +26,7 @@ lists the RTL changes made since, with their reasons.
 | SLVT share | at most 25% of cells | 3.9% | check-rules on signoff-5's layout (1854eb5) |
 | static drop | at most 2% per rail | 0.53% (3.7 mV) at the workload's power | signoff-5 (1854eb5) |
 | technology rules in the routed database | zero violations | 0 on each rule | check-rules on signoff-5's layout (1854eb5) |
-| SRAM clock offset, within the window of the SRAM paths | -20 to 155 ps at SS, 30 to 165 ps at FF (estimates) | 96.5 to 112.9 ps at SS, 47.9 to 53.2 ps at FF | clock-figures on signoff-5's layout (1854eb5) |
+| SRAM clock offset, within the window of the SRAM paths | 0 to 150 ps at SS, 35 to 165 ps at FF (estimates) | 96.5 to 112.9 ps at SS, 47.9 to 53.2 ps at FF | clock-figures on signoff-5's layout (1854eb5) |
 | DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | signoff-5 (1854eb5) |
 | coverage and mutants | 90%, 85% and 70% | 99.6% lines, 98.6% branches, mutants 100% and 100% | signoff-5 (1854eb5) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-5 (1854eb5) |
