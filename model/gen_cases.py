@@ -402,6 +402,9 @@ def case_framing():
     bad = multipath_frames(rng, 3, array)
     long_frame = np.concatenate([bad[1], bad[1][:188]])
     frames = [good[0], bad[0][:300], good[1], long_frame, good[2], bad[2][:100], good[3]]
+
+    # a one-tap frame straight after a good one, and a good frame behind it
+    frames += [bad[2][:1]] + multipath_frames(rng, 1, array)
     return {"config": array["config"], "frames": frames}
 
 
