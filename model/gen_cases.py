@@ -191,6 +191,30 @@ def ghost_frame(rng, array):
     return taps
 
 
+# A weight is floor(numerator / 1024), so a numerator a little above a multiple of 1024 shows any error in its
+# low bits. The corrections move by a few parts in 1024, well under a tenth of a degree.
+WEIGHT_REACH = 8
+WEIGHT_MARGIN = 16
+
+
+def weights_on_step(config):
+    """Corrections of antennas 1 to 3 moved so that wi of each pair with antenna 0 lies just above a step."""
+    setting = aoa_model.settings(config)
+    first_re, first_im = setting.cal_re[0], setting.cal_im[0]
+    moves = sorted(itertools.product(range(-WEIGHT_REACH, WEIGHT_REACH + 1), repeat=2),
+                   key=lambda move: (abs(move[0]) + abs(move[1]), move))
+    for a in range(1, aoa_model.ANTENNAS):
+        for step_re, step_im in moves:
+            real = setting.cal_re[a] + step_re
+            imag = setting.cal_im[a] + step_im
+            if (first_im * real - first_re * imag) % 1024 < WEIGHT_MARGIN:
+                config["CAL_RE%d" % a] = real & 0xFFF
+                config["CAL_IM%d" % a] = imag & 0xFFF
+                break
+        else:
+            raise RuntimeError("no correction of antenna %d within %d puts its weight on a step" % (a, WEIGHT_REACH))
+
+
 # FIRST PATH FRAMES
 
 # Antenna 1 reads source taps 0 to 30 at no aligned tap, so a sample there sets the peak power, and with it the
@@ -391,6 +415,7 @@ def case_config_mid():
     rng = np.random.default_rng(404)
     first = array_setup(offsets=(0, -1, 1, 0), phase_errors=(20.0, -60.0, 45.0, 80.0))
     second = array_setup(RECTANGLE, offsets=(0, -1, 1, 0), phase_errors=(-75.0, 35.0, -10.0, 55.0))
+    weights_on_step(second["config"])
     frames = multipath_frames(rng, 3, first) + multipath_frames(rng, 3, second)
     return {"config": first["config"], "config_b": second["config"], "apply_b_before_frame": 3, "frames": frames}
 
