@@ -191,6 +191,45 @@ def ghost_frame(rng, array):
     return taps
 
 
+# FULL-SCALE CALIBRATION FRAMES
+
+# In 12 bits a correction reaches 2.75 times unity only near an odd eighth of a turn, so the phase errors sit at
+# those phases. With antennas that step by an eighth turn, both parts of most cross terms are near their largest,
+# and the calibrated terms reach the top of the range that the CORDIC sees.
+FULL_SCALE_ERRORS = (45.0, -45.0, 135.0, -135.0)
+FULL_SCALE_GAIN = 2.75
+FULL_SCALE_FRAMES = 8
+FULL_SCALE_DELAYS = (40, 120, 200, 280)
+
+
+def full_scale_setup():
+    """Corrections at 2.75 times unity, and G of a square of quarter-wavelength sides."""
+    array = array_setup(tuple((x / 2, y / 2) for x, y in channel.SQUARE), phase_errors=FULL_SCALE_ERRORS)
+    for a, theta in enumerate(FULL_SCALE_ERRORS):
+        value = FULL_SCALE_GAIN * channel.UNITY * np.exp(-1j * math.radians(theta))
+        array["config"]["CAL_RE%d" % a] = int(math.floor(value.real + 0.5)) & 0xFFF
+        array["config"]["CAL_IM%d" % a] = int(math.floor(value.imag + 0.5)) & 0xFFF
+    return array
+
+
+def full_scale_frame(rng, array):
+    """Four paths of three equal taps near full scale, each entry of the list at its first tap."""
+    taps = silent_frame()
+    for delay in FULL_SCALE_DELAYS:
+        amplitude = rng.uniform(1930.0, 2000.0)
+        phases = [math.radians(45.0 * a + theta + rng.uniform(-3.0, 3.0))
+                  for a, theta in enumerate(FULL_SCALE_ERRORS)]
+        tap = quantized([amplitude * np.exp(1j * phase) for phase in phases])
+        for n in range(3):
+            taps[delay + n, :] = tap
+    found = sorted(path.delay for path in aoa_model.measure_detail(taps, array["config"])["paths"] if path.valid)
+    if found != list(FULL_SCALE_DELAYS):
+        raise RuntimeError("full-scale frame gives entries at %s" % found)
+    return taps
+
+
+# WEIGHTS ON A STEP
+
 # A weight is floor(numerator / 1024), so a numerator a little above a multiple of 1024 shows any error in its
 # low bits. The corrections move by a few parts in 1024, well under a tenth of a degree.
 WEIGHT_REACH = 8
@@ -502,7 +541,13 @@ def case_corners():
         for index, (which, above) in enumerate(((0, True), (1, True), (0, False), (1, False))):
             windows.append((40 + 40 * index, search_window(rng, setting, plane_wave_tap, on_step(which, above))))
         frames.append(crafted_frame(windows))
-    return {"config": array["config"], "frames": frames}
+
+    # full-scale calibration, applied before these frames
+    full_scale = full_scale_setup()
+    apply_point = len(frames)
+    frames += [full_scale_frame(rng, full_scale) for _ in range(FULL_SCALE_FRAMES)]
+    return {"config": array["config"], "config_b": full_scale["config"], "apply_b_before_frame": apply_point,
+            "frames": frames}
 
 
 CASES = {
