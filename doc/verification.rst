@@ -42,7 +42,8 @@ Testbench runs
      - ``rpt_ready`` low for 1,500 cycles while the stream goes on, an apply during the next measurement; no loss and
        ``cir_ready`` falls
    * - ``config_mid``
-     - an apply in the middle of a measurement, then back-to-back measurements on the new set
+     - an apply in the middle of a measurement, then back-to-back measurements on the new set, whose calibration
+       weights lie just above a step of their shift
    * - ``reset_core``
      - ``rst_n`` alone at its minimum length in mid-traffic and swept over a frame start and report words, with an
        access in the first cycle it allows
@@ -54,21 +55,106 @@ Testbench runs
      - each reset at each cycle of the configuration handshake; old or new set, never a mix, and the next apply lands;
        two applies 20 ring cycles apart
    * - ``framing``
-     - short, long and partial frames and the recovery after them
+     - short, long and partial frames and the recovery after them, and in a first round without gaps a one-tap frame
+       right behind a good frame with a tap waiting behind it
    * - ``edges``
      - offsets at their limits, paths at taps 0, 1, 510 and 511, no path, full scale, and directed first paths (the
        example of Path detection, lobes rising from an odd and an even crossing, a crossing at 2w with its peak at
        2w+1, crossings that are their own peak, a ripple after the first peak, the one-step pair, crossings at taps 0
        and 511), and taps cut short by the offsets at exactly the threshold
    * - ``registers``
-     - every address, every register and bit, foreign and finished headers, deferral, refusal and write-1-to-clear
+     - every address, every register and bit, foreign and finished headers, deferral, refusal and write-1-to-clear,
+       and a frame after the writes to the read-only registers (ID with bit 0 set among them) on the set applied
+       before them
    * - ``corners``
      - reads past both ends of the profile, weak paths, odd geometry and calibration values, the 256-tap noise window,
-       clamped directions and a saturated residual
+       clamped directions and a saturated residual, then eight frames under calibration at 2.75 times unity, whose
+       calibrated terms reach the top of the CORDIC's range
 
 Every run checks that no transfer completes on an interface while its domain is in reset, that ``rpt_valid`` and
 ``rpt_data`` hold until taken, and that the ring passes every word one ring cycle later. The design itself asserts that
 no port handshake completes while its logic reset is high.
+
+Mutant draws
+------------
+
+Sign-off draws its mutants at its default seed. We also ran the check at seeds 2 and 3 (``--seed``). Both passed
+their bars but left survivors. Each survivor that shows at the ports now has a test that catches it. The others change
+no output in any cycle, for the reasons given below, and the RTL is left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - mutant
+     - verdict
+   * - 2
+     - reset of ``u_ctrl.g_bank[0].u_stats_gate`` stuck at 1 (``aoa_clock_gate.sv:13``)
+     - not observable. Synthesis shares the reset term of the clock gates, and the change lands on the enable of
+       ``u_angle_solver.u_clock_gate``, which it holds open. Every solver register loads only under a valid, start or
+       state condition, or reaches later stages only beside a valid bit, which stays low while idle, so a running
+       clock changes power only.
+   * - 2
+     - ``access_address[0]`` stuck at 1 in the ``APPLY`` match (``aoa_ring_node.sv:116``), so a write to ``ID`` with
+       bit 0 set applies
+     - caught by ``registers``, by the frame after the writes to the read-only registers
+   * - 2
+     - condition of the clear of ``R_00`` inverted (``aoa_covariance.sv:433``), so the sum is cleared in every cycle
+       without a product
+     - not observable. The products of an entry come in consecutive cycles, and the solver takes ``R_00`` only in the
+       cycle after the last of them, so it takes the same value. The clear as written is unreachable, which is why
+       coverage lists the line.
+   * - 2
+     - bit 4 of the partial sum of ``wi`` stuck at 0 (``aoa_angle_solver.sv:170``), which lowers ``wi`` by one where
+       its numerator lies less than 16 above a multiple of 1024
+     - caught by ``config_mid``, whose set B has its weights with antenna 0 on such a step
+   * - 2
+     - ``~last_taken`` stuck at 1 in ``other_free`` (``aoa_ctrl.sv:55``), so ``cir_ready`` stays high for one cycle
+       after a one-tap frame that follows a last tap, and a tap is taken for a held bank
+     - caught by ``framing``, in its first round without gaps
+   * - 3
+     - bit 17 of x at iteration 12 stuck at 0 where y is negative (``aoa_cordic.sv:111``), which shows only for
+       calibrated terms above about 80,000
+     - caught by ``corners``, in the frames under full-scale calibration
+   * - 3
+     - ``angle_valid`` inverted (``aoa_angle_solver.sv:722``), so the report's entry registers load in every cycle but
+       the one after an elevation result
+     - not observable. The angles and their entry change only with an elevation result, results come at least 20
+       cycles apart, and the last one is loaded two cycles after its result, one cycle before the first report word
+       is formed.
+   * - 3
+     - ``elevation_done`` stuck at 1 as the load condition of the angles (``aoa_angle_solver.sv:713``)
+     - not observable. The report reads the angles only while ``angle_valid`` is high, in the cycle after an
+       elevation result, when they still hold that result.
+   * - 3
+     - ``fit_valid`` stuck at 1 as the condition of the u and v sums (``aoa_angle_solver.sv:449``)
+     - not observable. The six phases of an entry reach the fit in consecutive cycles from position 0, which clears
+       the base, and the stores take the sums in the cycle after the sixth.
+   * - 3
+     - covariance ``busy`` stuck at 1 (``aoa_covariance.sv:127``), so its clock gate stays open
+     - not observable. ``busy`` drives only the gate's enable. While idle the running pipeline keeps its requests,
+       products and results invalid, and the accumulators and the scale load only under their valid and start
+       conditions, so power alone changes.
+
+.. list-table:: Mutant check after the new tests
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - survivors
+   * - default
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - seed 2
+     - 28 of 30
+     - 20 of 20
+     - the solver's clock gate and the clear of ``R_00``
+   * - seed 3
+     - 30 of 30, one set aside by rule
+     - 16 of 20
+     - the four of control logic above
 
 Own checks
 ----------
