@@ -191,6 +191,69 @@ def ghost_frame(rng, array):
     return taps
 
 
+# FULL-SCALE CALIBRATION FRAMES
+
+# In 12 bits a correction reaches 2.75 times unity only near an odd eighth of a turn, so the phase errors sit at
+# those phases. With antennas that step by an eighth turn, both parts of most cross terms are near their largest,
+# and the calibrated terms reach the top of the range that the CORDIC sees.
+FULL_SCALE_ERRORS = (45.0, -45.0, 135.0, -135.0)
+FULL_SCALE_GAIN = 2.75
+FULL_SCALE_FRAMES = 8
+FULL_SCALE_DELAYS = (40, 120, 200, 280)
+
+
+def full_scale_setup():
+    """Corrections at 2.75 times unity, and G of a square of quarter-wavelength sides."""
+    array = array_setup(tuple((x / 2, y / 2) for x, y in channel.SQUARE), phase_errors=FULL_SCALE_ERRORS)
+    for a, theta in enumerate(FULL_SCALE_ERRORS):
+        value = FULL_SCALE_GAIN * channel.UNITY * np.exp(-1j * math.radians(theta))
+        array["config"]["CAL_RE%d" % a] = int(math.floor(value.real + 0.5)) & 0xFFF
+        array["config"]["CAL_IM%d" % a] = int(math.floor(value.imag + 0.5)) & 0xFFF
+    return array
+
+
+def full_scale_frame(rng, array):
+    """Four paths of three equal taps near full scale, each entry of the list at its first tap."""
+    taps = silent_frame()
+    for delay in FULL_SCALE_DELAYS:
+        amplitude = rng.uniform(1930.0, 2000.0)
+        phases = [math.radians(45.0 * a + theta + rng.uniform(-3.0, 3.0))
+                  for a, theta in enumerate(FULL_SCALE_ERRORS)]
+        tap = quantized([amplitude * np.exp(1j * phase) for phase in phases])
+        for n in range(3):
+            taps[delay + n, :] = tap
+    found = sorted(path.delay for path in aoa_model.measure_detail(taps, array["config"])["paths"] if path.valid)
+    if found != list(FULL_SCALE_DELAYS):
+        raise RuntimeError("full-scale frame gives entries at %s" % found)
+    return taps
+
+
+# WEIGHTS ON A STEP
+
+# A weight is floor(numerator / 1024), so a numerator a little above a multiple of 1024 shows any error in its
+# low bits. The corrections move by a few parts in 1024, well under a tenth of a degree.
+WEIGHT_REACH = 8
+WEIGHT_MARGIN = 16
+
+
+def weights_on_step(config):
+    """Corrections of antennas 1 to 3 moved so that wi of each pair with antenna 0 lies just above a step."""
+    setting = aoa_model.settings(config)
+    first_re, first_im = setting.cal_re[0], setting.cal_im[0]
+    moves = sorted(itertools.product(range(-WEIGHT_REACH, WEIGHT_REACH + 1), repeat=2),
+                   key=lambda move: (abs(move[0]) + abs(move[1]), move))
+    for a in range(1, aoa_model.ANTENNAS):
+        for step_re, step_im in moves:
+            real = setting.cal_re[a] + step_re
+            imag = setting.cal_im[a] + step_im
+            if (first_im * real - first_re * imag) % 1024 < WEIGHT_MARGIN:
+                config["CAL_RE%d" % a] = real & 0xFFF
+                config["CAL_IM%d" % a] = imag & 0xFFF
+                break
+        else:
+            raise RuntimeError("no correction of antenna %d within %d puts its weight on a step" % (a, WEIGHT_REACH))
+
+
 # FIRST PATH FRAMES
 
 # Antenna 1 reads source taps 0 to 30 at no aligned tap, so a sample there sets the peak power, and with it the
@@ -391,6 +454,7 @@ def case_config_mid():
     rng = np.random.default_rng(404)
     first = array_setup(offsets=(0, -1, 1, 0), phase_errors=(20.0, -60.0, 45.0, 80.0))
     second = array_setup(RECTANGLE, offsets=(0, -1, 1, 0), phase_errors=(-75.0, 35.0, -10.0, 55.0))
+    weights_on_step(second["config"])
     frames = multipath_frames(rng, 3, first) + multipath_frames(rng, 3, second)
     return {"config": first["config"], "config_b": second["config"], "apply_b_before_frame": 3, "frames": frames}
 
@@ -402,6 +466,9 @@ def case_framing():
     bad = multipath_frames(rng, 3, array)
     long_frame = np.concatenate([bad[1], bad[1][:188]])
     frames = [good[0], bad[0][:300], good[1], long_frame, good[2], bad[2][:100], good[3]]
+
+    # a one-tap frame straight after a good one, and a good frame behind it
+    frames += [bad[2][:1]] + multipath_frames(rng, 1, array)
     return {"config": array["config"], "frames": frames}
 
 
@@ -474,7 +541,13 @@ def case_corners():
         for index, (which, above) in enumerate(((0, True), (1, True), (0, False), (1, False))):
             windows.append((40 + 40 * index, search_window(rng, setting, plane_wave_tap, on_step(which, above))))
         frames.append(crafted_frame(windows))
-    return {"config": array["config"], "frames": frames}
+
+    # full-scale calibration, applied before these frames
+    full_scale = full_scale_setup()
+    apply_point = len(frames)
+    frames += [full_scale_frame(rng, full_scale) for _ in range(FULL_SCALE_FRAMES)]
+    return {"config": array["config"], "config_b": full_scale["config"], "apply_b_before_frame": apply_point,
+            "frames": frames}
 
 
 CASES = {
