@@ -184,9 +184,10 @@ Own checks
    * - reserved tracks free and the M9 supply pins clear of obstructions in the hand-off LEF
      - ``check-views-lef``
      - a damaged LEF and the tool's unedited abstract (``check-views-lef-fault``)
-   * - insertion delay, skew and SRAM clock offset at SS and FF in both modes
+   * - insertion delay and skew of every register, and the SRAM clock offsets against their window, at SS and FF in
+       both modes; fails on a register without a clock arrival or an SRAM clock outside the window
      - ``clock-figures``
-     - not applicable (a measurement)
+     - a cut gate clock, a gate held off and a narrowed window (``clock-figures-fault``)
 
 Not run
 -------
@@ -195,5 +196,3 @@ Not run
   run covers it.
 - A write of 1 to ``write_refused`` in the same cycle as a refused write cannot be produced from the ports and is not
   tested.
-- The clock figures script cannot time the registers behind clock gates in shift mode, since the timer gives them no
-  edge with ``scan_en`` at 1. Sign-off times them.
