@@ -16,7 +16,8 @@ VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 VIEW_COPIES  := $(VIEWS)/$(TOP)_routed.v $(VIEWS)/$(TOP)_nominal.spef $(VIEWS)/$(TOP)_func.sdc \
   $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP).gds
 
-.PHONY: views views-lef views-liberty views-copies check-views-lef check-views-lef-fault
+.PHONY: views views-lef views-liberty views-copies check-views-lef check-views-lef-fault check-views-timing \
+  check-views-timing-fault
 
 # SOURCES
 # The flow's results are read and never remade from here. The views follow their content, as the stages do, and
@@ -95,6 +96,57 @@ $(VIEW_WORK)/liberty_figures.txt: $(VIEW_LIBERTY) scripts/liberty_figures.py
 views-liberty: $(VIEW_WORK)/liberty_figures.txt
 	@cat $<
 
+# TIMING VIEW CHECK
+# Each corner's model, in a wrapper of its own, against the flat routed netlist with its parasitics, one session a
+# side. Every port's setup and hold requirement and clock-to-output delay must agree within VIEW_TIMING_LIMIT ps.
+VIEW_TIMING_CORNERS := ss ff
+VIEW_TIMING_LIMIT   := 5
+VIEW_TIMING_SESSION := sta -no_splash -threads 1 -exit scripts/compare_views.tcl
+
+# $(call view_figures,SIDE,LIBERTY,NETLIST,TOP,SPEF,FIGURES). The SRAM's Liberty is read beside a model only so that
+# the constraints' derate on its cells names something.
+view_figures = COMPARE_SIDE=$(1) COMPARE_LIBS="$(2)" COMPARE_NETLIST=$(3) COMPARE_TOP=$(4) COMPARE_SPEF=$(5) \
+  COMPARE_SDC=$(VIEW_WORK)/$(TOP)_func_undriven.sdc COMPARE_FIGURES=$(6) $(VIEW_TIMING_SESSION) \
+  > $(basename $(6)).log 2>&1 || { tail -20 $(basename $(6)).log; exit 1; }
+
+$(VIEW_WORK)/$(TOP)_model_%.v: $(VIEWS)/$(TOP)_%.lib scripts/compare_views.py
+	$(PYTHON) scripts/compare_views.py wrapper --liberty $< --top $(TOP)_model --out $@
+
+$(VIEW_WORK)/timing_model_%.txt: $(VIEW_WORK)/$(TOP)_model_%.v $(VIEWS)/$(TOP)_%.lib \
+  $(VIEW_WORK)/$(TOP)_func_undriven.sdc scripts/compare_views.tcl
+	$(call view_figures,model,$(VIEWS)/$(TOP)_$*.lib $(MACRO_LIBS),$<,$(TOP)_model,,$@)
+
+$(VIEW_WORK)/timing_flat_%.txt: $(VIEWS)/$(TOP)_routed.v $(VIEWS)/$(TOP)_nominal.spef \
+  $(VIEW_WORK)/$(TOP)_func_undriven.sdc scripts/compare_views.tcl
+	$(call view_figures,flat,$(VIEW_LIBS_$*),$(VIEWS)/$(TOP)_routed.v,$(TOP),$(VIEWS)/$(TOP)_nominal.spef,$@)
+
+check-views-timing: $(foreach corner,$(VIEW_TIMING_CORNERS),$(VIEW_WORK)/timing_flat_$(corner).txt \
+  $(VIEW_WORK)/timing_model_$(corner).txt)
+	@failed=0; for corner in $(VIEW_TIMING_CORNERS); do \
+	  $(PYTHON) scripts/compare_views.py compare --corner $$corner --limit $(VIEW_TIMING_LIMIT) \
+	    --flat $(VIEW_WORK)/timing_flat_$$corner.txt --model $(VIEW_WORK)/timing_model_$$corner.txt || failed=1; \
+	done; exit $$failed
+
+# The check must fail on a copy of the SS model with 20 ps more on the setup of cir_valid and on the late
+# clock-to-output delay of rpt_valid, and name both. The delay arcs are derated in the wrapper too, so rpt_valid
+# moves by about 21 ps.
+DAMAGED_FIGURES := $(VIEW_WORK)/damaged_timing_ss.txt
+check-views-timing-fault: $(VIEWS)/$(TOP)_ss.lib $(VIEW_WORK)/timing_flat_ss.txt scripts/compare_views.py \
+  scripts/compare_views.tcl
+	$(PYTHON) scripts/compare_views.py damage --liberty $(VIEWS)/$(TOP)_ss.lib --out $(VIEW_WORK)/damaged_ss.lib \
+	  --setup-port cir_valid --delay-port rpt_valid --add 20
+	$(PYTHON) scripts/compare_views.py wrapper --liberty $(VIEW_WORK)/damaged_ss.lib --top $(TOP)_model \
+	  --out $(VIEW_WORK)/damaged_model_ss.v
+	$(call view_figures,model,$(VIEW_WORK)/damaged_ss.lib $(MACRO_LIBS),$(VIEW_WORK)/damaged_model_ss.v,$(TOP)_model,,$(DAMAGED_FIGURES))
+	! $(PYTHON) scripts/compare_views.py compare --corner ss --limit $(VIEW_TIMING_LIMIT) \
+	  --flat $(VIEW_WORK)/timing_flat_ss.txt --model $(VIEW_WORK)/damaged_timing_ss.txt > $(VIEW_WORK)/damaged_timing_check.txt
+	grep -q "^FAIL: ss: input cir_valid rise setup: model .*, difference -\(19\|20\)\.[0-9]* ps" $(VIEW_WORK)/damaged_timing_check.txt
+	grep -q "^FAIL: ss: input cir_valid fall setup: model .*, difference -\(19\|20\)\.[0-9]* ps" $(VIEW_WORK)/damaged_timing_check.txt
+	grep -q "^FAIL: ss: output rpt_valid rise max: model .*, difference +2[0-2]\.[0-9]* ps" $(VIEW_WORK)/damaged_timing_check.txt
+	grep -q "^FAIL: ss: output rpt_valid fall max: model .*, difference +2[0-2]\.[0-9]* ps" $(VIEW_WORK)/damaged_timing_check.txt
+	@grep "cir_valid\|rpt_valid" $(VIEW_WORK)/damaged_timing_check.txt
+	@echo "the timing view check failed on the damaged SS model"
+
 # NETLIST, PARASITICS, CONSTRAINTS AND LAYOUT
 # The extraction rules hold one model, the nominal one, which the three timing views share.
 $(VIEWS)/$(TOP)_routed.v: $(VIEW_WORK)/sources.stamp
@@ -117,12 +169,22 @@ $(VIEWS)/$(TOP)_shift.sdc: $(SDC_SHIFT)
 views-copies: $(VIEW_COPIES)
 
 # ALL VIEWS
-# One layout session at a time, each with VIEW_THREADS, also under make -j
+# One layout session at a time, each with VIEW_THREADS, also under make -j. The record names the commit and the
+# layout that the views come from, and the sign-off run that judged that layout, if SIGNOFF_RUN holds one.
+SIGNOFF_RUN  ?= build/signoff/aoa
+VIEW_RECORD  := $(VIEWS)/$(TOP)_views.txt
 .NOTPARALLEL: views $(VIEW_WORK)/liberty_figures.txt
 
 views: views-lef views-liberty views-copies check-views-lef
 	@{ cat $(VIEW_HASHED) | sha256sum; echo '$(VIEW_SETTINGS)'; } | sha256sum | cmp -s - $(VIEW_WORK)/sources.stamp \
 	  || { echo "the flow's results changed while the views were made: make the views again"; exit 1; }
-	@echo "hand-off views in $(VIEWS): $(notdir $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_COPIES))"
+	@{ echo "source commit $$(git rev-parse HEAD)$$(git status --porcelain | grep -q . && echo ', with uncommitted changes in the checkout')"; \
+	  for file in $(VIEW_SOURCES); do echo "sha256 $$(sha256sum $$file | cut -d' ' -f1) $$file"; done; \
+	  def=$$(sha256sum $(B)/final.def | cut -d' ' -f1); gds=$$(sha256sum $(B)/final.gds | cut -d' ' -f1); \
+	  if grep -q "final.def\": \"$$def\"" $(SIGNOFF_RUN)/report.json 2>/dev/null && \
+	    ! grep "final.gds\": \"" $(SIGNOFF_RUN)/report.json | grep -qv "$$gds"; then \
+	    echo "sign-off run $(SIGNOFF_RUN), verdict $$(sed -n 's/^ *"verdict": "\([A-Z]*\)".*/\1/p' $(SIGNOFF_RUN)/report.json)"; \
+	  else echo "sign-off run none: $(SIGNOFF_RUN)/report.json is missing or judged another layout"; fi; } > $(VIEW_RECORD)
+	@echo "hand-off views in $(VIEWS): $(notdir $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_COPIES) $(VIEW_RECORD))"
 
 .DEFAULT_GOAL := $(VIEWS_GOAL)
