@@ -307,7 +307,7 @@ FORCE:
 signoff:
 	$(MAKE) gds image check-layout check-rules clock-figures check-tests
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
-	$(MAKE) views check-views-lef-fault
+	$(MAKE) views check-views-lef-fault check-views-timing-fault check-views-timing
 	$(SIGNOFF) run signoff/aoa.toml
 
 include tools/sim.mk

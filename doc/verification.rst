@@ -98,6 +98,11 @@ Own checks
    * - reserved tracks free and the M9 supply pins clear of obstructions in the hand-off LEF
      - ``check-views-lef``
      - a damaged LEF and the tool's unedited abstract (``check-views-lef-fault``)
+   * - every port's setup and hold requirement and clock-to-output delay at SS and FF, from the hand-off Liberty
+       model and from the flat routed netlist with its parasitics, within 5 ps
+     - ``check-views-timing``
+     - an SS model with 20 ps more on the setup of ``cir_valid`` and the clock-to-output delay of ``rpt_valid``
+       (``check-views-timing-fault``)
    * - insertion delay, skew and SRAM clock offset at SS and FF in both modes
      - ``clock-figures``
      - not applicable (a measurement)
