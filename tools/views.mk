@@ -77,6 +77,10 @@ check-views-lef-fault: $(VIEW_LEF) $(VIEW_WORK)/$(TOP)_abstract.lef
 
 # TIMING VIEWS
 # Each corner in a session of its own, from a copy of the functional constraints without set_driving_cell.
+# The layout tool's timer otherwise times inputs that carry one signal as switching together, which the sign-off
+# timer does not.
+export VIEW_TIMER_SETTINGS := set_joint_inputs 0
+
 $(VIEW_WORK)/$(TOP)_func_undriven.sdc: $(SDC_FUNC)
 	@mkdir -p $(VIEW_WORK)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.new
