@@ -19,6 +19,12 @@ read_db $::env(VIEW_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(VIEW_SPEF)
 
+# DELAY CALCULATION
+# The layout tool's timer counts two inputs of one gate that carry one signal as switching together, which made the
+# early paths through such gates (AO32 with A2 and A3 tied) up to 16 ps faster than flat sign-off reads them. The
+# view takes the settings that time each input on its own, as the sign-off timer does.
+eval $::env(VIEW_TIMER_SETTINGS)
+
 # CONSTRAINTS
 # The copy has no set_driving_cell, so that no arc from an input counts a driver that the chip replaces with its own.
 # A constraint that names nothing stops the view, as it would leave paths out of the model.
