@@ -7,7 +7,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from liberty_figures import parse  # noqa: E402
 
 KINDS = {"input": ("setup", "hold"), "output": ("max", "min")}
-LINE = re.compile(r"^(input|output) (\S+) (rise|fall) (setup|hold|max|min) (-?\d+\.\d+)$")
+LINE = re.compile(r"^(input|output) (\S+) (rise|fall) (setup|hold|max|min) (-?\d+\.\d+)( max_delay)?$")
 CONSTANT = re.compile(r"^constant (\S+) ([01])$")
 
 
@@ -75,29 +75,53 @@ def read_figures(path, side):
     if lines[-1] != "end":
         raise ValueError(f"{path}: the figures end early")
     figures = {}
+    bounded = set()
     for number, line in enumerate(lines[1:-1], 2):
         match = LINE.match(line)
         constant = CONSTANT.match(line)
         if match:
-            direction, port, edge, kind, value = match.groups()
+            direction, port, edge, kind, value, max_delay = match.groups()
             figures[(direction, port, edge, kind)] = float(value)
+            if max_delay:
+                bounded.add((direction, port, edge, kind))
         elif constant:
             figures[("constant", constant.group(1), "", "value")] = float(constant.group(2))
         else:
             raise ValueError(f"{path}:{number}: unparsed line: {line}")
     if not figures:
         raise ValueError(f"{path}: no figures")
-    return figures
+    return figures, bounded
 
 
-def compare(corner, flat_path, model_path, limit):
-    flat = read_figures(flat_path, "flat")
-    model = read_figures(model_path, "model")
+def compare(corner, flat_path, model_path, limit, reset_ports):
+    flat, flat_bounded = read_figures(flat_path, "flat")
+    model, model_bounded = read_figures(model_path, "model")
     failures = []
     largest = {}
+
+    # The resets' setup is bounded by set_max_delay -ignore_clock_latency, which the model turns into a setup arc
+    # that counts the clock latency. It is left out, and its flat limit is printed for the integration notes.
+    skipped = set()
+    for port in reset_ports:
+        keys = [("input", port, edge, "setup") for edge in ("rise", "fall")]
+        if not all(key in flat_bounded for key in keys):
+            failures.append(f"FAIL: {corner}: reset {port}: its setup is not bounded by set_max_delay in flat timing")
+            continue
+        skipped.update(keys)
+        rise, fall = (flat[key] for key in keys)
+        print(f"{corner}: reset {port}: setup not compared, because set_max_delay -ignore_clock_latency bounds it "
+              f"and a Liberty model has no such exception; flat limit {min(rise, fall):.2f} ps after the clock edge "
+              f"at its port (rise {rise:.2f}, fall {fall:.2f})")
+
     for key in sorted(set(flat) | set(model)):
         direction, port, edge, kind = key
         label = f"{port} {edge} {kind}" if edge else f"{port} held by the case analysis"
+        if key in skipped:
+            continue
+        if key in flat_bounded or key in model_bounded:
+            failures.append(f"FAIL: {corner}: {direction} {label} is bounded by set_max_delay, which a Liberty model "
+                            f"cannot carry, and {port} is not among the named reset ports")
+            continue
         if key not in model:
             failures.append(f"FAIL: {corner}: {direction} {label} is timed flat ({flat[key]:.2f}) but not in the model")
             continue
@@ -149,6 +173,7 @@ def main():
     check.add_argument("--flat", required=True)
     check.add_argument("--model", required=True)
     check.add_argument("--limit", type=float, default=5.0, help="ps")
+    check.add_argument("--reset-ports", nargs="*", default=[])
     arguments = parser.parse_args()
 
     if arguments.command == "wrapper":
@@ -158,7 +183,7 @@ def main():
         damage(arguments.liberty, arguments.out, arguments.setup_port, arguments.delay_port, arguments.add)
         return 0
     try:
-        return compare(arguments.corner, arguments.flat, arguments.model, arguments.limit)
+        return compare(arguments.corner, arguments.flat, arguments.model, arguments.limit, arguments.reset_ports)
     except (OSError, ValueError) as error:
         print(f"FAIL: {arguments.corner}: {error}")
         return 1

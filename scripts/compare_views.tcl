@@ -47,6 +47,14 @@ proc arrival {port edge delay} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
+# A setup that set_max_delay bounds is marked, since a Liberty model has no such exception and turns it into an
+# ordinary setup arc.
+proc bounded_by_max_delay {port edge} {
+  set ends [find_timing_paths -${edge}_from $port -path_delay max -sort_by_slack -group_path_count 1 \
+    -endpoint_path_count 1]
+  expr {[llength $ends] && [[lindex $ends 0] is_path_delay]}
+}
+
 foreach port [lsort [lmap pin [concat [all_inputs] [all_outputs]] { get_full_name $pin }]] {
   if {$port in $clock_ports} continue
   set object [get_ports $port]
@@ -67,7 +75,8 @@ foreach port [lsort [lmap pin [concat [all_inputs] [all_outputs]] { get_full_nam
       set slack [get_property $object slack_${delay}_$edge]
       if {![string is double -strict $slack] || abs($slack) > 1e9} continue
       set allowed [expr {$kind eq "setup" ? $at + $slack : $at - $slack}]
-      puts $output [format "input %s %s %s %.2f" $port $edge $kind $allowed]
+      set bound [expr {$kind eq "setup" && [bounded_by_max_delay $object $edge] ? " max_delay" : ""}]
+      puts $output [format "input %s %s %s %.2f%s" $port $edge $kind $allowed $bound]
     }
   }
 }
