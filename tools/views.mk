@@ -105,6 +105,7 @@ views-liberty: $(VIEW_WORK)/liberty_figures.txt
 # side. Every port's setup and hold requirement and clock-to-output delay must agree within VIEW_TIMING_LIMIT ps.
 VIEW_TIMING_CORNERS := ss ff
 VIEW_TIMING_LIMIT   := 5
+VIEW_RESET_PORTS    := rst_n ring_rst_n
 VIEW_TIMING_SESSION := sta -no_splash -threads 1 -exit scripts/compare_views.tcl
 
 # $(call view_figures,SIDE,LIBERTY,NETLIST,TOP,SPEF,FIGURES). The SRAM's Liberty is read beside a model only so that
@@ -128,28 +129,37 @@ check-views-timing: $(foreach corner,$(VIEW_TIMING_CORNERS),$(VIEW_WORK)/timing_
   $(VIEW_WORK)/timing_model_$(corner).txt)
 	@failed=0; for corner in $(VIEW_TIMING_CORNERS); do \
 	  $(PYTHON) scripts/compare_views.py compare --corner $$corner --limit $(VIEW_TIMING_LIMIT) \
-	    --flat $(VIEW_WORK)/timing_flat_$$corner.txt --model $(VIEW_WORK)/timing_model_$$corner.txt || failed=1; \
+	    --reset-ports $(VIEW_RESET_PORTS) --flat $(VIEW_WORK)/timing_flat_$$corner.txt \
+	    --model $(VIEW_WORK)/timing_model_$$corner.txt || failed=1; \
 	done; exit $$failed
 
 # The check must fail on a copy of the SS model with 20 ps more on the setup of cir_valid and on the late
 # clock-to-output delay of rpt_valid, and name both. The delay arcs are derated in the wrapper too, so rpt_valid
-# moves by about 21 ps.
+# moves by about 21 ps. It must also fail on the resets' setup once they are not named as reset ports, as on any
+# other port that set_max_delay bounds.
 DAMAGED_FIGURES := $(VIEW_WORK)/damaged_timing_ss.txt
-check-views-timing-fault: $(VIEWS)/$(TOP)_ss.lib $(VIEW_WORK)/timing_flat_ss.txt scripts/compare_views.py \
-  scripts/compare_views.tcl
+check-views-timing-fault: $(VIEWS)/$(TOP)_ss.lib $(VIEW_WORK)/timing_flat_ss.txt $(VIEW_WORK)/timing_model_ss.txt \
+  scripts/compare_views.py scripts/compare_views.tcl
 	$(PYTHON) scripts/compare_views.py damage --liberty $(VIEWS)/$(TOP)_ss.lib --out $(VIEW_WORK)/damaged_ss.lib \
 	  --setup-port cir_valid --delay-port rpt_valid --add 20
 	$(PYTHON) scripts/compare_views.py wrapper --liberty $(VIEW_WORK)/damaged_ss.lib --top $(TOP)_model \
 	  --out $(VIEW_WORK)/damaged_model_ss.v
 	$(call view_figures,model,$(VIEW_WORK)/damaged_ss.lib $(MACRO_LIBS),$(VIEW_WORK)/damaged_model_ss.v,$(TOP)_model,,$(DAMAGED_FIGURES))
 	! $(PYTHON) scripts/compare_views.py compare --corner ss --limit $(VIEW_TIMING_LIMIT) \
-	  --flat $(VIEW_WORK)/timing_flat_ss.txt --model $(VIEW_WORK)/damaged_timing_ss.txt > $(VIEW_WORK)/damaged_timing_check.txt
+	  --reset-ports $(VIEW_RESET_PORTS) --flat $(VIEW_WORK)/timing_flat_ss.txt --model $(VIEW_WORK)/damaged_timing_ss.txt \
+	  > $(VIEW_WORK)/damaged_timing_check.txt
 	grep -q "^FAIL: ss: input cir_valid rise setup: model .*, difference -\(19\|20\)\.[0-9]* ps" $(VIEW_WORK)/damaged_timing_check.txt
 	grep -q "^FAIL: ss: input cir_valid fall setup: model .*, difference -\(19\|20\)\.[0-9]* ps" $(VIEW_WORK)/damaged_timing_check.txt
 	grep -q "^FAIL: ss: output rpt_valid rise max: model .*, difference +2[0-2]\.[0-9]* ps" $(VIEW_WORK)/damaged_timing_check.txt
 	grep -q "^FAIL: ss: output rpt_valid fall max: model .*, difference +2[0-2]\.[0-9]* ps" $(VIEW_WORK)/damaged_timing_check.txt
+	! $(PYTHON) scripts/compare_views.py compare --corner ss --limit $(VIEW_TIMING_LIMIT) \
+	  --flat $(VIEW_WORK)/timing_flat_ss.txt --model $(VIEW_WORK)/timing_model_ss.txt > $(VIEW_WORK)/unnamed_reset_check.txt
+	for port in $(VIEW_RESET_PORTS); do for edge in rise fall; do \
+	  grep -q "^FAIL: ss: input $$port $$edge setup is bounded by set_max_delay" $(VIEW_WORK)/unnamed_reset_check.txt \
+	    || exit 1; done; done
 	@grep "cir_valid\|rpt_valid" $(VIEW_WORK)/damaged_timing_check.txt
-	@echo "the timing view check failed on the damaged SS model"
+	@grep "set_max_delay" $(VIEW_WORK)/unnamed_reset_check.txt
+	@echo "the timing view check failed on the damaged SS model and on the resets left unnamed"
 
 # NETLIST, PARASITICS, CONSTRAINTS AND LAYOUT
 # The extraction rules hold one model, the nominal one, which the three timing views share.
