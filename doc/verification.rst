@@ -99,10 +99,13 @@ Own checks
      - ``check-views-lef``
      - a damaged LEF and the tool's unedited abstract (``check-views-lef-fault``)
    * - every port's setup and hold requirement and clock-to-output delay at SS and FF, from the hand-off Liberty
-       model and from the flat routed netlist with its parasitics, within 5 ps
+       model and from the flat routed netlist with its parasitics, within 5 ps. The setup of ``rst_n`` and
+       ``ring_rst_n`` is bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty model cannot carry, so it
+       is not compared and the check prints its flat limit instead. Any other port whose setup a ``set_max_delay``
+       bounds fails.
      - ``check-views-timing``
-     - an SS model with 20 ps more on the setup of ``cir_valid`` and the clock-to-output delay of ``rpt_valid``
-       (``check-views-timing-fault``)
+     - an SS model with 20 ps more on the setup of ``cir_valid`` and the clock-to-output delay of ``rpt_valid``, and
+       the resets left out of the list of reset ports (``check-views-timing-fault``)
    * - insertion delay, skew and SRAM clock offset at SS and FF in both modes
      - ``clock-figures``
      - not applicable (a measurement)
