@@ -302,13 +302,14 @@ clean:
 FORCE:
 
 # SIGN-OFF
-# The layout from whatever the build folder lacks to GDS and views, the project's own checks, then the sign-off
-# command on every check. An empty build folder rebuilds everything from the committed files.
+# The layout from whatever the build folder lacks to GDS, the project's own checks, the sign-off command on every
+# check, and then the views, which record the run that judged their layout, with their own checks. An empty build
+# folder rebuilds everything from the committed files.
 signoff:
 	$(MAKE) gds image check-layout check-rules clock-figures check-tests
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
-	$(MAKE) views check-views-lef-fault check-views-timing-fault check-views-timing
 	$(SIGNOFF) run signoff/aoa.toml
+	$(MAKE) views check-views-lef-fault check-views-timing-fault check-views-timing
 
 include tools/sim.mk
 include tools/views.mk
