@@ -133,6 +133,11 @@ running. Each domain leaves reset three edges of its own clock after its reset r
 alone at any time, and the interface specification says what each does alone. No port accepts a transfer while the
 logic behind it is in reset.
 
+Both resets enter only their synchronizers. Their setup is bounded by a plain delay from the port, 1 ns for ``rst_n``
+and 10 ns for ``ring_rst_n`` (``set_max_delay -ignore_clock_latency``), beside the port budgets of the table above.
+The timing views cannot carry such a bound and give an ordinary setup arc that counts the block's clock latency, so
+the chip must apply the same two bounds at its own level. Their hold is in the views and agrees with flat timing.
+
 Scan
 ----
 
@@ -196,7 +201,10 @@ Hand-off views
 - ``aoa_func.sdc`` and ``aoa_shift.sdc``;
 - ``aoa.gds``, in which the SRAMs are empty cells.
 
-The timing views keep the block's 5% derates. No view is committed: each is built from the checkout.
+The timing views keep the block's 5% derates, and are written with each gate input timed on its own, as sign-off's
+timer times them. ``make check-views-timing`` times every port from each model and from the flat routed netlist with
+its parasitics at SS and FF, and fails on a difference over 5 ps. ``aoa_views.txt`` records the commit, the hashes of
+the routed files and the sign-off run that judged them. No view is committed: each is built from the checkout.
 
 ECO stage
 ---------

@@ -1,0 +1,120 @@
+Release notes, 1.0
+==================
+
+Release 1.0 is the angle-of-arrival processor ``aoa`` on ASAP7 at 1.0 GHz at SS, routed with the three technology
+rules in force. Its figures come from the layout of commit f75852b, which a whole sign-off run with the release bars
+passed (run release-1) and a ``make signoff`` from a clean checkout rebuilt to the same figures (run rebuild-2).
+
+Hand-off
+--------
+
+Nothing below is committed. Each file is built from the checkout, and ``make signoff`` builds all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - file
+     - built by
+   * - GDS, with the SRAMs as empty cells
+     - ``build/flow/final.gds``, copied to ``build/views/aoa.gds``
+     - ``make gds``
+   * - routed database and DEF
+     - ``build/flow/final.odb``, ``build/flow/final.def``
+     - ``make eco``
+   * - routed netlist with scan stitched
+     - ``build/views/aoa_routed.v``
+     - ``make views``
+   * - parasitics, nominal extraction
+     - ``build/views/aoa_nominal.spef``
+     - ``make views``
+   * - abstract with the reserved tracks free and the M9 pins open
+     - ``build/views/aoa.lef``
+     - ``make views``, checked by ``make check-views-lef``
+   * - timing models at SS, TT and FF
+     - ``build/views/aoa_ss.lib``, ``aoa_tt.lib``, ``aoa_ff.lib``
+     - ``make views``, checked against flat timing by ``make check-views-timing``
+   * - constraints by mode
+     - ``build/views/aoa_func.sdc``, ``aoa_shift.sdc`` (from ``constraints/``)
+     - ``make views``
+   * - record of the views' source
+     - ``build/views/aoa_views.txt``: commit, hashes of the routed files and the sign-off run that judged them
+     - ``make views``
+   * - pin list, rule scripts, integration notes
+     - ``doc/pin_list.rst``, ``scripts/check_rules.py``, ``doc/integration.rst``
+     - committed
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - verdict, release bars
+     - SIGNOFF PASS, nothing open
+   * - setup slack, function, SS
+     - +31.9 ps
+   * - hold slack at SS and FF
+     - +27.2 ps and +13.1 ps
+   * - setup slack, scan shift, SS
+     - +809 ps
+   * - throughput and latency
+     - 512 cycles per measurement, 432 cycles
+   * - placed cells, SLVT share
+     - 54,978, 3.9%
+   * - die
+     - 198.234 x 142.290 um, the outline frozen with the RTL
+   * - static drop
+     - 0.53% on VDD and 0.51% on VSS
+   * - DRC and LVS
+     - no error beyond a stock block's on the 60 windows read, LVS clean
+   * - coverage and mutants
+     - 99.6% of lines, 98.6% of branches, 100% and 100% of mutants
+   * - timing views against flat timing
+     - within 1.1 ps at SS and 0.6 ps at FF on every compared port
+
+Known limits
+------------
+
+- The SRAMs have a typical-only timing view, so every SRAM path figure and the window of SRAM clock offsets are
+  estimates with a 10% derate. They have no layout, and DRC and LVS stop at their LEF pins.
+- Sign-off's DRC reads 60 of the die's 300 windows. The others were not run.
+- The drop was analysed with ideal sources at bumps modelled 50 um apart, not with the chip's package or grid.
+- The timing views cannot carry the ``set_max_delay`` bounds of ``rst_n`` and ``ring_rst_n``. The chip applies them
+  at its own level, as the integration notes say.
+- Six mutants of the extra mutant draws change no port in any cycle by reading of the RTL. No proof was run for them.
+- The skew of ``clk`` over all registers is 43.8 ps at SS, against 30.5 ps in the layout before the first-path change,
+  and its cause was not traced. The port skew that sign-off bounds is 20.3 ps of 50.
+- Clock insertion delays were measured at SS and FF, not at TT.
+
+Changes since RTL freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The first path is the earliest tap above the threshold, and entries 1 to 3 the strongest candidates after it
+       (search and path sorter).
+     - The statement of work's search keeps the earliest tap above the threshold. The frozen rule, the earliest
+       candidate, reported the example of the specification's Path detection two taps late.
+   * - The RTL's own checks start at the first reset of their domain.
+     - From a random start state they fired before any reset had acted.
+   * - The flow draws the frozen outline and the layout check fails on any other.
+     - The core was sized again from each netlist's cell count, which would have moved the die of the abstract.
+   * - The repair on the routed database is a stage of its own, with 12 ps of hold in hand.
+     - The statement of work asks for ECO scripts, and the chip's flat timing reads hold inside a block worse than
+       the block alone.
+   * - The SRAM clock leaves aim at 100 ps before the registers' mean and keep the tree level nearest the aim, inside
+       a window derived from the SRAM paths.
+     - One leaf overshot to 164 ps at SS on the first-path netlist, outside the window that the read hold allows.
+   * - The clock figures time every register in both modes.
+     - In shift mode the registers behind clock gates had no clock edge.
+   * - The abstract leaves the M9 supply pins open.
+     - With M9 obstructed whole, a chip router may refuse to land on them.
+   * - The timing views time each gate input on its own.
+     - The layout tool's timer counts two inputs on one net as switching together, which made a hold arc of
+       ``ring_in_data`` 16 ps more pessimistic than flat timing.
