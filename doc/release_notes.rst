@@ -85,8 +85,11 @@ Known limits
 - The timing views cannot carry the ``set_max_delay`` bounds of ``rst_n`` and ``ring_rst_n``. The chip applies them
   at its own level, as the integration notes say.
 - Six mutants of the extra mutant draws change no port in any cycle by reading of the RTL. No proof was run for them.
-- The skew of ``clk`` over all registers is 43.8 ps at SS, against 30.5 ps in the layout before the first-path change,
-  and its cause was not traced. The port skew that sign-off bounds is 20.3 ps of 50.
+- The skew of ``clk`` over all registers is 43.8 ps at SS, against 30.5 ps in the layout before the first-path change.
+  It lies between the tree's 29 branches (28 behind clock gates), which the tree builder balances coarsely, and the
+  angle solver's branch comes about 20 ps before the others, while the registers of each gated branch lie within
+  9 ps. The port skew that sign-off bounds is
+  20.3 ps of 50.
 - Clock insertion delays were measured at SS and FF, not at TT.
 
 Changes since RTL freeze

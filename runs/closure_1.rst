@@ -117,8 +117,12 @@ The whole sign-off run with ``--record`` on the layout of clocks-2 gave SIGNOFF 
      - 0, clean
 
 The clock figures script, now timing every register in both modes, reads a skew of 43.8 ps for ``clk`` at SS over all
-10,100 registers (30.5 ps on the signoff-4 layout, measured there over the same registers in function mode). Its cause
-was not traced. Setup, hold and the port skew that sign-off bounds all improved, so the tree was left as it is.
+10,100 registers (30.5 ps on the signoff-4 layout, measured there over the same registers in function mode). The
+registers sit in 29 branches, 28 behind clock gates and one of 1,023 on the ungated tree. The registers of each gated
+branch lie within 9 ps of each other, and those of the ungated tree within 20 ps. The spread is between the branches, which the tree builder balances coarsely:
+the angle solver's 2,848 registers arrive at 281 ps on average (late arrival at SS), the other branches between 302
+and 323 ps, with the report rows last. Setup,
+hold and the port skew that sign-off bounds all improved, so the tree was left as it is.
 
 Not checked here: the DRC windows beyond the 60 that sign-off drew, and SRAM paths beyond the typical-only view with
 its 10% derate.
