@@ -182,23 +182,27 @@ $(REPORTS)/rule_check.txt: $(B)/final.odb scripts/check_rules.py scripts/check_l
 check-rules: $(REPORTS)/rule_check.txt
 
 # CLOCK FIGURES
-# Insertion delay, skew and the SRAMs' offset at each corner in each mode, in OpenROAD sessions of their own. A session
-# fails when a register has no clock arrival or an SRAM clock lies outside the offset window of its corner.
+# Insertion delay, skew and the SRAMs' offset at SS, TT and FF in each mode, in OpenROAD sessions of their own. A
+# session fails when a register has no clock arrival or an SRAM clock lies outside the offset window of SS or FF.
 CLOCK_DEF    ?= $(B)/final.def
 CLOCK_SPEF   ?= $(B)/final.spef
 CLOCK_WINDOW  = SRAM_OFFSET_MIN_SS=$(SRAM_OFFSET_MIN_SS) SRAM_OFFSET_MAX_SS=$(SRAM_OFFSET_MAX_SS) \
   SRAM_OFFSET_MIN_FF=$(SRAM_OFFSET_MIN_FF) SRAM_OFFSET_MAX_FF=$(SRAM_OFFSET_MAX_FF)
+CLOCK_LIBS_ss := $(SLOW_LIBS)
+CLOCK_LIBS_tt := $(call corner_libs,TT) $(MACRO_LIBS)
+CLOCK_LIBS_ff := $(FAST_LIBS)
+export CLOCK_LIBS_ss CLOCK_LIBS_tt CLOCK_LIBS_ff
 $(REPORTS)/clock_figures.txt: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT) flow/config.mk
 	@mkdir -p $(REPORTS)
-	@sessions=""; for mode in func shift; do for corner in ss ff; do \
+	@sessions=""; for mode in func shift; do for corner in ss tt ff; do \
+	  eval CLOCK_LIBS=\"\$$CLOCK_LIBS_$$corner\"; export CLOCK_LIBS; \
 	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT=$(REPORTS)/clock_$${mode}_$${corner}.txt \
 	  CLOCK_SPEF=$(if $(CLOCK_SPEF),$(subst @CORNER@,$$corner,$(CLOCK_SPEF))) $(CLOCK_WINDOW) \
 	  openroad -threads 1 -exit scripts/clock_report.tcl > $(REPORTS)/clock_$${mode}_$${corner}.log 2>&1 & \
 	  sessions="$$sessions $$!:$${mode}_$${corner}"; done; done; \
 	failed=0; for session in $$sessions; do wait $${session%%:*} || \
 	  { tail -5 $(REPORTS)/clock_$${session#*:}.log; failed=1; }; done; exit $$failed
-	cat $(REPORTS)/clock_func_ss.txt $(REPORTS)/clock_func_ff.txt $(REPORTS)/clock_shift_ss.txt \
-	  $(REPORTS)/clock_shift_ff.txt > $@
+	cat $(foreach mode,func shift,$(foreach corner,ss tt ff,$(REPORTS)/clock_$(mode)_$(corner).txt)) > $@
 
 clock-figures: $(REPORTS)/clock_figures.txt
 	@cat $<
@@ -210,7 +214,7 @@ clock-figures: $(REPORTS)/clock_figures.txt
 clock-figures-fault: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_SHIFT)
 	sed 's/ ( u_angle_solver.u_clock_gate.u_icg CLK )//' $(CLOCK_DEF) > $(B)/clock_damaged.def
 	sed '$$a set_case_analysis 1 [get_pins u_covariance.u_clock_gate.u_icg/ENA]' $(SDC_SHIFT) > $(B)/clock_damaged.sdc
-	! CLOCK_MODE=shift CLOCK_CORNER=ss CLOCK_DEF=$(B)/clock_damaged.def SDC_SHIFT=$(B)/clock_damaged.sdc \
+	! CLOCK_MODE=shift CLOCK_CORNER=ss CLOCK_LIBS="$(CLOCK_LIBS_ss)" CLOCK_DEF=$(B)/clock_damaged.def SDC_SHIFT=$(B)/clock_damaged.sdc \
 	  CLOCK_SPEF=$(if $(CLOCK_SPEF),$(subst @CORNER@,ss,$(CLOCK_SPEF))) CLOCK_REPORT=$(B)/clock_damaged.txt \
 	  $(CLOCK_WINDOW) SRAM_OFFSET_MAX_SS=100 openroad -threads 1 -exit scripts/clock_report.tcl > $(B)/clock_damaged.log 2>&1
 	grep -q "registers are reached by no clock, the first u_angle_solver\." $(B)/clock_damaged.log

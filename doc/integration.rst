@@ -73,22 +73,19 @@ one clock pin load and the insertion delay below.
 
    * - clock
      - registers
-     - mean insertion delay SS
-     - skew SS
-     - mean insertion delay FF
-     - skew FF
+     - corner
+     - mean insertion delay
+     - skew
    * - ``clk``
      - 10,100
-     - 279.6
-     - 43.8
-     - 160.0
-     - 22.5
+     - SS, TT, FF
+     - 279.6, 202.8, 160.0
+     - 43.8, 29.6, 22.5
    * - ``ring_clk``
      - 724
-     - 116.0
-     - 3.1
-     - 68.1
-     - 2.9
+     - SS, TT, FF
+     - 116.0, 85.4, 68.1
+     - 3.1, 2.8, 2.9
 
 Shift mode gives the same figures, since the clock gates pass the clock while ``scan_en`` is high. The port budgets
 count from the mean arrival, so the chip balances its clock to the block's pin by the mean insertion delay. The port
@@ -225,4 +222,3 @@ Not checked
 - The drop was analysed with ideal sources at the modelled bumps, not with the chip's package or grid.
 - No chip-level router was run on the abstract, so access to the pins and the reserved tracks rests on the abstract
   check alone.
-- Timing at TT was read by sign-off; the insertion delays above are given at SS and FF only.

@@ -90,7 +90,6 @@ Known limits
   angle solver's branch comes about 20 ps before the others, while the registers of each gated branch lie within
   9 ps. The port skew that sign-off bounds is
   20.3 ps of 50.
-- Clock insertion delays were measured at SS and FF, not at TT.
 
 Changes since RTL freeze
 ------------------------

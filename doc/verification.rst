@@ -192,8 +192,8 @@ Own checks
      - ``check-views-timing``
      - an SS model with 20 ps more on the setup of ``cir_valid`` and the clock-to-output delay of ``rpt_valid``, and
        the resets left out of the list of reset ports (``check-views-timing-fault``)
-   * - insertion delay and skew of every register, and the SRAM clock offsets against their window, at SS and FF in
-       both modes; fails on a register without a clock arrival or an SRAM clock outside the window
+   * - insertion delay and skew of every register at SS, TT and FF in both modes, and the SRAM clock offsets against
+       their window at SS and FF; fails on a register without a clock arrival or an SRAM clock outside the window
      - ``clock-figures``
      - a cut gate clock, a gate held off and a narrowed window (``clock-figures-fault``)
 

@@ -2,15 +2,19 @@
 # read from a DEF with its extracted parasitics, or with placement estimates where none are given.
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
-set offset_min $::env(SRAM_OFFSET_MIN_[string toupper $corner])
-set offset_max $::env(SRAM_OFFSET_MAX_[string toupper $corner])
+# The SRAM window is derived at SS and FF, which bound it, and TT is only measured.
+set window [info exists ::env(SRAM_OFFSET_MIN_[string toupper $corner])]
+if {$window} {
+  set offset_min $::env(SRAM_OFFSET_MIN_[string toupper $corner])
+  set offset_max $::env(SRAM_OFFSET_MAX_[string toupper $corner])
+}
 
 # LIBRARIES
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env([expr {$corner eq "ss" ? "SLOW_LIBS" : "FAST_LIBS"}]) {
+foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
 
@@ -132,7 +136,11 @@ if {[llength $sram_pins] == 0} {
   lappend faults "no SRAM clock pin found"
 }
 puts $out ""
-puts $out "SRAM clock offset window at $corner: $offset_min to $offset_max ps before the registers' mean"
+if {$window} {
+  puts $out "SRAM clock offset window at $corner: $offset_min to $offset_max ps before the registers' mean"
+} else {
+  puts $out "SRAM clock offsets at $corner, measured only: the window is derived at SS and FF"
+}
 puts $out [format "%-45s %10s %10s %10s %12s" sram early_ps late_ps latency_ps offset_ps]
 set outside {}
 foreach pin $sram_pins {
@@ -145,7 +153,7 @@ foreach pin $sram_pins {
   set value [latency $pin]
   set offset [expr {$means(clk) - $value}]
   set verdict ""
-  if {$offset < $offset_min || $offset > $offset_max} {
+  if {$window && ($offset < $offset_min || $offset > $offset_max)} {
     lappend outside [format "%s (%.1f ps)" $name $offset]
     set verdict outside
   }
