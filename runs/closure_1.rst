@@ -124,5 +124,36 @@ the angle solver's 2,848 registers arrive at 281 ps on average (late arrival at 
 and 323 ps, with the report rows last. Setup,
 hold and the port skew that sign-off bounds all improved, so the tree was left as it is.
 
+Tests for the mutant draws (signoff-6, f03d63a)
+-----------------------------------------------
+
+Two extra mutant draws, at seeds 2 and 3, left survivors outside the first-path change. Four of them got tests that
+catch them, and the verification notes give the reason why the other six show at no port. The whole sign-off run with
+the new cases and ``--record`` gave SIGNOFF PASS with the same figures as signoff-5, since the layout did not change.
+
+Clean rebuild (rebuild-2, f75852b)
+----------------------------------
+
+``make signoff`` in a clean checkout with an empty build folder rebuilt the block in 22 minutes on 8 threads and gave
+SIGNOFF PASS with every recorded figure equal::
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=8626.1 ... setup_slack_ns=0.031899 hold_slack_ns=0.013074 ...
+    SIGNOFF PASS aoa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The routed DEF had the same hash as the one that signoff-5 read. The own checks passed in the same run, the timing
+views among them: the models agree with flat timing within 1.06 ps at SS and 0.56 ps at FF.
+
+Worst paths
+-----------
+
+At SS in function mode the worst setup path in sign-off is an angle solver product (``second_im[7]`` to
+``ri_upper[17]``, +31.9 ps). The flow's own report lists the search's squares, the solver's products and the covariance
+products within 7 ps of its worst path, so no one unit limits the clock. At FF the worst hold is a scan
+input in the search window (+13.1 ps), and in function mode the worst hold at SS is a scan input of the solver's
+square root (+27.2 ps). In shift mode the worst setup is +809 ps, from the ring's status copy to its shadow register.
+The layout picture shows the eight SRAMs along the north edge and the logic filling the core below them, with rows
+of fill between the larger units.
+
 Not checked here: the DRC windows beyond the 60 that sign-off drew, and SRAM paths beyond the typical-only view with
 its 10% derate.

@@ -127,3 +127,23 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 8,626
      - `closure of the first-path netlist <closure_1.rst>`_
+   * - signoff-6
+     - f03d63a
+     - whole sign-off with the new mutant tests, SIGNOFF PASS
+     - +31.9
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 8,626
+     - `closure of the first-path netlist <closure_1.rst>`_
+   * - rebuild-2
+     - f75852b
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +31.9
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 8,626
+     - `closure of the first-path netlist <closure_1.rst>`_
