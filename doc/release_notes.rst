@@ -2,8 +2,9 @@ Release notes, 1.0
 ==================
 
 Release 1.0 is the angle-of-arrival processor ``aoa`` on ASAP7 at 1.0 GHz at SS, routed with the three technology
-rules in force. Its figures come from the layout of commit f75852b, which a whole sign-off run with the release bars
-passed (run release-1) and a ``make signoff`` from a clean checkout rebuilt to the same figures (run rebuild-2).
+rules in force. It is made from commit a541370. A ``make signoff`` in a clean checkout of that commit built the
+block and its views with every own check passing (run rebuild-3), and a whole sign-off run with the release bars gave
+SIGNOFF PASS with nothing open on that layout (run release-1).
 
 Hand-off
 --------

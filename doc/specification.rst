@@ -581,7 +581,9 @@ We keep the last repair on the routed database apart from detailed routing. ``ma
 and extracted database ``8_route_detail`` (database, DEF, netlist and SPEF). Its rows are not filled yet, because the
 repair still places cells. ``make eco`` reads that database and its SPEF and reports setup and hold at SS and FF. It
 repairs what the extracted wires still miss, with the padding set and the reserved-track obstructions in place, and
-routes the changed nets again around the wires already there. It then fills the rows, connects the supplies, checks
+routes the changed nets again around the wires already there. It keeps 5 ps of setup and 12 ps of hold in hand, more
+hold than the earlier stages, because the chip's flat timing reads hold inside a block a few picoseconds worse than the
+block alone and sign-off's extraction differs from the flow's. It then fills the rows, connects the supplies, checks
 the placement and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.spef``, which the GDS merge, the rule
 checks, the views and sign-off read. The stage fails on any router marker or wiring fault left, and ends with the drop
 analysis.

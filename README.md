@@ -33,11 +33,28 @@ lists the RTL changes made since, with their reasons.
 
 The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded figures.
 
+## Release 1.0
+
+Release 1.0 is made from commit a541370. Its figures come from run release-1, the whole sign-off run with the release
+bars, which gave SIGNOFF PASS with nothing open, and from run rebuild-3, `make signoff` in a clean checkout with an
+empty build folder, which rebuilt the same layout and passed every own check. The hand-off, how each part is built,
+the known limits and the changes since RTL freeze are in the [release notes](doc/release_notes.rst), and the
+[integration notes](doc/integration.rst) give what the chip must provide.
+
+Every target in the table above is met. These remain open, none of them a target of the specification:
+
+- The SRAM has a typical timing view only, so every figure on an SRAM path is an estimate with a 10% derate, and so
+  is the window of SRAM clock offsets. The SRAMs have no layout, so DRC and LVS stop at their pins.
+- Sign-off's DRC runs on 60 of the die's 300 windows.
+- The drop was analysed with ideal sources at bumps 50 um apart.
+- The timing views cannot carry the delay bounds of the two resets, which the chip applies itself.
+- Six mutants of two extra mutant draws show at no port by reading of the RTL; no proof was run for them.
+
 ## Contents
 
 | folder | what |
 |---|---|
-| `doc/` | specification, interface specification, pin list, integration notes, design review, verification |
+| `doc/` | specification, interface specification, pin list, integration notes, design review, verification, release notes |
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/` | model tests and the generated cases (`tests/cases/`) |
@@ -59,19 +76,15 @@ The machine needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Op
   (lock, design, bench, coverage and mutants), the flow with its stage checks, the equivalence proof of the placed
   netlist with the RTL, the early sign-off on the placed design, and the layout and rule checks with their fault runs.
 - `make signoff` builds the block to GDS and its hand-off views, runs every own check, and runs the sign-off command
-  on every check. It runs outside CI and takes about 20 minutes.
+  on every check, and then builds and checks the views. It runs outside CI and takes about 22 minutes on 8 threads.
 - `make eco` runs the ECO stage, the last repair on the routed database with its incremental route, fill and
   extraction, which writes the database that sign-off reads and lists its changes in
   `build/flow/reports/eco_changes.txt`.
-- `make views` writes the hand-off views into `build/views/`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS.
+- `make views` writes the hand-off views into `build/views/`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS,
+  with a record of their source. `make check-views-lef` and `make check-views-timing` check the abstract and the
+  timing models against the routed layout.
 - `python3 model/gen_cases.py` regenerates `tests/cases/`, and
   `python3 -m unittest discover -s tests -p 'test_model_*.py'` runs the model tests.
 
 `build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes, so an empty
 build folder rebuilds every result from the committed files.
-
-## Open items
-
-- The SRAM has a typical timing view only, so every figure on an SRAM path is an estimate with a 10% derate, and so
-  is the window of SRAM clock offsets.
-- Sign-off's DRC runs on 60 of the die's 300 windows.
