@@ -3,8 +3,8 @@ Integration notes
 
 The modem carries one instance of ``aoa``, a flat hard block on ASAP7 with eight ``fakeram_256x64`` SRAMs. These notes
 give what the chip must provide and what it can rely on. Port behaviour and registers are in the interface
-specification, and the order of every pin is in the pin list. The figures below come from run signoff-5 (commit
-1854eb5), whose layout gave SIGNOFF PASS.
+specification, and the order of every pin is in the pin list. The figures below come from release 1.0 (commit
+a541370, runs rebuild-3 and release-1), whose layout gave SIGNOFF PASS with the release bars.
 
 Outline and pins
 ----------------
@@ -210,8 +210,8 @@ The last repair on the routed database is a stage of its own. ``make route_detai
 database, and ``make eco`` repairs what remains with the padding and the reserved tracks in force, routes the changed
 nets incrementally, fills the rows, extracts again, and writes the database, DEF, netlist and SPEF that the GDS merge,
 the views and sign-off read. ``build/flow/reports/eco_changes.txt`` lists the cells added, resized and removed, the
-nets rerouted and the slack before and after at SS and FF. In run signoff-5 it added 1,053 hold buffers and resized
-204 cells.
+nets rerouted and the slack before and after at SS and FF. In release 1.0 it added 1,053 hold buffers and resized 204
+cells.
 
 Not checked
 -----------

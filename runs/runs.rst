@@ -147,3 +147,23 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 8,626
      - `closure of the first-path netlist <closure_1.rst>`_
+   * - rebuild-3
+     - a541370
+     - ``make signoff`` from a clean checkout, with the views, SIGNOFF PASS
+     - +31.9
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 8,626
+     - `release 1.0 <release_1.rst>`_
+   * - release-1
+     - a541370
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +31.9
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 8,626
+     - `release 1.0 <release_1.rst>`_

@@ -15,21 +15,22 @@ lists the RTL changes made since, with their reasons.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +31.9 ps, extracted | signoff-5 (1854eb5) |
-| hold at SS and FF | closed | +27.2 ps at SS, +13.1 ps at FF | signoff-5 (1854eb5) |
-| scan shift at 100 MHz | closed | setup +809 ps, hold +13.1 ps | signoff-5 (1854eb5) |
-| throughput | 512 cycles per measurement | 512 | signoff-5 bench (1854eb5) |
-| latency, last tap to last report word | at most 600 cycles | 432 | signoff-5 bench (1854eb5) |
-| placed cells | about 50,000 | 54,978 | check-rules on signoff-5's layout (1854eb5) |
-| outline | 1.4:1 from 52%, fixed at RTL freeze | frozen 196.074 x 140.130 um core, die 28,207 um2, 52.1% routed | signoff-5 goals and check-layout (1854eb5) |
-| scan chains | at most 600 flip-flops | 24 chains, at most 505, all flushed | scan-sim on signoff-5's layout (1854eb5) |
-| SLVT share | at most 25% of cells | 3.9% | check-rules on signoff-5's layout (1854eb5) |
-| static drop | at most 2% per rail | 0.53% (3.7 mV) at the workload's power | signoff-5 (1854eb5) |
-| technology rules in the routed database | zero violations | 0 on each rule | check-rules on signoff-5's layout (1854eb5) |
-| SRAM clock offset, within the window of the SRAM paths | 0 to 150 ps at SS, 35 to 165 ps at FF (estimates) | 96.5 to 112.9 ps at SS, 47.9 to 53.2 ps at FF | clock-figures on signoff-5's layout (1854eb5) |
-| DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | signoff-5 (1854eb5) |
-| coverage and mutants | 90%, 85% and 70% | 99.6% lines, 98.6% branches, mutants 100% and 100% | signoff-5 (1854eb5) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-5 (1854eb5) |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack +31.9 ps, extracted | release-1 (a541370) |
+| hold at SS and FF | closed | +27.2 ps at SS, +13.1 ps at FF | release-1 (a541370) |
+| scan shift at 100 MHz | closed | setup +809 ps, hold +13.1 ps | release-1 (a541370) |
+| throughput | 512 cycles per measurement | 512 | release-1 bench (a541370) |
+| latency, last tap to last report word | at most 600 cycles | 432 | release-1 bench (a541370) |
+| placed cells | about 50,000 | 54,978 | check-rules in rebuild-3 (a541370) |
+| outline | 1.4:1 from 52%, fixed at RTL freeze | frozen 196.074 x 140.130 um core, die 28,207 um2, 52.1% routed | release-1 goals and check-layout in rebuild-3 (a541370) |
+| scan chains | at most 600 flip-flops | 24 chains, at most 505, all flushed | scan-sim in rebuild-3 (a541370) |
+| SLVT share | at most 25% of cells | 3.9% | check-rules in rebuild-3 (a541370) |
+| static drop | at most 2% per rail | 0.53% (3.7 mV) at the workload's power | release-1 (a541370) |
+| technology rules in the routed database | zero violations | 0 on each rule | check-rules in rebuild-3 (a541370) |
+| SRAM clock offset, within the window of the SRAM paths | 0 to 150 ps at SS, 35 to 165 ps at FF (estimates) | 96.5 to 112.9 ps at SS, 47.9 to 53.2 ps at FF | clock-figures in rebuild-3 (a541370) |
+| DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | release-1 (a541370) |
+| coverage and mutants | 90%, 85% and 70% | 99.6% lines, 98.6% branches, mutants 100% and 100% | release-1 (a541370) |
+| timing views against flat timing | within 5 ps at every port | within 1.06 ps at SS and 0.56 ps at FF | check-views-timing in rebuild-3 (a541370) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, nothing open | release-1 (a541370) |
 
 The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded figures.
 
