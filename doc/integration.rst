@@ -216,8 +216,8 @@ cells.
 Not checked
 -----------
 
-- Sign-off's DRC reads 60 of the die's 300 windows, a fifth of the die, drawn at random. The other windows were not
-  run.
+- Sign-off's DRC reads 60 of the die's 300 windows a run, a fifth of the die. Eight draws on the release layout read
+  183 windows, all clean, and the other 117 windows were not read.
 - The SRAMs have no layout, so DRC and LVS inside and at the edge of each SRAM are left to the chip.
 - The drop was analysed with ideal sources at the modelled bumps, not with the chip's package or grid.
 - No chip-level router was run on the abstract, so access to the pins and the reserved tracks rests on the abstract

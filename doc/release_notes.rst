@@ -81,7 +81,8 @@ Known limits
 
 - The SRAMs have a typical-only timing view, so every SRAM path figure and the window of SRAM clock offsets are
   estimates with a 10% derate. They have no layout, and DRC and LVS stop at their LEF pins.
-- Sign-off's DRC reads 60 of the die's 300 windows. The others were not run.
+- Sign-off's DRC reads 60 of the die's 300 windows a run. With seven further draws on the same layout it read 183 of
+  them, all clean, and the other 117 were not read.
 - The drop was analysed with ideal sources at bumps modelled 50 um apart, not with the chip's package or grid.
 - The timing views cannot carry the ``set_max_delay`` bounds of ``rst_n`` and ``ring_rst_n``. The chip applies them
   at its own level, as the integration notes say.

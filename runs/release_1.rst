@@ -59,5 +59,49 @@ fault.
    * - clock insertion delay of ``clk``, SS, TT and FF
      - 279.6, 202.8 and 160.0 ps, with 43.8, 29.6 and 22.5 ps of skew
 
-Not run: DRC on the 240 windows that sign-off did not draw, a chip-level route on the abstract, and timing of the SRAM
-paths with anything but the typical view.
+Further DRC draws
+-----------------
+
+Sign-off's DRC reads 60 of the die's 300 windows in each run, and ``--seed`` draws others. After the release we ran
+its DRC alone with seeds 2 to 8 (``signoff run signoff/aoa.toml --only drc --seed N``) on the same layout. Each passed
+with no marker beyond a stock block's::
+
+    PASS  drc          3 of 3 items passed, 562 s
+            note: the deck ran on 60 of the die's 300 windows; --seed draws others
+
+.. list-table:: Windows read, told apart by their position on the die
+   :header-rows: 1
+
+   * - draw
+     - new windows
+     - windows read so far
+   * - release-1
+     - 60
+     - 60
+   * - seed 2
+     - 40
+     - 100
+   * - seed 3
+     - 33
+     - 133
+   * - seed 4
+     - 15
+     - 148
+   * - seed 5
+     - 15
+     - 163
+   * - seed 6
+     - 13
+     - 176
+   * - seed 7
+     - 4
+     - 180
+   * - seed 8
+     - 3
+     - 183
+
+The eight draws read 183 of the 300 windows. The last draws added few new ones, so the draw seems to favour part of
+the die, and we stopped there. The other 117 windows were not read.
+
+Not run: DRC on the 117 windows that no draw read, a chip-level route on the abstract, and timing of the SRAM paths
+with anything but the typical view.
