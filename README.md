@@ -47,7 +47,7 @@ Every target in the table above is met. These remain open, none of them a target
 - The SRAM has a typical timing view only, so every figure on an SRAM path is an estimate with a 10% derate, and so
   is the window of SRAM clock offsets. The SRAMs have no layout, so DRC and LVS stop at their pins.
 - Sign-off's DRC reads 60 of the die's 300 windows a run. Seven further draws on the release layout read 183 windows
-  in all, without a violation; the other 117 were not read.
+  in all, without a violation, and the other 117 were not read.
 - The drop was analysed with ideal sources at bumps 50 um apart.
 - The timing views cannot carry the delay bounds of the two resets, which the chip applies itself.
 - Six mutants of two extra mutant draws show at no port by reading of the RTL; no proof was run for them.
