@@ -1,6 +1,7 @@
 SIMULATOR   ?= poppy
 SIM_THREADS ?= 4
 SIM_DIR     ?= build/sim
+TB_DIR      ?= tb
 SIM_RUN     := $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 .PHONY: scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
@@ -53,21 +54,21 @@ scan-sim-fault: $(SIM_DIR)/scan_chains.svh $(SIM_DIR)/cell_flavours.v tb/aoa_sca
 	@echo "the scan shift failed on the cut chain, as it must"
 
 # RESET
-reset-sim: tb/aoa_reset_tb.sv tb/asap7_cells.v tb/fakeram_256x64.v $(RTL_FILES)
+reset-sim: $(TB_DIR)/aoa_reset_tb.sv tb/asap7_cells.v tb/fakeram_256x64.v $(RTL_FILES)
 	@mkdir -p $(SIM_DIR)
 	$(SIM_RUN) +incdir+$(RTL_INCLUDE) --top aoa_reset_tb $(RTL_FILES) tb/asap7_cells.v tb/fakeram_256x64.v \
-	  tb/aoa_reset_tb.sv > $(SIM_DIR)/reset.log 2>&1 || { tail -40 $(SIM_DIR)/reset.log; exit 1; }
+	  $(TB_DIR)/aoa_reset_tb.sv > $(SIM_DIR)/reset.log 2>&1 || { tail -40 $(SIM_DIR)/reset.log; exit 1; }
 	@grep -q "^BENCH PASS" $(SIM_DIR)/reset.log || { tail -40 $(SIM_DIR)/reset.log; exit 1; }
 	@grep "^COVERED\|^BENCH" $(SIM_DIR)/reset.log
 
 # The report's last flag loses its reset, so it stays unknown after the release until the first word.
-reset-sim-fault: tb/aoa_reset_tb.sv tb/asap7_cells.v tb/fakeram_256x64.v $(RTL_FILES)
+reset-sim-fault: $(TB_DIR)/aoa_reset_tb.sv tb/asap7_cells.v tb/fakeram_256x64.v $(RTL_FILES)
 	@mkdir -p $(SIM_DIR)/reset_fault
 	sed "s/^\( *rpt_last <= \)1'b0;/\1rpt_last;/" $(RTL_DIR)/aoa_report.sv > $(SIM_DIR)/reset_fault/aoa_report.sv
 	! cmp -s $(RTL_DIR)/aoa_report.sv $(SIM_DIR)/reset_fault/aoa_report.sv
 	! $(SIM_RUN) +incdir+$(RTL_INCLUDE) --top aoa_reset_tb \
 	  $(subst $(RTL_DIR)/aoa_report.sv,$(SIM_DIR)/reset_fault/aoa_report.sv,$(RTL_FILES)) tb/asap7_cells.v \
-	  tb/fakeram_256x64.v tb/aoa_reset_tb.sv > $(SIM_DIR)/reset_fault.log 2>&1
+	  tb/fakeram_256x64.v $(TB_DIR)/aoa_reset_tb.sv > $(SIM_DIR)/reset_fault.log 2>&1
 	grep -q "^ERROR .*: core control output unknown: .*rpt_last x" $(SIM_DIR)/reset_fault.log
 	@grep -m1 "^ERROR" $(SIM_DIR)/reset_fault.log
 	@grep "^BENCH" $(SIM_DIR)/reset_fault.log
@@ -79,10 +80,10 @@ reset-sim-fault: tb/aoa_reset_tb.sv tb/asap7_cells.v tb/fakeram_256x64.v $(RTL_F
 RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 RANDOM_TESTS := workload reset_both
 # $(call random_run,RTL,SEED,TEST,LOG)
-random_run = $(SIM_RUN) +incdir+$(RTL_INCLUDE) --top aoa_tb $(1) tb/asap7_cells.v tb/fakeram_256x64.v tb/aoa_tb.sv \
+random_run = $(SIM_RUN) +incdir+$(RTL_INCLUDE) --top aoa_tb $(1) tb/asap7_cells.v tb/fakeram_256x64.v $(TB_DIR)/aoa_tb.sv \
   --two-state=random:$(2) --two-state-module $(TOP) +test=$(3) > $(4) 2>&1
 
-random-start: tb/aoa_tb.sv tb/asap7_cells.v tb/fakeram_256x64.v $(RTL_FILES)
+random-start: $(TB_DIR)/aoa_tb.sv tb/asap7_cells.v tb/fakeram_256x64.v $(RTL_FILES)
 	@mkdir -p $(SIM_DIR)/random
 	@for seed in $(RANDOM_SEEDS); do for test in $(RANDOM_TESTS); do \
 	  log=$(SIM_DIR)/random/$$test.$$seed.log; \
@@ -93,7 +94,7 @@ random-start: tb/aoa_tb.sv tb/asap7_cells.v tb/fakeram_256x64.v $(RTL_FILES)
 
 # Two damaged copies: the search stays busy after its first pass, and the ingest port stays ready in reset. The
 # start-while-busy check and the ingest check must both fire, after the reset and not before it.
-random-start-fault: tb/aoa_tb.sv tb/asap7_cells.v tb/fakeram_256x64.v $(RTL_FILES)
+random-start-fault: $(TB_DIR)/aoa_tb.sv tb/asap7_cells.v tb/fakeram_256x64.v $(RTL_FILES)
 	@mkdir -p $(SIM_DIR)/random_fault
 	sed 's/^\( *end else if (\)finishing\() begin\)$$/\11'"'"'b0\2/' $(RTL_DIR)/aoa_search.sv > $(SIM_DIR)/random_fault/aoa_search.sv
 	sed 's/^\(  assign cir_ready = ingest_ready\) & ~core_reset_sync;$$/\1;/' $(RTL_DIR)/aoa.sv > $(SIM_DIR)/random_fault/aoa.sv
