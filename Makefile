@@ -147,7 +147,7 @@ route_detail: $(B)/8_route_detail.odb
 # ECO
 # The last repair on the routed and extracted database, its incremental route, fill and the final extraction. It
 # writes final.*, which every later step reads, and lists what it changed in eco_changes.txt.
-ECO_INPUTS := $(B)/8_route_detail.odb $(FLOW_SCRIPTS) flow/eco.tcl flow/padding.tcl flow/report.tcl flow/ir.tcl \
+ECO_INPUTS := $(B)/8_route_detail.odb $(FLOW_SCRIPTS) flow/eco.tcl flow/changes.tcl flow/padding.tcl flow/report.tcl flow/ir.tcl \
   tools/tools.mk tools/layout_hooks.tcl
 $(B)/eco.stamp: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(RESERVED_LAYERS) \

@@ -9,49 +9,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# STATE OF THE DESIGN
-proc cell_masters {block} {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
-# A net's wiring is compared by its whole encoding, every opcode and value.
-proc net_wiring {block} {
-  set wiring [dict create]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set data {}
-    for {set i 0} {$i < [$wire length]} {incr i} {
-      lappend data [$wire getOpcode $i] [$wire getData $i]
-    }
-    dict set wiring [$net getName] $data
-  }
-  return $wiring
-}
-
-proc corner_slacks {} {
-  set slacks [dict create]
-  foreach corner {ss ff} {
-    dict set slacks $corner setup [worst_slack -max -corner $corner]
-    dict set slacks $corner hold [worst_slack -min -corner $corner]
-  }
-  return $slacks
-}
-
-proc count_lines {out title counts} {
-  set total 0
-  dict for {key count} $counts {
-    incr total $count
-  }
-  puts $out [format "%-34s %d" $title $total]
-  foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
-    puts $out [format "  %-52s %d" $key $count]
-  }
-}
+source $::env(FLOW_DIR)/changes.tcl
 
 # RESERVED TRACKS
 # The reserved M6 and M7 tracks are obstructions in the database from the grid on, and the repair's routing keeps off
@@ -126,58 +84,9 @@ set_case_analysis 0 [get_ports scan_en]
 report_net_layers $::env(REPORTS)/final_net_layers.txt
 
 # CHANGES
-set added [dict create]
-set removed [dict create]
-set resized [dict create]
-dict for {name master} $masters_after {
-  if {![dict exists $masters_before $name]} {
-    dict incr added $master
-  } elseif {[dict get $masters_before $name] ne $master} {
-    dict incr resized "[dict get $masters_before $name] to $master"
-  }
-}
-dict for {name master} $masters_before {
-  if {![dict exists $masters_after $name]} {
-    dict incr removed $master
-  }
-}
-set rerouted 0
-set new_nets 0
-dict for {name data} $wiring_after {
-  if {![dict exists $wiring_before $name]} {
-    incr rerouted
-    incr new_nets
-  } elseif {[dict get $wiring_before $name] ne $data} {
-    incr rerouted
-  }
-}
-set unwired 0
-dict for {name data} $wiring_before {
-  if {![dict exists $wiring_after $name]} {
-    incr unwired
-  }
-}
-
-set out [open $::env(REPORTS)/eco_changes.txt w]
-count_lines $out "cells added" $added
-count_lines $out "cells resized" $resized
-count_lines $out "cells removed" $removed
-puts $out [format "%-34s %d" "nets rerouted" $rerouted]
-puts $out [format "  %-52s %d" "new nets" $new_nets]
-puts $out [format "  %-52s %d" "nets routed before" [expr {$rerouted - $new_nets}]]
-puts $out [format "%-34s %d" "nets no longer wired" $unwired]
-puts $out [format "%-34s %s" "router markers, wiring faults" "0, 0 (the stage stops on any)"]
-puts $out [format "%-34s %d" "antenna violations" $antennas]
-puts $out [format "%-34s %d" "fillers placed" $fillers]
-puts $out ""
-puts $out [format "%-8s %-8s %10s %10s" corner check before_ps after_ps]
-foreach corner {ss ff} {
-  foreach check {setup hold} {
-    puts $out [format "%-8s %-8s %10.1f %10.1f" $corner $check \
-      [dict get $slacks_before $corner $check] [dict get $slacks_after $corner $check]]
-  }
-}
-close $out
+write_changes $::env(REPORTS)/eco_changes.txt $masters_before $masters_after $wiring_before $wiring_after \
+  $slacks_before $slacks_after [list "router markers, wiring faults" "0, 0 (the stage stops on any)" \
+  "antenna violations" $antennas "fillers placed" $fillers]
 
 # DROP
 source $::env(FLOW_DIR)/ir.tcl
