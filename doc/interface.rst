@@ -245,6 +245,11 @@ the staging value.
      - read
      - 0
      - short and long frames, modulo 2^16
+   * - 0x05
+     - ``NOISE``
+     - read
+     - 0
+     - 7:0 noise code, 11:8 sequence number of the measurement it belongs to, 12 ``noise_valid``; new in release 1.1
    * - 0x08
      - ``THRESHOLD``
      - read and write
@@ -272,9 +277,30 @@ the staging value.
      - 15:0 signed row v of G
 
 Unused bits read as 0. ``apply_busy`` is 1 while a handshake is in flight or an apply is deferred, so it clears only
-once the last apply has reached the core. ``STATUS`` bits 0 to 2 come from the ring domain. ``core_default``, ``FRAMES`` and
-``FRAME_ERRORS`` come from the core through the status transfer, so they lag the core by a few ring cycles. They are
-reset by ``rst_n`` in the core, and the ring's copies are reset by ``ring_rst_n`` and refreshed by the next transfer.
+once the last apply has reached the core. ``STATUS`` bits 0 to 2 come from the ring domain. ``core_default``, ``FRAMES``,
+``FRAME_ERRORS`` and ``NOISE`` come from the core through the status transfer, so they lag the core by a few ring
+cycles. They are reset by ``rst_n`` in the core, and the ring's copies are reset by ``ring_rst_n`` and refreshed by the
+next transfer. A read returns the ring's copy as of the last status transfer.
+
+Noise register
+~~~~~~~~~~~~~~
+
+``NOISE`` was added in release 1.1. In the core it holds the noise code of the latest good frame whose four report
+words have entered the report FIFO, with that frame's 4-bit sequence number, the one in its report words. It takes
+them on the same clock edge on which ``FRAMES`` counts the frame. A bad frame (short or long) is counted by ``FRAMES``
+and ``FRAME_ERRORS`` but leaves ``NOISE`` unchanged. ``noise_valid`` (bit 12) is set by the first good frame after a
+core reset. In the ring's copy it means that the copy holds a good frame's code, and it is 0 while the copy holds the
+reset value.
+
+The noise code is defined in the block specification under Noise code. A path's power code minus the noise code of
+its frame is the path's five-tap energy, signal and noise together, over the noise energy of five taps, in steps of
+about 0.75 dB. It is not the signal-to-noise ratio of the block specification's Accuracy section.
+
+Every status transfer copies ``core_default``, ``FRAMES``, ``FRAME_ERRORS`` and ``NOISE`` from one snapshot, so a
+``NOISE`` read belongs to the ``FRAMES`` value of the same transfer. The frame that it describes is the latest good
+one among those that ``FRAMES`` counts. A transfer completes about every six ``ring_clk`` cycles, and one access takes
+two, so two reads in a row can come from different transfers. Software matches ``NOISE`` to its report words by the
+sequence number.
 
 Requests that meet
 ------------------
@@ -309,6 +335,10 @@ Requests that meet
        completes the handshake after the reset, else the core runs on the reset set with ``core_default`` at 1
    * - ``ring_rst_n`` during a handshake
      - request and committed registers return to reset; the core discards its copy and keeps its active set
+   * - ``NOISE`` read on the ``ring_clk`` edge on which a status transfer updates the ring's copy
+     - the read returns the copy from before the transfer; the next read returns the new one
+   * - a good frame's fourth report word entering the FIFO on the edge on which the core takes a status snapshot
+     - the snapshot holds ``FRAMES`` and ``NOISE`` from before that frame, and the next snapshot both after it
 
 Resets
 ------
@@ -321,6 +351,18 @@ first one is taken in the first cycle in which ``cir_ready`` is high. The ring h
 the words on the first three ``ring_clk`` edges after ``ring_rst_n`` rises, and the first ring word may come on the
 fourth.
 
-A core reset clears the banks' state, the path pipeline, the report FIFO, the sequence number and the status counters,
-and loads the reset configuration into the active set. A frame in progress is not reported. A ring reset returns the
-staging and committed registers to their reset values, clears the ring-side status bits and drops any word in the node.
+A core reset clears the banks' state, the path pipeline, the report FIFO, the sequence number, the status counters
+and the core's ``NOISE``, and loads the reset configuration into the active set. A frame in progress is not reported.
+A ring reset returns the staging and committed registers to their reset values, clears the ring-side status bits and
+the ring's copies of the core's status, and drops any word in the node.
+
+``NOISE`` in the windows after one reset alone:
+
+- After ``rst_n`` alone the ring keeps its copy, ``noise_valid`` included, until the next status transfer. The core
+  holds off that transfer for 15 ``clk`` cycles after its reset ends, and the ring needs about four ``ring_clk`` cycles
+  more to copy it, so for up to about 60 ns after ``rst_n`` rises a read can return the stale code with ``noise_valid``
+  at 1. The sequence numbers restart from 0, so a stale sequence number can equal a new one.
+- After ``ring_rst_n`` alone the ring's copy reads 0, ``noise_valid`` included, until the first status transfer after
+  the reset, although the core may hold a good frame. That transfer updates the copy on about the seventh
+  ``ring_clk`` edge after ``ring_rst_n`` rises, so a read whose header is the first ring word after the reset returns 0.
+

@@ -234,6 +234,60 @@ is 0, and otherwise ``4 * (bitlen(E) + 2 * s)`` plus the two bits that follow th
 appended where there are fewer (``E = 5`` and ``s = 1`` give ``4 * 5 + 1 = 21``). It reaches at most 155, and one step
 is about 0.75 dB. The residual code is ``min(127, residual >> 8)``.
 
+Noise code
+~~~~~~~~~~
+
+New in release 1.1. The ring register ``NOISE`` gives, for the latest good frame, the report's power code applied to
+the noise energy of five taps at the input scale of the path's power code. A tap's power ``P[n]`` is the antenna sum at
+the input scale divided by 2^10 (2^8 from the 12-bit samples and 2^2 from the shift), so the noise energy of five taps
+is
+
+    ``N5 = 5 * noise_sum * 2^(10 - k)``
+
+with ``noise_sum`` and ``k = 5 + noise_window`` of the frame's own statistics and bank copy. The code is formed exactly
+as the power code: 0 when ``noise_sum`` is 0, and otherwise ``4 * (bitlen(5 * noise_sum) + 10 - k)`` plus the two bits
+that follow the leading one of ``5 * noise_sum``. It is taken from ``noise_sum`` and not from ``noise_mean``, whose
+truncation would read 0 or several dB low at small floors. Rounding is downward, like the power code's, so the code
+reads up to one step (0.75 dB) low. Since ``noise_sum`` is at most ``2^(k + 23)``, the code is at most 145.
+
+A path's power code minus the noise code is the path's five-tap energy, signal and noise together, over the noise
+energy of five taps. It is not the signal-to-noise ratio of the Accuracy section, which is the power of the peak tap on
+one antenna over the noise power per tap and antenna. As an example, take the noise at a standard deviation of 64 on
+each of I and Q (8,192 per tap and antenna), a 128-tap window, and a path at 30 dB by the Accuracy section's
+definition whose lobe has tap powers 1, 0.5625 and 0.0625 of its peak. The exact noise energy gives code 73. The entry
+on the lobe's peak reads 108, 35 steps or about 26.3 dB above it, and a path of a single tap 103 (22.6 dB). The
+crossing entry on the rising edge reads 106 (24.8 dB) when it is the tap two ahead of the peak. That tap has a
+sixteenth of the peak's power and lies on the default threshold, so noise can leave it below, and the crossing is then
+the next tap, which reads 108. An entry of noise alone, which needs a threshold near the noise mean, reads about 0 dB
+on average and a few steps either side, so the difference can be negative.
+
+The power datapath floors each sample to 12 bits and shifts the antenna sum right by 2, so at small floors
+``noise_sum`` differs from the noise energy. The table gives the code against the exact noise energy's, for a
+128-tap window, as the model computes them on 64 random frames of noise alone.
+
+.. list-table:: Noise code at small floors (128-tap window)
+   :header-rows: 1
+
+   * - standard deviation of I and Q
+     - code of the exact energy
+     - code from ``noise_sum``, mean
+   * - 4
+     - 41
+     - 48.8
+   * - 8
+     - 49
+     - 51.0
+   * - 16
+     - 57
+     - 57.1
+   * - 64
+     - 73
+     - 72.6
+
+The code reads high at small floors, because flooring a sample to 12 bits turns each small negative value into -1 and
+adds about 1/3 to the mean of every 12-bit square, which matters below a standard deviation of about 16, where that
+mean is 1 or less.
+
 Accuracy
 ~~~~~~~~
 
