@@ -19,7 +19,7 @@ export REPORTS
 export SYNTH_LIBS := $(SLOW_LIBS)
 
 .PHONY: all synth synth-units floorplan pdn place_global scan place_detail cts route_global route_detail eco gds check-rules clock-figures equivalence image check-layout check-tests ci signoff run \
-  clean FORCE
+  eco-src clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds image check-layout check-rules clock-figures
@@ -246,6 +246,30 @@ ci:
 	$(SIGNOFF) run signoff/aoa.toml --early $(B)/5_place_detail.def
 	$(MAKE) check-layout check-tests image
 
+
+# RELEASE 1.1 SOURCES
+# The frozen RTL, testbench and cases are copied and patched under build/eco/src, never in place, so that release
+# 1.0 still builds from the committed files as they are.
+ECO_B       ?= build/eco
+ECO_SRC     := $(ECO_B)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/cases.patch
+ECO_COPIED  := $(RTL_FILES) $(wildcard tb/*) $(shell find tests/cases -type f | sort)
+ECO_RTL     := $(ECO_SRC)/rtl/aoa_pkg.sv $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter-out rtl/aoa_pkg.sv,$(RTL_FILES)))
+
+$(ECO_B)/src.stamp: $(ECO_COPIED) $(ECO_PATCHES) FORCE
+	@mkdir -p $(ECO_B)
+	@{ cat $(ECO_COPIED) $(ECO_PATCHES) | sha256sum; echo '$(ECO_COPIED)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the patched sources changed"; fi
+
+$(ECO_SRC)/patched: $(ECO_B)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco-src: $(ECO_SRC)/patched
 
 # PICTURE
 # Cells need 0.2 um a pixel to show, and a palette keeps the file small.
