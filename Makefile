@@ -271,6 +271,36 @@ $(ECO_SRC)/patched: $(ECO_B)/src.stamp
 
 eco-src: $(ECO_SRC)/patched
 
+# The case patch is written by the model's case generator from a fresh copy of the cases, and is committed.
+.PHONY: eco-cases
+eco-cases:
+	rm -rf $(ECO_B)/cases
+	$(PYTHON) model/gen_cases.py --release 1.1 --output $(ECO_B)/cases --patch eco/cases.patch
+
+# RELEASE 1.1 SOURCES
+# The frozen RTL, testbench and cases are copied and patched under build/eco/src, never in place, so that release
+# 1.0 still builds from the committed files as they are.
+ECO_B       ?= build/eco
+ECO_SRC     := $(ECO_B)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/cases.patch
+ECO_COPIED  := $(RTL_FILES) $(wildcard tb/*) $(shell find tests/cases -type f | sort)
+ECO_RTL     := $(ECO_SRC)/rtl/aoa_pkg.sv $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter-out rtl/aoa_pkg.sv,$(RTL_FILES)))
+
+$(ECO_B)/src.stamp: $(ECO_COPIED) $(ECO_PATCHES) FORCE
+	@mkdir -p $(ECO_B)
+	@{ cat $(ECO_COPIED) $(ECO_PATCHES) | sha256sum; echo '$(ECO_COPIED)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the patched sources changed"; fi
+
+$(ECO_SRC)/patched: $(ECO_B)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco-src: $(ECO_SRC)/patched
+
 # PICTURE
 # Cells need 0.2 um a pixel to show, and a palette keeps the file small.
 runs/layout.png: $(B)/final.odb flow/image.tcl scripts/png_palette.py

@@ -42,6 +42,7 @@ ADDRESS_APPLY = 0x01
 ADDRESS_STATUS = 0x02
 ADDRESS_FRAMES = 0x03
 ADDRESS_FRAME_ERRORS = 0x04
+ADDRESS_NOISE = 0x05
 ID_VALUE = 0xA0A4
 
 
@@ -429,6 +430,44 @@ def unpack_report(word):
 
 def error_reports(sequence):
     return [pack_report(0, 1, entry, sequence) for entry in range(ENTRIES)]
+
+
+# NOISE REGISTER
+
+def noise_code(noise_sum, noise_window):
+    """Power code of the noise energy of five taps, 5 noise_sum 2^(10 - k) with k = 5 + noise_window."""
+    if noise_sum == 0:
+        return 0
+    return _check(energy_code(5 * noise_sum, 0) + 4 * (5 - noise_window), 8, False, "noise code")
+
+
+def frame_noise_code(taps, config=None):
+    """Noise code of one frame, or None for a short or long frame, which leaves NOISE as it was."""
+    noise_window = settings(config).noise_window
+    stats = ingest_statistics(taps, noise_window)
+    if stats.frame_error:
+        return None
+    return noise_code(stats.noise_sum, noise_window)
+
+
+def noise_register(valid, sequence, code):
+    return (int(valid) & 1) << 12 | (sequence & 0xF) << 8 | (code & 0xFF)
+
+
+def stream_noise(frames, config=None, changes=None, first_sequence=0):
+    """Core's NOISE after the fourth report word of each of back-to-back frames, from its reset value 0."""
+    changes = changes or {}
+    current = config
+    value = 0
+    values = []
+    for index, taps in enumerate(frames):
+        if index in changes:
+            current = changes[index]
+        code = frame_noise_code(taps, current)
+        if code is not None:
+            value = noise_register(1, first_sequence + index, code)
+        values.append(value)
+    return values
 
 
 # MEASUREMENT

@@ -11,6 +11,7 @@ import aoa_model as model
 import gen_cases
 
 CASES = os.path.join(HERE, "cases")
+CASES_PATCH = os.path.join(HERE, os.pardir, "eco", "cases.patch")
 
 
 def content(path):
@@ -67,6 +68,61 @@ class CaseFiles(unittest.TestCase):
             for file_name in os.listdir(os.path.join(CASES, name)):
                 with open(os.path.join(CASES, name, file_name)) as handle:
                     self.assertEqual(handle.readline().rstrip("\n"), gen_cases.BANNER)
+
+
+class ReleaseCases(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.scratch = tempfile.TemporaryDirectory()
+        cls.tree = os.path.join(cls.scratch.name, "cases")
+        gen_cases.write_release(cls.tree)
+
+    @classmethod
+    def tearDownClass(cls):
+        cls.scratch.cleanup()
+
+    def test_patch_is_current(self):
+        with open(CASES_PATCH) as handle:
+            committed = handle.read()
+        self.assertEqual(committed.splitlines()[0], gen_cases.PATCH_BANNER)
+        self.assertEqual(committed, gen_cases.release_patch(self.tree))
+
+    def test_frozen_files_unchanged(self):
+        for name in os.listdir(CASES):
+            with self.subTest(case=name):
+                frozen = os.listdir(os.path.join(CASES, name))
+                match, mismatch, failed = filecmp.cmpfiles(os.path.join(CASES, name), os.path.join(self.tree, name),
+                                                           frozen, shallow=False)
+                self.assertEqual(sorted(match), sorted(frozen))
+
+    def test_noise_files_replay(self):
+        self.assertEqual(sorted(os.listdir(self.tree)), sorted(list(gen_cases.CASES) + list(gen_cases.RELEASE_CASES)))
+        for name in os.listdir(self.tree):
+            path = os.path.join(self.tree, name, "noise.txt")
+            config, frames, changes, meta, expected = read_case(os.path.join(self.tree, name))
+            registers = model.stream_noise(frames, config, changes)
+            with self.subTest(case=name):
+                with open(path) as handle:
+                    self.assertEqual(handle.readline().rstrip("\n"), gen_cases.RELEASE_BANNER)
+                lines = content(path)
+                self.assertEqual(len(lines), len(frames))
+                for index, ((code, good), taps) in enumerate(zip(lines, frames)):
+                    self.assertEqual(good, "1" if len(taps) == model.TAPS else "0")
+                    if good == "1":
+                        self.assertEqual(registers[index], model.noise_register(1, index, int(code, 16)))
+                    else:
+                        self.assertEqual(code, "00")
+
+    def test_new_case_replays(self):
+        for name in gen_cases.RELEASE_CASES:
+            with self.subTest(case=name):
+                config, frames, changes, meta, expected = read_case(os.path.join(self.tree, name))
+                self.assertEqual(len(frames), int(meta["frames"]))
+                self.assertEqual(model.stream_reports(frames, config, changes), expected)
+                for file_name in os.listdir(os.path.join(self.tree, name)):
+                    with open(os.path.join(self.tree, name, file_name)) as handle:
+                        self.assertEqual(handle.readline().rstrip("\n"), gen_cases.RELEASE_BANNER)
 
 
 if __name__ == "__main__":
