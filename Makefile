@@ -13,13 +13,13 @@ export RC_RULES FILL_CELLS DONT_USE_CELLS PNR_DONT_USE SYNTH_EFFORT THREADS SIGN
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_SIZE PIN_CHANNEL MACRO_HALO STRAP_PITCH MACRO_STRAP_PITCH MESH_WIDTH MESH_PITCH BUMP_PITCH BUMP_SIZE SRAM_POWER_MW IR_VOLTAGE
 export SIGNAL_LAYERS CLOCK_LAYERS RESERVED_LAYERS RESERVED_EVERY SCAN_CHAINS SCAN_MAX_LENGTH RING_SCAN_CHAINS PLACE_DENSITY
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_CLUSTER_SIZE SRAM_CLOCK_OFFSET SRAM_LEAF_DELAY SRAM_LEAF_BUFFER
-export SRAM_LEAF_LAYERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export SRAM_LEAF_LAYERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LEAF_SINKS
 export FLOW_DIR := flow
 export REPORTS
 export SYNTH_LIBS := $(SLOW_LIBS)
 
 .PHONY: all synth synth-units floorplan pdn place_global scan place_detail cts route_global route_detail eco gds check-rules clock-figures equivalence image check-layout check-tests ci signoff run \
-  eco-src clean FORCE
+  eco-src eco-synth functional-eco eco-check-rules eco-check-layout eco-checks eco-equivalence clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds image check-layout check-rules clock-figures
@@ -238,13 +238,17 @@ equivalence: $(B)/eq/pass
 
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks, the flow to a placed design with scan, its equivalence with the RTL, the early sign-off
-# run on the placed DEF, and the layout check; each step fails the run.
+# run on the placed DEF, and the layout check; each step fails the run. Then the same source checks on release 1.1's
+# patched copy, and its changed layout's equivalence with the patched RTL, chains and rules.
 ci:
 	$(SIGNOFF) run signoff/aoa.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place_detail
 	$(MAKE) equivalence
 	$(SIGNOFF) run signoff/aoa.toml --early $(B)/5_place_detail.def
 	$(MAKE) check-layout check-tests image
+	$(MAKE) eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/aoa_1_1_sources
+	$(MAKE) eco-equivalence eco-check-layout eco-check-rules
 
 
 # RELEASE 1.1 SOURCES
@@ -277,29 +281,111 @@ eco-cases:
 	rm -rf $(ECO_B)/cases
 	$(PYTHON) model/gen_cases.py --release 1.1 --output $(ECO_B)/cases --patch eco/cases.patch
 
-# RELEASE 1.1 SOURCES
-# The frozen RTL, testbench and cases are copied and patched under build/eco/src, never in place, so that release
-# 1.0 still builds from the committed files as they are.
-ECO_B       ?= build/eco
-ECO_SRC     := $(ECO_B)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/cases.patch
-ECO_COPIED  := $(RTL_FILES) $(wildcard tb/*) $(shell find tests/cases -type f | sort)
-ECO_RTL     := $(ECO_SRC)/rtl/aoa_pkg.sv $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter-out rtl/aoa_pkg.sv,$(RTL_FILES)))
+# RELEASE 1.1 LAYOUT
+# The released database of release 1.0 (build/flow/final.*) takes the patched netlist: synthesis of the patched RTL,
+# its flip-flops swapped and stitched into the released chains, and the layout tool's netlist update on the routed
+# database, in its own build folder with its own reports.
+ECO_FLOW    := $(ECO_B)/flow
+ECO_REPORTS := $(ECO_FLOW)/reports
 
-$(ECO_B)/src.stamp: $(ECO_COPIED) $(ECO_PATCHES) FORCE
-	@mkdir -p $(ECO_B)
-	@{ cat $(ECO_COPIED) $(ECO_PATCHES) | sha256sum; echo '$(ECO_COPIED)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the patched sources changed"; fi
+ECO_SYNTH_INPUTS = $(ECO_RTL) tools/synth.tcl $(SDC_FUNC) tools/tools.mk flow/config.mk
+$(ECO_B)/synth.stamp: $(ECO_SRC)/patched FORCE
+	$(call stamp,$(ECO_SYNTH_INPUTS),$(TOP) $(SYNTH_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
 
-$(ECO_SRC)/patched: $(ECO_B)/src.stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+$(ECO_B)/synth/$(TOP).v: $(ECO_B)/synth.stamp
+	@mkdir -p $(ECO_B)/synth/stages $(ECO_B)/reports
+	RTL_FILES="$(ECO_RTL)" RTL_INCLUDE=$(ECO_SRC)/rtl SYNTH_UNITS=0 SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_B)/synth/stages \
+	  SYNTH_WORDS=$(ECO_B)/synth/words.v SYNTH_REPORTS=$(ECO_B)/reports $(call synthesize,$(ECO_B)/synth/synth.log)
+	$(PYTHON) scripts/cell_counts.py $@ > $(ECO_B)/reports/synth_counts.txt
+
+eco-synth: $(ECO_B)/synth/$(TOP).v
+
+$(ECO_FLOW)/eco_scan.v: $(ECO_B)/synth/$(TOP).v $(B)/final.odb flow/eco_netlist.py flow/config.mk
+	@mkdir -p $(ECO_REPORTS)
+	$(PYTHON) flow/eco_netlist.py --netlist $(ECO_B)/synth/$(TOP).v --chains $(REPORTS)/scan_chains.tsv \
+	  --def $(B)/final.def --max-length $(SCAN_MAX_LENGTH) --out $@ --out-chains $(ECO_REPORTS)/scan_chains.tsv \
+	  --report $(ECO_REPORTS)/eco_scan.txt
+
+FUNCTIONAL_ECO_INPUTS := $(ECO_FLOW)/eco_scan.v $(B)/final.odb $(FLOW_SCRIPTS) flow/functional_eco.tcl flow/changes.tcl \
+  flow/padding.tcl flow/report.tcl flow/ir.tcl tools/tools.mk tools/layout_hooks.tcl tools/eco_hooks.tcl
+$(ECO_B)/functional_eco.stamp: $(FUNCTIONAL_ECO_INPUTS) FORCE
+	$(call stamp,$(FUNCTIONAL_ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_LEAF_SINKS) $(SLEW_MARGIN) $(CAP_MARGIN) \
+	  $(RESERVED_LAYERS) $(RESERVED_EVERY) $(FILL_CELLS) $(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(IR_VOLTAGE))
+
+$(ECO_FLOW)/final.odb: $(ECO_B)/functional_eco.stamp
+	ECO_NETLIST=$(ECO_FLOW)/eco_scan.v STAGE_INPUT=$(B)/final.odb STAGE_OUTPUT=$@ REPORTS=$(ECO_REPORTS) \
+	  $(call layout,flow/functional_eco.tcl,$(ECO_FLOW)/functional_eco.log)
+	@cat $(ECO_REPORTS)/function_eco_changes.txt
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(ECO_FLOW)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $(ECO_FLOW)/final_new.gds > $(ECO_FLOW)/gds.log 2>&1 || { tail -5 $(ECO_FLOW)/gds.log; exit 1; }
+	mv $(ECO_FLOW)/final_new.gds $@
+	@tail -1 $(ECO_FLOW)/gds.log
+
+functional-eco: $(ECO_FLOW)/final.gds
+
+# Worst setup and hold of the released and of the changed layout, at SS and FF in both modes, each in a session of
+# its own.
+SLACK_SESSION = sta -no_splash -threads 1 -exit flow/mode_slack.tcl
+$(ECO_REPORTS)/mode_slack.txt: $(ECO_FLOW)/final.odb $(B)/final.odb flow/mode_slack.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@rm -f $@.new
+	@for layout in $(B) $(ECO_FLOW); do for mode in func shift; do for corner in ss ff; do \
+	  eval SLACK_LIBS=\"\$$CLOCK_LIBS_$$corner\"; export SLACK_LIBS; \
+	  sdc=$(SDC_FUNC); [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
+	  SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_NETLIST=$$layout/final.v SLACK_SPEF=$$layout/final.spef \
+	  SLACK_SDC=$$sdc $(SLACK_SESSION) > $(ECO_REPORTS)/slack_$${mode}_$${corner}.log 2>&1 || \
+	  { tail -5 $(ECO_REPORTS)/slack_$${mode}_$${corner}.log; exit 1; }; \
+	  grep "^slack " $(ECO_REPORTS)/slack_$${mode}_$${corner}.log | sed "s|^|$$layout |" >> $@.new || exit 1; \
+	  done; done; done
+	mv $@.new $@
+	@cat $@
+
+# RELEASE 1.1 CHECKS
+# The project's own checks on the changed layout and the patched sources, each as it runs on release 1.0.
+ECO_CONFIG := signoff/aoa_1_1.toml
+
+$(ECO_REPORTS)/rule_check.txt: $(ECO_FLOW)/final.odb scripts/check_rules.py scripts/check_layout.py flow/config.mk
+	openroad -python -exit scripts/check_rules.py --def $(ECO_FLOW)/final.def --faults $(ECO_REPORTS)/rule_faults.txt \
+	  > $@.new 2>&1 || { grep -v "^\[" $@.new; exit 1; }
+	mv $@.new $@
+	@grep -v "^\[" $@
+
+$(ECO_REPORTS)/layout_check.txt: $(ECO_FLOW)/final.odb scripts/check_layout.py doc/pin_list.rst flow/config.mk \
+  $(ECO_CONFIG) doc/specification.rst
+	openroad -python -exit scripts/check_layout.py --def $(ECO_FLOW)/final.def --floorplan-def $(B)/1_floorplan.def \
+	  --chains $(ECO_REPORTS)/scan_chains.tsv --signoff $(ECO_CONFIG) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@grep -v "^\[" $@
+
+# $(call on_eco_layout,TARGETS) and $(call on_eco_sources,TARGETS) run release 1.0's targets on the changed layout
+# or the patched sources.
+on_eco_layout = $(MAKE) --no-print-directory REPORTS=$(ECO_REPORTS) CLOCK_DEF=$(ECO_FLOW)/final.def \
+  CLOCK_SPEF=$(ECO_FLOW)/final.spef SIM_NETLIST=$(ECO_FLOW)/final.v SCAN_RECORD=$(ECO_REPORTS)/scan_chains.tsv \
+  SIM_DIR=$(ECO_B)/sim $(1)
+on_eco_sources = $(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL)" RTL_INCLUDE=$(ECO_SRC)/rtl RTL_DIR=$(ECO_SRC)/rtl \
+  TB_DIR=$(ECO_SRC)/tb SIM_DIR=$(ECO_B)/sim $(1)
+
+# The changed layout's netlist is proved equal register by register to the patched RTL as synthesis read it, with
+# scan_en held low and the scan outputs left out of both.
+$(ECO_B)/eq/pass: $(ECO_FLOW)/final.odb tools/equivalence.yaml
+	@mkdir -p $(ECO_B)/eq
+	$(PYTHON) flow/strip_ports.py $(ECO_B)/synth/words.v $(ECO_B)/eq/words.v scan_out
+	$(PYTHON) flow/strip_ports.py $(ECO_FLOW)/final.v $(ECO_B)/eq/netlist.v scan_out
+	$(call prove,$(ECO_B),$(SLOW_LIBS))
 	touch $@
 
-eco-src: $(ECO_SRC)/patched
+eco-equivalence: $(ECO_B)/eq/pass
+
+on_eco_views = $(MAKE) --no-print-directory B=$(ECO_FLOW) VIEWS=$(ECO_B)/views SIGNOFF_RUN=build/signoff/aoa_1_1 $(1)
+
+eco-check-rules: $(ECO_REPORTS)/rule_check.txt
+eco-check-layout: $(ECO_REPORTS)/layout_check.txt
+
+eco-checks: eco-check-rules eco-check-layout $(ECO_REPORTS)/mode_slack.txt
+	$(call on_eco_layout,clock-figures scan-sim scan-sim-fault)
+	$(call on_eco_sources,reset-sim reset-sim-fault random-start random-start-fault)
 
 # PICTURE
 # Cells need 0.2 um a pixel to show, and a palette keeps the file small.
@@ -360,14 +446,17 @@ clean:
 FORCE:
 
 # SIGN-OFF
-# The layout from whatever the build folder lacks to GDS, the project's own checks, the sign-off command on every
-# check, and then the views, which record the run that judged their layout, with their own checks. An empty build
-# folder rebuilds everything from the committed files.
+# Release 1.0 and then release 1.1: the layout from whatever the build folder lacks to GDS, the project's own checks,
+# the sign-off command on every check, and then the views, which record the run that judged their layout, with their
+# own checks. An empty build folder rebuilds everything from the committed files.
 signoff:
 	$(MAKE) gds image check-layout check-rules clock-figures check-tests
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
 	$(SIGNOFF) run signoff/aoa.toml
 	$(MAKE) views check-views-lef-fault check-views-timing-fault check-views-timing
+	$(MAKE) functional-eco eco-equivalence eco-checks
+	$(SIGNOFF) run $(ECO_CONFIG)
+	$(call on_eco_views,views check-views-lef-fault check-views-timing-fault check-views-timing)
 
 include tools/sim.mk
 include tools/views.mk
