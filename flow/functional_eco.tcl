@@ -91,7 +91,8 @@ check_placement
 # A new flip-flop takes the leaf net of the released flip-flop nearest to it that hangs on the same clock source, the
 # port or the clock gate that the patched netlist gives it. The layout tool may have hung it on any net of that
 # clock, a trunk or an SRAM leaf among them, which would skew it by up to 100 ps. A leaf takes at most
-# ECO_LEAF_SINKS new flip-flops, since a new cluster on one leaf delays every register on it and slows its edges.
+# ECO_LEAF_SINKS new flip-flops, since a new cluster on one leaf delays every register on it and slows its edges, and
+# none that clocks a port register: four new sinks on such a leaf cost an input 4 ps of hold at FF.
 proc clock_source {net} {
   for {set level 0} {$level < 100} {incr level} {
     foreach bterm [$net getBTerms] {
@@ -126,12 +127,40 @@ proc is_register_leaf {net} {
   return 1
 }
 
+# A register that takes a port through buffers and inverters, or drives one, has its port budget counted from the
+# clock's arrival at its own leaf, which a new sink would delay.
+proc port_register {inst} {
+  foreach pin {D QN} {
+    set nets [list [[$inst findITerm $pin] getNet]]
+    for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} {
+          return 1
+        }
+        foreach iterm [$net getITerms] {
+          set cell [$iterm getInst]
+          if {$cell eq $inst || [llength [$cell getITerms]] > 4} continue
+          set master [[$cell getMaster] getName]
+          if {![string match BUF* $master] && ![string match INV* $master]} continue
+          set other [$cell findITerm [expr {$pin eq "D" ? "A" : "Y"}]]
+          if {$iterm ne $other} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return 0
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set leaves [dict create]
 set leaf_sources [dict create]
 dict for {name place} $start_cells {
   set inst [$block findInst $name]
@@ -140,11 +169,27 @@ dict for {name place} $start_cells {
   if {![dict exists $leaf_sources [$net getName]]} {
     dict set leaf_sources [$net getName] [expr {[is_register_leaf $net] ? [clock_source $net] : ""}]
   }
+  if {[port_register $inst]} {
+    dict set leaf_sources [$net getName] ""
+  }
+}
+set leaves [dict create]
+dict for {name place} $start_cells {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  set net [[$inst findITerm CLK] getNet]
   set source [dict get $leaf_sources [$net getName]]
   if {$source ne ""} {
     dict lappend leaves $source [list {*}[centre $inst] $net]
   }
 }
+set port_leaves 0
+dict for {net source} $leaf_sources {
+  if {$source eq ""} {
+    incr port_leaves
+  }
+}
+puts "register leaves kept free of new flip-flops: $port_leaves"
 set new_flops 0
 set leaf_load [dict create]
 foreach inst [$block getInsts] {
