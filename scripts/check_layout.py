@@ -364,6 +364,17 @@ def sink_ports(net):
     return ports
 
 
+def merge(configuration, part):
+    """Adds an included file's keys, table by table, as the sign-off command adds its includes."""
+    for key, value in part.items():
+        if isinstance(value, dict) and isinstance(configuration.get(key), dict):
+            merge(configuration[key], value)
+        elif isinstance(value, list) and isinstance(configuration.get(key), list):
+            configuration[key] = configuration[key] + value
+        else:
+            configuration.setdefault(key, value)
+
+
 def check_chains(check, block, config, chains_path):
     limit = int(config["SCAN_MAX_LENGTH"])
     ring_chains = {int(chain) for chain in config["RING_SCAN_CHAINS"].split()}
@@ -462,7 +473,14 @@ def main():
 
     config = settings(arguments.config)
     configuration = tomllib.loads(Path(arguments.signoff).read_text())
-    limits = tomllib.loads(Path(configuration["include"]).read_text())
+    includes = configuration["include"]
+    includes = [includes] if isinstance(includes, str) else includes
+    limits = {}
+    for include in includes:
+        part = tomllib.loads(Path(include).read_text())
+        if include.endswith(".limits.toml"):
+            limits = part
+        merge(configuration, part)
     _, block = load(arguments.def_path)
     floorplan_block = load(arguments.floorplan_def)[1] if arguments.floorplan_def else None
 
