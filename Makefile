@@ -353,7 +353,7 @@ $(ECO_REPORTS)/rule_check.txt: $(ECO_FLOW)/final.odb scripts/check_rules.py scri
 	@grep -v "^\[" $@
 
 $(ECO_REPORTS)/layout_check.txt: $(ECO_FLOW)/final.odb scripts/check_layout.py doc/pin_list.rst flow/config.mk \
-  $(ECO_CONFIG) doc/specification.rst
+  $(ECO_CONFIG) signoff/aoa_common.toml doc/specification.rst
 	openroad -python -exit scripts/check_layout.py --def $(ECO_FLOW)/final.def --floorplan-def $(B)/1_floorplan.def \
 	  --chains $(ECO_REPORTS)/scan_chains.tsv --signoff $(ECO_CONFIG) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
@@ -400,7 +400,7 @@ image: runs/layout.png
 # LAYOUT CHECK
 # The placed design and the flow's settings against the floorplan and scan targets.
 $(REPORTS)/layout_check.txt: $(B)/5_place_detail.odb scripts/check_layout.py doc/pin_list.rst flow/config.mk signoff/aoa.toml \
-  doc/specification.rst
+  signoff/aoa_common.toml doc/specification.rst
 	openroad -python -exit scripts/check_layout.py --def $(B)/5_place_detail.def --floorplan-def $(B)/1_floorplan.def \
 	  --chains $(REPORTS)/scan_chains.tsv > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
