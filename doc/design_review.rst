@@ -5,7 +5,9 @@ The architecture plan was reviewed by readers who had only the requirements and 
 through it. Each row below is a fault they showed with a failing case. The plan and the specification carry the fixes.
 Rows P1 to P6 come from a second reading of the plan, made later on the same terms. Rows F1 to F7 come from a reading
 of the change of the first path after RTL freeze, by a reader who had only the requirements and the changed sections of
-the specification.
+the specification. Rows E1 to E5 come from a reading of the release 1.1 change, the ``NOISE`` register made as a
+functional ECO, before its RTL, by a reader who had the requirements, the specification, the interface specification,
+the RTL as built and the planned change.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +162,42 @@ the specification.
      - The reason is the example of Path detection, a model test and a directed bench frame that the frozen rule
        fails.
      - model test of the example
+   * - E1
+     - A raised-cosine lobe at 30 dB by the Accuracy section's definition, with a noise standard deviation of 64 and a
+       128-tap window, reads a power code of 108 on its peak against a noise code of 73, about 26.3 dB, and a single
+       tap 22.6 dB. The difference is five-tap energy over five taps of noise, not the peak tap's signal-to-noise
+       ratio.
+     - high
+     - The register's meaning is stated as that energy ratio and never called a signal-to-noise ratio; the worked
+       example gives a lobe and a single-tap path.
+     - model tests of the example (``tests/test_model_noise.py``); frames 3 and 4 of the bench case ``noise``
+   * - E2
+     - At a noise standard deviation of 8 the power path's 12-bit squares give ``noise_sum`` about 86 over 128 taps, so
+       a code from the truncated ``noise_mean`` reads 0, and at ``noise_sum`` 255 it reads 3 dB low.
+     - medium
+     - The code is formed from ``noise_sum`` and k; the specification gives the bias left at small floors as a table
+       from the model.
+     - model test of the table; frames 0 and 2 of the bench case ``noise`` at small and large floors
+   * - E3
+     - New snapshot flip-flops on ``clk`` placed beside the ring node would join a ring chain, and hanging them on the
+       nearest leaf could put them behind a clock gate that opens only on an apply or a frame start.
+     - medium
+     - Each new flip-flop takes the clock source that the patched netlist gives it, a register leaf of that source,
+       and a chain of its own domain, behind a stage with the same clock gates.
+     - layout check of the ECO layout (one clock domain a chain); scan shift through every chain of the ECO layout
+   * - E4
+     - Three of the six unexplained mutant survivors (an inverted ``angle_valid``, ``elevation_done`` stuck at 1, an
+       inverted clear of ``R_00``) differ at their own unit's outputs, so a proof on the unit alone fails. Sign-off's
+       bars are 26 of 30 and 14 of 20, and a new draw on the patched RTL may leave an unkillable survivor.
+     - medium
+     - Each survivor is proved at a level that includes the unit that reads the changed signal, or killed by a test;
+       the patched RTL is held to sign-off's bars with each survivor answered.
+     - ``make proofs``; the mutant draws on the patched copy in the verification notes
+   * - E5
+     - After a ring reset alone a read before the first status transfer returns 0 with the valid bit clear although
+       the core holds a measurement; after a core reset alone the ring's copy stays stale with the valid bit set for
+       over 35 ns, and an old sequence number can equal a new one.
+     - low
+     - ``NOISE`` is defined as the ring's copy as of the last status transfer, bit 12 means that the copy holds a good
+       measurement, and both windows are stated under Resets in the interface specification.
+     - bench reads of ``NOISE`` in the first ring cycle after each reset alone

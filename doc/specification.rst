@@ -644,6 +644,76 @@ analysis.
 
 The report ``eco_changes.txt`` lists the cells added, resized and removed, the nets whose wiring changed, and the
 worst setup and hold slack at SS and FF before and after the stage. A change to the ECO script redoes only this stage
-and the steps after it. An RTL change asked for as an ECO would come as a patch in ``eco/`` that make applies to a
-copy of the frozen RTL, with a sign-off configuration of its own under the same limits. The stage does not need one
-yet.
+and the steps after it. An RTL change asked for as an ECO comes as a patch in ``eco/``, as the next section
+describes.
+
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 adds the ``NOISE`` register (Noise code, and the interface specification) to release 1.0's routed
+database, which stays buildable as it was. The frozen RTL, testbench and cases are not edited. ``eco/rtl.patch``,
+``eco/tb.patch`` and ``eco/cases.patch`` are applied by ``make eco-src`` to a copy in ``build/eco/src``, and
+``eco/design.json`` describes the patched design to its sign-off configuration ``signoff/aoa_1_1.toml``, which
+includes the locked limits and release 1.0's modes, crossings and power sources. The RTL patch adds, in
+``aoa_config_cdc``, three register stages that form the code from the measurement's ``noise_sum`` (a copy of it,
+``5 * noise_sum``, and the length and fraction bits), the core's register loaded with a good frame's fourth report
+word, and 13 bits of the status snapshot, and in ``aoa_ring_node`` the ring's copy and the read at 0x05. The stages
+add no latency, because the statistics and the bank copy of a measurement hold from its start, at least 256 cycles
+ahead of its fourth report word.
+
+``make functional-eco`` builds the changed layout in ``build/eco/flow``:
+
+1. Synthesis of the patched copy, with release 1.0's script and settings.
+2. ``flow/eco_netlist.py`` swaps the netlist's flip-flops to their scan twins and stitches release 1.0's chains in
+   their recorded order. Each new flip-flop goes into a chain of its own clock domain, behind the nearest released
+   stage that hangs on the same clock gates, or ahead of it where that stage ends its chain, so no chain gains an end
+   and none passes 600 stages.
+3. ``flow/functional_eco.tcl`` reads release 1.0's routed, filled and extracted database. The layout tool's netlist
+   update changes it until every register, SRAM and port takes the signal of the stitched netlist, and keeps every
+   cell and wire that still serves. The released gates that it would drop, because the new read paths replace their
+   cones, are put back in place with their inputs on their nets and their outputs open, so that no released cell
+   moves or goes and the released nets keep their loads. Released cells are locked, the released fillers are taken
+   out, and the new cells are legalized into free sites with the padding in force.
+4. Each new flip-flop is hung on the register leaf of the released flip-flop nearest to it that has the same clock
+   source, port or clock gate, and a leaf takes at most ``ECO_LEAF_SINKS`` (4) of them. The update hangs them on any
+   net of their clock, trunks and SRAM leaves included, which put them up to 100 ps early.
+5. The touched nets are routed again around the released wires, with the clock-layer settings and the reserved
+   tracks in force. Setup, hold and limits are then repaired on extracted wires with 5 ps of setup and 12 ps of hold
+   in hand, as in the ECO stage, but hold is padded only at ends that miss its margin. The tool's default pads ends
+   that meet it too, which added 1,190 buffers across the released layout for four ends that missed.
+6. Released fillers go back where no new cell stands, new fillers (``ECO_FILLER_``) fill the gaps beside new cells,
+   and the stage writes ``final.odb``, ``.def``, ``.v``, ``.spef`` and ``function_eco_changes.txt``: cells added,
+   resized and removed, nets rerouted, and the worst slack at SS and FF before and after. ``make eco-checks`` adds
+   both modes at both corners (``mode_slack.txt``) and runs every own check on the changed layout.
+
+.. list-table:: Flip-flops added by the RTL patch
+   :header-rows: 1
+
+   * - register
+     - bits
+     - clock
+   * - ``u_config_cdc.noise_sum``, ``noise_energy``, ``noise_length``, ``noise_fraction``
+     - 32, 35, 6, 2
+     - ``clk``
+   * - ``u_config_cdc.noise_code``, ``noise_seq``, ``noise_good``
+     - 8, 4, 1
+     - ``clk``
+   * - ``u_config_cdc.stat_snapshot[45:33]``
+     - 13
+     - ``clk``
+   * - ``u_ctrl.g_bank[0..1].copy[22:18]``, the five low bits of each bank's ``noise_sum``, which release 1.0 did
+       not read
+     - 10
+     - ``clk`` behind each bank's statistics clock gate
+   * - ``u_ring_node.noise_shadow``
+     - 13
+     - ``ring_clk``
+
+The goals of the ECO configuration bound its size. Synthesis of the patched copy has 422 cells more than release
+1.0's: the 124 flip-flops above and 298 gates. The update cannot reuse the parts of the read multiplexer and the
+snapshot enables that the patched cones replace, so it brings up to half as many again, and repair adds a few
+buffers. The goal on ``cells_added`` is therefore 700, fillers aside. Every added cell drives a new net, and about as
+many released nets gain or lose a pin: the inputs of the new logic, the replaced cones' inputs, the clock leaves and
+the scan links. The goal on ``nets_rerouted`` is 1,500. The ``[frozen]`` table keeps ports, pins, pin order, outline
+and placement against release 1.0's routed DEF, so no released cell may move or go. The clock tree, the netlist and
+the logic are not kept, since the new flip-flops join the tree and the chains.
