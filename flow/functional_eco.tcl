@@ -88,11 +88,11 @@ global_connect
 check_placement
 
 # CLOCK LEAVES
-# A new flip-flop takes the leaf net of the released flip-flop nearest to it that hangs on the same clock source, the
-# port or the clock gate that the patched netlist gives it. The layout tool may have hung it on any net of that
-# clock, a trunk or an SRAM leaf among them, which would skew it by up to 100 ps. A leaf takes at most
-# ECO_LEAF_SINKS new flip-flops, since a new cluster on one leaf delays every register on it and slows its edges, and
-# none that clocks a port register: four new sinks on such a leaf cost an input 4 ps of hold at FF.
+# A new flip-flop takes the register leaf nearest to it that hangs on the same clock source, the port or the clock
+# gate that the patched netlist gives it. The layout tool may have hung it on any net of that clock, a trunk or an
+# SRAM leaf among them, which would skew it by up to 100 ps. A leaf takes at most ECO_LEAF_SINKS new flip-flops, since
+# a new cluster on one leaf delays every register on it and slows its edges, and none that clocks a port register:
+# four new sinks on such a leaf cost an input 4 ps of hold at FF.
 proc clock_source {net} {
   for {set level 0} {$level < 100} {incr level} {
     foreach bterm [$net getBTerms] {
@@ -173,15 +173,12 @@ dict for {name place} $start_cells {
     dict set leaf_sources [$net getName] ""
   }
 }
+# A leaf is found by its buffer, so a new sink lands near the driver and adds little wire.
 set leaves [dict create]
-dict for {name place} $start_cells {
-  set inst [$block findInst $name]
-  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
-  set net [[$inst findITerm CLK] getNet]
-  set source [dict get $leaf_sources [$net getName]]
-  if {$source ne ""} {
-    dict lappend leaves $source [list {*}[centre $inst] $net]
-  }
+dict for {net_name source} $leaf_sources {
+  if {$source eq ""} continue
+  set net [$block findNet $net_name]
+  dict lappend leaves $source [list {*}[centre [[$net getFirstDriverTerm] getInst]] $net]
 }
 set port_leaves 0
 dict for {net source} $leaf_sources {
