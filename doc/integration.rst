@@ -4,7 +4,8 @@ Integration notes
 The modem carries one instance of ``aoa``, a flat hard block on ASAP7 with eight ``fakeram_256x64`` SRAMs. These notes
 give what the chip must provide and what it can rely on. Port behaviour and registers are in the interface
 specification, and the order of every pin is in the pin list. The figures below come from release 1.0 (commit
-a541370, runs rebuild-3 and release-1), whose layout gave SIGNOFF PASS with the release bars.
+a541370, runs rebuild-3 and release-1), whose layout gave SIGNOFF PASS with the release bars, and the section Release
+1.1 gives what release 1.1 changes.
 
 Outline and pins
 ----------------
@@ -212,6 +213,61 @@ nets incrementally, fills the rows, extracts again, and writes the database, DEF
 the views and sign-off read. ``build/flow/reports/eco_changes.txt`` lists the cells added, resized and removed, the
 nets rerouted and the slack before and after at SS and FF. In release 1.0 it added 1,053 hold buffers and resized 204
 cells.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``NOISE`` at 0x05, defined in the interface specification. Software matches
+its value to the report words of a frame by the sequence number in bits 11:8, and treats the windows after each reset
+alone that the interface specification states under Resets. Nothing else changes at the ports, and the outline, the
+pins, their order and layers, the supply and the routing over the block are those of release 1.0. The functional ECO
+of the specification built it on release 1.0's routed database: it added 636 cells and rewired 1,318 nets, and no
+released cell moved or went. The views are built into ``build/eco/views/`` in the same way and from the same make
+targets, with the ECO's build folder.
+
+.. list-table:: Scan chains of release 1.1
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length and polarity, scan_in to scan_out
+   * - 0 to 9, 16 to 19, 21 to 23
+     - ``clk``
+     - 505, inverting
+   * - 14
+     - ``clk``
+     - 600, non-inverting
+   * - 15 and 20
+     - ``clk``
+     - 511 and 515, inverting
+   * - 10 and 13
+     - ``ring_clk``
+     - 181, inverting
+   * - 11 and 12
+     - ``ring_clk``
+     - 183 inverting and 192 non-inverting
+
+.. list-table:: Clock insertion delay and skew of release 1.1, function mode (ps)
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - corner
+     - mean insertion delay
+     - skew
+   * - ``clk``
+     - 10,211
+     - SS, TT, FF
+     - 280.4, 203.4, 160.5
+     - 54.3, 35.4, 26.0
+   * - ``ring_clk``
+     - 737
+     - SS, TT, FF
+     - 116.6, 85.8, 68.4
+     - 4.9, 4.2, 4.1
+
+The port registers of ``clk`` lie within 21.1 ps of the mean at SS. The skew over all registers rose because the new
+snapshot flip-flops hang on leaves 40 to 45 um from their buffers. The port budgets and their reference are unchanged.
 
 Not checked
 -----------

@@ -197,6 +197,41 @@ Own checks
      - ``clock-figures``
      - a cut gate clock, a gate held off and a narrowed window (``clock-figures-fault``)
 
+Release 1.1
+-----------
+
+The ``NOISE`` register of release 1.1 is verified on the patched copy (``make eco-src``) by the same means, against
+the model and the interface specification.
+
+- Model. ``tests/test_model_noise.py`` checks the noise code against the formula at ``noise_sum`` 0 and at its
+  maximum (145), at each noise window, at small and large floors, the worked example of the specification with exact
+  energies and on random frames, and the table of the bias at small floors. ``tests/test_model_cases.py`` checks that
+  release 1.0's cases are unchanged and that ``eco/cases.patch`` is what the generator writes. Each new test was seen
+  to fail on a damaged copy of the model or of the patch.
+- Cases. ``eco/cases.patch`` adds a ``noise.txt`` of each frame's expected code to every case, and the case ``noise``:
+  a small floor (standard deviation 8, code 0x33), a short frame, a large floor (code 135), the worked example's lobe
+  and single-tap path (code 73), three ordinary frames, and two frames under a 256-tap window whose two halves hold
+  different floors, so that a wrong window shows.
+- Testbench. No run was added. Every run checks ``NOISE`` at the end of its stream against the last good frame, and
+  every read of ``NOISE`` and ``FRAMES`` in between against the values that the core has held, with the two from one
+  status transfer agreeing. The bench also forms each frame's code from the taps and checks ``noise.txt`` with it.
+  ``framing`` streams the case ``noise`` frame by frame with reads on both alignments of the status transfer.
+  ``reset_core`` and ``reset_ring`` add eight resets of minimum length each in mid-traffic, with a read in the first
+  ring cycle after each, and ``reset_both`` both resets together. ``registers`` reads the reset value and writes to
+  the read-only register. The workload still gives 512 cycles a measurement and a latency of 432 cycles.
+- Seen failing: the bench failed on a copy with the sequence number's bits reversed in the ring's read (every run), and
+  on a copy in which bad frames update ``NOISE`` (``framing``, ``reset_core`` and ``reset_both``).
+- Coverage and mutants on the patched copy: 99.6% of lines and 98.6% of branches, and 30 of 30 and 20 of 20 mutants
+  at sign-off's default draw, with no survivor. One mutant fell in the new logic, the update condition of ``NOISE``
+  held at 0, and ``config_mid`` caught it. Other seeds were not drawn on the patched copy.
+- Equivalence. ``make eco-equivalence`` proves the changed layout's netlist equal to the patched RTL as synthesis read
+  it, register by register, with ``scan_en`` held at 0, in CI and in ``make signoff``.
+- Own checks on the changed layout (``make eco-checks``, ``eco-check-rules``, ``eco-check-layout``): the three rules,
+  the layout check with one clock domain a chain, the clock figures, the scan shift through all 24 chains with the
+  ECO's chain record and its fault run, the four-state reset run, the random starts and their fault runs, and the
+  slack of both layouts in both modes at SS and FF (``mode_slack.txt``). The views of the changed layout are built and
+  checked as release 1.0's are.
+
 Not run
 -------
 

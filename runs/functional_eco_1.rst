@@ -4,7 +4,8 @@ Functional ECO of release 1.1
 These runs built the layout of release 1.1 from release 1.0's routed database (final DEF sha256 9f47717e...,
 the layout of release-1), with the patched RTL. Figures marked flow come from the layout tool's own timing at the
 end of the stage; sign-off figures from ``signoff run signoff/aoa_1_1.toml --only ...`` on the stage's result. All
-ran with 8 threads, in the working tree before commit 994010f, and eco-6 and eco-7 at commits 994010f and 2cbb3f4.
+ran with 8 threads: eco-1 to eco-5 in the working tree before commit 994010f, eco-6 at 994010f, eco-7 at 2cbb3f4, and
+eco-8 at 463ea60.
 
 eco-1: the netlist update alone
 -------------------------------
@@ -76,33 +77,46 @@ clocks ``tap_data[64]``. An input's budget counts from a fixed clock arrival, so
 The stage now leaves alone every leaf that clocks a register taking or driving a port through buffers and inverters
 (54 leaves).
 
-eco-7: the result
------------------
+eco-7 to eco-9: leaves and the result
+-------------------------------------
 
-.. list-table:: Release 1.0 against eco-7, sign-off timing (ps)
+eco-7 read setup +30.6 ps at SS and hold +11.7 ps at FF in sign-off. The new flip-flops took the leaf of the nearest
+released sink, which could lie at the far end of that leaf's spread from its buffer. eco-8 takes the leaf whose buffer
+is nearest, and eco-9 tried six new flip-flops a leaf in place of four. eco-9 lost 12 ps of setup in the flow's timing
+(+10.7 against +22.3 ps) and moved the latest sink by only 3 ps, so eco-8 stands.
+
+.. list-table:: Release 1.0 against eco-8, sign-off timing (ps)
    :header-rows: 1
 
    * - figure
      - release-1
      - eco-7
+     - eco-8
    * - setup, function, SS
      - +31.9
      - +30.6
+     - +30.2
    * - hold, function, SS
      - +27.2
      - +24.1
+     - +25.5
    * - hold, function, FF
      - +13.1
      - +11.7
+     - +12.9
    * - setup, scan shift, SS
      - +809
      - +700
+     - +705
 
-The worst setup path is a released one, ``u_ingest.tap_data[42]`` to ``stage1_cross[34]``, 1.3 ps worse than in
-release 1.0 (+31.9 there was on the solver). The worst hold paths at FF are new: the bank statistics' copies of the
-five low bits of ``noise_sum`` into the ECO's copy ``u_config_cdc.noise_sum``, at +11.7 to +11.9 ps. The flow
-repairs hold to 12 ps on its own timing, which reads these paths 0.3 ps better than sign-off, and pads no end that
-meets that margin. Raising the margin for the ECO would pad the released ends between 12 and 14 ps as well, so the
-ECO keeps release 1.0's margin and the new paths stand at +11.7 ps. The worst setup in shift is the 1 ns bound on
-the crossing from the new snapshot bits to the ring's copy, met by 700 ps (809 ps on ``frames_shadow`` in release
-1.0); the new bits sit in ``aoa_config_cdc`` and their copies beside the ring node.
+The worst setup path at SS is a released one, ``u_ingest.tap_data[42]`` to ``stage1_cross[34]``, 1.7 ps worse than
+in release 1.0, where +31.9 ps was on the solver. Its capture leaf gained new sinks. The worst hold at FF, +12.9 ps,
+is 0.2 ps under release 1.0's. The flow repairs hold to 12 ps on its own timing and pads no end that meets that
+margin, so the ECO leaves the released ends as they were. The worst setup in shift is the 1 ns bound on the crossing
+from the new snapshot bits to the ring's copy, met by 705 ps (809 ps on ``frames_shadow`` in release 1.0), since the
+new bits sit in ``aoa_config_cdc`` and their copies beside the ring node.
+
+The skew of ``clk`` over all registers rose from 43.8 to 54.3 ps at SS (clock figures). The latest sink is the new
+``u_config_cdc.stat_snapshot[42]``. The new snapshot flip-flops stand 40 to 45 um from their leaf buffers, because
+the leaves near them either clock port registers or have their four new sinks already. Skew has no limit of its own,
+and the port registers stay within 21.1 ps of the mean, against 50 ps allowed.
