@@ -109,8 +109,10 @@ is nearest, and eco-9 tried six new flip-flops a leaf in place of four. eco-9 lo
      - +700
      - +705
 
-The worst setup path at SS is a released one, ``u_ingest.tap_data[42]`` to ``stage1_cross[34]``, 1.7 ps worse than
-in release 1.0, where +31.9 ps was on the solver. Its capture leaf gained new sinks. The worst hold at FF, +12.9 ps,
+The worst setup path at SS is a released one, ``u_ingest.tap_data[42]`` to ``stage1_cross[34]``, 1.7 ps under
+release 1.0's worst, which was on the solver. The netlist update rewired it: it also rewires inputs of kept gates
+where the patched netlist's synthesis differs, 65 pins in all, and here ``_074824_`` (AO32) takes ``B1`` and ``B2``
+from a new gate's net and ``A1`` and ``A2`` from other released nets, which the proof shows equal. The worst hold at FF, +12.9 ps,
 is 0.2 ps under release 1.0's. The flow repairs hold to 12 ps on its own timing and pads no end that meets that
 margin, so the ECO leaves the released ends as they were. The worst setup in shift is the 1 ns bound on the crossing
 from the new snapshot bits to the ring's copy, met by 705 ps (809 ps on ``frames_shadow`` in release 1.0), since the

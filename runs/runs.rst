@@ -167,3 +167,53 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 8,626
      - `release 1.0 <release_1.rst>`_
+   * - eco-2
+     - working tree before 994010f
+     - functional ECO, code in one stage, flow timing
+     - -58.2
+     - -987.5
+     - +14.0
+     - not read
+     - 0 (router)
+     - not recorded
+     - `functional ECO of release 1.1 <functional_eco_1.rst>`_
+   * - eco-5
+     - working tree before 994010f
+     - functional ECO, sign-off of the layout checks failed on scan enable slew
+     - +24.7 (flow)
+     - 0
+     - +12.8 (flow)
+     - not read
+     - 0 (router)
+     - not recorded
+     - `functional ECO of release 1.1 <functional_eco_1.rst>`_
+   * - eco-6
+     - 994010f
+     - functional ECO, sign-off of timing and the layout checks
+     - +31.9
+     - 0
+     - +9.1
+     - not read
+     - 0 (router)
+     - not recorded
+     - `functional ECO of release 1.1 <functional_eco_1.rst>`_
+   * - eco-7
+     - 2cbb3f4
+     - functional ECO, whole sign-off with --record, SIGNOFF PASS
+     - +30.6
+     - 0
+     - +11.7
+     - not read
+     - 0
+     - 8,727
+     - `functional ECO of release 1.1 <functional_eco_1.rst>`_
+   * - eco-8
+     - 463ea60
+     - functional ECO, sign-off of timing, electrical and frozen
+     - +30.2
+     - 0
+     - +12.9
+     - not read
+     - 0 (router)
+     - 8,727
+     - `functional ECO of release 1.1 <functional_eco_1.rst>`_
