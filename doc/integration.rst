@@ -221,7 +221,7 @@ Release 1.1 adds the read-only register ``NOISE`` at 0x05, defined in the interf
 its value to the report words of a frame by the sequence number in bits 11:8, and treats the windows after each reset
 alone that the interface specification states under Resets. Nothing else changes at the ports, and the outline, the
 pins, their order and layers, the supply and the routing over the block are those of release 1.0. The functional ECO
-of the specification built it on release 1.0's routed database: it added 636 cells and rewired 1,318 nets, and no
+of the specification built it on release 1.0's routed database: it added 637 cells and rewired 1,329 nets, and no
 released cell moved or went. The views are built into ``build/eco/views/`` in the same way and from the same make
 targets, with the ECO's build folder.
 

@@ -1,5 +1,95 @@
-Release notes, 1.0
-==================
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ring register ``NOISE`` (0x05), which gives the noise code of the latest good frame, its
+sequence number and a valid bit. It is a functional ECO on release 1.0's routed database: the frozen RTL, testbench
+and cases are patched in a copy (``eco/``), the changed layout is built by ``make functional-eco``, and it is judged
+by ``signoff/aoa_1_1.toml`` with the same locked limits and a ``[frozen]`` table against release 1.0's routed DEF.
+Release 1.0 still builds as it was, to the same routed DEF. Release 1.1 is made from commit 87f9963. A
+``make signoff`` in a clean checkout of that commit built both releases and their views with every own check
+passing and both configurations at SIGNOFF PASS (run rebuild-4), and a whole sign-off run of release 1.1 with the
+release bars gave SIGNOFF PASS with nothing open on that layout (run release-2).
+
+Hand-off
+~~~~~~~~
+
+The views are those of release 1.0 in kind, built by ``make signoff`` (or ``make functional-eco`` and the views
+targets with the ECO's folders) into ``build/eco/views/`` from ``build/eco/flow/``: ``aoa.lef``, ``aoa_ss.lib``,
+``aoa_tt.lib``, ``aoa_ff.lib``, ``aoa_routed.v``, ``aoa_nominal.spef``, ``aoa_func.sdc``, ``aoa_shift.sdc``,
+``aoa.gds`` and ``aoa_views.txt``. The outline, the pins, the pin order and every released cell's place are those of
+release 1.0. The scan chains changed length, and chains 12 and 14 now hold an even number of stages.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``NOISE`` at 0x05: the noise code of the latest good frame, its sequence number and a valid bit, carried to
+       the ring in the status snapshot (``eco/rtl.patch``).
+     - Firmware gives each reported path a quality from its energy over the noise, and the noise floor that set the
+       threshold stayed inside the block.
+   * - The testbench checks ``NOISE`` in its existing runs, and the cases carry each frame's expected code, with a new
+       case ``noise`` (``eco/tb.patch``, ``eco/cases.patch``).
+     - The register is verified as every other one, against the model.
+   * - The layout is release 1.0's routed database changed by the functional ECO: 637 cells added, 1,329 nets
+       rewired, no released cell moved or removed, 93 released gates kept in place with open outputs.
+     - Release 1.0 is signed off and handed off, so its layout changes only by an ECO.
+   * - The sign-off configuration is split: ``signoff/aoa_common.toml`` holds release 1.0's modes, crossings and power
+       sources, and both configurations include it.
+     - Release 1.1's configuration shares them, and may not override an included file.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - verdict, release bars
+     - SIGNOFF PASS, nothing open, ``[frozen]`` passing against release 1.0's routed DEF
+   * - setup slack, function, SS
+     - +30.2 ps
+   * - hold slack at SS and FF
+     - +25.5 ps and +12.9 ps
+   * - setup slack, scan shift, SS
+     - +704 ps
+   * - cells added, moved and removed; nets rerouted
+     - 637, 0 and 0; 1,329, against goals of 700 and 1,500
+   * - throughput and latency
+     - 512 cycles per measurement, 432 cycles
+   * - placed cells, SLVT share
+     - 55,642, 3.9%
+   * - static drop
+     - 0.53% on each rail
+   * - DRC and LVS
+     - no error beyond a stock block's on the 60 windows read, LVS clean
+   * - coverage and mutants, patched copy
+     - 99.6% of lines, 98.6% of branches, 100% and 100% of mutants
+   * - timing views against flat timing
+     - within 1.1 ps at SS and 0.6 ps at FF on every compared port
+
+Known limits
+~~~~~~~~~~~~
+
+- The limits of release 1.0 below hold for release 1.1 too.
+- The hold at FF is +12.9 ps, 0.2 ps under release 1.0's, on new paths into the copy of ``noise_sum``, and the skew
+  of ``clk`` over all registers rose from 43.8 to 54.3 ps at SS, since the new snapshot flip-flops hang on leaves 40
+  to 45 um from their buffers.
+- The netlist update rewired 65 pins of released gates in the ingest adders and the read multiplexer, where the
+  patched netlist's synthesis differs; the equivalence proof covers the result. The worst setup at SS, +30.2 ps, is
+  now on such a rewired path in the ingest squarers, 1.7 ps under release 1.0's worst.
+- Sign-off's DRC read release 1.1's layout only in the windows that its runs drew.
+
+
+Release 1.0
+-----------
 
 Release 1.0 is the angle-of-arrival processor ``aoa`` on ASAP7 at 1.0 GHz at SS, routed with the three technology
 rules in force. It is made from commit a541370. A ``make signoff`` in a clean checkout of that commit built the
@@ -7,7 +97,7 @@ block and its views with every own check passing (run rebuild-3), and a whole si
 SIGNOFF PASS with nothing open on that layout (run release-1).
 
 Hand-off
---------
+~~~~~~~~
 
 Nothing below is committed. Each file is built from the checkout, and ``make signoff`` builds all of them.
 
@@ -46,7 +136,7 @@ Nothing below is committed. Each file is built from the checkout, and ``make sig
      - committed
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +167,7 @@ Sign-off
      - within 1.1 ps at SS and 0.6 ps at FF on every compared port
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The SRAMs have a typical-only timing view, so every SRAM path figure and the window of SRAM clock offsets are
   estimates with a 10% derate. They have no layout, and DRC and LVS stop at their LEF pins.
@@ -94,7 +184,7 @@ Known limits
   20.3 ps of 50.
 
 Changes since RTL freeze
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

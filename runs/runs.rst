@@ -217,3 +217,23 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0 (router)
      - 8,727
      - `functional ECO of release 1.1 <functional_eco_1.rst>`_
+   * - rebuild-4
+     - 87f9963
+     - ``make signoff`` from a clean checkout, both releases with their views, SIGNOFF PASS on both
+     - +31.9 and +30.2
+     - 0
+     - +13.1 and +12.9
+     - not read
+     - 0
+     - 8,626 and 8,727
+     - `release 1.1 <release_2.rst>`_
+   * - release-2
+     - 87f9963
+     - whole sign-off of release 1.1 with the release bars, SIGNOFF PASS
+     - +30.2
+     - 0
+     - +12.9
+     - not read
+     - 0
+     - 8,727
+     - `release 1.1 <release_2.rst>`_
