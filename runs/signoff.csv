@@ -16,16 +16,16 @@ aoa,timed_endpoints,44690
 aoa,wire_length_um,266990
 aoa_1_1,bench_measurement_cycles,512
 aoa_1_1,bench_report_latency_cycles,432
-aoa_1_1,cell_area_um2,8727.28
+aoa_1_1,cell_area_um2,8727.34
 aoa_1_1,core_area_um2,19005.5
 aoa_1_1,die_area_um2,28206.7
 aoa_1_1,excepted_endpoints,1514
 aoa_1_1,exceptions,14
-aoa_1_1,hold_slack_ns,0.011703
+aoa_1_1,hold_slack_ns,0.012878
 aoa_1_1,max_delays_ns,11
 aoa_1_1,period_ns,1
-aoa_1_1,power_mw,54.7761
-aoa_1_1,setup_slack_ns,0.030637
+aoa_1_1,power_mw,54.7782
+aoa_1_1,setup_slack_ns,0.030249
 aoa_1_1,synth_cells,49307
 aoa_1_1,timed_endpoints,45186
-aoa_1_1,wire_length_um,279542
+aoa_1_1,wire_length_um,279544
