@@ -78,5 +78,8 @@ with 24 chains of one clock domain each, the longest 600, the scan shift through
 with the SRAM offsets at 97.3 to 113.2 ps at SS and 48.3 to 53.3 ps at FF, the four-state reset run, the random
 starts, their fault runs, and the equivalence proof of the changed layout with the patched RTL.
 
+A whole run with ``--record`` in the same checkout (SIGNOFF PASS, the record itself not applicable while recording)
+wrote release 1.1's figures to ``runs/signoff.csv``, in place of those of eco-7.
+
 Not run: a further DRC draw on release 1.1's layout (each run reads 60 of the 300 windows), and mutant draws at
 seeds other than the default on the patched copy.
