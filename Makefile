@@ -445,6 +445,14 @@ clean:
 
 FORCE:
 
+# MUTANT PROOFS
+# The frozen RTL against copies mutated by the recipes in tests/proofs. Each proof setup also runs on a mutant that
+# changes its outputs, and the proof that holds only from the reset with the reset free, and both must fail. Mutants
+# without a proof are listed as undecided and fail nothing.
+.PHONY: proofs
+proofs:
+	$(PYTHON) tests/proofs/prove.py --build build/proofs --jobs 4
+
 # SIGN-OFF
 # Release 1.0 and then release 1.1: the layout from whatever the build folder lacks to GDS, the project's own checks,
 # the sign-off command on every check, and then the views, which record the run that judged their layout, with their

@@ -79,8 +79,31 @@ Mutant draws
 ------------
 
 Sign-off draws its mutants at its default seed. We also ran the check at seeds 2 and 3 (``--seed``). Both passed
-their bars but left survivors. Each survivor that shows at the ports now has a test that catches it. The others change
-no output in any cycle, for the reasons given below, and the RTL is left as it is.
+their bars but left survivors. Each survivor that shows at the ports now has a test that catches it. The other six
+change no port by reading of the RTL, so no test can catch them, and we tried to prove each by sequential equivalence
+(``make proofs``). Three are proved and three stay undecided, and the RTL is left as it is.
+
+A proof compares the frozen RTL with a copy in which a small sed recipe in ``tests/proofs`` makes the mutant's change,
+at the exact place that the sign-off's ``mutants.csv`` names. The two copies form a miter at the smallest set of units
+that contains the unit reading the changed signal (``tests/proofs/cuts.sv``):
+
+- Both copies start from zeros, and every input of the cut is free in every cycle, which is stronger than the block
+  needs. The reset is free too, except where a verdict says otherwise, and ``scan_en`` is held at 0.
+- Each clock gate becomes an enable of the flip-flops behind it, which is exact without delays, since the gate's
+  latch passes the enable of the cycle before the edge.
+- Registers wider than six bits that the mutant does not change are cut. Both copies read one free value in their
+  place, and the miter compares the registers themselves, so their agreement is proved and not assumed. The CORDIC's
+  valid and tag arrays and the covariance's slot delay line carry control and are never cut.
+- A register pair whose next state comes from identical logic over shared signals is kept once.
+- Where the proof needs an invariant, ``tests/proofs/lemmas.sv`` states it and the run proves it with the miter.
+
+SymbiYosys proves each miter with ABC's PDR, and z3 replays every counterexample. Each setup, invariants included, is
+also run on a copy with ``angle_valid`` held at 0, which must fail. ``make proofs`` fails if a proof is not proved or
+a failing run does not fail, and it lists the undecided mutants. It takes about 90 seconds on four threads.
+
+The equivalence tool of the flow (see ``tools/README.rst``) pairs registers by name. On the solver with ``fit_valid``
+stuck at 1 it reported a difference three cycles after reset at the solver's angle registers, which have no reset,
+with hundreds of registers left without a partner. The proofs therefore use Yosys and SymbiYosys.
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +112,13 @@ no output in any cycle, for the reasons given below, and the RTL is left as it i
      - mutant
      - verdict
    * - 2
-     - reset of ``u_ctrl.g_bank[0].u_stats_gate`` stuck at 1 (``aoa_clock_gate.sv:13``)
-     - not observable. Synthesis shares the reset term of the clock gates, and the change lands on the enable of
-       ``u_angle_solver.u_clock_gate``, which it holds open. Every solver register loads only under a valid, start or
-       state condition, or reaches later stages only beside a valid bit, which stays low while idle, so a running
-       clock changes power only.
+     - reset of ``u_ctrl.g_bank[0].u_stats_gate`` stuck at 1 (``aoa_clock_gate.sv:13``). The name is an alias of the
+       core reset, and the change lands on the enable of ``u_angle_solver.u_clock_gate``, which it holds open.
+     - undecided. Every solver register then loads while the solver is idle. The outputs agree only if no start and
+       no covariance result comes while the solver is idle, which the controller, the search and the covariance
+       ensure. With the solver's inputs free, a covariance result in an idle cycle is taken by the mutant alone, so
+       the proof needs the core from ingest to report. A miter of that core with its data cut was too large for the
+       prover, which gave no verdict in 20 minutes even on a mutant that changes the report at once.
    * - 2
      - ``access_address[0]`` stuck at 1 in the ``APPLY`` match (``aoa_ring_node.sv:116``), so a write to ``ID`` with
        bit 0 set applies
@@ -101,9 +126,9 @@ no output in any cycle, for the reasons given below, and the RTL is left as it i
    * - 2
      - condition of the clear of ``R_00`` inverted (``aoa_covariance.sv:433``), so the sum is cleared in every cycle
        without a product
-     - not observable. The products of an entry come in consecutive cycles, and the solver takes ``R_00`` only in the
-       cycle after the last of them, so it takes the same value. The clear as written is unreachable, which is why
-       coverage lists the line.
+     - proved (``r00_clear_inverted``) with the covariance and the solver, the reset free, and the invariants of
+       ``proof_r00_lemmas``: the ten products of an entry reach the accumulators in consecutive cycles from the
+       first, so the sums of both copies agree whenever a later product is added and when the solver takes them
    * - 2
      - bit 4 of the partial sum of ``wi`` stuck at 0 (``aoa_angle_solver.sv:170``), which lowers ``wi`` by one where
        its numerator lies less than 16 above a multiple of 1024
@@ -119,22 +144,28 @@ no output in any cycle, for the reasons given below, and the RTL is left as it i
    * - 3
      - ``angle_valid`` inverted (``aoa_angle_solver.sv:722``), so the report's entry registers load in every cycle but
        the one after an elevation result
-     - not observable. The angles and their entry change only with an elevation result, results come at least 20
-       cycles apart, and the last one is loaded two cycles after its result, one cycle before the first report word
-       is formed.
+     - undecided. The entry of each result is loaded one cycle late, and a word formed in that cycle would differ.
+       Words start no earlier only because the solver is started once per measurement, while it is idle. With a
+       free start, a result still in the CORDIC can end a measurement at once, so the proof needs the core, as for
+       the solver's clock gate above.
    * - 3
      - ``elevation_done`` stuck at 1 as the load condition of the angles (``aoa_angle_solver.sv:713``)
-     - not observable. The report reads the angles only while ``angle_valid`` is high, in the cycle after an
-       elevation result, when they still hold that result.
+     - proved (``angles_load_always``) with the solver and the report, from the reset with the reset low after it. A
+       later core reset is not covered. While it is high, the report's entry registers take the solver's angles,
+       which the mutant changes in every cycle, and the run with the reset free (``angles_load_always_reset_free``)
+       fails on them. The next measurement loads every entry that its words read before they are formed, but that
+       spans the search and the covariance and is not proved.
    * - 3
      - ``fit_valid`` stuck at 1 as the condition of the u and v sums (``aoa_angle_solver.sv:449``)
-     - not observable. The six phases of an entry reach the fit in consecutive cycles from position 0, which clears
-       the base, and the stores take the sums in the cycle after the sixth.
+     - proved (``fit_valid_stuck``) with the solver alone, the reset free, and the invariants of ``proof_fit_lemmas``:
+       the six cross terms of an entry reach the fit in consecutive cycles from position 0
    * - 3
      - covariance ``busy`` stuck at 1 (``aoa_covariance.sv:127``), so its clock gate stays open
-     - not observable. ``busy`` drives only the gate's enable. While idle the running pipeline keeps its requests,
-       products and results invalid, and the accumulators and the scale load only under their valid and start
-       conditions, so power alone changes.
+     - undecided. The covariance then loads its operands and products while idle. The outputs agree only if no start
+       comes while it is busy, which its own ``start_when_idle`` check watches in every bench run but which only the
+       controller and the search ensure, so the proof needs the core, as for the solver's clock gate above. A proof
+       of the ``start_when_idle`` checks of the covariance and the solver on one copy of that core gave no verdict in
+       20 minutes either.
 
 .. list-table:: Mutant check after the new tests
    :header-rows: 1
@@ -234,6 +265,10 @@ the model and the interface specification.
 
 Not run
 -------
+
+- Three mutants of the extra draws on release 1.0 stay undecided in ``make proofs``: the solver's clock gate held
+  open, ``angle_valid`` inverted and the covariance's ``busy`` stuck at 1. They are misses, and ``make proofs`` is
+  not part of CI or ``make signoff``.
 
 - ``scan_out`` is not compared by the functional testbench, since stitching rewires it in the netlist. The scan shift
   run covers it.

@@ -1,0 +1,1 @@
+s/^    \.enable      (cov_start | busy),$/    .enable      (cov_start | 1'b1),/
