@@ -192,7 +192,8 @@ the RTL as built and the planned change.
      - medium
      - Each survivor is proved at a level that includes the unit that reads the changed signal, or killed by a test;
        the patched RTL is held to sign-off's bars with each survivor answered.
-     - ``make proofs``; the mutant draws on the patched copy in the verification notes
+     - ``make proofs`` (three proved, three undecided and listed as misses); the mutant draw on the patched copy in
+       the verification notes
    * - E5
      - After a ring reset alone a read before the first status transfer returns 0 with the valid bit clear although
        the core holds a measurement; after a core reset alone the ring's copy stays stale with the valid bit set for

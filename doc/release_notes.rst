@@ -86,6 +86,8 @@ Known limits
   patched netlist's synthesis differs; the equivalence proof covers the result. The worst setup at SS, +30.2 ps, is
   now on such a rewired path in the ingest squarers, 1.7 ps under release 1.0's worst.
 - Sign-off's DRC read release 1.1's layout only in the windows that its runs drew.
+- Of the six mutants of release 1.0's extra draws that show at no port, ``make proofs`` proves three and leaves three
+  undecided, as the verification notes list.
 
 
 Release 1.0
@@ -176,7 +178,8 @@ Known limits
 - The drop was analysed with ideal sources at bumps modelled 50 um apart, not with the chip's package or grid.
 - The timing views cannot carry the ``set_max_delay`` bounds of ``rst_n`` and ``ring_rst_n``. The chip applies them
   at its own level, as the integration notes say.
-- Six mutants of the extra mutant draws change no port in any cycle by reading of the RTL. No proof was run for them.
+- Six mutants of the extra mutant draws change no port in any cycle by reading of the RTL. No proof was run for them
+  in release 1.0; release 1.1's known limits give the proofs since.
 - The skew of ``clk`` over all registers is 43.8 ps at SS, against 30.5 ps in the layout before the first-path change.
   It lies between the tree's 29 branches (28 behind clock gates), which the tree builder balances coarsely, and the
   angle solver's branch comes about 20 ps before the others, while the registers of each gated branch lie within

@@ -61,8 +61,10 @@ specification:
   a violation, and the other 117 were not read. Release 1.1's layout was read in its sign-off runs' draws only.
 - The drop was analysed with ideal sources at bumps 50 um apart.
 - The timing views cannot carry the delay bounds of the two resets, which the chip applies itself.
-- Six mutants of two extra mutant draws on release 1.0 show at no port by reading of the RTL; no proof has passed for
-  them yet.
+- Of six mutants of two extra mutant draws on release 1.0 that show at no port by reading of the RTL, `make proofs`
+  proves three equivalent (one of them only from a reset that is not repeated), and three stay undecided: the
+  solver's clock gate held open, `angle_valid` inverted and the covariance's `busy` stuck at 1, whose proofs need the
+  whole core, which the prover did not finish. These three are misses.
 - In release 1.1 the hold at FF is 0.2 ps under release 1.0's, the skew of `clk` over all registers rose from 43.8 to
   54.3 ps at SS, and the netlist update rewired 65 pins of released gates where the patched netlist's synthesis
   differs. [runs/functional_eco_1.rst](runs/functional_eco_1.rst) gives the causes.
