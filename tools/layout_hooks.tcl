@@ -18,12 +18,21 @@ proc finish_routing {} {
 
 # REPAIR AFTER ROUTING
 # The layout tool repairs on extracted wires in rounds, routes and extracts again, and takes back a round that loses.
+# Hold repair pads only the ends that miss the margin, since by default it also keeps slack in hand at ends that
+# meet it, which added over a thousand buffers across a layout whose hold was already repaired before routing.
 proc repair_after_route {rules setup_margin hold_margin design_args} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $rules] -route_args {-verbose 0} -design_args $design_args
 }
 
 # NET LAYERS
 proc report_net_layers {file} {
   report_net_routing > $file
+}
+
+# ESTIMATES
+# The layout tool's estimates foretell its own extraction once they are given its rules, so the slack that a stage
+# repairs to is nearer the routed one. The platform's own wire values stay for what the rules do not cover.
+proc estimate_by_extraction_rules {rules} {
+  set_extraction_rules_file -flow $rules
 }

@@ -18,6 +18,6 @@ space := $(subst ,, )
 
 # Limits of the layout tool's tree builder, which spends skew on timing unless it is bounded, and the procedures
 # that the layout scripts call for its own commands.
-export CTS_LIMITS   := -max_skew 30 -max_slew 50
+export CTS_LIMITS   := -max_skew 0 -max_slew 50
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 export ECO_HOOKS    := tools/eco_hooks.tcl
