@@ -1,3 +1,17 @@
+# SOURCES
+# Release 1.2 is a new layout of release 1.1's RTL: the frozen RTL, testbench and cases with release 1.1's patches in
+# eco/. They are copied and patched under build/eco/src, never in place, and every later step reads that copy.
+ECO_B          ?= build/eco
+ECO_SRC        := $(ECO_B)/src
+ECO_PATCHES    := eco/rtl.patch eco/tb.patch eco/cases.patch
+FROZEN_RTL     := rtl/aoa_pkg.sv $(filter-out rtl/aoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ECO_COPIED     := $(FROZEN_RTL) $(wildcard tb/*) $(shell find tests/cases -type f | sort)
+ECO_RTL        := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(FROZEN_RTL))
+RTL_DIR        := $(ECO_SRC)/rtl
+RTL_FILES      := $(ECO_RTL)
+RTL_INCLUDE    := $(ECO_SRC)/rtl
+TB_DIR         := $(ECO_SRC)/tb
+
 include flow/config.mk
 include tools/tools.mk
 
@@ -6,20 +20,23 @@ PYTHON_EXE ?= python3
 B          ?= build/flow
 REPORTS    := $(B)/reports
 SIGNOFF    ?= signoff
+SIGNOFF_CONFIG := signoff/aoa_1_2.toml
+SIGNOFF_RUN    ?= build/signoff/aoa_1_2
 SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v $(SIGNOFF))))/../sdc.tcl)
 
 export TOP RTL_FILES RTL_INCLUDE SDC_FUNC SDC_SHIFT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
 export RC_RULES FILL_CELLS DONT_USE_CELLS PNR_DONT_USE SYNTH_EFFORT THREADS SIGNOFF_SDC_HELPER
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_SIZE PIN_CHANNEL MACRO_HALO STRAP_PITCH MACRO_STRAP_PITCH MESH_WIDTH MESH_PITCH BUMP_PITCH BUMP_SIZE SRAM_POWER_MW IR_VOLTAGE
-export SIGNAL_LAYERS CLOCK_LAYERS RESERVED_LAYERS RESERVED_EVERY SCAN_CHAINS SCAN_MAX_LENGTH RING_SCAN_CHAINS PLACE_DENSITY
+export SIGNAL_LAYERS CLOCK_LAYERS RESERVED_LAYERS RESERVED_EVERY SCAN_CHAINS SCAN_MAX_LENGTH RING_SCAN_CHAINS LOCKUP_MISS PLACE_DENSITY
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_CLUSTER_SIZE SRAM_CLOCK_OFFSET SRAM_LEAF_DELAY SRAM_LEAF_BUFFER
-export SRAM_LEAF_LAYERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LEAF_SINKS
+export SRAM_LEAF_LAYERS SETUP_SLACK_MARGIN CTS_SETUP_MARGIN CTS_HOLD_MARGIN MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LEAF_SINKS
 export FLOW_DIR := flow
 export REPORTS
 export SYNTH_LIBS := $(SLOW_LIBS)
 
-.PHONY: all synth synth-units floorplan pdn place_global scan place_detail cts route_global route_detail eco gds check-rules clock-figures equivalence image check-layout check-tests ci signoff run \
-  eco-src eco-synth functional-eco eco-check-rules eco-check-layout eco-checks eco-equivalence clean FORCE
+.PHONY: all synth synth-units floorplan pdn place_global scan place_detail cts scan_order cts_repair route_global route_detail eco gds \
+  check-rules clock-figures equivalence image check-layout check-layout-final check-tests hold-cells hold-drop mode-slack ci \
+  signoff run eco-src clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds image check-layout check-rules clock-figures
@@ -34,9 +51,33 @@ endef
 
 FLOW_SCRIPTS := flow/load.tcl flow/config.mk $(SDC_FUNC)
 
+$(ECO_B)/src.stamp: $(ECO_COPIED) $(ECO_PATCHES) FORCE
+	@mkdir -p $(ECO_B)
+	@{ cat $(ECO_COPIED) $(ECO_PATCHES) | sha256sum; echo '$(ECO_COPIED)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the patched sources changed"; fi
+
+$(ECO_SRC)/patched: $(ECO_B)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(ECO_RTL) $(TB_DIR)/aoa_tb.sv $(TB_DIR)/aoa_reset_tb.sv: $(ECO_SRC)/patched
+	@test -f $@
+
+eco-src: $(ECO_SRC)/patched
+
+# The case patch is written by the model's case generator from a fresh copy of the cases, and is committed.
+.PHONY: eco-cases
+eco-cases:
+	rm -rf $(ECO_B)/cases
+	$(PYTHON) model/gen_cases.py --release 1.1 --output $(ECO_B)/cases --patch eco/cases.patch
+
 # SYNTHESIS
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) tools/tools.mk flow/config.mk
-$(B)/synth.stamp: $(SYNTH_INPUTS) FORCE
+$(B)/synth.stamp: $(ECO_SRC)/patched $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(TOP) $(SYNTH_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
 
 $(B)/synth/$(TOP).v: $(B)/synth.stamp
@@ -110,26 +151,47 @@ $(B)/5_place_detail.odb: $(B)/place_detail.stamp
 
 place_detail: $(B)/5_place_detail.odb
 
-# CLOCK TREE AND REPAIR
+# CLOCK TREE
 CTS_INPUTS := $(B)/5_place_detail.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_nets.tcl flow/padding.tcl flow/report.tcl \
   flow/checks.tcl tools/tools.mk tools/layout_hooks.tcl
 $(B)/cts.stamp: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_LIMITS) \
-	  $(SRAM_CLOCK_OFFSET) $(SRAM_LEAF_DELAY) $(SRAM_LEAF_BUFFER) $(SRAM_LEAF_LAYERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+	  $(SRAM_CLOCK_OFFSET) $(SRAM_LEAF_DELAY) $(SRAM_LEAF_BUFFER) $(SRAM_LEAF_LAYERS))
 
 $(B)/6_cts.odb: $(B)/cts.stamp
 	STAGE_INPUT=$(B)/5_place_detail.odb STAGE_OUTPUT=$@ $(call layout,flow/cts.tcl,$(B)/cts.log)
 
 cts: $(B)/6_cts.odb
 
+# SCAN ORDER
+# The chains are stitched again on the built tree, with their hops' hold slack before and after.
+SCAN_ORDER_INPUTS := $(B)/6_cts.odb $(FLOW_SCRIPTS) flow/scan_order.tcl flow/report.tcl flow/checks.tcl
+$(B)/scan_order.stamp: $(SCAN_ORDER_INPUTS) FORCE
+	$(call stamp,$(SCAN_ORDER_INPUTS),$(SCAN_CHAINS) $(SCAN_MAX_LENGTH) $(RING_SCAN_CHAINS) $(ECO_HOLD_MARGIN) $(LOCKUP_MISS))
+
+$(B)/6_1_scan.odb: $(B)/scan_order.stamp
+	STAGE_INPUT=$(B)/6_cts.odb STAGE_OUTPUT=$@ $(call layout,flow/scan_order.tcl,$(B)/scan_order.log)
+
+scan_order: $(B)/6_1_scan.odb
+
+# REPAIR BEHIND THE TREE
+CTS_REPAIR_INPUTS := $(B)/6_1_scan.odb $(FLOW_SCRIPTS) flow/cts_repair.tcl flow/padding.tcl flow/report.tcl flow/checks.tcl
+$(B)/cts_repair.stamp: $(CTS_REPAIR_INPUTS) FORCE
+	$(call stamp,$(CTS_REPAIR_INPUTS),$(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(MAX_WIRE_LENGTH) $(SLEW_MARGIN) $(CAP_MARGIN))
+
+$(B)/6_2_repair.odb: $(B)/cts_repair.stamp
+	STAGE_INPUT=$(B)/6_1_scan.odb STAGE_OUTPUT=$@ $(call layout,flow/cts_repair.tcl,$(B)/cts_repair.log)
+
+cts_repair: $(B)/6_2_repair.odb
+
 # GLOBAL ROUTE
-ROUTE_GLOBAL_INPUTS := $(B)/6_cts.odb $(FLOW_SCRIPTS) flow/route_global.tcl flow/clock_nets.tcl flow/padding.tcl \
+ROUTE_GLOBAL_INPUTS := $(B)/6_2_repair.odb $(FLOW_SCRIPTS) flow/route_global.tcl flow/clock_nets.tcl flow/padding.tcl \
   flow/report.tcl flow/checks.tcl tools/tools.mk tools/layout_hooks.tcl
 $(B)/route_global.stamp: $(ROUTE_GLOBAL_INPUTS) FORCE
-	$(call stamp,$(ROUTE_GLOBAL_INPUTS),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+	$(call stamp,$(ROUTE_GLOBAL_INPUTS),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_SLACK_MARGIN))
 
 $(B)/7_route_global.odb: $(B)/route_global.stamp
-	STAGE_INPUT=$(B)/6_cts.odb STAGE_OUTPUT=$@ $(call layout,flow/route_global.tcl,$(B)/route_global.log)
+	STAGE_INPUT=$(B)/6_2_repair.odb STAGE_OUTPUT=$@ $(call layout,flow/route_global.tcl,$(B)/route_global.log)
 
 route_global: $(B)/7_route_global.odb
 
@@ -187,7 +249,7 @@ check-rules: $(REPORTS)/rule_check.txt
 CLOCK_DEF    ?= $(B)/final.def
 CLOCK_SPEF   ?= $(B)/final.spef
 CLOCK_WINDOW  = SRAM_OFFSET_MIN_SS=$(SRAM_OFFSET_MIN_SS) SRAM_OFFSET_MAX_SS=$(SRAM_OFFSET_MAX_SS) \
-  SRAM_OFFSET_MIN_FF=$(SRAM_OFFSET_MIN_FF) SRAM_OFFSET_MAX_FF=$(SRAM_OFFSET_MAX_FF)
+  SRAM_OFFSET_MIN_FF=$(SRAM_OFFSET_MIN_FF) SRAM_OFFSET_MAX_FF=$(SRAM_OFFSET_MAX_FF) SKEW_MAX_SS=$(CLK_SKEW_MAX_SS)
 CLOCK_LIBS_ss := $(SLOW_LIBS)
 CLOCK_LIBS_tt := $(call corner_libs,TT) $(MACRO_LIBS)
 CLOCK_LIBS_ff := $(FAST_LIBS)
@@ -220,7 +282,11 @@ clock-figures-fault: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_SHIFT)
 	grep -q "registers are reached by no clock, the first u_angle_solver\." $(B)/clock_damaged.log
 	grep -q "registers of clk have no clock arrival, the first u_covariance\." $(B)/clock_damaged.log
 	grep -q "SRAM clocks lie outside the offset window of .* to 100 ps" $(B)/clock_damaged.log
-	@echo "the clock figures failed on the damaged layout, constraints and window"
+	! CLOCK_MODE=func CLOCK_CORNER=ss CLOCK_LIBS="$(CLOCK_LIBS_ss)" CLOCK_DEF=$(CLOCK_DEF) \
+	  CLOCK_SPEF=$(if $(CLOCK_SPEF),$(subst @CORNER@,ss,$(CLOCK_SPEF))) CLOCK_REPORT=$(B)/clock_skew_damaged.txt \
+	  $(CLOCK_WINDOW) SKEW_MAX_SS=5 openroad -threads 1 -exit scripts/clock_report.tcl > $(B)/clock_skew_damaged.log 2>&1
+	grep -q "the skew of clk over all registers is .* ps, over the bound of 5 ps" $(B)/clock_skew_damaged.log
+	@echo "the clock figures failed on the damaged layout, constraints, window and skew bound"
 
 check-tests: clock-figures-fault
 
@@ -238,154 +304,15 @@ equivalence: $(B)/eq/pass
 
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks, the flow to a placed design with scan, its equivalence with the RTL, the early sign-off
-# run on the placed DEF, and the layout check; each step fails the run. Then the same source checks on release 1.1's
-# patched copy, and its changed layout's equivalence with the patched RTL, chains and rules.
+# run on the placed DEF, and the layout check, then the rest of the flow for the checks seen failing, which read the
+# routed layout; each step fails the run.
 ci:
-	$(SIGNOFF) run signoff/aoa.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-src
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place_detail
 	$(MAKE) equivalence
-	$(SIGNOFF) run signoff/aoa.toml --early $(B)/5_place_detail.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/5_place_detail.def
 	$(MAKE) check-layout check-tests image
-	$(MAKE) eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/aoa_1_1_sources
-	$(MAKE) eco-equivalence eco-check-layout eco-check-rules
-
-
-# RELEASE 1.1 SOURCES
-# The frozen RTL, testbench and cases are copied and patched under build/eco/src, never in place, so that release
-# 1.0 still builds from the committed files as they are.
-ECO_B       ?= build/eco
-ECO_SRC     := $(ECO_B)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/cases.patch
-ECO_COPIED  := $(RTL_FILES) $(wildcard tb/*) $(shell find tests/cases -type f | sort)
-ECO_RTL     := $(ECO_SRC)/rtl/aoa_pkg.sv $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter-out rtl/aoa_pkg.sv,$(RTL_FILES)))
-
-$(ECO_B)/src.stamp: $(ECO_COPIED) $(ECO_PATCHES) FORCE
-	@mkdir -p $(ECO_B)
-	@{ cat $(ECO_COPIED) $(ECO_PATCHES) | sha256sum; echo '$(ECO_COPIED)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the patched sources changed"; fi
-
-$(ECO_SRC)/patched: $(ECO_B)/src.stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-eco-src: $(ECO_SRC)/patched
-
-# The case patch is written by the model's case generator from a fresh copy of the cases, and is committed.
-.PHONY: eco-cases
-eco-cases:
-	rm -rf $(ECO_B)/cases
-	$(PYTHON) model/gen_cases.py --release 1.1 --output $(ECO_B)/cases --patch eco/cases.patch
-
-# RELEASE 1.1 LAYOUT
-# The released database of release 1.0 (build/flow/final.*) takes the patched netlist: synthesis of the patched RTL,
-# its flip-flops swapped and stitched into the released chains, and the layout tool's netlist update on the routed
-# database, in its own build folder with its own reports.
-ECO_FLOW    := $(ECO_B)/flow
-ECO_REPORTS := $(ECO_FLOW)/reports
-
-ECO_SYNTH_INPUTS = $(ECO_RTL) tools/synth.tcl $(SDC_FUNC) tools/tools.mk flow/config.mk
-$(ECO_B)/synth.stamp: $(ECO_SRC)/patched FORCE
-	$(call stamp,$(ECO_SYNTH_INPUTS),$(TOP) $(SYNTH_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
-
-$(ECO_B)/synth/$(TOP).v: $(ECO_B)/synth.stamp
-	@mkdir -p $(ECO_B)/synth/stages $(ECO_B)/reports
-	RTL_FILES="$(ECO_RTL)" RTL_INCLUDE=$(ECO_SRC)/rtl SYNTH_UNITS=0 SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_B)/synth/stages \
-	  SYNTH_WORDS=$(ECO_B)/synth/words.v SYNTH_REPORTS=$(ECO_B)/reports $(call synthesize,$(ECO_B)/synth/synth.log)
-	$(PYTHON) scripts/cell_counts.py $@ > $(ECO_B)/reports/synth_counts.txt
-
-eco-synth: $(ECO_B)/synth/$(TOP).v
-
-$(ECO_FLOW)/eco_scan.v: $(ECO_B)/synth/$(TOP).v $(B)/final.odb flow/eco_netlist.py flow/config.mk
-	@mkdir -p $(ECO_REPORTS)
-	$(PYTHON) flow/eco_netlist.py --netlist $(ECO_B)/synth/$(TOP).v --chains $(REPORTS)/scan_chains.tsv \
-	  --def $(B)/final.def --max-length $(SCAN_MAX_LENGTH) --out $@ --out-chains $(ECO_REPORTS)/scan_chains.tsv \
-	  --report $(ECO_REPORTS)/eco_scan.txt
-
-FUNCTIONAL_ECO_INPUTS := $(ECO_FLOW)/eco_scan.v $(B)/final.odb $(FLOW_SCRIPTS) flow/functional_eco.tcl flow/changes.tcl \
-  flow/padding.tcl flow/report.tcl flow/ir.tcl tools/tools.mk tools/layout_hooks.tcl tools/eco_hooks.tcl
-$(ECO_B)/functional_eco.stamp: $(FUNCTIONAL_ECO_INPUTS) FORCE
-	$(call stamp,$(FUNCTIONAL_ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_LEAF_SINKS) $(SLEW_MARGIN) $(CAP_MARGIN) \
-	  $(RESERVED_LAYERS) $(RESERVED_EVERY) $(FILL_CELLS) $(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(IR_VOLTAGE))
-
-$(ECO_FLOW)/final.odb: $(ECO_B)/functional_eco.stamp
-	ECO_NETLIST=$(ECO_FLOW)/eco_scan.v STAGE_INPUT=$(B)/final.odb STAGE_OUTPUT=$@ REPORTS=$(ECO_REPORTS) \
-	  $(call layout,flow/functional_eco.tcl,$(ECO_FLOW)/functional_eco.log)
-	@cat $(ECO_REPORTS)/function_eco_changes.txt
-
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb scripts/def_to_gds.py
-	$(PYTHON_EXE) scripts/def_to_gds.py --def $(ECO_FLOW)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
-	  --out $(ECO_FLOW)/final_new.gds > $(ECO_FLOW)/gds.log 2>&1 || { tail -5 $(ECO_FLOW)/gds.log; exit 1; }
-	mv $(ECO_FLOW)/final_new.gds $@
-	@tail -1 $(ECO_FLOW)/gds.log
-
-functional-eco: $(ECO_FLOW)/final.gds
-
-# Worst setup and hold of the released and of the changed layout, at SS and FF in both modes, each in a session of
-# its own.
-SLACK_SESSION = sta -no_splash -threads 1 -exit flow/mode_slack.tcl
-$(ECO_REPORTS)/mode_slack.txt: $(ECO_FLOW)/final.odb $(B)/final.odb flow/mode_slack.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	@rm -f $@.new
-	@for layout in $(B) $(ECO_FLOW); do for mode in func shift; do for corner in ss ff; do \
-	  eval SLACK_LIBS=\"\$$CLOCK_LIBS_$$corner\"; export SLACK_LIBS; \
-	  sdc=$(SDC_FUNC); [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
-	  SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_NETLIST=$$layout/final.v SLACK_SPEF=$$layout/final.spef \
-	  SLACK_SDC=$$sdc $(SLACK_SESSION) > $(ECO_REPORTS)/slack_$${mode}_$${corner}.log 2>&1 || \
-	  { tail -5 $(ECO_REPORTS)/slack_$${mode}_$${corner}.log; exit 1; }; \
-	  grep "^slack " $(ECO_REPORTS)/slack_$${mode}_$${corner}.log | sed "s|^|$$layout |" >> $@.new || exit 1; \
-	  done; done; done
-	mv $@.new $@
-	@cat $@
-
-# RELEASE 1.1 CHECKS
-# The project's own checks on the changed layout and the patched sources, each as it runs on release 1.0.
-ECO_CONFIG := signoff/aoa_1_1.toml
-
-$(ECO_REPORTS)/rule_check.txt: $(ECO_FLOW)/final.odb scripts/check_rules.py scripts/check_layout.py flow/config.mk
-	openroad -python -exit scripts/check_rules.py --def $(ECO_FLOW)/final.def --faults $(ECO_REPORTS)/rule_faults.txt \
-	  > $@.new 2>&1 || { grep -v "^\[" $@.new; exit 1; }
-	mv $@.new $@
-	@grep -v "^\[" $@
-
-$(ECO_REPORTS)/layout_check.txt: $(ECO_FLOW)/final.odb scripts/check_layout.py doc/pin_list.rst flow/config.mk \
-  $(ECO_CONFIG) signoff/aoa_common.toml doc/specification.rst
-	openroad -python -exit scripts/check_layout.py --def $(ECO_FLOW)/final.def --floorplan-def $(B)/1_floorplan.def \
-	  --chains $(ECO_REPORTS)/scan_chains.tsv --signoff $(ECO_CONFIG) > $@.new 2>&1 || { cat $@.new; exit 1; }
-	mv $@.new $@
-	@grep -v "^\[" $@
-
-# $(call on_eco_layout,TARGETS) and $(call on_eco_sources,TARGETS) run release 1.0's targets on the changed layout
-# or the patched sources.
-on_eco_layout = $(MAKE) --no-print-directory REPORTS=$(ECO_REPORTS) CLOCK_DEF=$(ECO_FLOW)/final.def \
-  CLOCK_SPEF=$(ECO_FLOW)/final.spef SIM_NETLIST=$(ECO_FLOW)/final.v SCAN_RECORD=$(ECO_REPORTS)/scan_chains.tsv \
-  SIM_DIR=$(ECO_B)/sim $(1)
-on_eco_sources = $(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL)" RTL_INCLUDE=$(ECO_SRC)/rtl RTL_DIR=$(ECO_SRC)/rtl \
-  TB_DIR=$(ECO_SRC)/tb SIM_DIR=$(ECO_B)/sim $(1)
-
-# The changed layout's netlist is proved equal register by register to the patched RTL as synthesis read it, with
-# scan_en held low and the scan outputs left out of both.
-$(ECO_B)/eq/pass: $(ECO_FLOW)/final.odb tools/equivalence.yaml
-	@mkdir -p $(ECO_B)/eq
-	$(PYTHON) flow/strip_ports.py $(ECO_B)/synth/words.v $(ECO_B)/eq/words.v scan_out
-	$(PYTHON) flow/strip_ports.py $(ECO_FLOW)/final.v $(ECO_B)/eq/netlist.v scan_out
-	$(call prove,$(ECO_B),$(SLOW_LIBS))
-	touch $@
-
-eco-equivalence: $(ECO_B)/eq/pass
-
-on_eco_views = $(MAKE) --no-print-directory B=$(ECO_FLOW) VIEWS=$(ECO_B)/views SIGNOFF_RUN=build/signoff/aoa_1_1 $(1)
-
-eco-check-rules: $(ECO_REPORTS)/rule_check.txt
-eco-check-layout: $(ECO_REPORTS)/layout_check.txt
-
-eco-checks: eco-check-rules eco-check-layout $(ECO_REPORTS)/mode_slack.txt
-	$(call on_eco_layout,clock-figures scan-sim scan-sim-fault)
-	$(call on_eco_sources,reset-sim reset-sim-fault random-start random-start-fault)
 
 # PICTURE
 # Cells need 0.2 um a pixel to show, and a palette keeps the file small.
@@ -453,18 +380,144 @@ FORCE:
 proofs:
 	$(PYTHON) tests/proofs/prove.py --build build/proofs --jobs 4
 
+# RELEASES
+# A release is rebuilt from its own commit, checked out in a build folder of its own, by make signoff as that
+# commit runs it.
+# The routed DEF must come out as the released one, at the thread count that the flow pins.
+RELEASES            := 1.0 1.1
+RELEASE_COMMIT_1.0  := a54137097834531b5a6766252119b7b3a0c32e79
+RELEASE_COMMIT_1.1  := 87f996306f5b1c6fcb3c6b8f239ada17763ed9e3
+RELEASE_DEFS_1.0    := build/flow/final.def:9f47717e4f380ffecf0cec15fd9ed4e387b5eb84dfd1434acf66fdb6ea7eaa67
+RELEASE_DEFS_1.1    := $(RELEASE_DEFS_1.0) \
+  build/eco/flow/final.def:7576216cd7e2d2ba4cc97bc1c548083f3fa75283f74177aefe22b830b2b54da6
+RELEASE            ?=
+RELEASE_B           = build/release-$(RELEASE)
+
+.PHONY: release
+release:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "name a release: make release RELEASE=<$(RELEASES)>"; exit 1; }
+	git worktree remove --force $(RELEASE_B)/src 2> /dev/null || true
+	rm -rf $(RELEASE_B)
+	mkdir -p $(RELEASE_B)
+	git worktree add --detach $(RELEASE_B)/src $(RELEASE_COMMIT_$(RELEASE))
+	mkdir $(RELEASE_B)/src/build
+	$(MAKE) -C $(RELEASE_B)/src signoff > $(RELEASE_B)/signoff.log 2>&1 || { tail -40 $(RELEASE_B)/signoff.log; exit 1; }
+	@grep "^SIGNOFF" $(RELEASE_B)/signoff.log
+	@for entry in $(RELEASE_DEFS_$(RELEASE)); do \
+	  file=$${entry%%:*}; hash=$$(sha256sum $(RELEASE_B)/src/$$file | cut -d' ' -f1); \
+	  if [ "$$hash" = "$${entry#*:}" ]; then echo "$$file is the released layout, sha256 $$hash"; \
+	  else echo "$$file differs from the released layout: sha256 $$hash"; exit 1; fi; done
+	@echo "release $(RELEASE) rebuilt from $(RELEASE_COMMIT_$(RELEASE)) in $(RELEASE_B)"
+
+# HOLD REPAIR CELLS
+# The hold repair's cells in each stage's netlist, by the end that each string of them leads to, with lockup latches
+# beside them. The final netlist must keep to the bounds that the specification derives for release 1.2.
+HOLD_CELLS_MAX := 1500
+HOLD_SCAN_MAX  := 600
+HOLD_LEFS      := $(CELL_LEFS) $(MACRO_LEFS)
+hold_cells = $(PYTHON) scripts/hold_cells.py --lef $(HOLD_LEFS)
+
+$(REPORTS)/hold_cells.txt: $(B)/final.odb $(B)/6_1_scan.odb $(B)/6_2_repair.odb $(B)/7_route_global.odb scripts/hold_cells.py
+	@rm -f $@.new
+	$(hold_cells) --netlist $(B)/6_2_repair.v --before $(B)/6_1_scan.v >> $@.new
+	$(hold_cells) --netlist $(B)/7_route_global.v --before $(B)/6_2_repair.v >> $@.new
+	$(hold_cells) --netlist $(B)/8_route_detail.v --before $(B)/7_route_global.v >> $@.new
+	$(hold_cells) --netlist $(B)/final.v --before $(B)/8_route_detail.v --max-total $(HOLD_CELLS_MAX) \
+	  --max-scan $(HOLD_SCAN_MAX) >> $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+hold-cells: $(REPORTS)/hold_cells.txt
+	@cat $<
+
+# The count must fail on a copy of the final netlist with hold cells strung in front of scan inputs until it passes
+# both bounds, and on a netlist with a cell that no LEF describes.
+.PHONY: hold-cells-fault
+hold-cells-fault: $(B)/final.odb scripts/hold_cells.py scripts/damage_hold.py
+	$(PYTHON) scripts/damage_hold.py --netlist $(B)/final.v --add $(HOLD_CELLS_MAX) --out $(B)/hold_damaged.v
+	! $(hold_cells) --netlist $(B)/hold_damaged.v --max-total $(HOLD_CELLS_MAX) --max-scan $(HOLD_SCAN_MAX) \
+	  > $(B)/hold_damaged.txt 2>&1
+	grep -q "^FAIL: [0-9]* hold cells, over the bound of $(HOLD_CELLS_MAX)" $(B)/hold_damaged.txt
+	grep -q "^FAIL: [0-9]* hold cells lead to scan inputs, over the bound of $(HOLD_SCAN_MAX)" $(B)/hold_damaged.txt
+	sed '0,/ BUFx2_ASAP7_75t_R hold/s// BUFx2_NO_SUCH_CELL hold/' $(B)/final.v > $(B)/hold_unknown.v
+	! $(hold_cells) --netlist $(B)/hold_unknown.v > $(B)/hold_unknown.txt 2>&1
+	grep -q "^cannot read the netlist: .* is a BUFx2_NO_SUCH_CELL, which no LEF describes" $(B)/hold_unknown.txt
+	@grep "^FAIL\|^cannot" $(B)/hold_damaged.txt $(B)/hold_unknown.txt
+	@echo "the hold cell count failed on the padded and on the unreadable netlist"
+
+check-tests: hold-cells-fault
+
+# HOLD SLACK FROM ESTIMATE TO EXTRACTION
+# Each end's hold slack as the repair behind the tree saw it, on placement estimates, against the routed extraction.
+# The margin of that repair over the post-route one must cover the worst fall among the ends that come near it.
+HOLD_NEAR := 30
+end_slacks = STAGE_INPUT=$(1) SLACK_SPEF=$(2) SLACK_TABLE=$(3) SLACK_LIMIT=100 STAGE_OUTPUT=$(B)/drop/run.odb \
+  $(call layout,flow/end_slacks.tcl,$(basename $(3)).log)
+
+$(REPORTS)/hold_drop.txt: $(B)/6_2_repair.odb $(B)/8_route_detail.odb flow/end_slacks.tcl scripts/hold_drop.py
+	@mkdir -p $(B)/drop
+	$(call end_slacks,$(B)/6_2_repair.odb,,$(B)/drop/estimate.tsv)
+	$(call end_slacks,$(B)/8_route_detail.odb,$(B)/8_route_detail.spef,$(B)/drop/routed.tsv)
+	$(PYTHON) scripts/hold_drop.py --estimate $(B)/drop/estimate.tsv --routed $(B)/drop/routed.tsv --near $(HOLD_NEAR) \
+	  --limit $$(($(CTS_HOLD_MARGIN) - $(ECO_HOLD_MARGIN))) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+hold-drop: $(REPORTS)/hold_drop.txt
+	@cat $<
+
+# The comparison must fail where the margin leaves nothing for the fall.
+.PHONY: hold-drop-fault
+hold-drop-fault: $(REPORTS)/hold_drop.txt
+	! $(PYTHON) scripts/hold_drop.py --estimate $(B)/drop/estimate.tsv --routed $(B)/drop/routed.tsv --near $(HOLD_NEAR) \
+	  --limit 0 > $(B)/drop/damaged.txt
+	grep -q "^FAIL: the worst fall, .* ps, is over the .* ps that the margin leaves" $(B)/drop/damaged.txt
+	@grep "^FAIL" $(B)/drop/damaged.txt
+	@echo "the hold fall check failed with no margin left, as it must"
+
+check-tests: hold-drop-fault
+
+# SLACK BY MODE
+# Worst setup and hold of the final layout at SS and FF in both modes, each in a session of its own.
+SLACK_SESSION = sta -no_splash -threads 1 -exit flow/mode_slack.tcl
+$(REPORTS)/mode_slack.txt: $(B)/final.odb flow/mode_slack.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@rm -f $@.new
+	@for mode in func shift; do for corner in ss ff; do \
+	  eval SLACK_LIBS=\"\$$CLOCK_LIBS_$$corner\"; export SLACK_LIBS; \
+	  sdc=$(SDC_FUNC); [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
+	  SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_NETLIST=$(B)/final.v SLACK_SPEF=$(B)/final.spef \
+	  SLACK_SDC=$$sdc $(SLACK_SESSION) > $(REPORTS)/slack_$${mode}_$${corner}.log 2>&1 || \
+	  { tail -5 $(REPORTS)/slack_$${mode}_$${corner}.log; exit 1; }; \
+	  grep "^slack " $(REPORTS)/slack_$${mode}_$${corner}.log >> $@.new || exit 1; \
+	  done; done
+	mv $@.new $@
+
+mode-slack: $(REPORTS)/mode_slack.txt
+	@cat $<
+
+# FINAL CHAINS
+# The routed layout against the floorplan and scan targets, with the chains of the second stitch.
+$(REPORTS)/layout_check_final.txt: $(B)/final.odb scripts/check_layout.py doc/pin_list.rst flow/config.mk $(SIGNOFF_CONFIG) \
+  signoff/aoa_common.toml doc/specification.rst
+	openroad -python -exit scripts/check_layout.py --def $(B)/final.def --floorplan-def $(B)/1_floorplan.def \
+	  --chains $(REPORTS)/scan_chains_cts.tsv --signoff $(SIGNOFF_CONFIG) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+check-layout-final: $(REPORTS)/layout_check_final.txt
+	@grep -v "^\[" $<
+
 # SIGN-OFF
-# Release 1.0 and then release 1.1: the layout from whatever the build folder lacks to GDS, the project's own checks,
-# the sign-off command on every check, and then the views, which record the run that judged their layout, with their
-# own checks. An empty build folder rebuilds everything from the committed files.
+# Release 1.2 from whatever the build folder lacks to GDS, the project's own checks, the sign-off command on every
+# check, and then the views, which record the run that judged their layout, with their own checks. An empty build
+# folder rebuilds everything from the committed files.
 signoff:
-	$(MAKE) gds image check-layout check-rules clock-figures check-tests
+	$(MAKE) eco-src
+	$(MAKE) gds image check-layout check-layout-final check-rules clock-figures check-tests
+	$(MAKE) hold-cells hold-drop mode-slack
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
-	$(SIGNOFF) run signoff/aoa.toml
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 	$(MAKE) views check-views-lef-fault check-views-timing-fault check-views-timing
-	$(MAKE) functional-eco eco-equivalence eco-checks
-	$(SIGNOFF) run $(ECO_CONFIG)
-	$(call on_eco_views,views check-views-lef-fault check-views-timing-fault check-views-timing)
+
+# The chains of the routed netlist are those of the second stitch, which the shift simulation reads.
+SCAN_RECORD ?= $(if $(wildcard $(B)/final.v),$(REPORTS)/scan_chains_cts.tsv,$(REPORTS)/scan_chains.tsv)
 
 include tools/sim.mk
 include tools/views.mk

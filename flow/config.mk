@@ -61,6 +61,10 @@ GDS_ALLOW_EMPTY  := fakeram.*
 SCAN_CHAINS      := 24
 SCAN_MAX_LENGTH  := 600
 RING_SCAN_CHAINS := 10 11 12 13
+# A chain hop that misses the post-route hold margin by more than this before repair (ps, about two BUFx2 at FF)
+# would need a lockup latch. A smaller miss is left to the hold repair, whose one or two buffers cost no more cells
+# than the latch and keep the chains of flip-flops alone.
+LOCKUP_MISS      := 24
 
 # PLACEMENT
 PLACE_DENSITY    ?= 0.62
@@ -84,10 +88,18 @@ SRAM_OFFSET_MIN_SS := 0
 SRAM_OFFSET_MAX_SS := 150
 SRAM_OFFSET_MIN_FF := 35
 SRAM_OFFSET_MAX_FF := 165
+# Bound on the skew of clk over all registers at SS in function mode, for release 1.2.
+CLK_SKEW_MAX_SS    := 25
 
 # TIMING REPAIR
+# Hold is repaired once, behind the tree and the second stitch, to the post-route margin plus the largest fall of an
+# end's hold slack from that stage's estimate to the routed extraction.
 SETUP_SLACK_MARGIN := 5
-HOLD_SLACK_MARGIN  := 5
+CTS_SETUP_MARGIN   := 25
+CTS_HOLD_MARGIN    := 20
+# Nets longer than this (um) are buffered behind the tree. The estimates of longer ones read up to 20 ps more hold
+# slack than their extraction, on the scan ports' wires above all, which the hold margin would have to cover.
+MAX_WIRE_LENGTH    := 40
 # A little slew and load in hand for the difference between the flow's extraction and sign-off's.
 SLEW_MARGIN        := 5
 CAP_MARGIN         := 5

@@ -129,23 +129,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_stage_timing cts_before_repair
-
-# REPAIR
-# Both corners are loaded, so hold is repaired at the fast one while setup is kept at the slow one.
-
-# The scan enable's nets are constant under case analysis, and the repair leaves constant nets alone while sign-off
-# still holds them to their slew limit, so the case analysis is lifted while limits are repaired.
-unset_case_analysis [get_ports scan_en]
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-apply_padding
-detailed_placement
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
-apply_padding
-detailed_placement
-check_placement
 
 # REPORTS
 estimate_parasitics -placement

@@ -43,6 +43,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
 
 # Clock nets above the last buffer level route on M5 to M7, so their estimates use M5.
 set_wire_rc -clock -layer M5
+source $::env(LAYOUT_HOOKS)
+estimate_by_extraction_rules $::env(RC_RULES)
 if {$::env(STAGE_INPUT) ne ""} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 }

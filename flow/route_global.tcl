@@ -32,7 +32,7 @@ report_stage_timing route_global_before_repair
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 apply_padding
 detailed_placement
 check_placement

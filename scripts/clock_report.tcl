@@ -116,7 +116,50 @@ foreach clock {clk ring_clk} {
   if {[llength $unclocked]} {
     lappend faults "[llength $unclocked] registers of $clock have no clock arrival, the first [lindex $unclocked 0]"
   }
+  if {$clock eq "clk" && $mode eq "func" && [info exists ::env(SKEW_MAX_[string toupper $corner])]} {
+    set skew_max $::env(SKEW_MAX_[string toupper $corner])
+    if {$high - $low > $skew_max} {
+      lappend faults [format "the skew of clk over all registers is %.1f ps, over the bound of %s ps" [expr {$high - $low}] \
+        $skew_max]
+    }
+  }
   set means($clock) $mean
+}
+
+# GATED BRANCHES
+# Each register of clk counts under the first clock gate above it, or under the free tree where none stands between.
+proc branch_of {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set level 0} {$level < 100} {incr level} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return "free tree"
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell is_clock_gate]} {
+      return [get_full_name $cell]
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return "free tree"
+    }
+    set net [get_nets -of_objects $inputs]
+  }
+  return "free tree"
+}
+
+set branches {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[get_property [$pin instance] ref_name] eq "fakeram_256x64" || ![clocked $pin]} continue
+  dict lappend branches [branch_of $pin] [latency $pin]
+}
+puts $out ""
+puts $out [format "%-45s %8s %10s %10s %10s %10s" "branch of clk" sinks mean_ps min_ps max_ps from_mean_ps]
+foreach branch [lsort [dict keys $branches]] {
+  set values [dict get $branches $branch]
+  set branch_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $out [format "%-45s %8d %10.1f %10.1f %10.1f %+10.1f" $branch [llength $values] $branch_mean \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$branch_mean - $means(clk)}]]
 }
 
 # A register whose clock pin no clock reaches is in neither clock's list.
