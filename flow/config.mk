@@ -109,8 +109,6 @@ CAP_MARGIN         := 5
 # than the block alone, and sign-off's extraction differs from the flow's by a few more.
 ECO_SETUP_MARGIN   := 5
 ECO_HOLD_MARGIN    := 12
-# A functional ECO hangs at most this many new flip-flops on one released clock leaf or scan enable net.
-ECO_LEAF_SINKS     := 4
 
 # POWER GRID
 # Strap pitches are whole periods of the reserved tracks (0.256 um), so every via stack finds a free track.
