@@ -20,4 +20,3 @@ space := $(subst ,, )
 # that the layout scripts call for its own commands.
 export CTS_LIMITS   := -max_skew 0 -max_slew 50
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
-export ECO_HOOKS    := tools/eco_hooks.tcl
