@@ -16,7 +16,7 @@ def main():
         text = netlist.read()
     head, tail = text.rsplit("endmodule", 1)
 
-    # Each of the first scan inputs gets one more buffer named as the hold repair names its own.
+    # Each of the first scan inputs gets one more buffer, named as the hold repair names its own.
     added = []
     count = 0
 
@@ -26,7 +26,7 @@ def main():
             return match.group(0)
         count += 1
         net = match.group(1).strip()
-        added.append(f" BUFx2_ASAP7_75t_R hold_damage{count} (.A({net}),\n    .Y(hold_damage_net{count}));\n")
+        added.append(f" BUFx2_ASAP7_75t_R hold{900000 + count} (.A({net}),\n    .Y(hold_damage_net{count}));\n")
         return f".SI(hold_damage_net{count})"
 
     head = SCAN_INPUT.sub(pad, head)
