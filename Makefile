@@ -326,10 +326,10 @@ image: runs/layout.png
 
 # LAYOUT CHECK
 # The placed design and the flow's settings against the floorplan and scan targets.
-$(REPORTS)/layout_check.txt: $(B)/5_place_detail.odb scripts/check_layout.py doc/pin_list.rst flow/config.mk signoff/aoa.toml \
+$(REPORTS)/layout_check.txt: $(B)/5_place_detail.odb scripts/check_layout.py doc/pin_list.rst flow/config.mk $(SIGNOFF_CONFIG) \
   signoff/aoa_common.toml doc/specification.rst
 	openroad -python -exit scripts/check_layout.py --def $(B)/5_place_detail.def --floorplan-def $(B)/1_floorplan.def \
-	  --chains $(REPORTS)/scan_chains.tsv > $@.new 2>&1 || { cat $@.new; exit 1; }
+	  --chains $(REPORTS)/scan_chains.tsv --signoff $(SIGNOFF_CONFIG) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@grep -v "^\[" $@
 

@@ -467,7 +467,7 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--pins", default="doc/pin_list.rst")
     parser.add_argument("--config", default="flow/config.mk")
-    parser.add_argument("--signoff", default="signoff/aoa.toml")
+    parser.add_argument("--signoff", default="signoff/aoa_1_2.toml")
     parser.add_argument("--specification", default="doc/specification.rst")
     arguments = parser.parse_args()
 
