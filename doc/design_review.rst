@@ -7,7 +7,9 @@ Rows P1 to P6 come from a second reading of the plan, made later on the same ter
 of the change of the first path after RTL freeze, by a reader who had only the requirements and the changed sections of
 the specification. Rows E1 to E5 come from a reading of the release 1.1 change, the ``NOISE`` register made as a
 functional ECO, before its RTL, by a reader who had the requirements, the specification, the interface specification,
-the RTL as built and the planned change.
+the RTL as built and the planned change. Rows H1 to H4 come from a reading of release 1.2, the new layout that
+recovers area and power from the hold repair and the clock tree, by a reader who had the requirements, the plan with
+its section on release 1.2, the block as released and the sign-off command's documentation.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +204,39 @@ the RTL as built and the planned change.
      - ``NOISE`` is defined as the ring's copy as of the last status transfer, bit 12 means that the copy holds a good
        measurement, and both windows are stated under Resets in the interface specification.
      - bench reads of ``NOISE`` in the first ring cycle after each reset alone
+   * - H1
+     - The plan repairs hold once behind the tree, with a margin from the gap between its estimate and sign-off, but
+       the ECO stage repairs hold to 12 ps and also keeps slack in hand at the ends that meet it. Release 1.0's ECO
+       stage added 1,053 buffers this way, and the worst hold ends at FF are scan inputs, so that stage alone could
+       break both hold cell goals.
+     - high
+     - The margin behind the tree is the post-route margin plus the worst fall of an end's hold slack from that
+       stage's estimate to the flow's routed extraction; the ECO stage pads only the ends that miss.
+     - ``make hold-drop`` (fails on a fall over the margin's share) and its fault run; the hold cells of each stage in
+       ``make hold-cells``, on layout-3 573 behind the tree, 1 at global routing and none after it
+   * - H2
+     - A lockup latch fails sign-off's structure check unless it is an allowed latch (and an entry that matches
+       nothing fails too), breaks the chain check that follows buffers and inverters, is barred for the layout tool,
+       and on a hop from a synchronizer's first stage adds a load there. The scan simulation and the layout check read
+       one chain record against different netlists, so a second stitch breaks one of them.
+     - medium
+     - No latch is used. A hop that misses by more than ``LOCKUP_MISS`` stops the stitch instead, no chain ends on a
+       first stage, and sign-off has no allowed-latch entry. Each stitch writes its own chain record, and both checks
+       of the routed layout read the second.
+     - the hop rule and the stage stop of ``make scan_order``, where no run needed a latch; the scan shift through
+       every chain of the final netlist and ``make check-layout-final``, both with the second stitch's record
+   * - H3
+     - Balancing removes skew but not the derate on the clock path that two flip-flops of different gated branches do
+       not share, which starts at the gates, about 190 ps ahead of their registers at SS. Fast cross-branch hops
+       still miss hold after perfect balancing.
+     - medium
+     - Chains stitched again on the tree by gated branch, leaf and place, so that few hops cross branches; every hop
+       timed at SS and FF with the derates and common-path pessimism removal, and a miss left to the hold repair up
+       to the lockup bound.
+     - the hop tables of ``make scan_order``, by class, for both stitches before repair
+   * - H4
+     - A count by the pin that a hold cell drives sees only the last cell of a string, so release 1.0 itself would
+       read far fewer scan-input cells than the baseline that the goal is set against.
+     - low
+     - Every hold cell is classified by the end that its string leads to, as the baseline was counted.
+     - ``make hold-cells`` on the final netlists of releases 1.0, 1.1 and 1.2, and ``make hold-cells-fault``

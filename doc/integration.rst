@@ -4,8 +4,8 @@ Integration notes
 The modem carries one instance of ``aoa``, a flat hard block on ASAP7 with eight ``fakeram_256x64`` SRAMs. These notes
 give what the chip must provide and what it can rely on. Port behaviour and registers are in the interface
 specification, and the order of every pin is in the pin list. The figures below come from release 1.0 (commit
-a541370, runs rebuild-3 and release-1), whose layout gave SIGNOFF PASS with the release bars, and the section Release
-1.1 gives what release 1.1 changes.
+a541370, runs rebuild-3 and release-1), whose layout gave SIGNOFF PASS with the release bars, where a table names no
+other release. The sections Release 1.1 and Release 1.2 give what each later release changes.
 
 Outline and pins
 ----------------
@@ -73,24 +73,48 @@ one clock pin load and the insertion delay below.
    :header-rows: 1
 
    * - clock
+     - release
      - registers
-     - corner
-     - mean insertion delay
-     - skew
+     - mean insertion delay at SS, TT, FF
+     - skew at SS, TT, FF
    * - ``clk``
+     - 1.0
      - 10,100
-     - SS, TT, FF
      - 279.6, 202.8, 160.0
      - 43.8, 29.6, 22.5
+   * - ``clk``
+     - 1.1
+     - 10,211
+     - 280.4, 203.4, 160.5
+     - 54.3, 35.4, 26.0
+   * - ``clk``
+     - 1.2 (layout-3)
+     - 10,211
+     - 276.6, 207.8, 169.9
+     - 19.9, 20.3, 21.1
    * - ``ring_clk``
+     - 1.0
      - 724
-     - SS, TT, FF
      - 116.0, 85.4, 68.1
      - 3.1, 2.8, 2.9
+   * - ``ring_clk``
+     - 1.1
+     - 737
+     - 116.6, 85.8, 68.4
+     - 4.9, 4.2, 4.1
+   * - ``ring_clk``
+     - 1.2 (layout-3)
+     - 737
+     - 117.4, 86.5, 69.1
+     - 2.8, 3.0, 3.3
 
 Shift mode gives the same figures, since the clock gates pass the clock while ``scan_en`` is high. The port budgets
-count from the mean arrival, so the chip balances its clock to the block's pin by the mean insertion delay. The port
-registers of ``clk`` lie within 20.3 ps of the mean at SS.
+count from the mean arrival, so the chip balances its clock to the block's pin by the mean insertion delay of the
+release that it carries. The port registers of ``clk`` lie within 20.3 ps of the mean at SS in release 1.0 and within
+21.1 ps in release 1.1. In release 1.1 the skew over all registers rose because the new snapshot flip-flops hang on
+leaves 40 to 45 um from their buffers. Release 1.2 builds its tree with no skew on purpose, so the skew of ``clk`` falls
+by more than half, while its mean insertion delay grows by 4 to 10 ps at TT and FF and shrinks by 3.8 ps at SS. The port
+registers of ``clk`` lie within 9.2 ps of the mean in release 1.2 (sign-off run signoff-8).
 
 Timing budgets
 --------------
@@ -140,23 +164,32 @@ Scan
 ----
 
 The block has 24 scan chains, each in one clock domain, on ``scan_in[i]`` and ``scan_out[i]`` with the shared
-``scan_en``. The flip-flops are ``SDFH`` cells, which have only an inverted output, so each stage inverts the data.
+``scan_en``. Chains 10 to 13 are on ``ring_clk`` and the others on ``clk``. The flip-flops are ``SDFH`` cells, which
+have only an inverted output, so each stage inverts the data, and a chain of odd length inverts from ``scan_in`` to
+``scan_out``.
 
-.. list-table::
+.. list-table:: Chain lengths by release
    :header-rows: 1
 
-   * - chains
-     - clock
-     - length and inversions
-     - polarity, scan_in to scan_out
-   * - 0 to 9, 14 to 23
-     - ``clk``
-     - 505 flip-flops, 505 inversions
-     - inverting
-   * - 10 to 13
-     - ``ring_clk``
-     - 181 flip-flops, 181 inversions
-     - inverting
+   * - release
+     - chains 0 to 9 and 14 to 23 (``clk``)
+     - chains 10 to 13 (``ring_clk``)
+   * - 1.0
+     - 505 flip-flops each, inverting
+     - 181 flip-flops each, inverting
+   * - 1.1
+     - 505 to 600, listed under Release 1.1
+     - 181 to 192, listed under Release 1.1
+   * - 1.2
+     - 510 or 511 flip-flops, equal parts of the domain
+     - 184 or 185 flip-flops, equal parts of the domain
+
+In release 1.2 the chains were stitched again after the clock tree, by gated branch, clock leaf and place. The ports,
+the domains and the number of chains are those of the earlier releases, but the membership and order of every chain
+are new. The pattern tools of the chip need the record of these chains, ``reports/scan_chains_cts.tsv`` in the build
+folder of the flow, which gives the chain, position, instance and domain of every flip-flop of the routed netlist. The
+record of the first stitch, ``reports/scan_chains.tsv``, describes the placed design only and does not fit the routed
+netlist.
 
 Shift runs at 100 MHz on both clocks. The tester must hold ``scan_en`` at 1 for the whole shift, which opens every
 clock gate and holds the SRAMs' chip enables off, and hold ``rst_n`` and ``ring_rst_n`` low. The scan ports of chains
@@ -212,7 +245,8 @@ database, and ``make eco`` repairs what remains with the padding and the reserve
 nets incrementally, fills the rows, extracts again, and writes the database, DEF, netlist and SPEF that the GDS merge,
 the views and sign-off read. ``build/flow/reports/eco_changes.txt`` lists the cells added, resized and removed, the
 nets rerouted and the slack before and after at SS and FF. In release 1.0 it added 1,053 hold buffers and resized 204
-cells.
+cells. Since release 1.2 it pads hold only at the ends that miss its margin, and hold is repaired before routing
+behind the clock tree, so on layout-3 it added no hold cell.
 
 Release 1.1
 -----------
@@ -222,8 +256,10 @@ its value to the report words of a frame by the sequence number in bits 11:8, an
 alone that the interface specification states under Resets. Nothing else changes at the ports, and the outline, the
 pins, their order and layers, the supply and the routing over the block are those of release 1.0. The functional ECO
 of the specification built it on release 1.0's routed database: it added 637 cells and rewired 1,329 nets, and no
-released cell moved or went. The views are built into ``build/eco/views/`` in the same way and from the same make
-targets, with the ECO's build folder.
+released cell moved or went. Main no longer holds that ECO's scripts. ``make release RELEASE=1.1`` checks out release
+1.1's commit (87f9963) into ``build/release-1.1/src``, runs its own ``make signoff`` there, which builds both
+layouts and their views, and checks that the routed DEFs are the released ones. In run rebuild-5 both came out as
+released, and both configurations gave SIGNOFF PASS.
 
 .. list-table:: Scan chains of release 1.1
    :header-rows: 1
@@ -247,34 +283,35 @@ targets, with the ECO's build folder.
      - ``ring_clk``
      - 183 inverting and 192 non-inverting
 
-.. list-table:: Clock insertion delay and skew of release 1.1, function mode (ps)
-   :header-rows: 1
+The port budgets and their reference are unchanged, and the section Clocks gives release 1.1's insertion delay and
+skew.
 
-   * - clock
-     - registers
-     - corner
-     - mean insertion delay
-     - skew
-   * - ``clk``
-     - 10,211
-     - SS, TT, FF
-     - 280.4, 203.4, 160.5
-     - 54.3, 35.4, 26.0
-   * - ``ring_clk``
-     - 737
-     - SS, TT, FF
-     - 116.6, 85.8, 68.4
-     - 4.9, 4.2, 4.1
+Release 1.2
+-----------
 
-The port registers of ``clk`` lie within 21.1 ps of the mean at SS. The skew over all registers rose because the new
-snapshot flip-flops hang on leaves 40 to 45 um from their buffers. The port budgets and their reference are unchanged.
+Release 1.2 is a new layout of release 1.1's RTL, which ``make signoff`` on main builds. The RTL, the ports, the
+registers and their behaviour are those of release 1.1, and so are the outline, the pins, their order and layers, the
+supply and the routing over the block. It puts in far fewer hold cells than release 1.1, and what the chip sees change
+is:
+
+- the clock insertion delay and skew of both clocks, given in the section Clocks, so the chip balances its clock to
+  release 1.2's mean insertion delay;
+- the scan chains, stitched again with the same ports, domains and count but a new membership and order, whose
+  record the pattern tools must read (section Scan);
+- the timing views, which ``make views`` rebuilds from the new layout into ``build/views/``, with the record of the
+  sign-off run that judged it.
+
+The port budgets and their reference are unchanged. The slack at the ports and the power of release 1.2 come from its
+own sign-off run and its views.
 
 Not checked
 -----------
 
-- Sign-off's DRC reads 60 of the die's 300 windows a run, a fifth of the die. Eight draws on the release layout read
-  183 windows, all clean, and the other 117 windows were not read.
+- Sign-off's DRC reads 60 of the die's 300 windows a run, a fifth of the die. Eight draws on release 1.0's layout read
+  183 windows, all clean, and the other 117 windows were not read. Release 1.2's draws are in its release record.
 - The SRAMs have no layout, so DRC and LVS inside and at the edge of each SRAM are left to the chip.
 - The drop was analysed with ideal sources at the modelled bumps, not with the chip's package or grid.
 - No chip-level router was run on the abstract, so access to the pins and the reserved tracks rests on the abstract
   check alone.
+- Release 1.2's clock figures come from layout-3, in the flow's own clock figures on its extraction. Sign-off's run of
+  that layout (signoff-8) passed its clock checks, with the port registers within 9.2 ps of the mean.

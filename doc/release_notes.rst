@@ -1,6 +1,109 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's RTL, built from synthesis on with release 1.1's floorplan, outline, pins,
+macro places, power grid, constraints and locked limits. The RTL, the testbench and its patch are unchanged. The
+layout recovers the cells that the hold repair spent on the scan chains and the skew that the repairs spent between
+the gated branches of ``clk``. It is judged by ``signoff/aoa_1_2.toml``, which includes the locked limits and adds the
+release's power goal. ``make signoff`` on main builds and signs off this release, and releases 1.0 and 1.1 are rebuilt
+from their own commits by ``make release RELEASE=1.0`` and ``make release RELEASE=1.1``.
+
+Hand-off
+~~~~~~~~
+
+The views are those of release 1.1 in kind, built by ``make signoff`` (or ``make views``) into ``build/views/`` from
+``build/flow/``: ``aoa.lef``, ``aoa_ss.lib``, ``aoa_tt.lib``, ``aoa_ff.lib``, ``aoa_routed.v``, ``aoa_nominal.spef``,
+``aoa_func.sdc``, ``aoa_shift.sdc``, ``aoa.gds`` and ``aoa_views.txt``. The outline, pins and pin order are those of
+releases 1.0 and 1.1. The placement, the clock tree and the scan chains are new: the chains keep their ports, domains
+and count, but not their members or order, so the chip's scan patterns must be made again from the chain record
+``build/flow/reports/scan_chains_cts.tsv``. The clock insertion delay and skew that the chip sees are in the
+integration notes.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The clock tree is built with no skew on purpose, and no stage changes it afterwards.
+     - The tree builder and the repair behind it spent skew on setup slack, which spread the gated branches over 44 ps
+       at SS in release 1.0.
+   * - The chains are stitched a second time on the built tree, by gated branch, leaf and place.
+     - Stitched by place before the tree, 2,549 hops crossed between gated branches, and 1,210 of them missed the
+       hold margin before repair.
+   * - Hold is repaired once, behind the tree, to 20 ps, and after routing only ends that miss 12 ps are padded.
+     - Repairs at three stages, the last of them also padding ends that already met its margin, put in 3,393 hold
+       cells in release 1.0.
+   * - Estimates use the extraction rules, and nets over 40 um are buffered behind the tree.
+     - One repair before routing needs estimates that the extraction bears out, and the estimates of long nets read up
+       to 20 ps more hold slack than their extraction.
+   * - Main holds release 1.2's flow only, and ``make release`` rebuilds a named release from its commit.
+     - The functional ECO of release 1.1 starts from release 1.0's routed database, which main no longer builds.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.1
+     - release 1.0
+   * - hold repair cells, to scan inputs
+     - 574, 248
+     - 3,399, 2,808
+     - 3,393, 2,807
+   * - lockup latches
+     - 0
+     - 0
+     - 0
+   * - skew of ``clk`` over all registers at SS
+     - 19.9 ps
+     - 54.3 ps
+     - 43.8 ps
+   * - power on the workload at TT, and without the SRAMs
+     - 54.78 mW, 8.10 mW
+     - 54.78 mW, 8.10 mW
+     - 54.63 mW, 7.94 mW
+   * - setup slack, function, SS
+     - +40.9 ps
+     - +30.2 ps
+     - +31.9 ps
+   * - hold slack at SS and FF
+     - +23.5 ps and +12.0 ps
+     - +25.5 ps and +12.9 ps
+     - +27.2 ps and +13.1 ps
+   * - setup slack, scan shift, SS
+     - +790 ps
+     - +704 ps
+     - +809 ps
+   * - placed cells, cell area
+     - 53,312, 8,521 um2
+     - 55,642, 8,727 um2
+     - 55,005, 8,626 um2
+
+The figures of release 1.2 are those of its sign-off runs (runs/release_3.rst), and those of releases 1.0 and 1.1 come
+from their rebuild by ``make release RELEASE=1.1`` (run rebuild-5).
+
+Known limits
+~~~~~~~~~~~~
+
+- The limits of releases 1.0 and 1.1 below still hold, apart from the hold and skew items of release 1.1.
+- Power did not fall. The 2,825 hold cells that went were mostly on scan inputs, where they switched only with the
+  flip-flop behind them, while the second stitch's hops, the scan ports' wires to chain heads anywhere on the die and
+  the buffers on long nets added about 8,400 um of wire and 0.1 mW of logic power. The goal, no more than release
+  1.1's 54.8 mW, is met by 0.02 mW.
+- The hold at FF is +12.0 ps at sign-off, 0.9 ps under release 1.1's. The flow's own extraction read +15.7 ps after
+  its last repair, which pads to 12 ps in its own timing.
+- The clock gates stay where placement put them, and no lockup latch was written, as the specification's section on
+  release 1.2 gives.
+
 Release 1.1
 -----------
 

@@ -434,10 +434,36 @@ committed registers, and the core discards any copy it was taking, so a half-wri
 Scan
 ----
 
-Full scan, with chains of at most 600 flip-flops, one clock domain per chain, on ``scan_in[i]`` and ``scan_out[i]``.
-Flip-flops are swapped to ``SDFH`` cells after the floorplan and stitched by location after global placement. ``SDFH`` has
-only an inverted output, so a chain inverts at each stage. The SRAM chip enables are held off while ``scan_en`` is high.
-Clock gates have ``scan_en`` as their test enable.
+Full scan, with 24 chains of at most 600 flip-flops, one clock domain per chain, on ``scan_in[i]`` and ``scan_out[i]``.
+Chains 10 to 13 are on ``ring_clk`` and the other 20 on ``clk``. Flip-flops are swapped to ``SDFH`` cells after the
+floorplan and stitched by location after global placement, so that placement and its repair see the scan paths.
+``SDFH`` has only an inverted output, so a chain inverts at each stage. The SRAM chip enables are held off while
+``scan_en`` is high. Clock gates have ``scan_en`` as their test enable.
+
+The chains are stitched a second time on the built clock tree, ahead of the repair behind it (``make scan_order``),
+and the routed layout keeps the chains of this second stitch. A hop from ``QN`` to the next ``SI`` has almost no data
+delay, so the clock skew between its two flip-flops and the derate on the clock path that they do not share have to
+be covered by hold buffers. The second stitch keeps each hop on as much shared clock path as it can:
+
+- Each domain's flip-flops are taken branch by branch, where a flip-flop's branch is the first clock gate above its
+  leaf, or the free tree where no gate stands between. Within a branch they go leaf by leaf, and within a leaf from
+  each flip-flop to the nearest next one. Branches and leaves follow each other nearest first, starting from the
+  domain's southernmost scan input.
+- The domain's order is cut into chains of equal length, which take the domain's scan ports from the south up. The
+  ports, the domains and the number of chains stay as they were, and so does the limit on a chain's length.
+- A chain never ends on a synchronizer's first stage. Where one would, the last other flip-flop of the chain is moved
+  to its end.
+- The buffers that placement repair put on the old hops are removed. The port buffers stay as the heads and tails of
+  the new chains.
+
+Each stitch writes its chain record, ``reports/scan_chains.tsv`` for the first and ``reports/scan_chains_cts.tsv`` for
+the second, with the chain, position, instance and domain of every flip-flop. The layout check of the placed design
+reads the first, and the layout check of the routed DEF and the scan shift of the routed netlist read the second. The
+second stitch also writes the hops of both stitches on the new tree (``reports/scan_hops_placement.txt`` and
+``reports/scan_hops.txt``, with a row for each hop in the ``.tsv`` of the same name). Each hop has its class (same
+leaf, same branch or across branches) and its hold slack at SS and FF before repair, with the derates, the uncertainty
+and the common-path pessimism removal of the constraints. A hop that misses the post-route hold margin is left to the
+hold repair, unless it misses by more than the lockup bound of section Release 1.2, where the stage stops.
 
 RTL freeze
 ----------
@@ -511,13 +537,20 @@ Clock tree
 ----------
 
 ``clk`` enters on the south edge between the two buses, and ``ring_clk`` on the west edge. Above the last buffer level
-the clock nets are routed on M5 to M7 only, and the tree is estimated with M5's resistance. The SRAM clock pins are
-driven by a BUFx12f leaf of their own at each channel mouth, fed from the ungated tree and aimed at 100 ps before the
-registers' mean arrival at SS, so that the 50 ps hold of the SRAM inputs is met at every corner with few buffers. Their
-read data has slack to spare. A leaf that arrives late is tried one tree level higher at a time, which shifts it by
-about 40 ps, and keeps the level nearest the aim. The offset at FF comes out at about half that at SS, so the window
-below leaves about 70 to 150 ps at SS, and the aim lies in its middle. The clock gates cover the covariance, solver, search and sorter datapaths, the report entry buffer and the configuration
-copies, and every gate's enable is ORed with its domain's reset.
+the clock nets are routed on M5 to M7 only, and the tree is estimated with M5's resistance.
+
+The tree builder is given a skew limit of zero (``CTS_LIMITS`` in the tool settings), which asks for no skew on purpose.
+With a limit of 30 ps, in releases 1.0 and 1.1, it traded skew for setup slack, and the repair that followed in the
+same stage spent more, so the gated branches drifted apart (section Release 1.2 gives the figures). The tree stage
+now does no repair, and the repairs after it keep the tree as built. The clock gates stay where placement put them.
+
+The SRAM clock pins are driven by a BUFx12f leaf of their own at each channel mouth, fed from the ungated tree and aimed
+at 100 ps before the registers' mean arrival at SS, so that the 50 ps hold of the SRAM inputs is met at every corner
+with few buffers. Their read data has slack to spare. A leaf that arrives late is tried one tree level higher at a time,
+which shifts it by about 40 ps, and keeps the level nearest the aim. The offset at FF comes out at about half that at
+SS, so the window below leaves about 70 to 150 ps at SS, and the aim lies in its middle. The clock gates cover the
+covariance, solver, search and sorter datapaths, the report entry buffer and the configuration copies, and every gate's
+enable is ORed with its domain's reset.
 
 SRAM clock offset window
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -586,6 +619,18 @@ of 100 ps. The routed offsets of run signoff-5 are 96.5 to 112.9 ps at SS and 47
 lies inside, with 13 ps to spare at FF (``u_sram_b0_a3``) and 37 ps at SS (``u_sram_b1_a1``). The window rests on the
 SRAM's typical-only view and is an estimate. Its terms must be read again whenever the paths at the SRAMs change.
 
+Repair behind the tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree (``make cts``) is followed by the second stitch of the chains (section Scan) and then by one repair stage
+(``make cts_repair``), which is the only hold repair before routing. With both corners loaded it:
+
+1. repairs slew, capacitance and fanout, and buffers every net longer than ``MAX_WIRE_LENGTH``;
+2. repairs setup and hold in one pass, to ``CTS_SETUP_MARGIN`` and ``CTS_HOLD_MARGIN``.
+
+Global routing then repairs setup alone, to ``SETUP_SLACK_MARGIN``, and the ECO stage repairs on the extracted wires,
+padding only the ends that miss its hold margin. Section Release 1.2 derives these margins.
+
 Power grid
 ----------
 
@@ -631,16 +676,17 @@ The hand-off LEF obstructs M6 and M7 only off the reserved tracks, so the chip c
 ECO stage
 ---------
 
-We keep the last repair on the routed database apart from detailed routing. ``make route_detail`` ends at the routed
-and extracted database ``8_route_detail`` (database, DEF, netlist and SPEF). Its rows are not filled yet, because the
-repair still places cells. ``make eco`` reads that database and its SPEF and reports setup and hold at SS and FF. It
-repairs what the extracted wires still miss, with the padding set and the reserved-track obstructions in place, and
-routes the changed nets again around the wires already there. It keeps 5 ps of setup and 12 ps of hold in hand, more
-hold than the earlier stages, because the chip's flat timing reads hold inside a block a few picoseconds worse than the
-block alone and sign-off's extraction differs from the flow's. It then fills the rows, connects the supplies, checks
-the placement and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.spef``, which the GDS merge, the rule
-checks, the views and sign-off read. The stage fails on any router marker or wiring fault left, and ends with the drop
-analysis.
+We keep the last repair on the routed database apart from detailed routing. ``make route_detail`` ends at the routed and
+extracted database ``8_route_detail`` (database, DEF, netlist and SPEF). Its rows are not filled yet, because the repair
+still places cells. ``make eco`` reads that database and its SPEF and reports setup and hold at SS and FF. It repairs
+what the extracted wires still miss, with the padding set and the reserved-track obstructions in place, and routes the
+changed nets again around the wires already there. It keeps 5 ps of setup and 12 ps of hold in hand, because the chip's
+flat timing reads hold inside a block a few picoseconds worse than the block alone and sign-off's extraction differs
+from the flow's. Hold is padded only at the ends that miss that margin. A repair that also keeps slack in hand at the
+ends that meet it added 1,053 buffers to release 1.0's layout, whose hold had already been repaired before routing. The
+stage then fills the rows, connects the supplies, checks the placement and writes ``final.odb``, ``final.def``,
+``final.v`` and ``final.spef``, which the GDS merge, the rule checks, the views and sign-off read. The stage fails on
+any router marker or wiring fault left, and ends with the drop analysis.
 
 The report ``eco_changes.txt`` lists the cells added, resized and removed, the nets whose wiring changed, and the
 worst setup and hold slack at SS and FF before and after the stage. A change to the ECO script redoes only this stage
@@ -649,6 +695,9 @@ describes.
 
 Functional ECO of release 1.1
 -----------------------------
+
+Main no longer holds the layout scripts of this ECO, so release 1.1 is rebuilt from its own commit (87f9963) by
+``make release RELEASE=1.1``, and the targets named below are those of that commit.
 
 Release 1.1 adds the ``NOISE`` register (Noise code, and the interface specification) to release 1.0's routed
 database, which stays buildable as it was. The frozen RTL, testbench and cases are not edited. ``eco/rtl.patch``,
@@ -717,3 +766,264 @@ many released nets gain or lose a pin: the inputs of the new logic, the replaced
 the scan links. The goal on ``nets_rerouted`` is 1,500. The ``[frozen]`` table keeps ports, pins, pin order, outline
 and placement against release 1.0's routed DEF, so no released cell may move or go. The clock tree, the netlist and
 the logic are not kept, since the new flip-flops join the tree and the chains.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's RTL, the patched copy that ``make eco-src`` writes from the frozen RTL,
+testbench and cases and the patches in ``eco/``. It is built from synthesis on, with the floorplan, outline, pins,
+macro places, power grid, constraints and locked limits of release 1.1, and neither the RTL nor the testbench changes.
+Its sign-off configuration ``signoff/aoa_1_2.toml`` includes the locked limits and the common part
+(``signoff/aoa_common.toml``), and describes the design by ``eco/design.json``. The release recovers area and power
+from the hold repair and the clock tree, which were the largest overhead of release 1.0's layout. The changes to the
+flow are the clock tree built without skew on purpose, the second stitch of the chains on the tree, one hold repair
+behind the tree, and the ECO stage padding only the ends that miss its margin (sections Scan, Clock tree and ECO
+stage).
+
+.. list-table:: Goals of release 1.2
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - measured by
+   * - hold repair cells in the final netlist
+     - at most 1,500
+     - ``make hold-cells``
+   * - hold repair cells that lead to scan inputs
+     - at most 600
+     - ``make hold-cells``
+   * - skew of ``clk`` over all registers at SS, function mode
+     - at most 25 ps (``CLK_SKEW_MAX_SS``)
+     - ``make clock-figures``
+   * - power on the workload at TT
+     - no more than release 1.1's 54.8 mW
+     - sign-off, as a goal (``power_mw``) of ``signoff/aoa_1_2.toml``
+
+Every target of the specification must still hold, setup and hold in both modes at SS and FF included. The goals
+are the release's own and are not part of the locked limits.
+
+Hold repair cells
+~~~~~~~~~~~~~~~~~
+
+A hold cell is any cell that the hold repair inserts. ``make hold-cells`` counts them in the netlist of every stage
+from the repair behind the tree to the final one, with the lockup latches beside them, and fails when the final
+netlist is over either bound. Each string of hold cells is followed to the pins where it ends, and takes the class of
+those ends:
+
+- scan input, an ``SI`` pin;
+- data input, the ``D`` pin of a flip-flop;
+- SRAM pin;
+- other, for the inputs of other gates, ports, and strings whose ends are of more than one class.
+
+A count by the pin that each cell drives would see only the last cell of a string, and would read release 1.0's scan
+inputs as far fewer cells than they took. On the final netlists of the released layouts the count gives:
+
+.. list-table:: Hold cells of releases 1.0 and 1.1, by the end of their string (runs rebuild-4 and rebuild-5)
+   :header-rows: 1
+
+   * - class
+     - release 1.0
+     - ends in release 1.0
+     - release 1.1
+   * - scan input
+     - 2,807
+     - 2,275 ``SI`` pins: 1,883 behind one cell, 226 behind two, 160 behind three, 6 behind four
+     - 2,808
+   * - data input
+     - 453
+     - 365
+     - 454
+   * - SRAM pin
+     - 0
+     - none
+     - 0
+   * - other
+     - 133
+     - 99
+     - 137
+   * - all
+     - 3,393, and no lockup latch
+     -
+     - 3,399, and no lockup latch
+
+The scan class is where the chains cost cells, and both bounds leave room for what they do not change:
+
+- The data-input and other cells of release 1.0, 586 in all, do not depend on the chains. With the scan bound added
+  they stay about 300 cells under the bound on all hold cells, which leaves room for the new tree to change them.
+- Each scan hop that still misses after the second stitch needs one or two buffers, so 600 cells pad 300 to 600 hops,
+  against the 2,275 scan inputs that release 1.0 padded.
+
+Clock skew
+~~~~~~~~~~
+
+The bound holds the skew of ``clk`` over all its registers at SS in function mode, with each register's latency taken
+midway between its early and late arrival. ``make clock-figures`` reads it from the routed layout and its extraction
+and fails above ``CLK_SKEW_MAX_SS``. Beside the skew of each clock at each corner, the figures list each gated branch of
+``clk`` (the registers under one clock gate, or the free tree) with its sinks, its mean, earliest and latest arrival
+and the offset of its mean from the mean of all registers.
+
+The skew was 43.8 ps at SS in release 1.0 and 54.3 ps in release 1.1, and it lay between the gated branches rather than
+within them. With a skew limit of 30 ps, release 1.0's tree came out at 12.8 ps by the builder's own count, but the
+branches had spread to 44 ps by the end of the tree stage's repair, when the solver's branch averaged 292.8 ps and the
+report rows up to 337 ps on placement estimates. The shift from those estimates to the extraction was about uniform
+(-14 ps), so the spread came from the repair spending skew. We ran the tree stage and its repair on release 1.1's RTL
+(4 threads, placement estimates, every register of ``clk`` at SS) with three settings of the tree builder:
+
+.. list-table:: Tree builder settings, tree stage with its repair
+   :header-rows: 1
+
+   * - setting
+     - skew of ``clk``
+     - setup WNS
+   * - skew limit 30 ps
+     - 30.0 ps
+     - +9.8 ps
+   * - skew limit 0
+     - 13.9 ps
+     - +22.7 ps
+   * - no timing-driven tree, the repair's last pass skipped
+     - 25.7 ps
+     - +21.6 ps
+
+The limit of zero gives both the least skew and the most setup slack, so release 1.2 takes it. The bound of 25 ps
+leaves about 11 ps over its figure for routing, extraction and the repairs that follow. The SRAM clock offsets must
+stay inside their window, which the clock figures check as before, and the port registers within sign-off's bound of
+the mean.
+
+Power
+~~~~~
+
+The power on the workload at TT may be no higher than release 1.1's. Sign-off measures it from the testbench's
+workload activity, and ``signoff/aoa_1_2.toml`` holds the bound as a goal. Release 1.2 meets it with 54.78 mW, of
+which 8.10 mW lies outside the SRAMs, as in release 1.1 (run signoff-8). The hold cells that went were mostly on
+scan inputs, which switch only when the flip-flop ahead of them does, while the hops of the second stitch, the scan
+ports' wires to chain heads anywhere on the die and the buffers on long nets added wire.
+
+Hold margin behind the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired once before routing, so every end must leave the repair behind the tree with enough slack to keep the
+post-route margin (``ECO_HOLD_MARGIN``, 12 ps) after routing. The margin of that repair, ``CTS_HOLD_MARGIN``, is the
+post-route margin plus the worst fall of an end's hold slack from that stage's placement estimate to the routed
+extraction. ``make hold-drop`` times every end at SS and FF on the repaired database and on the routed one with its
+extraction, takes the ends that end under ``HOLD_NEAR`` (30 ps) after routing, and fails when the worst fall exceeds
+``CTS_HOLD_MARGIN - ECO_HOLD_MARGIN``. The fall depends on how well the estimates foretell the extraction:
+
+- With the platform's wire values and no buffering of long nets, the fall was 7.1 ps at the 99% point and 27.1 ps at
+  worst, on the ``scan_in`` port wires to far chain heads and on paths from the ingest input ports. A margin of 32 ps
+  (12 + 20) at that stage put in 9,983 hold cells (run margin-32), so the fall had to be made small rather than covered.
+- With the estimates given the extraction rules, after which they foretell the flow's own extraction, the 99% point
+  came down to 2.2 ps, but the worst fall was still 20.4 ps, again on the ``scan_in`` port wires. The estimates of
+  long nets read more hold slack than their extraction.
+- With the rules and every net longer than ``MAX_WIRE_LENGTH`` (40 um) buffered behind the tree, the worst fall was
+  4.3 ps with a setup margin of 5 ps behind the tree, 5.2 ps with 20 ps, and 5.6 and 7.1 ps in two layouts on 8
+  threads. The worst ends are then the ``D`` pins of ingest's ``tap_data`` registers, fed from ``cir_data``, whose
+  input delay counts from the registers' mean arrival, which moves by a few picoseconds after routing.
+
+The worst of these, rounded up, gives the fall that we allow, 8 ps, so ``CTS_HOLD_MARGIN`` is 20 ps. On layout-3 the
+worst fall was 5.7 ps.
+
+Setup is repaired behind the tree to ``CTS_SETUP_MARGIN`` (25 ps), so that global routing, which repairs setup alone
+to ``SETUP_SLACK_MARGIN``, has little left to size. The large margin is taken behind the tree only. With a setup margin
+of 20 ps at global routing as well, one end fell 21 ps, because setup repair there sized its launching flip-flop from
+``SDFHx1`` to ``SDFHx4`` and cut its clock-to-``QN`` from 51.3 to 34.2 ps after the only hold repair. Behind the tree
+setup and hold are repaired in one pass, so the hold repair sees every cell that setup repair sizes.
+
+Lockup latches and hops
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The second stitch times every hop before repair (section Scan). A hop that misses the post-route margin by more than
+``LOCKUP_MISS`` (24 ps, about two ``BUFx2`` at FF) would need a lockup latch on the launching flip-flop's leaf. The
+stage inserts none and stops there. A smaller miss is left to the hold repair, because one or two buffers cost no more
+cells than a latch and keep the chains of flip-flops alone. A first limit of 12 ps stopped the stage on a same-branch
+hop that missed by 12.2 ps.
+
+No run needed a latch, so release 1.2 has no lockup latch. Its sign-off configuration has no allowed-latch entry,
+since an entry that matches nothing fails too, the latch cells stay barred in synthesis and layout, and the chain check
+follows buffers and inverters alone. A layout that needs a latch must change all three, and a latch must never be fed
+from a synchronizer's first stage.
+
+.. list-table:: Hops by class on the tree of layout-1, lower of the SS and FF hold slack before repair (ps)
+   :header-rows: 1
+
+   * - stitch
+     - class
+     - hops
+     - worst
+     - mean
+     - under 12 ps
+   * - first, after global placement
+     - same leaf
+     - 6,789
+     - 8.5
+     - 28.7
+     - 5
+   * -
+     - same branch
+     - 1,586
+     - 0.3
+     - 24.6
+     - 24
+   * -
+     - across branches
+     - 2,549
+     - -7.2
+     - 12.7
+     - 1,210
+   * - second, on the tree
+     - same leaf
+     - 10,522
+     - 9.8
+     - 28.4
+     - 6
+   * -
+     - same branch
+     - 374
+     - 7.7
+     - 29.2
+     - 4
+   * -
+     - across branches
+     - 28
+     - 6.6
+     - 25.3
+     - 5
+
+Clock gates
+~~~~~~~~~~~
+
+The plan placed the clock gates at their sinks, to balance the gated branches. This was not done, and every gate stays
+where placement put it. It was not needed: the skew bound is met with the tree built without skew on purpose, and after
+the second stitch only 28 hops cross between branches, the only hops that pay the derate on the unshared clock path
+from the gates, which sit about 190 ps ahead of their registers at SS.
+
+.. list-table:: Clock gates of ``clk``, left where placement put them
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - registers behind them
+   * - angle solver
+     - ``u_angle_solver.u_clock_gate``
+     - the solver
+   * - covariance
+     - ``u_covariance.u_clock_gate``
+     - operands, products and accumulators
+   * - search
+     - ``u_search.u_clock_gate``
+     - search datapath and path sorter
+   * - configuration
+     - ``u_config_cdc.u_holding_gate``, ``u_active_gate``, ``u_bank0_gate``, ``u_bank1_gate``
+     - holding register, active set and the two bank copies
+   * - control
+     - ``u_ctrl.g_bank[0..1].u_stats_gate``
+     - each bank's copy of the frame statistics
+   * - ingest
+     - ``u_ingest.u_pair_gate``, ``u_stats_gate``
+     - word pairing, frame statistics
+   * - report
+     - ``u_report.g_entry[0..3].u_entry_gate``, ``g_row[0..7].u_row_gate``
+     - entry buffer, FIFO rows
+   * - tap store
+     - ``u_tap_store.u_wdata_gate``, ``g_lane[0..3].u_read_gate``
+     - write data, each lane's read data

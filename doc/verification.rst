@@ -6,6 +6,11 @@ of each case into ``tests/cases/``, and the self-checking testbench, written fro
 them through the RTL or a netlist and compares every word and handshake. Sign-off runs the testbench in Verilator on
 the RTL, on the synthesized netlist and on the routed netlist, and measures coverage and mutants on it.
 
+Release 1.2 is a new layout of release 1.1's RTL, and is verified on release 1.1's patched copy (``make eco-src``)
+with release 1.1's model, cases and testbench. The testbench and its patch (``eco/tb.patch``) are unchanged, and
+sign-off's lock check holds them equal to release 1.1's. What changes is the layout, so the own checks below run on
+release 1.2's layout, and the hold, skew and chain checks among them are new or widened for it.
+
 Model
 -----
 
@@ -196,9 +201,11 @@ Own checks
    * - check
      - make target
      - seen failing on
-   * - scan shift through all 24 chains of the routed netlist, length and polarity against the stitching record
+   * - scan shift through all 24 chains of the final netlist, length and polarity against the second stitch's chain
+       record (``reports/scan_chains_cts.tsv``)
      - ``scan-sim``
-     - a chain cut at one stage (``scan-sim-fault``)
+     - the final netlist with stage 200 of chain 5 fed from the scan input of the stage before it, so that chain must
+       come out one stage short and of the other polarity, and no other chain may fail (``scan-sim-fault``)
    * - four-state reset run: no control output unknown after both resets from an unknown start
      - ``reset-sim``
      - a copy without the reset of ``rpt_last`` (``reset-sim-fault``)
@@ -209,9 +216,29 @@ Own checks
      - ``check-rules``
      - a damaged routed DEF (``check-tests``)
    * - floorplan and scan targets on the placed design: the frozen die and core, utilization, macro strip, pin order
-       and sides, macro orientation, clock pin layers, chains
+       and sides, macro orientation, clock pin layers, and the chains of the first stitch's record
+       (``reports/scan_chains.tsv``)
      - ``check-layout``
      - a damaged placed DEF (``check-tests``)
+   * - the same targets on the routed DEF, with the second stitch's chain record and release 1.2's sign-off
+       configuration: every chain runs from its ``scan_in`` to its ``scan_out`` through buffers and inverters alone,
+       in one clock domain, on its planned ports, within ``SCAN_MAX_LENGTH``, and ends on no synchronizer's first
+       stage, and every scan flip-flop is on a chain
+     - ``check-layout-final``
+     - no fault run of its own. The script is seen failing on the damaged placed DEF (``check-tests``), which damages
+       no chain
+   * - hold repair cells in the netlist of every stage from the repair behind the tree to the final one, by the end
+       that each string leads to, with lockup latches beside them. It fails when the final netlist is over
+       ``HOLD_CELLS_MAX`` cells in all or ``HOLD_SCAN_MAX`` leading to scan inputs.
+     - ``hold-cells``
+     - the final netlist with one more buffer, named as the hold repair names its cells, in front of each of the first
+       ``HOLD_CELLS_MAX`` scan inputs, which must fail both bounds, and the final netlist with one hold cell turned to a
+       master that no LEF describes, which must fail as unreadable (``hold-cells-fault``)
+   * - fall of each end's hold slack at SS and FF from the estimate of the repair behind the tree to the routed
+       extraction, over the ends under ``HOLD_NEAR`` after routing. It fails when the worst fall is over
+       ``CTS_HOLD_MARGIN - ECO_HOLD_MARGIN``, the part of the margin kept for it.
+     - ``hold-drop``
+     - the same comparison with no fall allowed (``hold-drop-fault``)
    * - reserved tracks free and the M9 supply pins clear of obstructions in the hand-off LEF
      - ``check-views-lef``
      - a damaged LEF and the tool's unedited abstract (``check-views-lef-fault``)
@@ -223,16 +250,29 @@ Own checks
      - ``check-views-timing``
      - an SS model with 20 ps more on the setup of ``cir_valid`` and the clock-to-output delay of ``rpt_valid``, and
        the resets left out of the list of reset ports (``check-views-timing-fault``)
-   * - insertion delay and skew of every register at SS, TT and FF in both modes, and the SRAM clock offsets against
-       their window at SS and FF; fails on a register without a clock arrival or an SRAM clock outside the window
+   * - insertion delay and skew of every register at SS, TT and FF in both modes, the arrival of each gated branch of
+       ``clk``, and the SRAM clock offsets against their window at SS and FF. It fails on a register without a clock
+       arrival, an SRAM clock outside the window, or a skew of ``clk`` over all registers above ``CLK_SKEW_MAX_SS`` at
+       SS in function mode.
      - ``clock-figures``
-     - a cut gate clock, a gate held off and a narrowed window (``clock-figures-fault``)
+     - a shift session at SS on a DEF with the solver's clock gate cut from the clock, with the covariance gate's
+       enable held at 1 by the constraints and the window's late end narrowed to 100 ps, which must fail on all
+       three, and a function session at SS on the routed layout with the skew bound lowered to 5 ps, which must fail
+       on the skew (``clock-figures-fault``)
+
+The fault runs are part of ``make check-tests``, which CI and ``make signoff`` run, and CI also runs
+``check-layout-final`` on the routed layout. On layout-3 the hold cell count, the hold fall and the skew of ``clk``
+kept to their bounds, the layout check on the routed DEF with the second stitch's record passed, the rule check found
+no fault, the scan shift passed through all 24 chains, and every fault run failed as it must. The release record
+(runs/release_3.rst) gives these results and the sign-off runs of that layout.
 
 Release 1.1
 -----------
 
 The ``NOISE`` register of release 1.1 is verified on the patched copy (``make eco-src``) by the same means, against
-the model and the interface specification.
+the model and the interface specification. Main no longer holds the functional ECO, so the checks of its layout below
+(``eco-equivalence``, ``eco-checks``, ``eco-check-rules``, ``eco-check-layout``) run from release 1.1's commit through
+``make release RELEASE=1.1``, which runs that commit's own ``make signoff``.
 
 - Model. ``tests/test_model_noise.py`` checks the noise code against the formula at ``noise_sum`` 0 and at its
   maximum (145), at each noise window, at small and large floors, the worked example of the specification with exact
@@ -256,12 +296,18 @@ the model and the interface specification.
   at sign-off's default draw, with no survivor. One mutant fell in the new logic, the update condition of ``NOISE``
   held at 0, and ``config_mid`` caught it. Other seeds were not drawn on the patched copy.
 - Equivalence. ``make eco-equivalence`` proves the changed layout's netlist equal to the patched RTL as synthesis read
-  it, register by register, with ``scan_en`` held at 0, in CI and in ``make signoff``.
+  it, register by register, with ``scan_en`` held at 0, in the CI and the ``make signoff`` of release 1.1's commit. On
+  main, ``make equivalence`` proves release 1.2's placed netlist equal to the same patched RTL.
 - Own checks on the changed layout (``make eco-checks``, ``eco-check-rules``, ``eco-check-layout``): the three rules,
   the layout check with one clock domain a chain, the clock figures, the scan shift through all 24 chains with the
   ECO's chain record and its fault run, the four-state reset run, the random starts and their fault runs, and the
   slack of both layouts in both modes at SS and FF (``mode_slack.txt``). The views of the changed layout are built and
   checked as release 1.0's are.
+- Rebuild. Run rebuild-5 ran ``make release RELEASE=1.1`` on 8 threads in 45 min 13 s. Both routed DEFs came out as
+  released, release 1.0's configuration gave SIGNOFF PASS with 28 checks passed, and release 1.1's gave SIGNOFF PASS
+  with 29. Lock, antenna, rebuilt, levels and faults were not applicable in both, and frozen in release 1.0's as well.
+  The lock is not applicable there because the release checkout has no locked files beside it, and it is compared in
+  main.
 
 Not run
 -------
@@ -270,6 +316,8 @@ Not run
   open, ``angle_valid`` inverted and the covariance's ``busy`` stuck at 1. They are misses, and ``make proofs`` is
   not part of CI or ``make signoff``.
 
+- The chain rules of the layout check are not seen failing, since no fault run damages a chain in a DEF. A cut chain
+  is seen failing only in the scan shift's fault run.
 - ``scan_out`` is not compared by the functional testbench, since stitching rewires it in the netlist. The scan shift
   run covers it.
 - A write of 1 to ``write_refused`` in the same cycle as a refused write cannot be produced from the ports and is not

@@ -237,3 +237,124 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 8,727
      - `release 1.1 <release_2.rst>`_
+   * - tree-1
+     - working tree of 61f7124
+     - clock tree and its repair, three tree settings
+     - +9.8, +22.7 and +21.6 (tree stage)
+     - 0
+     - +6.4, +6.1 and +7.3 (tree stage)
+     - not recorded
+     - not recorded
+     - not recorded
+     - `hold and clock recovery <recovery_1.rst>`_
+   * - layout-1
+     - working tree of 61f7124
+     - ECO stage, hold margin 17, estimates without the extraction rules
+     - +16.6 (flow)
+     - 0
+     - +12.3 (flow)
+     - not recorded
+     - not recorded
+     - not recorded
+     - `hold and clock recovery <recovery_1.rst>`_
+   * - rules-1
+     - working tree of 61f7124
+     - ECO stage, estimates by the extraction rules
+     - +19.4 (flow)
+     - 0
+     - +13.4 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - `hold and clock recovery <recovery_1.rst>`_
+   * - margin-32
+     - working tree of 61f7124
+     - ECO stage, hold margin 32, rejected at 9,983 hold cells
+     - +13.1 (flow)
+     - 0
+     - +14.9 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - `hold and clock recovery <recovery_1.rst>`_
+   * - wire-40
+     - working tree of 61f7124
+     - ECO stage, nets over 40 um buffered behind the tree
+     - +18.7 (flow)
+     - 0
+     - +14.4 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - `hold and clock recovery <recovery_1.rst>`_
+   * - setup-20
+     - working tree of 61f7124
+     - ECO stage, setup margin 20 in every stage, hold fall 21.2 ps
+     - +40.8 (flow)
+     - 0
+     - +12.9 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - `hold and clock recovery <recovery_1.rst>`_
+   * - cts-setup-20
+     - working tree of 61f7124
+     - ECO stage, setup margin 20 behind the tree, after a first try stopped at the second stitch
+     - +24.8 (flow)
+     - 0
+     - +14.7 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - `hold and clock recovery <recovery_1.rst>`_
+   * - layout-2
+     - working tree of 61f7124
+     - ECO stage, hold margin 18, hold fall 7.1 ps over the 6 ps it left
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - `hold and clock recovery <recovery_1.rst>`_
+   * - layout-3
+     - e58c9fe
+     - ECO stage, hold margin 20, hold cell count and hold fall checks passed
+     - +26.3 (flow)
+     - 0
+     - +15.7 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - `hold and clock recovery <recovery_1.rst>`_
+   * - rebuild-5
+     - 87f9963, by ``make release RELEASE=1.1``
+     - ``make signoff`` of release 1.1's commit in its own build folder, both routed DEFs as released, SIGNOFF PASS on
+       both
+     - +31.9 and +30.2
+     - 0
+     - +13.1 and +12.9
+     - not read
+     - 0
+     - 8,626 and 8,727
+     - `release 1.2 <release_3.rst>`_
+   * - signoff-7
+     - 8cebc71
+     - whole sign-off of layout-3, failed on the record alone (no row for the new configuration)
+     - +40.9
+     - 0
+     - +12.0
+     - not read
+     - 0
+     - 8,521
+     - `release 1.2 <release_3.rst>`_
+   * - signoff-8
+     - 8cebc71
+     - whole sign-off of layout-3 with ``--record``, SIGNOFF PASS
+     - +40.9
+     - 0
+     - +12.0
+     - not read
+     - 0
+     - 8,521
+     - `release 1.2 <release_3.rst>`_

@@ -29,3 +29,18 @@ aoa_1_1,setup_slack_ns,0.030249
 aoa_1_1,synth_cells,49307
 aoa_1_1,timed_endpoints,45186
 aoa_1_1,wire_length_um,279544
+aoa_1_2,bench_measurement_cycles,512
+aoa_1_2,bench_report_latency_cycles,432
+aoa_1_2,cell_area_um2,8521.31
+aoa_1_2,core_area_um2,19005.5
+aoa_1_2,die_area_um2,28206.7
+aoa_1_2,excepted_endpoints,1514
+aoa_1_2,exceptions,14
+aoa_1_2,hold_slack_ns,0.011962
+aoa_1_2,max_delays_ns,11
+aoa_1_2,period_ns,1
+aoa_1_2,power_mw,54.7812
+aoa_1_2,setup_slack_ns,0.040937
+aoa_1_2,synth_cells,49307
+aoa_1_2,timed_endpoints,45186
+aoa_1_2,wire_length_um,287896
