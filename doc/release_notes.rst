@@ -8,8 +8,9 @@ Release 1.2 is a new layout of release 1.1's RTL, built from synthesis on with r
 macro places, power grid, constraints and locked limits. The RTL, the testbench and its patch are unchanged. The
 layout recovers the cells that the hold repair spent on the scan chains and the skew that the repairs spent between
 the gated branches of ``clk``. It is judged by ``signoff/aoa_1_2.toml``, which includes the locked limits and adds the
-release's power goal. ``make signoff`` on main builds and signs off this release, and releases 1.0 and 1.1 are rebuilt
-from their own commits by ``make release RELEASE=1.0`` and ``make release RELEASE=1.1``.
+release's power goal. Release 1.2 is commit 5fcfc31, and ``make release RELEASE=1.2`` rebuilds it from that commit,
+as ``make release RELEASE=1.0`` and ``make release RELEASE=1.1`` rebuild releases 1.0 and 1.1 from theirs. ``make
+signoff`` on main builds and signs off the same layout.
 
 Hand-off
 ~~~~~~~~
@@ -88,8 +89,9 @@ Sign-off
      - 55,642, 8,727 um2
      - 55,005, 8,626 um2
 
-The figures of release 1.2 are those of its sign-off runs (runs/release_3.rst), and those of releases 1.0 and 1.1 come
-from their rebuild by ``make release RELEASE=1.1`` (run rebuild-5).
+The figures of release 1.2 are those of its sign-off runs (runs/release_3.rst): a clean checkout of 5fcfc31 gave
+SIGNOFF PASS in ``make signoff`` (rebuild-6), and SIGNOFF PASS with the release bars, nothing open, on the same layout
+(release-3). Those of releases 1.0 and 1.1 come from their rebuild by ``make release RELEASE=1.1`` (run rebuild-5).
 
 Known limits
 ~~~~~~~~~~~~
@@ -103,6 +105,8 @@ Known limits
   its last repair, which pads to 12 ps in its own timing.
 - The clock gates stay where placement put them, and no lockup latch was written, as the specification's section on
   release 1.2 gives.
+- Sign-off's DRC read 190 of the die's 300 windows of release 1.2's layout in eight draws, with no marker beyond a
+  stock block's; the other 110 were not read.
 
 Release 1.1
 -----------

@@ -2,7 +2,8 @@ Release 1.2
 ===========
 
 Release 1.2 is layout-3 of the recovery runs (runs/recovery_1.rst), built from release 1.1's RTL at commit 8cebc71 on
-8 threads. Its sign-off, its own checks and the rebuild of the earlier releases are recorded here.
+8 threads, and released as commit 5fcfc31. Its sign-off, its clean rebuild, its further DRC draws, its own checks and
+the rebuild of the earlier releases are recorded here.
 
 Sign-off
 --------
@@ -30,6 +31,44 @@ The same layout was then run again with ``--record`` (signoff-8), in 11 min 35 s
 
 Release 1.1's configuration ran on the rebuilt layouts of releases 1.0 and 1.1 in run rebuild-5 (below), which gives
 the figures of the earlier releases in the table.
+
+The release commit
+------------------
+
+Release 1.2 is commit 5fcfc31, which differs from 8cebc71 only in its records and documents. Run rebuild-6 cloned it
+afresh into an empty build folder on a newly set-up machine and ran ``make signoff`` with an empty home folder, on 8
+threads. It ended with exit status 0 in 25 min 30 s, after every own check, its fault runs and the views::
+
+    LAYOUT CHECK PASSED
+    RULE CHECK PASSED
+    HOLD CELLS PASSED: at most 1500 in all and 600 to scan inputs
+    HOLD FALL PASSED: at most 5.7 ps, within the 8 ps that the margin leaves
+    SIGNOFF PASS aoa_1_2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ss: 1129 flat and 1129 model figures on 283 ports, 0 failures at a limit of 5 ps
+    ff: 1129 flat and 1129 model figures on 283 ports, 0 failures at a limit of 5 ps
+
+Its routed DEF is layout-3's, sha256 6efe64b34cbe12734985d8e3e46a1d7f74fbe28090429d35d61c592ff9147c4b, and sign-off's
+figures equal signoff-8's, so the record check passed against the rows that signoff-8 wrote. On that layout, the
+release bars were then applied in a whole run of their own (release-3,
+``signoff run signoff/aoa_1_2.toml --release``)::
+
+    PASS  drc          3 of 3 items passed, 588 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS aoa_1_2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run rebuild-7 then rebuilt the release by ``make release RELEASE=1.2`` from main at 2e0da96, which checked 5fcfc31
+out into ``build/release-1.2/src`` and ran its ``make signoff`` there, in 28 min 20 s on 8 threads::
+
+    SIGNOFF PASS aoa_1_2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    build/flow/final.def is the released layout, sha256 6efe64b34cbe12734985d8e3e46a1d7f74fbe28090429d35d61c592ff9147c4b
+    release 1.2 rebuilt from 5fcfc31513c5998c39434bb812dd5472a647e876 in build/release-1.2
+
+The lock is not applicable in that folder, which has no locked files beside it, as in rebuild-5; rebuild-6 and
+release-3 compared it.
+
+Nothing is open. The project keeps no pending list: the locked list's only row, ``*``, would cover nothing that
+fails, and a row under which nothing fails must be removed.
 
 Releases side by side
 ---------------------
@@ -112,6 +151,78 @@ routing and none in the ECO stage, which resized cells only::
 Placed cells, cell area and wire length are sign-off's figures. Sign-off counts 55,005 placed cells in release 1.0,
 where the README's table gives the layout check's 54,978.
 
+Gated branches
+--------------
+
+Each gated branch of ``clk`` on layout-3, from the clock figures in function mode, with the offset of its mean
+arrival from the mean of all registers (ps)::
+
+    branch of clk                                    sinks   SS mean  from mean   FF mean  from mean
+    free tree                                         1124     277.9       +1.3     175.7       +5.8
+    u_angle_solver.u_clock_gate.u_icg                 2848     274.2       -2.4     165.8       -4.1
+    u_config_cdc.u_active_gate.u_icg                   326     276.5       -0.1     173.9       +3.9
+    u_config_cdc.u_bank0_gate.u_icg                    326     277.4       +0.8     174.3       +4.4
+    u_config_cdc.u_bank1_gate.u_icg                    326     275.8       -0.8     173.5       +3.6
+    u_config_cdc.u_holding_gate.u_icg                  326     278.7       +2.1     174.9       +5.0
+    u_covariance.u_clock_gate.u_icg                   2542     274.3       -2.3     166.8       -3.1
+    u_ctrl.g_bank[0].u_stats_gate.u_icg                 63     287.8      +11.2     178.7       +8.8
+    u_ctrl.g_bank[1].u_stats_gate.u_icg                 63     284.9       +8.2     177.5       +7.6
+    u_ingest.u_pair_gate.u_icg                         128     280.5       +3.9     171.1       +1.2
+    u_ingest.u_stats_gate.u_icg                         73     286.5       +9.9     178.0       +8.1
+    u_report.g_entry[0].u_entry_gate.u_icg              47     276.6       -0.0     167.2       -2.7
+    u_report.g_entry[1].u_entry_gate.u_icg              47     281.5       +4.9     169.6       -0.3
+    u_report.g_entry[2].u_entry_gate.u_icg              47     278.1       +1.5     168.1       -1.9
+    u_report.g_entry[3].u_entry_gate.u_icg              47     277.9       +1.3     168.0       -1.9
+    u_report.g_row[0].u_row_gate.u_icg                  64     279.7       +3.1     169.8       -0.1
+    u_report.g_row[1].u_row_gate.u_icg                  64     278.5       +1.8     168.5       -1.4
+    u_report.g_row[2].u_row_gate.u_icg                  64     278.1       +1.4     169.1       -0.8
+    u_report.g_row[3].u_row_gate.u_icg                  64     277.9       +1.3     169.1       -0.8
+    u_report.g_row[4].u_row_gate.u_icg                  64     278.3       +1.7     168.7       -1.2
+    u_report.g_row[5].u_row_gate.u_icg                  64     278.4       +1.8     168.5       -1.4
+    u_report.g_row[6].u_row_gate.u_icg                  64     278.4       +1.8     169.4       -0.6
+    u_report.g_row[7].u_row_gate.u_icg                  64     278.2       +1.6     168.7       -1.3
+    u_search.u_clock_gate.u_icg                        854     282.9       +6.3     176.0       +6.0
+    u_tap_store.g_lane[0].u_read_gate.u_icg             64     279.3       +2.7     172.3       +2.4
+    u_tap_store.g_lane[1].u_read_gate.u_icg             64     286.0       +9.4     178.6       +8.7
+    u_tap_store.g_lane[2].u_read_gate.u_icg             64     287.5      +10.9     180.7      +10.8
+    u_tap_store.g_lane[3].u_read_gate.u_icg             64     281.4       +4.8     172.1       +2.2
+    u_tap_store.u_wdata_gate.u_icg                     256     275.5       -1.1     169.7       -0.2
+
+The branches' means lie within 14 ps of each other at SS and 15 ps at FF. The latest are small branches: the
+statistics copies of the control unit and of ingest, and two read lanes of the tap store.
+
+Further DRC draws
+-----------------
+
+Sign-off's DRC reads 60 of the die's 300 windows in each run, and ``--seed`` draws others. On rebuild-6's layout,
+seven runs of its DRC alone, with seeds 2 to 8, ran side by side on 2 cores each
+(``signoff run signoff/aoa_1_2.toml --only drc --seed N -j 2``), in 21 to 22 minutes. Each passed with no marker
+beyond a stock block's::
+
+    PASS  drc          3 of 3 items passed, 1323 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x64
+            note: the deck ran on 60 of the die's 300 windows; --seed draws others
+            note: 57958 markers lie in 13 rules that stock blocks break too, and are not judged
+
+``scripts/drc_windows.py`` tells the windows apart by their place on the die, the median centre of each window's
+small shapes, and counts them over the draws (it stops, as it must, on a folder that holds no window)::
+
+    draw              windows   new  read so far
+    release-3              60    60           60
+    rebuild-6              60     0           60
+    seed-2                 60    38           98
+    seed-3                 60    34          132
+    seed-4                 60    18          150
+    seed-5                 60    19          169
+    seed-6                 60    13          182
+    seed-7                 60     4          186
+    seed-8                 60     4          190
+    190 of 300 windows read, 110 not read
+
+Rebuild-6 and release-3, two whole runs without a seed, read the same 60 windows. The eight draws read 190 of the 300
+windows, all clean; the last two added four each, so the draw seems to favour part of the die, as on release 1.0, and
+the other 110 windows were not read.
+
 Own checks on layout-3
 ----------------------
 
@@ -171,6 +282,6 @@ main, where it passes.
 Not run
 -------
 
-- Sign-off's DRC read 60 of the die's 300 windows in each of signoff-7 and signoff-8.
+- DRC on the 110 windows that no draw read.
 - The clock gates were not moved to their sinks, and no lockup latch was written, as the specification's section on
   release 1.2 gives.

@@ -358,3 +358,46 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 8,521
      - `release 1.2 <release_3.rst>`_
+   * - rebuild-6
+     - 5fcfc31
+     - ``make signoff`` from a clean checkout with an empty home folder, 25 min 30 s, routed DEF as layout-3,
+       SIGNOFF PASS and every own check passed
+     - +40.9
+     - 0
+     - +12.0
+     - not read
+     - 0
+     - 8,521
+     - `release 1.2 <release_3.rst>`_
+   * - release-3
+     - 5fcfc31
+     - whole sign-off of rebuild-6's layout with the release bars, SIGNOFF PASS, nothing open
+     - +40.9
+     - 0
+     - +12.0
+     - not read
+     - 0
+     - 8,521
+     - `release 1.2 <release_3.rst>`_
+   * - seed-2 to seed-8
+     - 5fcfc31
+     - sign-off's DRC alone on rebuild-6's layout with seeds 2 to 8, each passed; 190 of 300 windows read with
+       release-3's draw
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - `release 1.2 <release_3.rst>`_
+   * - rebuild-7
+     - 5fcfc31, by ``make release RELEASE=1.2`` at 2e0da96
+     - ``make signoff`` of release 1.2's commit in its own build folder, 28 min 20 s, routed DEF as released,
+       SIGNOFF PASS
+     - +40.9
+     - 0
+     - +12.0
+     - not read
+     - 0
+     - 8,521
+     - `release 1.2 <release_3.rst>`_

@@ -33,7 +33,7 @@ which release 1.2 keeps. The picture shows release 1.2.
 | DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean |
 | coverage and mutants | 90%, 85% and 70% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% |
 | timing views against flat timing | within 5 ps at every port | within 1.06 ps at SS and 0.56 ps at FF | within 1.05 ps at SS and 0.56 ps at FF | within 0.99 ps at SS and 0.61 ps at FF |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS (signoff-8) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open |
 
 Release 1.2's own goals, which are not part of the locked limits:
 
@@ -48,7 +48,9 @@ Release 1.0's figures come from run release-1 (commit a541370) and, for the plac
 rules, SRAM offsets and views, from run rebuild-3 at the same commit. Release 1.1's come from run release-2 (commit
 87f9963) and, for the own checks, from run rebuild-4 (commit 87f9963). Their hold cell counts, clock figures and power
 come from run rebuild-5, which rebuilt both from 87f9963 by `make release RELEASE=1.1`. Release 1.2's come from run
-signoff-8 and the own checks of layout-3 (commit 8cebc71), which [runs/release_3.rst](runs/release_3.rst) records.
+signoff-8 and the own checks of layout-3 (commit 8cebc71); run rebuild-6 rebuilt it from a clean checkout of its
+release commit 5fcfc31 to the same routed DEF, the same sign-off figures and the same own checks, and run release-3
+applied the release bars to that layout. [runs/release_3.rst](runs/release_3.rst) records them.
 The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded figures.
 
 ## Releases
@@ -57,16 +59,17 @@ The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.c
 |---|---|---|---|---|
 | 1.0 | a541370 | the block | release-1, SIGNOFF PASS with the release bars | `make release RELEASE=1.0` |
 | 1.1 | 87f9963 | `NOISE` at 0x05, as a functional ECO on release 1.0's routed database | release-2, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.1` |
-| 1.2 | main | a new layout of release 1.1's RTL, with the hold repair and clock tree recovered | signoff-8, SIGNOFF PASS | `make signoff` |
+| 1.2 | 5fcfc31 | a new layout of release 1.1's RTL, with the hold repair and clock tree recovered | release-3, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.2`, or `make signoff` on main |
 
-`make release RELEASE=1.0` or `RELEASE=1.1` checks that release's commit out into `build/release-NAME/src`, runs its
-own `make signoff` there, and fails unless its routed DEFs are the released ones. Run rebuild-5 rebuilt release 1.1 so
-in 45 minutes on 8 threads: release 1.0's DEF came out as sha256 9f47717e..., release 1.1's as 7576216c..., and both
-configurations gave SIGNOFF PASS. Main keeps no layout script of release 1.1's functional ECO, because release 1.2 is
-laid out from the start and that ECO works on release 1.0's routed database, which main no longer builds; release
-1.1's commit keeps them. The hand-off of each release, how each part is built, the known limits and the changes are in
-the [release notes](doc/release_notes.rst), and the [integration notes](doc/integration.rst) give what the chip must
-provide.
+`make release RELEASE=1.0`, `RELEASE=1.1` or `RELEASE=1.2` checks that release's commit out into
+`build/release-NAME/src`, runs its own `make signoff` there, and fails unless its routed DEFs are the released ones.
+Run rebuild-5 rebuilt release 1.1 so in 45 minutes on 8 threads: release 1.0's DEF came out as sha256 9f47717e...,
+release 1.1's as 7576216c..., and both configurations gave SIGNOFF PASS. Run rebuild-7 rebuilt release 1.2 so in 28
+minutes: its DEF came out as sha256 6efe64b3..., and its configuration gave SIGNOFF PASS. Main keeps no layout script
+of release 1.1's functional ECO, because release 1.2 is laid out from the start and that ECO works on release 1.0's
+routed database, which main no longer builds; release 1.1's commit keeps them. The hand-off of each release, how each
+part is built, the known limits and the changes are in the [release notes](doc/release_notes.rst), and the
+[integration notes](doc/integration.rst) give what the chip must provide.
 
 Every target in the first table is met by all three releases. These remain open, none of them a target of the
 specification:
@@ -74,7 +77,9 @@ specification:
 - The SRAM has a typical timing view only, so every figure on an SRAM path is an estimate with a 10% derate, and so
   is the window of SRAM clock offsets. The SRAMs have no layout, so DRC and LVS stop at their pins.
 - Sign-off's DRC reads 60 of the die's 300 windows a run. On release 1.0, eight draws read 183 windows in all, without
-  a violation, and the other 117 were not read. Release 1.1's layout was read in its sign-off runs' draws only.
+  a violation, and the other 117 were not read. Release 1.1's layout was read in its sign-off runs' draws only. On
+  release 1.2, eight draws (release-3 and seeds 2 to 8) read 190 windows, counted by `scripts/drc_windows.py`, without
+  a violation, and the other 110 were not read.
 - The drop was analysed with ideal sources at bumps 50 um apart.
 - The timing views cannot carry the delay bounds of the two resets, which the chip applies itself.
 - Of six mutants of two extra mutant draws on release 1.0 that show at no port by reading of the RTL, `make proofs`
@@ -126,7 +131,7 @@ The machine needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Op
   `cts_repair` are the tree, the second stitch of the chains and the repair behind them.
 - `make eco-src` patches a copy of the RTL, testbench and cases in `build/eco/src`, which every later step reads, and
   `make eco-cases` writes `eco/cases.patch` again.
-- `make release RELEASE=1.0` or `RELEASE=1.1` rebuilds a released layout from its own commit.
+- `make release RELEASE=1.0`, `RELEASE=1.1` or `RELEASE=1.2` rebuilds a released layout from its own commit.
 - `make views` writes release 1.2's hand-off views into `build/views/`: LEF, Liberty at SS, TT and FF, netlist, SPEF,
   SDC and GDS, with a record of their source. `make check-views-lef` and `make check-views-timing` check the abstract
   and the timing models against the routed layout.
