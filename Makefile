@@ -20,21 +20,23 @@ PYTHON_EXE ?= python3
 B          ?= build/flow
 REPORTS    := $(B)/reports
 SIGNOFF    ?= signoff
-SIGNOFF_CONFIG := signoff/aoa_1_2.toml
-SIGNOFF_RUN    ?= build/signoff/aoa_1_2
+SIGNOFF_CONFIG := signoff/aoa_1_3.toml
+SIGNOFF_RUN    ?= build/signoff/aoa_1_3
 SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v $(SIGNOFF))))/../sdc.tcl)
 
 export TOP RTL_FILES RTL_INCLUDE SDC_FUNC SDC_SHIFT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
 export RC_RULES FILL_CELLS DONT_USE_CELLS PNR_DONT_USE SYNTH_EFFORT THREADS SIGNOFF_SDC_HELPER
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_SIZE PIN_CHANNEL MACRO_HALO STRAP_PITCH MACRO_STRAP_PITCH MESH_WIDTH MESH_PITCH BUMP_PITCH BUMP_SIZE SRAM_POWER_MW IR_VOLTAGE
+export SPARE_COLUMNS SPARE_ROWS SPARE_INSET SPARE_CLUSTER_ROWS SPARE_CLUSTER_FLAVOUR SPARE_CLUSTER_MIX SPARE_GATE_FLAVOUR
+export SPARE_GATE_MIX SPARE_GATE_CELLS SPARE_TIE_LOADS SPARE_REACH
 export SIGNAL_LAYERS CLOCK_LAYERS RESERVED_LAYERS RESERVED_EVERY SCAN_CHAINS SCAN_MAX_LENGTH RING_SCAN_CHAINS LOCKUP_MISS PLACE_DENSITY
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_CLUSTER_SIZE SRAM_CLOCK_OFFSET SRAM_LEAF_DELAY SRAM_LEAF_BUFFER
-export SRAM_LEAF_LAYERS SETUP_SLACK_MARGIN CTS_SETUP_MARGIN CTS_HOLD_MARGIN MAX_WIRE_LENGTH SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export CTS_BALANCE CTS_BALANCE_BUFFERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_CLUSTER_SIZE SRAM_CLOCK_OFFSET SRAM_LEAF_DELAY SRAM_LEAF_BUFFER
+export SRAM_LEAF_LAYERS SETUP_SLACK_MARGIN CTS_SETUP_MARGIN CTS_HOLD_MARGIN MAX_WIRE_LENGTH SCAN_WIRE_BUFFER SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export FLOW_DIR := flow
 export REPORTS
 export SYNTH_LIBS := $(SLOW_LIBS)
 
-.PHONY: all synth synth-units floorplan pdn place_global scan place_detail cts scan_order cts_repair route_global route_detail eco gds \
+.PHONY: all synth synth-units floorplan pdn spares place_global scan place_detail cts scan_order cts_repair route_global route_detail eco gds \
   check-rules clock-figures equivalence image check-layout check-layout-final check-tests hold-cells hold-drop mode-slack ci \
   signoff run eco-src clean FORCE
 .DELETE_ON_ERROR:
@@ -120,13 +122,25 @@ $(B)/2_pdn.odb: $(B)/pdn.stamp
 
 pdn: $(B)/2_pdn.odb
 
+# SPARE CELLS
+# Clusters of spare cells for metal-only changes, tied, fixed and dont_touch, placed ahead of the logic.
+SPARES_INPUTS := $(B)/2_pdn.odb $(FLOW_SCRIPTS) flow/spares.tcl flow/spare_wiring.tcl flow/checks.tcl
+$(B)/spares.stamp: $(SPARES_INPUTS) FORCE
+	$(call stamp,$(SPARES_INPUTS),$(SPARE_COLUMNS) $(SPARE_ROWS) $(SPARE_INSET) $(SPARE_CLUSTER_ROWS) $(SPARE_CLUSTER_FLAVOUR) \
+	  $(SPARE_CLUSTER_MIX) $(SPARE_GATE_FLAVOUR) $(SPARE_GATE_MIX) $(SPARE_GATE_CELLS) $(SPARE_TIE_LOADS))
+
+$(B)/2_1_spares.odb: $(B)/spares.stamp
+	STAGE_INPUT=$(B)/2_pdn.odb STAGE_OUTPUT=$@ $(call layout,flow/spares.tcl,$(B)/spares.log)
+
+spares: $(B)/2_1_spares.odb
+
 # GLOBAL PLACEMENT
-PLACE_GLOBAL_INPUTS := $(B)/2_pdn.odb $(FLOW_SCRIPTS) flow/place_global.tcl flow/padding.tcl flow/checks.tcl
+PLACE_GLOBAL_INPUTS := $(B)/2_1_spares.odb $(FLOW_SCRIPTS) flow/place_global.tcl flow/padding.tcl flow/checks.tcl
 $(B)/place_global.stamp: $(PLACE_GLOBAL_INPUTS) FORCE
 	$(call stamp,$(PLACE_GLOBAL_INPUTS),$(PLACE_DENSITY))
 
 $(B)/3_place_global.odb: $(B)/place_global.stamp
-	STAGE_INPUT=$(B)/2_pdn.odb STAGE_OUTPUT=$@ $(call layout,flow/place_global.tcl,$(B)/place_global.log)
+	STAGE_INPUT=$(B)/2_1_spares.odb STAGE_OUTPUT=$@ $(call layout,flow/place_global.tcl,$(B)/place_global.log)
 
 place_global: $(B)/3_place_global.odb
 
@@ -155,7 +169,7 @@ place_detail: $(B)/5_place_detail.odb
 CTS_INPUTS := $(B)/5_place_detail.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_nets.tcl flow/padding.tcl flow/report.tcl \
   flow/checks.tcl tools/tools.mk tools/layout_hooks.tcl
 $(B)/cts.stamp: $(CTS_INPUTS) FORCE
-	$(call stamp,$(CTS_INPUTS),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_LIMITS) \
+	$(call stamp,$(CTS_INPUTS),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_LIMITS) $(CTS_BALANCE) $(CTS_BALANCE_BUFFERS) \
 	  $(SRAM_CLOCK_OFFSET) $(SRAM_LEAF_DELAY) $(SRAM_LEAF_BUFFER) $(SRAM_LEAF_LAYERS))
 
 $(B)/6_cts.odb: $(B)/cts.stamp
@@ -175,9 +189,10 @@ $(B)/6_1_scan.odb: $(B)/scan_order.stamp
 scan_order: $(B)/6_1_scan.odb
 
 # REPAIR BEHIND THE TREE
-CTS_REPAIR_INPUTS := $(B)/6_1_scan.odb $(FLOW_SCRIPTS) flow/cts_repair.tcl flow/padding.tcl flow/report.tcl flow/checks.tcl
+CTS_REPAIR_INPUTS := $(B)/6_1_scan.odb $(FLOW_SCRIPTS) flow/cts_repair.tcl flow/spare_wiring.tcl flow/padding.tcl flow/report.tcl flow/checks.tcl
 $(B)/cts_repair.stamp: $(CTS_REPAIR_INPUTS) FORCE
-	$(call stamp,$(CTS_REPAIR_INPUTS),$(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(MAX_WIRE_LENGTH) $(SLEW_MARGIN) $(CAP_MARGIN))
+	$(call stamp,$(CTS_REPAIR_INPUTS),$(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(MAX_WIRE_LENGTH) $(SCAN_WIRE_BUFFER) $(SLEW_MARGIN) \
+	  $(CAP_MARGIN))
 
 $(B)/6_2_repair.odb: $(B)/cts_repair.stamp
 	STAGE_INPUT=$(B)/6_1_scan.odb STAGE_OUTPUT=$@ $(call layout,flow/cts_repair.tcl,$(B)/cts_repair.log)
@@ -254,7 +269,7 @@ CLOCK_LIBS_ss := $(SLOW_LIBS)
 CLOCK_LIBS_tt := $(call corner_libs,TT) $(MACRO_LIBS)
 CLOCK_LIBS_ff := $(FAST_LIBS)
 export CLOCK_LIBS_ss CLOCK_LIBS_tt CLOCK_LIBS_ff
-$(REPORTS)/clock_figures.txt: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT) flow/config.mk
+$(REPORTS)/clock_figures.txt: $(CLOCK_DEF) scripts/clock_report.tcl flow/spare_wiring.tcl $(SDC_FUNC) $(SDC_SHIFT) flow/config.mk
 	@mkdir -p $(REPORTS)
 	@sessions=""; for mode in func shift; do for corner in ss tt ff; do \
 	  eval CLOCK_LIBS=\"\$$CLOCK_LIBS_$$corner\"; export CLOCK_LIBS; \
@@ -322,7 +337,13 @@ runs/layout.png: $(B)/final.odb flow/image.tcl scripts/png_palette.py
 	  openroad -exit flow/image.tcl > $(B)/image.log 2>&1 || { tail -20 $(B)/image.log; exit 1; }
 	$(PYTHON_EXE) scripts/png_palette.py $(B)/layout.png $@
 
-image: runs/layout.png
+# The spares alone, with the macros and taps, to show where they stand.
+runs/spares.png: $(B)/final.odb flow/image.tcl flow/spare_wiring.tcl scripts/png_palette.py
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(B)/final.def IMAGE_FILE=$(abspath $(B))/spares.png IMAGE_RESOLUTION=0.2 IMAGE_SPARES=1 \
+	  openroad -exit flow/image.tcl > $(B)/image_spares.log 2>&1 || { tail -20 $(B)/image_spares.log; exit 1; }
+	$(PYTHON_EXE) scripts/png_palette.py $(B)/spares.png $@
+
+image: runs/layout.png runs/spares.png
 
 # LAYOUT CHECK
 # The placed design and the flow's settings against the floorplan and scan targets.
@@ -506,6 +527,56 @@ $(REPORTS)/layout_check_final.txt: $(B)/final.odb scripts/check_layout.py doc/pi
 check-layout-final: $(REPORTS)/layout_check_final.txt
 	@grep -v "^\[" $<
 
+# SPARE REACH
+# The delay of one spare stage wired at a distance from a data input, the endpoints at SS whose slack is under it,
+# and the lattice cells that hold most of them, on a routed layout. The specification derives the spares from
+# release 1.2's layout: make spare-reach REACH_B=build/release-1.2/src/build/flow
+REACH_B ?= $(B)
+.PHONY: spare-reach
+spare-reach:
+	@mkdir -p $(B)/reach
+	REACH_SPEF=$(REACH_B)/final.spef REACH_EVERY=100 REACH_GATES="NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_L" \
+	  REACH_DISTANCES="5 10 15 20 25" REACH_REPORT=$(B)/reach/spare_reach.txt REACH_TIGHT=$(B)/reach/spare_tight.tsv \
+	  REACH_ROWS=$(B)/reach/rows.txt STAGE_INPUT=$(REACH_B)/final.odb STAGE_OUTPUT=$(B)/reach/run.odb \
+	  $(call layout,flow/spare_reach.tcl,$(B)/reach/reach.log)
+	$(PYTHON) scripts/spare_grid.py --tight $(B)/reach/spare_tight.tsv --rows $$(cat $(B)/reach/rows.txt) \
+	  --columns $(SPARE_COLUMNS) --lattice-rows $(SPARE_ROWS) --inset $(SPARE_INSET) --delay $(REACH_DELAY) \
+	  --min-ends $(REACH_MIN_ENDS) > $(B)/reach/spare_grid.txt
+	cat $(B)/reach/spare_reach.txt $(B)/reach/spare_grid.txt
+
+# SPARE LEAVES
+# The clock leaves within reach of each full cluster, by branch, for the specification.
+.PHONY: spare-leaves
+spare-leaves: $(B)/final.odb flow/spare_leaves.tcl flow/clock_nets.tcl
+	LEAVES_SPARES=$(REPORTS)/spares.tsv LEAVES_TABLE=$(B)/spare_leaves.rst STAGE_INPUT=$(B)/final.odb \
+	  STAGE_OUTPUT=$(B)/run.odb $(call layout,flow/spare_leaves.tcl,$(B)/spare_leaves.log)
+	cp $(B)/spare_leaves.rst doc/spare_leaves.rst
+
+# SPARE CELLS
+# The spares of the final layout by cell type, threshold voltage, cluster and state, with their reach and cost. The
+# check fails when a bound that the specification derives is missed.
+check_spares = $(PYTHON) scripts/check_spares.py --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(call corner_libs,TT) \
+  --mix "$(SPARE_CLUSTER_MIX)" --reach $(SPARE_REACH) --min-flops $(SPARE_MIN_FLOPS) --min-gates $(SPARE_MIN_GATES)
+
+$(REPORTS)/spare_check.txt: $(B)/final.odb scripts/check_spares.py flow/config.mk
+	$(check_spares) --def $(B)/final.def --netlist $(B)/final.v > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+spare-check: $(REPORTS)/spare_check.txt
+	@cat $<
+
+# The check must fail on a copy of the final netlist in which one spare flip-flop is wired in as a register off every
+# chain, as a metal-only change that forgot the stitch would leave it.
+.PHONY: spare-check spare-check-fault
+spare-check-fault: $(B)/final.odb scripts/check_spares.py scripts/damage_spares.py
+	$(PYTHON) scripts/damage_spares.py --netlist $(B)/final.v --out $(B)/spares_damaged.v --spare spare_c00_dff0
+	! $(check_spares) --def $(B)/final.def --netlist $(B)/spares_damaged.v > $(B)/spares_damaged.txt 2>&1
+	grep -q "^FAIL: used spare flip-flop spare_c00_dff0 is on no scan chain" $(B)/spares_damaged.txt
+	@grep "^FAIL: used spare flip-flop" $(B)/spares_damaged.txt
+	@echo "the spare check failed on the copy with a spare flip-flop wired in off every chain"
+
+check-tests: spare-check-fault
+
 # SIGN-OFF
 # Release 1.2 from whatever the build folder lacks to GDS, the project's own checks, the sign-off command on every
 # check, and then the views, which record the run that judged their layout, with their own checks. An empty build
@@ -513,7 +584,7 @@ check-layout-final: $(REPORTS)/layout_check_final.txt
 signoff:
 	$(MAKE) eco-src
 	$(MAKE) gds image check-layout check-layout-final check-rules clock-figures check-tests
-	$(MAKE) hold-cells hold-drop mode-slack
+	$(MAKE) hold-cells hold-drop mode-slack spare-check
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 	$(MAKE) views check-views-lef-fault check-views-timing-fault check-views-timing

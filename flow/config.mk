@@ -66,6 +66,30 @@ RING_SCAN_CHAINS := 10 11 12 13
 # than the latch and keep the chains of flip-flops alone.
 LOCKUP_MISS      := 24
 
+# SPARES
+# A lattice of full clusters over the rows, inset from their edges, and LVT gate clusters in the middle of the
+# lattice cells, by column and row, that hold the tight endpoints. The specification derives each figure.
+SPARE_COLUMNS         := 10
+SPARE_ROWS            := 6
+SPARE_INSET           := 2.0
+SPARE_CLUSTER_ROWS    := 6
+SPARE_CLUSTER_FLAVOUR := R
+SPARE_CLUSTER_MIX     := SDFHx1:4 AO22x1:4 INVx1:2 BUFx2:2 NAND2x1:2 NOR2x1:2 NAND3x1 NOR3x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 \
+  AOI21x1 OAI21x1
+SPARE_GATE_FLAVOUR    := L
+SPARE_GATE_MIX        := INVx1 BUFx2 NAND2x1:2 NOR2x1:2 AND2x2 OR2x2 AOI21x1 OAI21x1 XOR2x1 AO22x1
+SPARE_GATE_CELLS      := 2,0 3,0 8,0 3,1 4,1 5,1 7,1 8,1 1,2 4,2 6,2 7,2 8,2 5,3 6,3 7,3 8,3 2,4 3,4 \
+  4,4 6,4
+SPARE_TIE_LOADS       := 20
+# Bounds of the spare check: the reach (um, Manhattan) of the fix class, and the spares it needs within that reach.
+SPARE_REACH           := 25
+SPARE_MIN_FLOPS       := 8
+SPARE_MIN_GATES       := 40
+# LVT gate clusters go to the lattice cells with at least REACH_MIN_ENDS endpoints whose SS slack is under one RVT
+# spare stage at the lattice's worst distance (ps, 90th percentile at 20 um).
+REACH_DELAY           := 113.2
+REACH_MIN_ENDS        := 10
+
 # PLACEMENT
 PLACE_DENSITY    ?= 0.62
 THREADS          ?= 8
@@ -88,6 +112,9 @@ SRAM_OFFSET_MIN_SS := 0
 SRAM_OFFSET_MAX_SS := 150
 SRAM_OFFSET_MIN_FF := 35
 SRAM_OFFSET_MAX_FF := 165
+# A clock gate or free leaf whose registers arrive this much (ps, SS, estimates) before the mean gets a buffer ahead.
+CTS_BALANCE        := 6
+CTS_BALANCE_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # Bound on the skew of clk over all registers at SS in function mode, for release 1.2.
 CLK_SKEW_MAX_SS    := 25
 
@@ -100,6 +127,7 @@ CTS_HOLD_MARGIN    := 20
 # Nets longer than this (um) are buffered behind the tree. The estimates of longer ones read up to 20 ps more hold
 # slack than their extraction, on the scan ports' wires above all, which the hold margin would have to cover.
 MAX_WIRE_LENGTH    := 40
+SCAN_WIRE_BUFFER   := BUFx2_ASAP7_75t_R
 # A little slew and load in hand for the difference between the flow's extraction and sign-off's.
 SLEW_MARGIN        := 5
 CAP_MARGIN         := 5

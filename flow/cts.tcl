@@ -124,6 +124,113 @@ close $report
 keep_nets_on_layers $sram_leaves $::env(SRAM_LEAF_LAYERS)
 estimate_parasitics -placement
 
+# BALANCE
+# The tree builder balances the branches behind the clock gates, and the leaves of the free tree, against each other
+# only coarsely, and the SRAM leaves then load the free tree's nets near the macro strip. With the spares in place the
+# angle solver's branch, far from the strip, came out about 16 ps early at SS (run spares-2). Each clock gate and each free leaf whose registers arrive on average more than
+# CTS_BALANCE ps before the mean of all registers of clk gets a clock buffer ahead of its clock input, one at a time,
+# up to three, as long as each brings its mean nearer. One BUFx4 moved the solver's branch by about 24 ps, so smaller
+# buffers are tried too.
+proc unit_registers {net} {
+  set pins {}
+  set front [list $net]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set passed [clock_passes $inst]
+      if {$passed ne "" && [lindex $passed 0] eq $iterm} {
+        lappend front [[lindex $passed 1] getNet]
+      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}
+}
+
+set units {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+    lappend units [list [$inst findITerm CLK] [[$inst findITerm GCLK] getNet]]
+  }
+}
+lassign [clock_network $block clk 0] trunk leaves
+foreach net $leaves {
+  set driver [[$net getFirstDriverTerm] getInst]
+  set passed [clock_passes $driver]
+  if {$passed ne "" && [llength [unit_registers $net]]} {
+    lappend units [list [lindex $passed 0] $net]
+  }
+}
+set all_pins {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeram_256x64"} {
+    lappend all_pins $pin
+  }
+}
+estimate_parasitics -placement
+set balanced 0
+foreach unit $units {
+  lassign $unit input net
+  set pins [unit_registers $net]
+  set inst [$input getInst]
+  for {set step 0} {$step < 3} {incr step} {
+    set early [expr {[mean_arrival $all_pins] - [mean_arrival $pins]}]
+    if {$early <= $::env(CTS_BALANCE)} break
+
+    # Each buffer of the list is tried, and the one that leaves the mean nearest stays.
+    set name "[$inst getName]_balance$step"
+    set feed [$input getNet]
+    set buffer_net [odb::dbNet_create $block "${name}_net"]
+    $buffer_net setSigType CLOCK
+    set box [$inst getBBox]
+    set best ""
+    foreach master_name $::env(CTS_BALANCE_BUFFERS) {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      $input disconnect
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $buffer_net
+      $input connect $buffer_net
+      estimate_parasitics -placement
+      set miss [expr {abs([mean_arrival $all_pins] - [mean_arrival $pins])}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $master_name]
+      }
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $buffer
+    }
+    if {[lindex $best 0] >= $early} {
+      odb::dbNet_destroy $buffer_net
+      estimate_parasitics -placement
+      break
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $best 1]] $name]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $buffer_net
+    $input connect $buffer_net
+    estimate_parasitics -placement
+    incr balanced
+  }
+}
+puts "clock buffers put in to balance gates and leaves: $balanced"
+global_connect
+apply_padding
+detailed_placement
+
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets now count from the registers' mean arrival, which the constraints take once the tree is built.
 set ::clock_tree_built 1

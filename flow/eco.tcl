@@ -50,7 +50,17 @@ set masters_after [cell_masters $block]
 set wiring_after [net_wiring $block]
 
 # FILLERS
-# Every gap in every row is filled with plain fillers, which carry only the rails; the taps stay where they are.
+# Every gap in every row is filled with plain fillers, which carry only the rails; the taps stay where they are. The
+# blockages over the spare clusters' free sites go first, since nothing is placed after this point.
+set rows_top [tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] yMax }]]
+set cleared 0
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMax] <= $rows_top} {
+    odb::dbBlockage_destroy $blockage
+    incr cleared
+  }
+}
+puts "spare cluster blockages cleared: $cleared"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

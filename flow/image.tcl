@@ -31,4 +31,15 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+
+# The picture of the spares keeps only them, their tie cells, the macros and the taps.
+if {[info exists ::env(IMAGE_SPARES)]} {
+  source $::env(FLOW_DIR)/spare_wiring.tcl
+  set spares [unused_spares $block]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [lsearch -exact $spares $inst] >= 0} continue
+    odb::dbInst_destroy $inst
+  }
+}
 save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/padding.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/spare_wiring.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
@@ -52,6 +53,8 @@ set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master findMTerm SI] eq "NULL"} continue
+  # Unused spares join no chain, since their clock pins are tied until a metal-only change wires them in.
+  if {[unused_spare $inst]} continue
   set leaf [[$inst findITerm CLK] getNet]
   set branch [clock_branch $leaf]
   if {$branch eq ""} {
@@ -287,6 +290,8 @@ for {set pass 0} {$pass < 20} {incr pass} {
   set idle {}
   foreach inst [$block getInsts] {
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst getName] in $port_buffers} continue
+    # Unused spare buffers and inverters drive nothing by design and stay.
+    if {[unused_spare $inst]} continue
     set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
     set net [$output getNet]
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {

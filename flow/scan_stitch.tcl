@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/spare_wiring.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -33,6 +34,8 @@ set domains {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master findMTerm SI] eq "NULL"} continue
+  # Unused spares join no chain, since their clock pins are tied until a metal-only change wires them in.
+  if {[unused_spare $inst]} continue
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {$port eq ""} {
     error "no clock port found for [$inst getName]"

@@ -364,6 +364,28 @@ def sink_ports(net):
     return ports
 
 
+def tie_net(net):
+    return net is not None and any(iterm.isOutputSignal() and re.match(r"TIE(HI|LO)", iterm.getInst().getMaster().getName())
+                                   for iterm in net.getITerms())
+
+
+def unused_spare(inst):
+    """A cell whose every input is on a tie net and whose outputs load nothing: a spare that no change has wired in."""
+    inputs = 0
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        if iterm.isOutputSignal():
+            if net is not None and (len(net.getITerms()) > 1 or net.getBTerms()):
+                return False
+        elif not tie_net(net):
+            return False
+        else:
+            inputs += 1
+    return inputs > 0
+
+
 def merge(configuration, part):
     """Adds an included file's keys, table by table, as the sign-off command adds its includes."""
     for key, value in part.items():
@@ -384,6 +406,9 @@ def check_chains(check, block, config, chains_path):
             chains.setdefault(int(row["chain"]), []).append((int(row["position"]), row["instance"], row["domain"]))
     flops = {inst.getName() for inst in block.getInsts()
              if inst.getMaster().isSequential() and inst.getMaster().findMTerm("SI") is not None}
+    # Unused spares join no chain until a metal-only change wires them in; a used one counts as any other flip-flop.
+    spares = {name for name in flops if unused_spare(block.findInst(name))}
+    flops -= spares
     plain = [inst.getName() for inst in block.getInsts()
              if inst.getMaster().isSequential() and inst.getMaster().findMTerm("SI") is None
              and inst.getMaster().findMTerm("GCLK") is None and not inst.getMaster().isBlock()]
@@ -432,7 +457,8 @@ def check_chains(check, block, config, chains_path):
     missing = flops - seen
     if missing:
         check.fail(f"{len(missing)} scan flip-flops are on no chain, such as {sorted(missing)[0]}")
-    check.note(f"{len(chains)} chains, {len(seen)} flip-flops, longest {max(map(len, chains.values()))}")
+    check.note(f"{len(chains)} chains, {len(seen)} flip-flops, longest {max(map(len, chains.values()))}, "
+               f"{len(spares)} unused spare flip-flops left out")
 
 
 def check_sources(check, block, configuration):
@@ -467,7 +493,7 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--pins", default="doc/pin_list.rst")
     parser.add_argument("--config", default="flow/config.mk")
-    parser.add_argument("--signoff", default="signoff/aoa_1_2.toml")
+    parser.add_argument("--signoff", default="signoff/aoa_1_3.toml")
     parser.add_argument("--specification", default="doc/specification.rst")
     arguments = parser.parse_args()
 

@@ -162,13 +162,21 @@ foreach branch [lsort [dict keys $branches]] {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$branch_mean - $means(clk)}]]
 }
 
-# A register whose clock pin no clock reaches is in neither clock's list.
+# A register whose clock pin no clock reaches is in neither clock's list. Unused spares are left out, since their
+# clock pins are tied until a metal-only change wires them in; a used spare counts as any other register.
+source [file join [file dirname [info script]] .. flow spare_wiring.tcl]
 set stray {}
+set spare_pins 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {![dict exists $reached [get_full_name $pin]]} {
+    if {[unused_spare [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} {
+      incr spare_pins
+      continue
+    }
     lappend stray [get_full_name $pin]
   }
 }
+puts $out "clock pins of unused spares, tied and left out: $spare_pins"
 if {[llength $stray]} {
   lappend faults "[llength $stray] registers are reached by no clock, the first [lindex $stray 0]"
 }

@@ -3,15 +3,38 @@ import csv
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 CLOCKS = ("clk", "ring_clk")
 
 
 def netlist_cells(path):
-    """Instance name, unescaped, to its cell."""
+    """Instance name, unescaped, to its cell and its pins' nets."""
     with open(path) as netlist:
         text = netlist.read()
-    return {match.group(2).lstrip("\\"): match.group(1) for match in INSTANCE.finditer(text)}
+    return {match.group(2).lstrip("\\"): (match.group(1), dict(CONNECTION.findall(match.group(3))))
+            for match in INSTANCE.finditer(text)}
+
+
+def unused_spares(cells, path):
+    """Flip-flops whose every input is on a tie cell's net and whose output loads nothing. They join a chain only when
+    a metal-only change wires them in."""
+    ties = {net for cell, pins in cells.values() if re.match(r"TIE(HI|LO)", cell) for net in pins.values()}
+    uses = {}
+    for cell, pins in cells.values():
+        for net in pins.values():
+            uses[net] = uses.get(net, 0) + 1
+    with open(path) as netlist:
+        ports = set(re.findall(r"^\s*(?:input|output)\s+(?:\[[^]]*\]\s*)?(\S+?)\s*;", netlist.read(), re.M))
+    spares = set()
+    for name, (cell, pins) in cells.items():
+        if not cell.startswith("SDFH"):
+            continue
+        inputs = [pins.get(pin, "") for pin in ("CLK", "D", "SE", "SI")]
+        output = pins.get("QN", "")
+        if all(net in ties for net in inputs) and (not output or (uses.get(output, 0) == 1 and output not in ports)):
+            spares.add(name)
+    return spares
 
 
 def main():
@@ -47,7 +70,7 @@ def main():
         # Each SDFH stage passes its scan input on inverted, as the cell has QN alone.
         stages = 0
         for _, name, _ in members:
-            cell = cells.get(name)
+            cell = cells.get(name, (None,))[0]
             if cell is None:
                 errors.append(f"chain {chain}: {name} is not in the netlist")
             elif not cell.startswith("SDFH"):
@@ -58,7 +81,10 @@ def main():
         inverts.append(stages % 2)
         ring.append(int(domains == {"ring_clk"}))
     recorded = {name for members in chains.values() for _, name, _ in members}
-    unchained = sorted(name for name, cell in cells.items() if cell.startswith("SDFH") and name not in recorded)
+    spares = unused_spares(cells, arguments.netlist)
+    unchained = sorted(name for name, (cell, _) in cells.items()
+                       if cell.startswith("SDFH") and name not in recorded and name not in spares)
+    print(f"unused spare flip-flops, on no chain by design: {len(spares)}")
     if unchained:
         errors.append(f"{len(unchained)} scan flip-flops of the netlist are on no chain, such as {unchained[0]}")
     if errors:
