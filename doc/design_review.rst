@@ -9,7 +9,10 @@ the specification. Rows E1 to E5 come from a reading of the release 1.1 change, 
 functional ECO, before its RTL, by a reader who had the requirements, the specification, the interface specification,
 the RTL as built and the planned change. Rows H1 to H4 come from a reading of release 1.2, the new layout that
 recovers area and power from the hold repair and the clock tree, by a reader who had the requirements, the plan with
-its section on release 1.2, the block as released and the sign-off command's documentation.
+its section on release 1.2, the block as released and the sign-off command's documentation. Rows S1 to S5 come from a
+reading of release 1.3, the new layout with spare cells for metal-only changes, by a reader who had the requirements,
+the plan with its section on release 1.3, the block as released and the sign-off command's and layout tool's
+documentation.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +243,54 @@ its section on release 1.2, the block as released and the sign-off command's doc
      - low
      - Every hold cell is classified by the end that its string leads to, as the baseline was counted.
      - ``make hold-cells`` on the final netlists of releases 1.0, 1.1 and 1.2, and ``make hold-cells-fault``
+   * - S1
+     - Spares placed fixed before legalization, with about 50 inputs on one tie-low cell. The placement stage's repair
+       merges and splits tie cells over their fanout limit, and later repairs may resize or remove unloaded cells,
+       since a fixed status only holds the place. A dont_touch spare flip-flop can stop the tree builder. Tied spare
+       flip-flops leave about 80 unclocked clock pins and 240 unconstrained endpoints that the stage checks fail on,
+       and both stitches stop with "no clock port found".
+     - high
+     - Spares, tie cells and tie nets are fixed and dont_touch as soon as they are wired, with at most 20 loads a tie
+       and four ties to a full cluster. The flip-flops go in with the gates, since a trial showed that the tree builder
+       accepts them tied. The stage checks and both stitches leave unused spares out by their wiring, with the reason
+       in the script, and every stage check counts the spares against the spare stage's record.
+     - the spare counts of every stage check in release 1.3's runs (spares-1, spares-2); ``make spare-check`` on the
+       final layout
+   * - S2
+     - Checks that leave spares out by name pass wrongly once a change wires ``spare_..._dff0`` in as a register off
+       every chain: full scan is lost without a failure and a real sink is missing from the skew, while the spare
+       check itself fails on that spare's untied inputs.
+     - high
+     - A spare's state comes from its wiring (unused when every input is tied and no output has a load). Unused spares
+       count only in the rules that cover every cell, and a used spare is a functional cell in every check. The spare
+       check fails on a used flip-flop whose scan input or enable is still tied.
+     - ``make spare-check-fault``, on a copy with ``spare_c00_dff0`` wired in off every chain; the layout check's chain
+       rule and the clock figures, which count a used spare as any other flip-flop
+   * - S3
+     - The nearest leaf net of a used spare flip-flop is usually behind a clock gate (28 gates hold about 9,100 of the
+       10,200 registers of ``clk``), so a control register would load only while that gate is open. Near the west
+       edge it can be a ``ring_clk`` leaf, an unsynchronized crossing, and the chain beside it a ring chain.
+     - medium
+     - A used flip-flop takes the leaf of the nearest flip-flop with the same clock source and gate, and a chain of its
+       own domain next to a flip-flop on that leaf. The specification lists the leaves within reach of each cluster.
+     - ``make spare-leaves`` (the table of leaves by cluster); equivalence, crossings and the layout check's one domain
+       a chain on the layout of the first change that uses spares, which has not been made yet
+   * - S4
+     - The rows span about 196 by 97 um; on a 24 by 20 um grid a cell can lie 22 um from its cluster, and one RVT
+       ``NAND2`` wired into a net that far adds about 70 ps at SS (about 45 ps at 11 um) against release 1.2's worst
+       setup slack of 40.9 ps. A metal-only change cannot swap the spare's threshold voltage.
+     - medium
+     - Reach and threshold voltage come from a timing budget measured on release 1.2's layout: 25 um, with every cell
+       within 20 um of a complete cluster, and LVT gate clusters between the full ones in the 21 lattice cells that
+       hold most of the tight endpoints. The paths that a metal-only fix cannot reach are stated.
+     - ``make spare-reach`` on release 1.2's layout (run reach-1); the spare check's report by threshold voltage and
+       cluster
+   * - S5
+     - Two flip-flops a cluster give 80 in all and 4 to 10 within 25 um of a point, so even a one-register fix does
+       not fit within reach, while release 1.1's change alone added 124 flip-flops and flip-flops are 20.5% of the
+       block's cells.
+     - medium
+     - The count and mix come from a stated fix class, an 8-bit register with its enable and about 40 gates within
+       reach anywhere: 4 flip-flops and 20 gates a cluster, on a lattice that puts two complete clusters within reach
+       of every functional cell.
+     - the specification's derivation; the spare check's fewest flip-flops and gates within reach (bounds 8 and 40)

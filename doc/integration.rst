@@ -92,6 +92,11 @@ one clock pin load and the insertion delay below.
      - 10,211
      - 276.6, 207.8, 169.9
      - 19.9, 20.3, 21.1
+   * - ``clk``
+     - 1.3 (spares-5)
+     - 10,211
+     - 260.4, 193.7, 157.2
+     - 16.3, 19.8, 25.8
    * - ``ring_clk``
      - 1.0
      - 724
@@ -107,6 +112,11 @@ one clock pin load and the insertion delay below.
      - 737
      - 117.4, 86.5, 69.1
      - 2.8, 3.0, 3.3
+   * - ``ring_clk``
+     - 1.3 (spares-5)
+     - 737
+     - 113.7, 83.6, 66.8
+     - 2.6, 2.8, 3.1
 
 Shift mode gives the same figures, since the clock gates pass the clock while ``scan_en`` is high. The port budgets
 count from the mean arrival, so the chip balances its clock to the block's pin by the mean insertion delay of the
@@ -303,6 +313,24 @@ is:
 
 The port budgets and their reference are unchanged. The slack at the ports and the power of release 1.2 come from its
 own sign-off run and its views.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's source with spare cells for metal-only changes, and ``make signoff`` on
+main builds it. The RTL, the ports, the registers and their behaviour, the outline, the pins, the supply and the
+routing over the block are those of release 1.2. What the chip sees change is:
+
+- the clock insertion delay and skew, given in the section Clocks: the mean insertion delay of ``clk`` at SS is
+  16 ps shorter than release 1.2's, and the chip balances its clock to release 1.3's mean;
+- the scan chains, with the same ports, domains, count and lengths but a new order, in the chain record
+  ``build/flow/reports/scan_chains_cts.tsv``; the 240 spare flip-flops are in no chain and need no pattern;
+- the timing views, rebuilt by ``make views`` from the new layout.
+
+The spare cells are internal to the block. A later metal-only change of the block keeps every base layer, so the chip
+takes it as a new GDS and new views with the same abstract outline and pins. The spares are in the netlist, so an
+equivalence or structure check at the chip sees 1,974 cells with tied inputs and open outputs, 240 of them flip-flops
+whose clock pins are tied low. They are fixed and dont_touch and must not be removed by any chip-level optimization.
 
 Not checked
 -----------

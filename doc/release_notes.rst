@@ -1,6 +1,110 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's source with spare cells for metal-only changes. The RTL, the testbench,
+the floorplan, the outline, the pins and their order, the macro places, the power grid, the constraints and the
+locked limits are those of release 1.2. It is judged by ``signoff/aoa_1_3.toml``, which keeps release 1.2's power
+goal. ``make signoff`` on main builds and signs it off, and ``make release RELEASE=1.2`` (and 1.0, 1.1) rebuilds the
+earlier releases from their commits.
+
+Spare cells
+~~~~~~~~~~~
+
+- Where: 60 full clusters on a lattice of 10 by 6 points over the standard-cell rows, 21.34 um apart along the rows
+  and 18.59 um across them, inset 2 um from the rows' edges, and 21 LVT gate clusters at the centres of the lattice
+  cells that hold the tight endpoints of the angle solver, covariance and search. ``runs/spares.png`` shows them alone
+  with the macros and taps. Each cluster spans six rows, about 3 um wide.
+- Mix: a full cluster holds 4 ``SDFHx1`` scan flip-flops, 4 ``AO22x1`` for enable muxes and 16 other gates
+  (``INVx1`` and ``BUFx2``, ``NAND2x1`` and ``NOR2x1`` two each; ``NAND3x1``, ``NOR3x1``, ``AND2x2``, ``OR2x2``,
+  ``XOR2x1``, ``XNOR2x1``, ``AOI21x1``, ``OAI21x1`` one each), all RVT, with one tie-high and three tie-low cells. An
+  LVT gate cluster holds 12 LVT gates and two ties. Two full clusters make the fix class, an 8-bit register with its
+  load enable and about 40 gates, and every functional cell has at least two within 25 um.
+- State: every spare input is on a tie net of its cluster, no output is connected, and spares, ties and tie nets are
+  FIXED and dont_touch. A spare is unused when all its inputs are tied and no output is loaded, and every check reads
+  that from the wiring. ``make spare-check`` reports them by type, threshold voltage, cluster and state.
+- Use: a metal-only change unties the inputs it needs, leaves the unused inputs of a used gate on their ties (high for
+  NAND and AND inputs, low for the others), and wires the outputs. A used flip-flop takes the leaf of the nearest
+  flip-flop with the same clock source and clock gate, not merely the nearest leaf, and is stitched into a chain of
+  its own domain next to a flip-flop on that leaf, with ``SE`` on the scan enable. The specification lists the leaves
+  within reach of each cluster and the paths that no metal-only fix can reach.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - A spare stage after the power grid places, ties and fixes the clusters, and every stage check counts the spares
+       against its record.
+     - A logic fix after the base layers are fixed needs spares, and no repair may merge, split, resize or remove them.
+   * - The stitches, the stage checks, the layout check and the clock figures leave unused spares out by their wiring.
+     - Their clock pins are tied and they belong in no chain until a change uses them.
+   * - After the SRAM leaves are hung on the tree, each clock gate and free leaf whose registers arrive over 6 ps early
+       at SS gets a clock buffer ahead of it (``CTS_BALANCE``).
+     - The SRAM leaves load the free tree's nets near the macro strip, and with the spares in place the angle solver's
+       branch came out 16 ps early, 37.1 ps of skew against the bound of 25 ps (run spares-2).
+   * - The repair behind the tree keeps the buffers that the limit on wire length put in (``-skip_buffer_removal``).
+     - Setup repair took them out again, and the 85 um wires it left from ``scan_in`` ports to far chain heads read up
+       to 22 ps more hold slack in the estimates than in the extraction, over the 8 ps that the hold margin allows.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.2
+   * - hold repair cells, to scan inputs
+     - 794, 366
+     - 574, 248
+   * - skew of ``clk`` over all registers at SS and FF
+     - 16.3 ps and 25.8 ps
+     - 19.9 ps and 21.1 ps
+   * - power on the workload at TT, and without the SRAMs
+     - 54.70 mW, 8.02 mW
+     - 54.78 mW, 8.10 mW
+   * - setup slack, function, SS
+     - +40.1 ps
+     - +40.9 ps
+   * - hold slack at SS and FF
+     - +43.0 ps and +11.3 ps
+     - +23.5 ps and +12.0 ps
+   * - setup slack, scan shift, SS
+     - +772 ps
+     - +790 ps
+   * - placed cells, cell area, utilization
+     - 55,957, 8,836 um2, 52.8%
+     - 53,312, 8,521 um2, 51.7%
+   * - spare cells, their area and leakage at TT
+     - 1,974, 255.8 um2, 0.50 uW
+     - none
+   * - wire length
+     - 292,480 um
+     - 287,896 um
+
+Release 1.3's figures are those of its sign-off run signoff-9 and of the own checks of spares-5 (runs/release_4.rst);
+release 1.2's are those of its release runs (runs/release_3.rst).
+
+Known limits
+~~~~~~~~~~~~
+
+- The limits of release 1.2 still hold, apart from its power and hold items below.
+- The hold at FF is +11.3 ps at sign-off, on ``cir_data[55]`` into ingest, the same ports as in release 1.2, whose
+  input delay counts from the registers' mean arrival while the ingest leaf arrives later.
+- The spare bounds are met exactly: 8 flip-flops and 40 gates within 25 um of the cells near (155, 12) um.
+- 101 endpoints have less setup slack at SS than one LVT spare gate 5 um away, so no metal-only fix can add a gate to
+  their paths. The specification lists what else a metal-only fix cannot reach.
+- No metal-only change has used a spare yet, so the rules for a used spare are tested only by the spare check's and
+  the scan table's fault runs.
+- Sign-off's DRC read release 1.3's layout in the draws of its sign-off runs only.
+
 Release 1.2
 -----------
 

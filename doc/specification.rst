@@ -1027,3 +1027,279 @@ from the gates, which sit about 190 ps ahead of their registers at SS.
    * - tap store
      - ``u_tap_store.u_wdata_gate``, ``g_lane[0..3].u_read_gate``
      - write data, each lane's read data
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's source, the patched copy that ``make eco-src`` writes, with the same
+floorplan, outline, pins, macro places, power grid, tree settings, second stitch, hold margins and limits. The RTL and
+the testbench do not change. The layout adds spare cells that a later metal-only change can wire in, so that a logic
+fix found after the base layers are fixed needs no new layout. Its sign-off configuration is
+``signoff/aoa_1_3.toml``, which keeps release 1.2's power goal.
+
+Fix class
+~~~~~~~~~
+
+The spares are sized for one ordinary logic fix anywhere in the standard-cell area: an 8-bit register with a load
+enable and about 40 gates. Each bit of the register is a scan flip-flop with a 2:1 mux ahead of it (``AO22`` with the
+enable and its complement), so the fix takes 8 flip-flops, 8 ``AO22`` and about 32 other gates. Release 1.1's own
+change added 124 flip-flops, which is beyond any spare pool, so a change of that size still needs a new layout.
+
+A full cluster holds half of the fix class, and the grid puts at least two complete clusters within reach of every
+functional standard cell:
+
+.. list-table:: Contents of a full cluster (RVT) and of an LVT gate cluster
+   :header-rows: 1
+
+   * - cells
+     - full cluster
+     - LVT gate cluster
+   * - ``SDFHx1`` scan flip-flops
+     - 4
+     - none
+   * - ``AO22x1`` (enable muxes)
+     - 4
+     - 1
+   * - ``INVx1``, ``BUFx2``
+     - 2 each
+     - 1 each
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 2 each
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - none
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - 1 each
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - ``XOR2x1`` only
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 1 each
+   * - tie cells, at most ``SPARE_TIE_LOADS`` (20) loads each
+     - one ``TIEHIx1`` and three ``TIELOx1``
+     - one of each
+   * - cells in all
+     - 28
+     - 14
+
+No spare is on the layout's dont-use list. ``SDFHx1`` is barred in synthesis only, since the scan swap makes every
+flip-flop, and the layout takes it as before. The flip-flops are RVT, as 9,972 of release 1.2's 10,948 flip-flops
+are, which also keeps a spare's hop in a chain as slow as its neighbours' for hold.
+
+Timing reach
+~~~~~~~~~~~~
+
+A spare gate is wired into a net where it stands, so the net runs out to the cluster and back. ``make spare-reach``
+measures the cost on a routed layout: for every hundredth functional flip-flop it places a ``NAND2x1`` at a given
+distance from the data input along the row, wires it between the input and its net, and takes the setup slack at SS
+before and after, on placement estimates with the extraction rules. It then counts the endpoints at SS whose setup
+slack, with the layout's extraction, is under each delay. On release 1.2's layout (run reach-1, 101 flip-flops,
+``make spare-reach REACH_B=build/release-1.2/src/build/flow``):
+
+.. list-table:: One spare stage at SS, and the endpoints with less setup slack than its 90th percentile delay
+   :header-rows: 1
+
+   * - distance
+     - RVT mean / p90
+     - endpoints under the RVT p90
+     - LVT mean / p90
+     - endpoints under the LVT p90
+   * - 5 um
+     - 38.4 / 58.5 ps
+     - 127
+     - 31.6 / 52.0 ps
+     - 101
+   * - 10 um
+     - 53.0 / 75.2 ps
+     - 211
+     - 44.3 / 66.1 ps
+     - 161
+   * - 15 um
+     - 68.6 / 95.9 ps
+     - 350
+     - 58.0 / 84.0 ps
+     - 270
+   * - 20 um
+     - 83.8 / 113.2 ps
+     - 471
+     - 71.4 / 99.8 ps
+     - 367
+   * - 25 um
+     - 99.7 / 129.6 ps
+     - 581
+     - 85.5 / 114.7 ps
+     - 487
+
+The flow's timer reads release 1.2's worst setup slack at SS as 33.7 ps in a session of one corner, against
+sign-off's 40.9 ps, so the counts lean to the safe side. Even 5 um costs more than the worst slack, because the gate's
+own delay and its input's load stay when the wire goes. The endpoints under one stage lie in three units: at 20 um
+RVT, 235 in the angle solver, 141 in covariance, 84 in search (the path sorter among them), 10 in ingest and 1 in the
+core reset synchronizer.
+
+We take 25 um as the reach, where an RVT stage costs 129.6 ps and 581 endpoints cannot take one. Inside the reach a
+fix on any of the other endpoints, about 95% of those timed, can add one RVT gate stage wherever the nearest cluster
+stands. The grid below brings every functional cell within 20 um of a complete cluster, where the RVT stage costs
+113.2 ps. The regions that hold the tight endpoints get LVT gate clusters between the full ones:
+
+- ``make spare-reach`` also counts the endpoints under 113.2 ps in each cell of the lattice (``REACH_DELAY``), and every
+  cell with at least ``REACH_MIN_ENDS`` (10) of them gets an LVT gate cluster at its centre. Release 1.2's layout
+  gives 21 such cells, which hold 414 of the 471 endpoints (``SPARE_GATE_CELLS``).
+- Within such a cell, the nearest of its four full clusters and its gate cluster is at most about 10 um away, where
+  an LVT stage costs 66.1 ps. 161 endpoints stay under that.
+- A metal-only change cannot swap a spare's threshold voltage later, so the two kinds are fixed here.
+
+A metal-only fix cannot reach these paths:
+
+- the 101 endpoints whose setup slack at SS is under one LVT stage at 5 um (52.0 ps), 59 in the angle solver, 24 in
+  covariance and 18 in search: no gate can be added to their paths, and a fix there must use the logic already on
+  them or wait for a new layout;
+- any path through a new clock gate, since there is no spare clock gate; a new register hangs on an existing leaf;
+- new ports, SRAM pins and anything inside the SRAMs;
+- a fix that needs more than the spares within reach of its place, such as more than 8 flip-flops near one point
+  (8 is the fewest that the grid guarantees).
+
+Cluster grid
+~~~~~~~~~~~~
+
+The standard-cell rows span 196.1 by 96.9 um under the macro strip. The full clusters stand on a lattice of
+``SPARE_COLUMNS`` by ``SPARE_ROWS`` (10 by 6) points, inset ``SPARE_INSET`` (2 um) from the rows' edges, so 21.34 um
+apart along the rows and 18.59 um across them. The lattice is set by the cells at the rows' edges and corners,
+which must reach two complete clusters as well:
+
+- A cell at a corner has its own cluster about 4 um away, and the next one a pitch further. With 8 by 5 clusters
+  centred in cells of 24.5 by 19.4 um, as first planned, the next one is over 30 um from a corner, so an 8-bit
+  register would not fit within reach there.
+- With the 2 um inset and 10 by 6 points, the next cluster from a corner is 18.59 + 2 + 2 = 22.6 um away, which leaves
+  about 2.4 um for the spares' spread about their cluster's centre.
+- The spare check measures each spare from its own place, and finds at least 8 flip-flops and 40 gates within 25 um
+  of every functional cell of release 1.3, with 20.0 um at most to the nearest complete cluster.
+
+The LVT gate clusters stand at the centres of the lattice cells listed above.
+
+Each cluster spans ``SPARE_CLUSTER_ROWS`` (6) rows. The stage finds the rows and sites by query: it takes the six rows
+nearest the lattice point and, along them, the nearest span of sites that no fixed cell (a tap) or earlier cluster
+touches, searched outwards a site at a time. Cells go widest first into the least full row, with one free site
+between neighbours and at each end, so every padded cell keeps its free site on each side. The free sites inside a
+cluster get hard placement blockages of their own, because a fixed cell under a blockage is illegal, and they keep
+other cells off the cluster until the fillers go in.
+
+Wiring and keeping
+~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied, the flip-flops' clock, scan input and scan enable included: inputs of NAND and AND gates
+to the cluster's tie-high cell and all others to its tie-low cells. No spare output is connected. The spares, their
+tie cells and tie nets are fixed and marked dont_touch as soon as they are wired, since placement status alone does
+not stop repair from resizing or removing an unloaded cell, or from merging and splitting tie cells over their fanout
+limit. The layout tool's repair reports the tie cells as constants it left alone.
+
+The spares go in as one stage after the power grid and before global placement (``make spares``), so that global
+placement spreads the logic around them. A dont_touch flip-flop can stop a tree builder, so the plan allowed the
+flip-flops to be added after the tree on kept sites, or in one stage if a trial showed that the builder accepts them
+tied. The trial was release 1.3's first run (spares-1): the tree builder built both trees with the 240 tied, fixed,
+dont_touch flip-flops in place and without a message, since their clock pins are on tie nets and not on the clock,
+and every stage check after it found them unchanged. The flow therefore adds them with the gates. The spare
+flip-flops are no clock sinks and are in no chain, so the tree, the chains and the clock power are built as in
+release 1.2.
+
+Every stage check from the spare stage on reads the spare stage's record (``spares.tsv``) and fails when a spare is
+gone, has another cell type, is no longer fixed and dont_touch, or is no longer unused by its wiring, when a tie net
+is not dont_touch, or when the count of unused spares by wiring differs from the record. It prints the spares by cell
+type.
+
+Spare state
+~~~~~~~~~~~
+
+A cell is an unused spare when every input is on a net that a tie cell drives and no output has a load. A tie cell
+belongs to the spares when its net has no port and all its loads are unused spares. Every check decides from this
+wiring, never from the instance name (``spare_<cluster>_<kind><index>``, for reading and for grouping by cluster). A
+spare that a metal-only change wires in is a functional cell in every check. Unused spares count where a rule covers
+every cell and are skipped where it covers function:
+
+.. list-table:: Unused spares in the project's checks
+   :header-rows: 1
+
+   * - check
+     - unused spares
+     - reason
+   * - stage checks (unconstrained and unclocked pins)
+     - skipped, counted
+     - their inputs are tied and their clock pins carry no clock
+   * - first and second stitch
+     - skipped
+     - a spare joins a chain only when it is used; the second stitch also keeps unloaded spare buffers that it
+       would otherwise remove as leftovers of the old hops
+   * - layout check (chains)
+     - skipped, counted
+     - as for the stitches
+   * - clock figures (registers reached by no clock)
+     - skipped, counted
+     - their clock pins are tied
+   * - rule check (padding, SLVT share, utilization)
+     - counted
+     - the rules cover every cell
+   * - hold cells
+     - not hold cells
+     - the count follows cells that the hold repair inserts
+   * - scan shift, reset and random-start simulations
+     - not in the chain record and drive no output
+     - the simulations follow the chains and the ports
+   * - spare check
+     - reported by state
+     - see below
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change unties the inputs it needs and wires them, leaving any unused input of a used gate on its tie,
+high for NAND and AND inputs and low for the others. A used spare flip-flop:
+
+- takes the leaf of the nearest flip-flop with the same clock source and the same clock gate, never merely the nearest
+  leaf, since about 9,100 of the 10,200 registers of ``clk`` sit behind 28 clock gates and ``ring_clk`` leaves lie
+  near the west clusters;
+- is stitched into a chain of its own domain next to a flip-flop on that leaf: that flip-flop's ``QN`` net goes to
+  the spare's ``SI``, and the spare's ``QN`` to the ``SI`` that followed, so the hop is a same-leaf hop; any delay a
+  hop needs comes from spare buffers;
+- has its ``SE`` on the scan enable, and the chain record is written again for the scan simulation and the layout
+  check.
+
+The table below, written by ``make spare-leaves`` from the routed layout into ``doc/spare_leaves.rst``, lists for each
+full cluster the free-tree, gated-branch and ``ring_clk`` leaves with a register within reach, and the gates of those
+branches. A change picks its leaf from these by the flip-flop that the new register joins.
+
+.. include:: spare_leaves.rst
+
+Spare check
+~~~~~~~~~~
+
+``make spare-check`` reads the final DEF and netlist and reports the spares by cell type, threshold voltage, cluster
+and state (unused, used, or broken when only partly wired), the largest distance from a functional standard cell to
+the nearest complete full cluster, the fewest spare flip-flops and gates within reach of a functional cell, and the
+spares' cell count, area and leakage at TT. It fails on a broken spare, on an unused spare that is not FIXED, on a
+used spare flip-flop whose scan input or enable is still tied (a register off every chain), on an idle cell that is
+not named as a spare, and on a missed bound:
+
+.. list-table:: Bounds of the spare check
+   :header-rows: 1
+
+   * - figure
+     - bound
+   * - distance from a functional standard cell to the nearest complete full cluster
+     - at most ``SPARE_REACH`` (25 um)
+   * - unused spare flip-flops within reach of a functional standard cell
+     - at least ``SPARE_MIN_FLOPS`` (8)
+   * - unused spare gates within reach of a functional standard cell
+     - at least ``SPARE_MIN_GATES`` (40)
+
+A cluster is complete when its unused spares hold its whole mix. ``make spare-check-fault`` wires ``spare_c00_dff0``
+into a copy of the final netlist as a register off every chain, and the check must fail on it. After a metal-only
+change uses spares, the bounds become reported figures of the spares that remain.
+
+Goals of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+Every target of the specification still holds, and release 1.2's goals are kept: at most 1,500 hold cells with at most
+600 to scan inputs, the skew of ``clk`` over all registers at SS at most 25 ps, and power on the workload at TT at
+most 54.8 mW. The spare bounds above hold on the final layout, and the spares' cost is reported against release 1.2.

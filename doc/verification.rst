@@ -309,8 +309,30 @@ the model and the interface specification. Main no longer holds the functional E
   The lock is not applicable there because the release checkout has no locked files beside it, and it is compared in
   main.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's source, testbench and checks, and adds checks of the spare cells:
+
+- Stage checks. Every stage from the spare stage on compares the spares with the spare stage's record and fails on a
+  spare gone, changed, moved out of its fixed status or dont_touch, or wired in, and on a count of unused spares by
+  wiring that differs from the record. In spares-5 each of the ten stages found all 1,974.
+- ``make spare-check`` on the final DEF and netlist: states by wiring, FIXED status, the reach bounds and the cost.
+  Its fault run (``make spare-check-fault``) wires ``spare_c00_dff0`` into a copy of the netlist as a register off
+  every chain and must fail with "used spare flip-flop spare_c00_dff0 is on no scan chain". The scan table of the shift
+  simulation also fails on that copy, since it counts a used spare as a flip-flop that must be on a chain.
+- The layout check, the clock figures, the scan table and the stage checks leave unused spares out by wiring and
+  print how many. Each was run on release 1.3's layout. The clock figures' fault run cuts the solver's gate from the
+  tree and must still find its registers unclocked, which it did only after the spare rule was changed to look the
+  cell up through the timer (a first version stopped on the escaped names of those registers).
+- Equivalence of the placed netlist, with its 1,974 spares, with release 1.1's patched RTL passed, and sign-off's
+  structure, equivalence, crossings, gate simulation and LVS checks read the spares with no entry.
+
 Not run
 -------
+
+- No metal-only change has used a spare yet, so the rules for a used spare (its leaf, its chain, and the checks that
+  then count it as functional) are exercised only by the spare check's fault run and the scan table.
 
 - Three mutants of the extra draws on release 1.0 stay undecided in ``make proofs``: the solver's clock gate held
   open, ``angle_valid`` inverted and the covariance's ``busy`` stuck at 1. They are misses, and ``make proofs`` is

@@ -401,3 +401,93 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 8,521
      - `release 1.2 <release_3.rst>`_
+   * - rebuild-8
+     - 5fcfc31, by ``make release RELEASE=1.2`` at c28c775
+     - ``make signoff`` of release 1.2's commit in its own build folder, 27 min 43 s, routed DEF as released, SIGNOFF PASS
+     - +40.9
+     - 0
+     - +12.0
+     - not read
+     - 0
+     - 8,521
+     - `release 1.3 <release_4.rst>`_
+   * - reach-1
+     - working tree before a78cca0, on rebuild-8's layout
+     - one spare stage's delay at 5 to 25 um and the tight endpoints, ``make spare-reach``
+     - +33.7
+     - 0
+     - not read
+     - not run
+     - not run
+     - 8,521
+     - `release 1.3 <release_4.rst>`_
+   * - spares-1
+     - working tree before a78cca0
+     - final; 1,708 spares on a lattice inset 5 um; tree built around the tied spare flip-flops; hold fall 9.9 ps and spare reach fail
+     - +32.8
+     - 0
+     - +16.5
+     - not read
+     - 0
+     - 8,760
+     - `release 1.3 <release_4.rst>`_
+   * - partial-1
+     - the layout of spares-1
+     - sign-off's structure, equivalence, placement, crossings, electrical, slack, routing, power (54.685 mW) and clocks, all passed
+     - +37.4
+     - 0
+     - +16.2
+     - not read
+     - not run
+     - 8,760
+     - `release 1.3 <release_4.rst>`_
+   * - spares-2
+     - working tree before a78cca0
+     - final; lattice inset 2 um, 21 LVT gate clusters; skew 37.1 ps fails
+     - +32.3
+     - 0
+     - +13.9
+     - not read
+     - 0
+     - not read
+     - `release 1.3 <release_4.rst>`_
+   * - spares-3
+     - working tree before a78cca0
+     - final; tree balanced after the SRAM leaves, skew 16.6 ps; hold fall 22.2 ps fails
+     - not read
+     - 0
+     - not read
+     - not read
+     - 0
+     - not read
+     - `release 1.3 <release_4.rst>`_
+   * - spares-4
+     - working tree before a78cca0
+     - final; long-wire buffers kept through setup repair, hold fall 5.4 ps, 909 hold cells; power-1 54.803 mW fails the goal
+     - +36.8
+     - 0
+     - +13.1
+     - not read
+     - 0
+     - not read
+     - `release 1.3 <release_4.rst>`_
+   * - spares-5
+     - a78cca0
+     - final; scan wires buffered again, every own check passes, power-2 54.704 mW
+     - +32.3
+     - 0
+     - +13.7
+     - not read
+     - 0
+     - 8,836
+     - `release 1.3 <release_4.rst>`_
+   * - signoff-9
+     - a78cca0, the layout of spares-5
+     - whole sign-off with ``--record``, 15 min 9 s, SIGNOFF PASS aoa_1_3, 28 passed
+     - +40.1
+     - 0
+     - +11.3
+     - not read
+     - 0
+     - 8,836
+     - `release 1.3 <release_4.rst>`_

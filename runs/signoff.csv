@@ -44,3 +44,18 @@ aoa_1_2,setup_slack_ns,0.040937
 aoa_1_2,synth_cells,49307
 aoa_1_2,timed_endpoints,45186
 aoa_1_2,wire_length_um,287896
+aoa_1_3,bench_measurement_cycles,512
+aoa_1_3,bench_report_latency_cycles,432
+aoa_1_3,cell_area_um2,8836.4
+aoa_1_3,core_area_um2,19005.5
+aoa_1_3,die_area_um2,28206.7
+aoa_1_3,excepted_endpoints,1514
+aoa_1_3,exceptions,14
+aoa_1_3,hold_slack_ns,0.011283
+aoa_1_3,max_delays_ns,11
+aoa_1_3,period_ns,1
+aoa_1_3,power_mw,54.7037
+aoa_1_3,setup_slack_ns,0.040139
+aoa_1_3,synth_cells,49307
+aoa_1_3,timed_endpoints,45186
+aoa_1_3,wire_length_um,292480
