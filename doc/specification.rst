@@ -1243,9 +1243,12 @@ every cell and are skipped where it covers function:
    * - hold cells
      - not hold cells
      - the count follows cells that the hold repair inserts
-   * - scan shift, reset and random-start simulations
-     - not in the chain record and drive no output
-     - the simulations follow the chains and the ports
+   * - scan table of the shift simulation
+     - skipped, counted
+     - a flip-flop on no chain fails the table unless it is an unused spare
+   * - reset and random-start simulations
+     - drive no output
+     - the simulations judge the ports
    * - spare check
      - reported by state
      - see below
@@ -1296,6 +1299,24 @@ not named as a spare, and on a missed bound:
 A cluster is complete when its unused spares hold its whole mix. ``make spare-check-fault`` wires ``spare_c00_dff0``
 into a copy of the final netlist as a register off every chain, and the check must fail on it. After a metal-only
 change uses spares, the bounds become reported figures of the spares that remain.
+
+Tree balance and scan wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two steps were added to release 1.2's flow, whose settings are otherwise kept:
+
+- After the SRAM leaves hang on the tree, each clock gate and each free leaf whose registers arrive on average more
+  than ``CTS_BALANCE`` (6 ps) before the mean of all registers of ``clk`` at SS, by the flow's estimates, gets a clock
+  buffer ahead of its clock input, the one of ``CTS_BALANCE_BUFFERS`` that brings its mean nearest, up to three. The
+  SRAM leaves load the free tree's nets near the macro strip and leave the far branches early: with the spares in
+  place the angle solver's branch was 16 ps early at the routed layout and the skew 37.1 ps, against the bound of
+  25 ps. Four buffers brought it to 16.3 ps.
+- After the repair behind the tree, every net that feeds one scan input alone and is longer than ``MAX_WIRE_LENGTH``
+  gets a ``SCAN_WIRE_BUFFER`` every 40 um again. Setup repair takes out buffers that the wire-length limit put in, and
+  the estimate of an 85 um wire from a ``scan_in`` port to a far chain head read up to 22 ps more hold slack than its
+  extraction, against the 8 ps that the hold margin leaves. Keeping every such buffer through setup repair passed
+  the hold fall but took the power to 54.803 mW, over the goal, so only scan wires are buffered again. Their setup
+  slack is hundreds of picoseconds, and the delay adds hold slack.
 
 Goals of release 1.3
 ~~~~~~~~~~~~~~~~~~~~
