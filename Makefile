@@ -1,6 +1,7 @@
 # SOURCES
-# Releases 1.2 and 1.3 are new layouts of release 1.1's RTL: the frozen RTL, testbench and cases with release 1.1's patches in
-# eco/. They are copied and patched under build/eco/src, never in place, and every later step reads that copy.
+# Releases 1.2 and 1.3 are new layouts of release 1.1's RTL: the frozen RTL, testbench and cases with release 1.1's
+# patches in eco/. They are copied and patched under build/eco/src, never in place, and every later step reads that
+# copy.
 ECO_B          ?= build/eco
 ECO_SRC        := $(ECO_B)/src
 ECO_PATCHES    := eco/rtl.patch eco/tb.patch eco/cases.patch
