@@ -7,8 +7,10 @@ Release 1.3
 Release 1.3 is a new layout of release 1.2's source with spare cells for metal-only changes. The RTL, the testbench,
 the floorplan, the outline, the pins and their order, the macro places, the power grid, the constraints and the
 locked limits are those of release 1.2. It is judged by ``signoff/aoa_1_3.toml``, which keeps release 1.2's power
-goal. ``make signoff`` on main builds and signs it off, and ``make release RELEASE=1.2`` (and 1.0, 1.1) rebuilds the
-earlier releases from their commits.
+goal. Release 1.3 is commit f0c45a3. ``make signoff`` on main builds and signs it off, ``make release RELEASE=1.3``
+rebuilds it from its commit, and ``make release RELEASE=1.2`` (and 1.0, 1.1) rebuilds the earlier releases from
+theirs. A clean checkout of f0c45a3 gave SIGNOFF PASS in ``make signoff`` with every own check passing (rebuild-9), and
+SIGNOFF PASS with the release bars, nothing open, on the same layout (release-4).
 
 Spare cells
 ~~~~~~~~~~~
@@ -30,6 +32,15 @@ Spare cells
   flip-flop with the same clock source and clock gate, not merely the nearest leaf, and is stitched into a chain of
   its own domain next to a flip-flop on that leaf, with ``SE`` on the scan enable. The specification lists the leaves
   within reach of each cluster and the paths that no metal-only fix can reach.
+
+Hand-off
+~~~~~~~~
+
+The views are those of release 1.2 in kind, built by ``make signoff`` (or ``make views``) into ``build/views/`` from
+``build/flow/``. The outline, pins and pin order are those of releases 1.0 to 1.2. The chains keep their ports,
+domains, count and lengths with a new order, so the chip's scan patterns must be made again from
+``build/flow/reports/scan_chains_cts.tsv``. The spares are in the netlist, the DEF and the GDS, and the integration
+notes say what the chip must leave alone. The timing views match flat timing within 0.95 ps at SS and 0.54 ps at FF.
 
 Changes
 ~~~~~~~
@@ -89,7 +100,8 @@ Sign-off
      - 292,480 um
      - 287,896 um
 
-Release 1.3's figures are those of its sign-off run signoff-9 and of the own checks of spares-5 (runs/release_4.rst);
+Release 1.3's figures are those of its sign-off run signoff-9 and of the own checks of spares-5, which rebuild-9
+reproduced from the release commit (runs/release_4.rst);
 release 1.2's are those of its release runs (runs/release_3.rst).
 
 Known limits

@@ -158,6 +158,40 @@ the spares: structure, equivalence, crossings, gate simulation, placement, DRC a
 The worst hold at FF is ``cir_data[55]`` into ``u_ingest.tap_data[55]``, +11.3 ps, the ingest input ports as in
 release 1.2 (+12.0 ps there).
 
+The release commit
+------------------
+
+Release 1.3 is commit f0c45a3, whose flow is a78cca0's; the commits after a78cca0 change only records and documents.
+Run rebuild-9 cloned it afresh into an empty build folder and ran ``make signoff`` with an empty home folder, on 8
+threads. It ended with exit status 0 in 35 min 17 s, after every own check, its fault runs and the views::
+
+    LAYOUT CHECK PASSED
+    RULE CHECK PASSED
+    HOLD CELLS PASSED: at most 1500 in all and 600 to scan inputs
+    HOLD FALL PASSED: at most 4.9 ps, within the 8 ps that the margin leaves
+    SPARE CHECK PASSED
+    SIGNOFF PASS aoa_1_3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ss: 1129 flat and 1129 model figures on 283 ports, 0 failures at a limit of 5 ps
+    ff: 1129 flat and 1129 model figures on 283 ports, 0 failures at a limit of 5 ps
+
+Its routed DEF is spares-5's, sha256 88d86f77d6134e7918f51bc376fe6260fb8d9213a702c5593d4244bf4fe59c0e, and sign-off's
+record check passed against the rows that signoff-9 wrote.
+
+On that layout the release bars were applied in a whole run of their own (release-4,
+``signoff run signoff/aoa_1_3.toml --release``), in 13 min 46 s::
+
+    PASS  slack        36 of 36 items passed, 219 s
+    PASS  lvs          7 of 7 items passed, 306 s
+    PASS  gatesim      24 of 24 items passed, 641 s
+    PASS  drc          3 of 3 items passed, 646 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS aoa_1_3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing is open, and the project keeps no pending list.
+
+CI (``.ci/run``) passed on a clean clone of a66df23 with an empty home folder in 14 min 7 s, and left the clone clean.
+
 Release 1.2 rebuilt
 -------------------
 
@@ -170,6 +204,7 @@ Run rebuild-8 ran ``make release RELEASE=1.2`` from main at c28c775 with an empt
 Not run
 -------
 
-- Sign-off's DRC read the layout only in the draws of release 1.3's own sign-off runs; no further seeds were drawn.
+- Sign-off's DRC read the layout only in the draws of release 1.3's own sign-off runs (signoff-9, rebuild-9,
+  release-4), which draw the same windows; no further seeds were drawn.
 - No metal-only change has used a spare, so equivalence, crossings and the chain rules on a used spare (findings S2
   and S3 of the design review) wait for the first such change.

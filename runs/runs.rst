@@ -491,3 +491,33 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 8,836
      - `release 1.3 <release_4.rst>`_
+   * - rebuild-9
+     - f0c45a3, clean clone
+     - ``make signoff`` with an empty home folder, 35 min 17 s, routed DEF as spares-5, SIGNOFF PASS aoa_1_3, 29 passed, every own check passed
+     - +40.1
+     - 0
+     - +11.3
+     - not read
+     - 0
+     - 8,836
+     - `release 1.3 <release_4.rst>`_
+   * - ci-2
+     - a66df23, clean clone
+     - ``.ci/run`` with an empty home folder, 14 min 7 s, passed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `release 1.3 <release_4.rst>`_
+   * - release-4
+     - f0c45a3, the layout of rebuild-9
+     - whole sign-off with ``--release``, 13 min 46 s, SIGNOFF PASS aoa_1_3, 29 passed, nothing open
+     - +40.1
+     - 0
+     - +11.3
+     - not read
+     - 0
+     - 8,836
+     - `release 1.3 <release_4.rst>`_

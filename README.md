@@ -3,7 +3,7 @@
 Viseu-AOA is the downlink angle-of-arrival processor for NR positioning reference signals in a four-antenna handset
 modem. It takes the 512-tap channel impulse responses of four antennas, finds the first path and the three strongest
 later peaks, and reports delay, azimuth, elevation, power and quality for each. It is one flat block on ASAP7 at
-1.0 GHz at SS, with about 53,000 placed cells and eight 256x64 SRAMs. Release 1.1 added the register `NOISE`, the noise
+1.0 GHz at SS, with about 54,000 placed cells besides its spares and eight 256x64 SRAMs. Release 1.1 added the register `NOISE`, the noise
 code of the latest good frame, as a functional ECO on release 1.0's routed database. Release 1.2 is a new layout of
 release 1.1's RTL that recovers the cells of the hold repair and the skew of the clock tree. Release 1.3 is a new
 layout of the same source with 1,974 spare cells in 81 clusters, for logic fixes made in metal alone.
@@ -35,7 +35,7 @@ clusters alone.
 | DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean |
 | coverage and mutants | 90%, 85% and 70% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% |
 | timing views against flat timing | within 5 ps at every port | within 1.06 ps at SS and 0.56 ps at FF | within 1.05 ps at SS and 0.56 ps at FF | within 0.99 ps at SS and 0.61 ps at FF | within 0.95 ps at SS and 0.54 ps at FF |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS (signoff-9) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open |
 
 Release 1.2's own goals, which release 1.3 keeps, and release 1.3's spare bounds, none of them part of the locked
 limits:
@@ -60,8 +60,10 @@ come from run rebuild-5, which rebuilt both from 87f9963 by `make release RELEAS
 signoff-8 and the own checks of layout-3 (commit 8cebc71); run rebuild-6 rebuilt it from a clean checkout of its
 release commit 5fcfc31 to the same routed DEF, the same sign-off figures and the same own checks, and run release-3
 applied the release bars to that layout. [runs/release_3.rst](runs/release_3.rst) records them.
-Release 1.3's figures come from run signoff-9 and the own checks of run spares-5, both of the flow at commit a78cca0,
-which [runs/release_4.rst](runs/release_4.rst) records.
+Release 1.3's figures come from run signoff-9 and the own checks of run spares-5, both of the flow at commit a78cca0;
+run rebuild-9 rebuilt it from a clean checkout of its release commit f0c45a3 to the same routed DEF, the same sign-off
+figures and the same own checks, and run release-4 applied the release bars to that layout.
+[runs/release_4.rst](runs/release_4.rst) records them.
 The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded figures.
 
 ## Releases
@@ -71,9 +73,9 @@ The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.c
 | 1.0 | a541370 | the block | release-1, SIGNOFF PASS with the release bars | `make release RELEASE=1.0` |
 | 1.1 | 87f9963 | `NOISE` at 0x05, as a functional ECO on release 1.0's routed database | release-2, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.1` |
 | 1.2 | 5fcfc31 | a new layout of release 1.1's RTL, with the hold repair and clock tree recovered | release-3, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.2` |
-| 1.3 | the commit that adds this row | a new layout of the same source with spare cells for metal-only changes | signoff-9, SIGNOFF PASS | `make signoff` on main |
+| 1.3 | f0c45a3 | a new layout of the same source with spare cells for metal-only changes | release-4, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.3`, or `make signoff` on main |
 
-`make release RELEASE=1.0`, `RELEASE=1.1` or `RELEASE=1.2` checks that release's commit out into
+`make release RELEASE=1.0`, `RELEASE=1.1`, `RELEASE=1.2` or `RELEASE=1.3` checks that release's commit out into
 `build/release-NAME/src`, runs its own `make signoff` there, and fails unless its routed DEFs are the released ones.
 Run rebuild-5 rebuilt release 1.1 so in 45 minutes on 8 threads: release 1.0's DEF came out as sha256 9f47717e...,
 release 1.1's as 7576216c..., and both configurations gave SIGNOFF PASS. Run rebuild-7 rebuilt release 1.2 so in 28
@@ -152,7 +154,8 @@ The machine needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Op
   `cts_repair` are the tree, the second stitch of the chains and the repair behind them.
 - `make eco-src` patches a copy of the RTL, testbench and cases in `build/eco/src`, which every later step reads, and
   `make eco-cases` writes `eco/cases.patch` again.
-- `make release RELEASE=1.0`, `RELEASE=1.1` or `RELEASE=1.2` rebuilds a released layout from its own commit.
+- `make release RELEASE=1.0`, `RELEASE=1.1`, `RELEASE=1.2` or `RELEASE=1.3` rebuilds a released layout from its own
+  commit.
 - `make spares` is the spare stage, `make spare-check` the spare check, `make spare-reach REACH_B=FOLDER` the timing
   budget of a spare stage on a routed layout, and `make spare-leaves` the table of clock leaves by spare cluster.
 - `make views` writes release 1.3's hand-off views into `build/views/`: LEF, Liberty at SS, TT and FF, netlist, SPEF,
