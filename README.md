@@ -3,9 +3,10 @@
 Viseu-AOA is the downlink angle-of-arrival processor for NR positioning reference signals in a four-antenna handset
 modem. It takes the 512-tap channel impulse responses of four antennas, finds the first path and the three strongest
 later peaks, and reports delay, azimuth, elevation, power and quality for each. It is one flat block on ASAP7 at
-1.0 GHz at SS, with about 54,000 placed cells besides its spares and eight 256x64 SRAMs. Release 1.1 added the register `NOISE`, the noise
-code of the latest good frame, as a functional ECO on release 1.0's routed database. Release 1.2 is a new layout of
-release 1.1's RTL that recovers the cells of the hold repair and the skew of the clock tree. Release 1.3 is a new
+1.0 GHz at SS, with about 54,000 placed cells besides its spares and eight 256x64 SRAMs. Release 1.1 added the
+register `NOISE`, the noise code of the latest good frame, as a functional ECO on release 1.0's routed database.
+Release 1.2 is a new layout of release 1.1's RTL that recovers the cells of the hold repair and the skew of the clock
+tree. Release 1.3 is a new
 layout of the same source with 1,974 spare cells in 81 clusters, for logic fixes made in metal alone.
 
 ![layout](runs/layout.png)
