@@ -192,6 +192,15 @@ Nothing is open, and the project keeps no pending list.
 
 CI (``.ci/run``) passed on a clean clone of a66df23 with an empty home folder in 14 min 7 s, and left the clone clean.
 
+Run rebuild-10 then rebuilt the release by ``make release RELEASE=1.3`` from main at 4ca8039, which checked f0c45a3
+out into ``build/release-1.3/src`` and ran its ``make signoff`` there, with an empty home folder, in 32 min 34 s::
+
+    SIGNOFF PASS aoa_1_3: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    build/flow/final.def is the released layout, sha256 88d86f77d6134e7918f51bc376fe6260fb8d9213a702c5593d4244bf4fe59c0e
+    release 1.3 rebuilt from f0c45a3291fab83673d6c626273af6611fd79d13 in build/release-1.3
+
+The lock is not applicable in that folder, which has no locked files beside it; rebuild-9 and release-4 compared it.
+
 Release 1.2 rebuilt
 -------------------
 

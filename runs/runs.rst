@@ -521,3 +521,13 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 8,836
      - `release 1.3 <release_4.rst>`_
+   * - rebuild-10
+     - f0c45a3, by ``make release RELEASE=1.3`` at 4ca8039
+     - ``make signoff`` of release 1.3's commit in its own build folder, 32 min 34 s, routed DEF as released, SIGNOFF PASS
+     - +40.1
+     - 0
+     - +11.3
+     - not read
+     - 0
+     - 8,836
+     - `release 1.3 <release_4.rst>`_

@@ -81,7 +81,8 @@ The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.c
 Run rebuild-5 rebuilt release 1.1 so in 45 minutes on 8 threads: release 1.0's DEF came out as sha256 9f47717e...,
 release 1.1's as 7576216c..., and both configurations gave SIGNOFF PASS. Run rebuild-7 rebuilt release 1.2 so in 28
 minutes, and run rebuild-8 again from main at c28c775 in 27 min 43 s: its DEF came out as sha256 6efe64b3... both
-times, and its configuration gave SIGNOFF PASS. Main keeps no layout script
+times, and its configuration gave SIGNOFF PASS. Run rebuild-10 rebuilt release 1.3 so in 33 minutes: its DEF came out
+as sha256 88d86f77..., and its configuration gave SIGNOFF PASS. Main keeps no layout script
 of release 1.1's functional ECO, because release 1.2 is laid out from the start and that ECO works on release 1.0's
 routed database, which main no longer builds; release 1.1's commit keeps them. The hand-off of each release, how each
 part is built, the known limits and the changes are in the [release notes](doc/release_notes.rst), and the
