@@ -314,9 +314,10 @@ Release 1.3
 
 Release 1.3 keeps release 1.2's source, testbench and checks, and adds checks of the spare cells:
 
-- Stage checks. Every stage from the spare stage on compares the spares with the spare stage's record and fails on a
+- Stage checks. Every stage check from the spare stage on compares the spares with the spare stage's record and fails on a
   spare gone, changed, moved out of its fixed status or dont_touch, or wired in, and on a count of unused spares by
-  wiring that differs from the record. In spares-5 each of the ten stages found all 1,974.
+  wiring that differs from the record. In spares-5 each of the eight stages with a stage check, from the spare stage
+  to global routing, found all 1,974, and the spare check found them on the final layout.
 - ``make spare-check`` on the final DEF and netlist: states by wiring, FIXED status, the reach bounds and the cost.
   Its fault run (``make spare-check-fault``) wires ``spare_c00_dff0`` into a copy of the netlist as a register off
   every chain and must fail with "used spare flip-flop spare_c00_dff0 is on no scan chain". The scan table of the shift
