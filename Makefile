@@ -78,6 +78,35 @@ eco-cases:
 	rm -rf $(ECO_B)/cases
 	$(PYTHON) model/gen_cases.py --release 1.1 --output $(ECO_B)/cases --patch eco/cases.patch
 
+# RELEASE 1.4 SOURCES
+# Release 1.4 is a metal-only change on release 1.3's layout. Its RTL, testbench and case patches apply after release
+# 1.1's, to a copy of their own under build/eco14/src, which the source checks and the ECO's synthesis read. Release
+# 1.3's layout keeps reading build/eco/src.
+ECO14_B       ?= build/eco14
+ECO14_SRC     := $(ECO14_B)/src
+ECO14_PATCHES := $(ECO_PATCHES) eco/rtl_1_4.patch eco/tb_1_4.patch eco/cases_1_4.patch
+
+$(ECO14_B)/src.stamp: $(ECO_COPIED) $(ECO14_PATCHES) FORCE
+	@mkdir -p $(ECO14_B)
+	@{ cat $(ECO_COPIED) $(ECO14_PATCHES) | sha256sum; echo '$(ECO_COPIED)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the release 1.4 sources changed"; fi
+
+$(ECO14_SRC)/patched: $(ECO14_B)/src.stamp
+	rm -rf $(ECO14_SRC)
+	mkdir -p $(ECO14_SRC)/tests
+	cp -r rtl tb $(ECO14_SRC)/
+	cp -r tests/cases $(ECO14_SRC)/tests/
+	for patch in $(ECO14_PATCHES); do patch -p1 -s -d $(ECO14_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco14-src: $(ECO14_SRC)/patched
+
+# The release 1.4 case patch is written by the model's case generator from a copy of release 1.1's cases.
+.PHONY: eco14-src eco14-cases
+eco14-cases: $(ECO_SRC)/patched
+	rm -rf $(ECO14_B)/cases
+	$(PYTHON) model/gen_cases.py --release 1.4 --base $(ECO_SRC)/tests/cases --output $(ECO14_B)/cases --patch eco/cases_1_4.patch
+
 # SYNTHESIS
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) tools/tools.mk flow/config.mk
 $(B)/synth.stamp: $(ECO_SRC)/patched $(SYNTH_INPUTS) FORCE
