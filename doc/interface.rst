@@ -168,9 +168,42 @@ frames.
      - power code of the path's energy over five taps
    * - 6:0
      - ``residual``
-     - closure residual code
+     - closure residual code; in a frame-error word, bit 0 is ``long_frame`` and bits 6:1 are 0
 
-In a word whose ``valid`` bit is 0, ``delay``, ``azimuth``, ``elevation``, ``power`` and ``residual`` are 0.
+In a word whose ``valid`` bit is 0, ``delay``, ``azimuth``, ``elevation``, ``power`` and ``residual`` are 0, with the
+one exception of bit 0 in a frame-error word.
+
+Frame-error words
+~~~~~~~~~~~~~~~~~
+
+A short or long frame gives four words with ``frame_error`` at 1, ``valid`` at 0, their ``entry`` and ``sequence``,
+and bits 55:1 at 0. From release 1.4 on, bit 0 of these words is ``long_frame``, which tells the two kinds apart. It
+was 0 in every frame-error word up to release 1.3. A frame's length is the number of its accepted taps up to and
+including the one with ``cir_last``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - length
+     - frame
+     - ``frame_error``
+     - bit 0
+   * - 1 to 511
+     - short
+     - 1
+     - ``long_frame`` = 0
+   * - 512
+     - good
+     - 0
+     - ``residual`` bit 0
+   * - 513 or more
+     - long
+     - 1
+     - ``long_frame`` = 1
+
+All four words of a frame carry the same ``long_frame``. Good words and ``FRAME_ERRORS``, which counts both kinds, are
+unchanged. The length of a frame that was in progress at a core reset counts only the taps accepted after the reset
+(see Resets).
 
 Register ring
 -------------
@@ -250,6 +283,11 @@ the staging value.
      - read
      - 0
      - 7:0 noise code, 11:8 sequence number of the measurement it belongs to, 12 ``noise_valid``; new in release 1.1
+   * - 0x06
+     - ``REVISION``
+     - read
+     - 0x0001
+     - 3:0 metal revision of the layout; new in release 1.4
    * - 0x08
      - ``THRESHOLD``
      - read and write
@@ -276,11 +314,21 @@ the staging value.
      - 0, -8192, -8192, -8192, -8192, 0
      - 15:0 signed row v of G
 
-Unused bits read as 0. ``apply_busy`` is 1 while a handshake is in flight or an apply is deferred, so it clears only
-once the last apply has reached the core. ``STATUS`` bits 0 to 2 come from the ring domain. ``core_default``, ``FRAMES``,
-``FRAME_ERRORS`` and ``NOISE`` come from the core through the status transfer, so they lag the core by a few ring
-cycles. They are reset by ``rst_n`` in the core, and the ring's copies are reset by ``ring_rst_n`` and refreshed by the
-next transfer. A read returns the ring's copy as of the last status transfer.
+Unused bits read as 0. Address 0x07 is unused and reads 0, as does every address that the table does not list.
+``apply_busy`` is 1 while a handshake is in flight or an apply is deferred, so it clears only once the last apply has
+reached the core. ``STATUS`` bits 0 to 2 come from the ring domain. ``core_default``, ``FRAMES``, ``FRAME_ERRORS`` and
+``NOISE`` come from the core through the status transfer, so they lag the core by a few ring cycles. They are reset by
+``rst_n`` in the core, and the ring's copies are reset by ``ring_rst_n`` and refreshed by the next transfer. A read
+returns the ring's copy as of the last status transfer.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` is a constant of the ring node. Bits 3:0 give the metal revision of the layout, which is 1 in release 1.4,
+and bits 15:4 read 0. Releases up to 1.3 had no register at 0x06 and read 0 there as an unused address, so software
+can tell a metal-only release from the layout that it was made on. A write to 0x06 is ignored and marked ``done``, as
+for every read-only register. The value replaces only the data word of a read addressed to this node, so a word
+that passes the node on its way to another keeps its bit 0.
 
 Noise register
 ~~~~~~~~~~~~~~
@@ -329,7 +377,8 @@ Requests that meet
    * - two candidates of equal power
      - the earlier tap ranks higher
    * - ``cir_last`` before tap 511, or no ``cir_last`` on tap 511
-     - frame error; taps after the 512th are discarded until ``cir_last``
+     - frame error; taps after the 512th are discarded until ``cir_last``, and ``long_frame`` is 1 only in the second
+       case (see Frame-error words)
    * - ``rst_n`` during a handshake
      - the core drops its acknowledge and any copy in progress; if the ring had not yet seen the acknowledge, the core
        completes the handshake after the reset, else the core runs on the reset set with ``core_default`` at 1
@@ -351,8 +400,11 @@ first one is taken in the first cycle in which ``cir_ready`` is high. The ring h
 the words on the first three ``ring_clk`` edges after ``ring_rst_n`` rises, and the first ring word may come on the
 fourth.
 
-A core reset clears the banks' state, the path pipeline, the report FIFO, the sequence number, the status counters
-and the core's ``NOISE``, and loads the reset configuration into the active set. A frame in progress is not reported.
+A core reset clears the banks' state, the path pipeline, the report FIFO, the sequence number, the status counters and
+the core's ``NOISE``, and loads the reset configuration into the active set. A frame in progress is not reported. The
+taps that follow the reset up to the next ``cir_last`` are reported as a frame of their own, whose length counts from
+the first of them, so it is long when more than 512 taps follow the reset and good when ``cir_last`` comes with the
+512th.
 A ring reset returns the staging and committed registers to their reset values, clears the ring-side status bits and
 the ring's copies of the core's status, and drops any word in the node.
 

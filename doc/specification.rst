@@ -28,7 +28,7 @@ report) takes about 400 cycles, so it always ends before the next bank is full.
    * - ingest
      - ``aoa_ingest``
      - pairs taps into 64-bit words, writes one word per antenna every second cycle, accumulates power statistics,
-       checks framing
+       checks framing and marks long frames
    * - tap store
      - ``aoa_tap_store``
      - two banks of four macros behind ``aoa_sram_256x64``, bank roles and read multiplexers
@@ -232,7 +232,8 @@ measurement sequence number, the aligned delay p, azimuth, elevation, a power co
 code is a logarithmic code of the path energy at the input scale, ``E * 4^s``, computed by the solver. It is 0 when E
 is 0, and otherwise ``4 * (bitlen(E) + 2 * s)`` plus the two bits that follow the leading one of E, with zero bits
 appended where there are fewer (``E = 5`` and ``s = 1`` give ``4 * 5 + 1 = 21``). It reaches at most 155, and one step
-is about 0.75 dB. The residual code is ``min(127, residual >> 8)``.
+is about 0.75 dB. The residual code is ``min(127, residual >> 8)``. A frame-error word has no residual, and from
+release 1.4 on bit 0 of its residual field carries ``long_frame`` (see Framing).
 
 Noise code
 ~~~~~~~~~~
@@ -309,6 +310,23 @@ four words have the frame error bit set and the valid bit clear. A partial frame
 other frame, so the tap stream realigns at the next ``cir_last``. The sequence number counts frames from 0 after a core
 reset and wraps at 16.
 
+New in release 1.4, the four words of a bad frame tell a long frame from a short one in bit 0 of the residual field,
+``long_frame`` (interface specification, Frame-error words). The flag comes from the ingest's tap index, which counts
+the taps of a frame from 0 and stops at 512, so its bit 9 is set at the last tap of a long frame and clear at the
+last tap of a short one. It travels beside the frame error flag all the way:
+
+- Ingest registers bit 9 of the tap index with the error flag in each of its three pipeline stages (``stage1_long``
+  to ``stage3_long``) and loads ``frame_long`` with ``frame_error`` at the frame's end, so both are final while
+  ``frame_end`` is high.
+- Control copies ``frame_long`` into each bank's ``copy_long`` on that bank's gated statistics clock, on the edge on
+  which the bank takes its statistics, and gives the processing bank's copy to the report as ``proc_long``.
+- Report loads ``push_long`` from ``proc_long`` on the edge on which ``error_push`` starts the frame's four words. While
+  ``push_error`` is set, bit 0 of each word's residual field is ``push_long``, and the rest of the field stays 0.
+
+A core reset clears the tap index, so the partial frame that follows a reset is long when more than 512 of its taps
+come after the reset. Like the error flags beside them, the new flip-flops have no reset, because each is read only
+through a load that a reset flag enables (``stage3_end``, ``frame_end`` or ``error_push``).
+
 Pipeline and timeline
 ---------------------
 
@@ -381,6 +399,12 @@ handshake that runs continuously. The core captures its status into a snapshot r
 acknowledge has been synchronized. After a core reset the core holds the status acknowledge low for 15 cycles before it
 takes a new snapshot. A short core reset can otherwise change the snapshot while the ring, which has already seen the
 acknowledge, copies it. The hold-off covers that window while ``clk`` is at least 1.7 times as fast as ``ring_clk``.
+
+A read addressed to the node replaces its data word with the read value, which ORs every register under its own
+address decode. The read select (a data word behind a read header addressed to this node) picks the read value for
+``ring_out_data``, and every other word passes through. New in release 1.4, the read value also ORs the ring node's
+constant ``METAL_REVISION`` under the decode of ``REVISION`` at 0x06 (``revision_hit``). Since that OR lies behind the
+read select, a word on its way to another node keeps its bit 0. Writes to 0x06 reach no register.
 
 Clocks, resets and modes
 ------------------------
@@ -1324,3 +1348,56 @@ Goals of release 1.3
 Every target of the specification still holds, and release 1.2's goals are kept: at most 1,500 hold cells with at most
 600 to scan inputs, the skew of ``clk`` over all registers at SS at most 25 ps, and power on the workload at TT at
 most 54.8 mW. The spare bounds above hold on the final layout, and the spares' cost is reported against release 1.2.
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change on release 1.3's routed database. Every cell, filler and place is kept, and only
+wiring changes. The frozen RTL, testbench and cases are not edited. Release 1.4's patches, ``eco/rtl_1_4.patch``,
+``eco/tb_1_4.patch`` and ``eco/cases_1_4.patch``, apply after release 1.1's to a copy of their own in
+``build/eco14/src`` (``make eco14-src``), and ``eco/design_1_4.json`` describes that copy to
+``signoff/aoa_1_4.toml``. Release 1.3's layout keeps reading ``build/eco/src``.
+
+Release 1.4 function
+~~~~~~~~~~~~~~~~~~~~
+
+The release adds two small functions, both seen at the ports or on the ring: ``long_frame`` in bit 0 of frame-error
+words (section Framing) and the read-only ``REVISION`` register at 0x06 (section Configuration transfer). The
+interface specification defines both. ``METAL_REVISION`` is 1 in release 1.4.
+
+The layout change finds release 1.3's registers and nets by name, so the RTL patch keeps the name and width of every
+existing register and signal, ``frame_stats_t`` and ``report_t`` included. The flag therefore travels in signals of
+its own beside the statistics record and does not become a field of it. The patch touches five modules:
+
+- ``aoa_ingest``: ``stage1_long``, ``stage2_long``, ``stage3_long`` and ``frame_long``, with ``frame_long`` as a new
+  output port.
+- ``aoa_ctrl``: the input ``frame_long``, ``copy_long`` in each bank's statistics copy, and the output ``proc_long``
+  selected by ``proc_bank``.
+- ``aoa_report``: the input ``proc_long``, ``push_long``, and bit 0 of the word's residual field.
+- ``aoa_ring_node``: ``ADDRESS_REVISION``, ``METAL_REVISION``, ``revision_hit`` and one more term of the read value.
+- ``aoa``: the wiring between them.
+
+.. list-table:: Flip-flops added by the release 1.4 RTL patch
+   :header-rows: 1
+
+   * - register
+     - clock
+     - loads
+   * - ``u_ingest.stage1_long``, ``stage2_long``, ``stage3_long``
+     - ``clk``
+     - every cycle
+   * - ``u_ingest.frame_long``
+     - ``clk``
+     - with ``stage3_end``
+   * - ``u_ctrl.g_bank[0..1].copy_long``
+     - ``clk`` behind ``u_ctrl.g_bank[0..1].u_stats_gate``
+     - with the bank's statistics copy
+   * - ``u_report.push_long``
+     - ``clk``
+     - with ``error_push``
+
+Seven flip-flops are added, all on ``clk``, and none on ``ring_clk``. The logic added is the load multiplexers of
+``frame_long`` and ``push_long``, the bank select of ``proc_long``, the AND-OR that forms bit 0 of the word, and in
+the ring node the decode of 0x06 and its OR into bit 0 of the read value. Each new flip-flop runs beside the one that
+holds the frame error flag at the same stage, on the same clock and gate: ``stage1_error`` to ``stage3_error``,
+``frame_error``, ``copy[0]`` of each bank and ``push_error``.
