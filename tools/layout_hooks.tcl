@@ -36,3 +36,22 @@ proc report_net_layers {file} {
 proc estimate_by_extraction_rules {rules} {
   set_extraction_rules_file -flow $rules
 }
+
+# ROUTE OF A METAL-ONLY CHANGE
+# The changed nets are routed without timing, as they are short and their slack is read after extraction, and an
+# antenna is cured with metal alone, since no cell may be added. The router's range is given, because it takes up
+# every net with wire above its top layer.
+proc route_changed_nets {drc_file bottom top} {
+  detailed_route -no_timing -bridge_antennas -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $drc_file -verbose 1
+  finish_routing
+}
+
+# The router's markers on a finished layout, counted in the report of its check alone, and the wiring faults.
+proc routed_faults {drc_file} {
+  detailed_route -check_only -output_drc $drc_file -verbose 0
+  set report [open $drc_file]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  list [check_wiring -verbose] $markers
+}
