@@ -3,6 +3,8 @@
 # patches in eco/. They are copied and patched under build/eco/src, never in place, and every later step reads that
 # copy.
 ECO_B          ?= build/eco
+ECO14_B        ?= build/eco14
+ECO14_SRC      := $(ECO14_B)/src
 ECO_SRC        := $(ECO_B)/src
 ECO_PATCHES    := eco/rtl.patch eco/tb.patch eco/cases.patch
 FROZEN_RTL     := rtl/aoa_pkg.sv $(filter-out rtl/aoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -20,9 +22,13 @@ PYTHON     ?= python3
 PYTHON_EXE ?= python3
 B          ?= build/flow
 REPORTS    := $(B)/reports
+# Release 1.4's layout is a metal-only change on the layout that build/flow holds, in a folder of its own.
+START_B    := build/flow
+E14        := $(ECO14_B)/flow
+FLOORPLAN_DEF ?= $(START_B)/1_floorplan.def
 SIGNOFF    ?= signoff
-SIGNOFF_CONFIG := signoff/aoa_1_3.toml
-SIGNOFF_RUN    ?= build/signoff/aoa_1_3
+SIGNOFF_CONFIG := signoff/aoa_1_4.toml
+SIGNOFF_RUN    ?= build/signoff/aoa_1_4
 SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v $(SIGNOFF))))/../sdc.tcl)
 
 export TOP RTL_FILES RTL_INCLUDE SDC_FUNC SDC_SHIFT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
@@ -82,8 +88,6 @@ eco-cases:
 # Release 1.4 is a metal-only change on release 1.3's layout. Its RTL, testbench and case patches apply after release
 # 1.1's, to a copy of their own under build/eco14/src, which the source checks and the ECO's synthesis read. Release
 # 1.3's layout keeps reading build/eco/src.
-ECO14_B       ?= build/eco14
-ECO14_SRC     := $(ECO14_B)/src
 ECO14_PATCHES := $(ECO_PATCHES) eco/rtl_1_4.patch eco/tb_1_4.patch eco/cases_1_4.patch
 
 $(ECO14_B)/src.stamp: $(ECO_COPIED) $(ECO14_PATCHES) FORCE
@@ -260,11 +264,112 @@ $(B)/eco.stamp: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(RESERVED_LAYERS) \
 	  $(RESERVED_EVERY) $(FILL_CELLS) $(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(IR_VOLTAGE))
 
+# Release 1.4's folder takes its final layout from the metal-only ECO below instead.
+ifneq ($(B),$(E14))
 $(B)/final.odb: $(B)/eco.stamp
 	STAGE_INPUT=$(B)/8_route_detail.odb STAGE_OUTPUT=$@ $(call layout,flow/eco.tcl,$(B)/eco.log)
 	@cat $(REPORTS)/eco_changes.txt
+endif
 
 eco: $(B)/final.odb
+
+# RELEASE 1.4: METAL-ONLY ECO
+# Release 1.3's routed database, rebuilt by the stages above and checked against the released DEF, takes release
+# 1.4's change in its wiring alone. The edit wires spares in and lists the nets whose pins change, the router routes
+# those nets in a scratch copy where every other net is held, and their wiring is spliced into the edited DEF.
+RELEASE_1_3_DEF := 88d86f77d6134e7918f51bc376fe6260fb8d9213a702c5593d4244bf4fe59c0e
+E14_REPORTS     := $(E14)/reports
+ECO_LAYERS      := M2-M4
+# Longest wire between repeaters where a new net crosses the block, and what a spare BUFx2 drives well at SS.
+ECO_HOP_LENGTH  := 60
+ECO14_RTL       := $(patsubst rtl/%,$(ECO14_SRC)/rtl/%,$(FROZEN_RTL))
+eco_nets = $(PYTHON) scripts/eco_nets.py
+
+METAL_ECO_INPUTS := $(START_B)/final.odb flow/metal_eco.tcl flow/metal_route.tcl flow/spare_wiring.tcl $(FLOW_SCRIPTS) \
+  scripts/eco_nets.py tools/layout_hooks.tcl tools/tools.mk
+$(E14)/metal_eco.stamp: $(METAL_ECO_INPUTS) FORCE
+	@mkdir -p $(E14_REPORTS)
+	$(call stamp,$(METAL_ECO_INPUTS),$(ECO_LAYERS) $(ECO_HOP_LENGTH) $(SIGNAL_LAYERS) $(SCAN_MAX_LENGTH))
+
+$(E14)/4_spliced.def: $(E14)/metal_eco.stamp
+	@hash=$$(sha256sum $(START_B)/final.def | cut -d' ' -f1); if [ "$$hash" != "$(RELEASE_1_3_DEF)" ]; then \
+	  echo "the start is not release 1.3's layout: $(START_B)/final.def has sha256 $$hash"; exit 1; fi
+	$(eco_nets) high --start $(START_B)/final.def --out $(E14)/high_nets.txt
+	STAGE_INPUT=$(START_B)/final.odb STAGE_OUTPUT=$(E14)/run.odb REPORTS=$(E14_REPORTS) ECO_REPORT=$(E14_REPORTS)/metal_eco.txt \
+	  ECO_CHAINS_IN=$(START_B)/reports/scan_chains_cts.tsv ECO_CHAINS_OUT=$(E14_REPORTS)/scan_chains_cts.tsv \
+	  ECO_HIGH_NETS=$(E14)/high_nets.txt ECO_NETS=$(E14)/eco_nets.tsv ECO_SPARES=$(E14)/eco_spares.txt \
+	  ECO_DEF=$(E14)/1_edit.def ECO_VERILOG=$(E14)/1_edit.v ECO_HOP_LENGTH=$(ECO_HOP_LENGTH) \
+	  $(call layout,flow/metal_eco.tcl,$(E14)/metal_eco.log)
+	$(eco_nets) check --start $(START_B)/final.def --changed $(E14)/eco_nets.tsv > $(E14_REPORTS)/eco_nets.txt || \
+	  { cat $(E14_REPORTS)/eco_nets.txt; exit 1; }
+	$(eco_nets) scratch --patched $(E14)/1_edit.def --changed $(E14)/eco_nets.tsv --out $(E14)/2_scratch.def
+	ROUTE_INPUT=$(E14)/2_scratch.def ROUTE_OUTPUT=$(E14)/3_routed.def ROUTE_DRC=$(E14_REPORTS)/metal_route_drc.rpt \
+	  ECO_NETS=$(E14)/eco_nets.tsv ECO_LAYERS=$(ECO_LAYERS) $(call layout,flow/metal_route.tcl,$(E14)/metal_route.log)
+	$(eco_nets) splice --patched $(E14)/1_edit.def --routed $(E14)/3_routed.def --start $(START_B)/final.def \
+	  --changed $(E14)/eco_nets.tsv --out $@.new > $(E14_REPORTS)/splice.txt || { cat $(E14_REPORTS)/splice.txt; exit 1; }
+	mv $@.new $@
+	@tail -1 $(E14_REPORTS)/eco_nets.txt
+
+METAL_FINAL_INPUTS := $(E14)/4_spliced.def flow/metal_final.tcl flow/report.tcl flow/ir.tcl flow/config.mk $(SDC_FUNC) \
+  tools/layout_hooks.tcl tools/tools.mk
+$(E14)/final.stamp: $(METAL_FINAL_INPUTS) FORCE
+	@mkdir -p $(E14_REPORTS)
+	$(call stamp,$(METAL_FINAL_INPUTS),$(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(IR_VOLTAGE))
+
+$(E14)/final.odb: $(E14)/final.stamp
+	FINAL_INPUT=$(E14)/4_spliced.def STAGE_OUTPUT=$@ REPORTS=$(E14_REPORTS) ECO_SPARES=$(E14)/eco_spares.txt \
+	  $(call layout,flow/metal_final.tcl,$(E14)/metal_final.log)
+
+$(E14)/final.gds: $(E14)/final.odb scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(E14)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $(E14)/final_new.gds > $(E14)/gds.log 2>&1 || { tail -5 $(E14)/gds.log; exit 1; }
+	mv $(E14)/final_new.gds $@
+	@tail -1 $(E14)/gds.log
+
+.PHONY: metal-eco
+metal-eco: $(E14)/final.gds
+
+# The net check must fail where a net whose wiring reaches V4 and M5 would be routed anew: the scan enable net of the
+# stage 1 error register, added to the changed nets as a net to route.
+.PHONY: metal-eco-fault
+metal-eco-fault: $(E14)/4_spliced.def
+	net=$$(sed -n '/u_ingest.stage1_error\$$_DFF/,/;/s/.*\.SE(\([^)]*\)).*/\1/p' $(E14)/1_edit.v); \
+	grep -qx "$$net" $(E14)/high_nets.txt || { echo "the scan enable of u_ingest.stage1_error reaches no held layer"; exit 1; }; \
+	{ cat $(E14)/eco_nets.tsv; printf '%s\troute\n' $$net; } > $(E14)/eco_nets_damaged.tsv; \
+	! $(eco_nets) check --start $(START_B)/final.def --changed $(E14)/eco_nets_damaged.tsv > $(E14)/eco_nets_damaged.txt; \
+	grep "^FAIL: $$net is routed anew but its wiring reaches V4 M5" $(E14)/eco_nets_damaged.txt
+	@echo "the net check failed on a held net routed anew, as it must"
+
+check-tests: metal-eco-fault
+
+# HOLD CELLS OF RELEASE 1.4
+# The metal-only change adds no cell, so its netlist keeps release 1.3's hold cells within release 1.2's bounds.
+$(E14_REPORTS)/hold_cells.txt: $(E14)/final.odb scripts/hold_cells.py
+	$(hold_cells) --netlist $(E14)/final.v --before $(START_B)/final.v --max-total $(HOLD_CELLS_MAX) \
+	  --max-scan $(HOLD_SCAN_MAX) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: hold-cells-eco
+hold-cells-eco: $(E14_REPORTS)/hold_cells.txt
+	@cat $<
+
+# RELEASE 1.4 NETLIST
+# The patched RTL as synthesis maps it, which sign-off's equivalence check holds the layout's netlist to. The layout
+# takes its change from the edit above, never from this netlist.
+ECO14_SYNTH_INPUTS := $(ECO14_RTL) tools/synth.tcl $(SDC_FUNC) tools/tools.mk flow/config.mk
+$(ECO14_B)/synth.stamp: $(ECO14_SRC)/patched $(ECO14_SYNTH_INPUTS) FORCE
+	@mkdir -p $(ECO14_B)/synth
+	@{ cat $(ECO14_SYNTH_INPUTS) | sha256sum; echo '$(TOP) $(SYNTH_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of release 1.4's synthesis changed"; fi
+
+$(ECO14_B)/synth/$(TOP).v: $(ECO14_B)/synth.stamp
+	@mkdir -p $(ECO14_B)/synth/stages
+	RTL_FILES="$(ECO14_RTL)" RTL_INCLUDE=$(ECO14_SRC)/rtl SYNTH_UNITS=0 SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO14_B)/synth/stages \
+	  SYNTH_WORDS=$(ECO14_B)/synth/words.v SYNTH_REPORTS=$(ECO14_B)/synth $(call synthesize,$(ECO14_B)/synth/synth.log)
+
+.PHONY: synth14
+synth14: $(ECO14_B)/synth/$(TOP).v
 
 # GDS
 # The routed DEF with the cells' layouts, in KLayout with the platform's technology and layer map.
@@ -352,12 +457,14 @@ equivalence: $(B)/eq/pass
 # the early sign-off run on the placed DEF, and the layout check, then the rest of the flow for the checks seen
 # failing and the chains of the second stitch, which read the routed layout; each step fails the run.
 ci:
-	$(MAKE) eco-src
+	$(MAKE) eco-src eco14-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place_detail
 	$(MAKE) equivalence
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/5_place_detail.def
-	$(MAKE) check-layout check-tests check-layout-final image
+	$(MAKE) check-layout check-tests image
+	$(MAKE) metal-eco metal-eco-fault
+	$(MAKE) B=$(E14) check-layout-final
 
 # PICTURE
 # Cells need 0.2 um a pixel to show, and a palette keeps the file small.
@@ -552,7 +659,7 @@ mode-slack: $(REPORTS)/mode_slack.txt
 # The routed layout against the floorplan and scan targets, with the chains of the second stitch.
 $(REPORTS)/layout_check_final.txt: $(B)/final.odb scripts/check_layout.py doc/pin_list.rst flow/config.mk $(SIGNOFF_CONFIG) \
   signoff/aoa_common.toml doc/specification.rst
-	openroad -python -exit scripts/check_layout.py --def $(B)/final.def --floorplan-def $(B)/1_floorplan.def \
+	openroad -python -exit scripts/check_layout.py --def $(B)/final.def --floorplan-def $(FLOORPLAN_DEF) \
 	  --chains $(REPORTS)/scan_chains_cts.tsv --signoff $(SIGNOFF_CONFIG) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 
@@ -590,8 +697,10 @@ spare-leaves: $(B)/final.odb flow/spare_leaves.tcl flow/clock_nets.tcl
 check_spares = $(PYTHON) scripts/check_spares.py --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(call corner_libs,TT) \
   --mix "$(SPARE_CLUSTER_MIX)" --reach $(SPARE_REACH) --min-flops $(SPARE_MIN_FLOPS) --min-gates $(SPARE_MIN_GATES)
 
-$(REPORTS)/spare_check.txt: $(B)/final.odb scripts/check_spares.py flow/config.mk
-	$(check_spares) --def $(B)/final.def --netlist $(B)/final.v > $@.new || { cat $@.new; exit 1; }
+# After a metal-only change, the reach and the spares within it are figures of the spares that remain.
+SPARE_CHECK_ARGS ?=
+$(REPORTS)/spare_check.txt: $(B)/final.odb scripts/check_spares.py flow/config.mk FORCE
+	$(check_spares) --def $(B)/final.def --netlist $(B)/final.v $(SPARE_CHECK_ARGS) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
 spare-check: $(REPORTS)/spare_check.txt
@@ -610,16 +719,21 @@ spare-check-fault: $(B)/final.odb scripts/check_spares.py scripts/damage_spares.
 check-tests: spare-check-fault
 
 # SIGN-OFF
-# Release 1.3 from whatever the build folder lacks to GDS, the project's own checks, the sign-off command on every
-# check, and then the views, which record the run that judged their layout, with their own checks. An empty build
-# folder rebuilds everything from the committed files.
+# Release 1.3's layout from whatever the build folder lacks, with the checks of its placement and the checks seen
+# failing, then release 1.4's metal-only ECO on it, the project's own checks on release 1.4's layout and source, the
+# sign-off command on every check, and release 1.4's views, which record the run that judged their layout. An empty
+# build folder rebuilds everything from the committed files.
+ECO14_SOURCE = RTL_FILES="$(ECO14_RTL)" RTL_INCLUDE=$(ECO14_SRC)/rtl RTL_DIR=$(ECO14_SRC)/rtl TB_DIR=$(ECO14_SRC)/tb
 signoff:
-	$(MAKE) eco-src
-	$(MAKE) gds image check-layout check-layout-final check-rules clock-figures check-tests
-	$(MAKE) hold-cells hold-drop mode-slack spare-check
-	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
+	$(MAKE) eco-src eco14-src
+	$(MAKE) gds check-layout check-tests hold-drop
+	$(MAKE) metal-eco metal-eco-fault synth14 hold-cells-eco
+	$(MAKE) B=$(E14) image check-layout-final check-rules clock-figures mode-slack spare-check \
+	  SPARE_CHECK_ARGS=--bounds-as-figures
+	$(MAKE) B=$(E14) SIM_DIR=$(ECO14_B)/sim scan-sim scan-sim-fault
+	$(MAKE) $(ECO14_SOURCE) SIM_DIR=$(ECO14_B)/sim reset-sim reset-sim-fault random-start random-start-fault
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
-	$(MAKE) views check-views-lef-fault check-views-timing-fault check-views-timing
+	$(MAKE) B=$(E14) VIEWS=$(ECO14_B)/views views check-views-lef-fault check-views-timing-fault check-views-timing
 
 # The chains of the routed netlist are those of the second stitch, which the shift simulation reads.
 SCAN_RECORD ?= $(if $(wildcard $(B)/final.v),$(REPORTS)/scan_chains_cts.tsv,$(REPORTS)/scan_chains.tsv)
