@@ -613,6 +613,8 @@ def main():
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--min-flops", type=int, required=True)
     parser.add_argument("--min-gates", type=int, required=True)
+    parser.add_argument("--bounds-as-figures", action="store_true",
+                        help="after a metal-only change: report the reach and the spares within it, fail on neither")
     arguments = parser.parse_args()
 
     faults = Faults()
@@ -738,6 +740,10 @@ def main():
         reach_lines.append(f"largest distance to a complete cluster: {best[worst]:.1f} um, "
                            f"{where} to {complete_names[nearest[worst]]}")
         over = np.flatnonzero(best > arguments.reach)
+        if arguments.bounds_as_figures:
+            reach_lines.append(f"cells farther than the reach of {arguments.reach:g} um from a complete cluster: "
+                               f"{len(over)} (a figure after a metal-only change)")
+            over = over[:0]
         for index in over[np.argsort(-best[over])]:
             faults.add("reach", f"{functional[index]} at ({points[index][0]:.1f}, {points[index][1]:.1f}) is "
                        f"{best[index]:.1f} um from the nearest complete cluster "
@@ -758,6 +764,10 @@ def main():
         where = f"{functional[fewest]} at ({points[fewest][0]:.1f}, {points[fewest][1]:.1f})"
         reach_lines.append(f"fewest unused spare {label} within reach: {counts[fewest]} (at least {bound}), {where}")
         short = np.flatnonzero(counts < bound)
+        if arguments.bounds_as_figures:
+            reach_lines.append(f"cells with fewer than {bound} unused spare {label} within reach: {len(short)} "
+                               "(a figure after a metal-only change)")
+            short = short[:0]
         for index in short[np.argsort(counts[short], kind="stable")]:
             faults.add(f"few {label}", f"only {counts[index]} unused spare {label} within {arguments.reach:g} um "
                        f"of {functional[index]} at ({points[index][0]:.1f}, {points[index][1]:.1f}), "

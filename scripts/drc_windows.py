@@ -8,14 +8,20 @@ beyond it), and prints how many windows each draw read, how many of them no earl
 read so far. Two windows are the same where their places lie within TOLERANCE um of each other in x and in y; the
 windows stand about 10 um apart.
 
+With --changed, a table of shapes (net, layer, x1, y1, x2, y2 in um), it also lists the windows that hold those
+shapes and whether a draw read each one. The windows are the die cut into equal parts of at most 10 um a side, and
+a draw's window is the part that holds its place.
+
 It fails on a folder without windows and on a window with no small shape. It must run under the Python that has the
 klayout module (PYTHON_EXE).
 
-    $PYTHON_EXE scripts/drc_windows.py --draw NAME=FOLDER [--draw NAME=FOLDER ...] [--total 300]
+    $PYTHON_EXE scripts/drc_windows.py --draw NAME=FOLDER [--draw NAME=FOLDER ...] [--total 300] [--changed FILE]
 """
 
 import argparse
+import csv
 import glob
+import math
 import os
 import statistics
 import sys
@@ -51,9 +57,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--draw", action="append", required=True, help="NAME=FOLDER, a run's drc folder")
     parser.add_argument("--total", type=int, help="the die's windows, to print how many were not read")
+    parser.add_argument("--changed", help="table of the shapes whose windows must be read")
+    parser.add_argument("--window-um", type=float, default=10.0)
     args = parser.parse_args()
 
     seen = []
+    read_by = {}
+    die = None
     print(f"{'draw':<16} {'windows':>8} {'new':>5} {'read so far':>12}")
     for entry in args.draw:
         name, sep, folder = entry.partition("=")
@@ -68,11 +78,46 @@ def main():
             if any(same(place, other) for other in places):
                 raise SystemExit(f"FAIL: {path}: lies on a window that this draw read already")
             places.append(place)
+        if die is None:
+            layout = db.Layout()
+            layout.read(files[0])
+            box = layout.top_cell().bbox()
+            die = (box.width() * layout.dbu, box.height() * layout.dbu)
+        for place in places:
+            read_by.setdefault(place, name)
         new = [place for place in places if not any(same(place, other) for other in seen)]
         seen.extend(new)
         print(f"{name:<16} {len(places):>8} {len(new):>5} {len(seen):>12}")
     if args.total is not None:
         print(f"{len(seen)} of {args.total} windows read, {args.total - len(seen)} not read")
+    if args.changed:
+        columns = math.ceil(die[0] / args.window_um)
+        rows = math.ceil(die[1] / args.window_um)
+        width, height = die[0] / columns, die[1] / rows
+        drawn = {}
+        for place, name in read_by.items():
+            key = (min(int(place[0] // width), columns - 1), min(int(place[1] // height), rows - 1))
+            drawn.setdefault(key, name)
+        needed = {}
+        with open(args.changed) as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                x1, y1, x2, y2 = (float(row[key]) for key in ("x1", "y1", "x2", "y2"))
+                for column in range(int(x1 // width), min(int(x2 // width), columns - 1) + 1):
+                    for line in range(int(y1 // height), min(int(y2 // height), rows - 1) + 1):
+                        needed.setdefault((column, line), set()).add(row["net"])
+        if not needed:
+            raise SystemExit(f"FAIL: {args.changed} holds no shape")
+        print()
+        print(f"windows of {width:.2f} x {height:.2f} um holding changed wiring: {len(needed)}")
+        print(f"{'window':<10} {'x um':>14} {'y um':>14} {'nets':>5}  read by")
+        unread = []
+        for key in sorted(needed):
+            span_x = f"{key[0] * width:.1f}-{(key[0] + 1) * width:.1f}"
+            span_y = f"{key[1] * height:.1f}-{(key[1] + 1) * height:.1f}"
+            print(f"{str(key):<10} {span_x:>14} {span_y:>14} {len(needed[key]):>5}  {drawn.get(key, 'NOT READ')}")
+            if key not in drawn:
+                unread.append(key)
+        print(f"{len(needed) - len(unread)} of {len(needed)} windows with changed wiring read, {len(unread)} not read")
     return 0
 
 
