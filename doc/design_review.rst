@@ -12,7 +12,8 @@ recovers area and power from the hold repair and the clock tree, by a reader who
 its section on release 1.2, the block as released and the sign-off command's documentation. Rows S1 to S5 come from a
 reading of release 1.3, the new layout with spare cells for metal-only changes, by a reader who had the requirements,
 the plan with its section on release 1.3, the block as released and the sign-off command's and layout tool's
-documentation.
+documentation. Rows W1 to W3 come from a reading of release 1.4, the metal-only change on release 1.3, by a reader
+who had the requirements, the plan with its section on release 1.4 and the block as released.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +295,34 @@ documentation.
        reach anywhere: 4 flip-flops and 20 gates a cluster, on a lattice that puts two complete clusters within reach
        of every functional cell.
      - the specification's derivation; the spare check's fewest flip-flops and gates within reach (bounds 8 and 40)
+   * - W1
+     - The locked register run reads all 256 addresses and expects every unused one, 0x06 among them, to read 0, so
+       release 1.4's ``REVISION`` fails it twice. The locked scoreboard predicts every partial frame after a core reset
+       as an error word with bits 55:0 at 0, so a reset early in a 700-tap frame, after which more than 512 taps
+       follow, expects ``long_frame`` at 0 where the RTL gives 1. A testbench patch that only adds cannot hold.
+     - medium
+     - The testbench patch changes exactly these two expectations, names them in the patch and here, and places the
+       reset case so that more than 512 taps follow the reset. Every other check stays as locked.
+     - the bench and gate simulations of release 1.4's source with ``eco/tb_1_4.patch``; the patch's changed lines
+   * - W2
+     - Signals and leaf clock nets route on M2 to M7, so a leaf that gains a spare flip-flop's clock pin, a chain hop,
+       ``tap_index[9]``, the word's bit 0 or ``access_address`` can already carry M5 wire and V4 vias. Routing such a
+       net again on M2 to M4 removes them, and sign-off's [frozen] layers then fail on V4 and M5.
+     - medium, high where it occurs
+     - The ECO stage lists every changed net with its release 1.3 layers and fails when one that is routed anew
+       reaches V4 or above. A net that only gains a pin keeps its wiring and gains a branch. Masks that cannot be
+       held count as changed, with the reason, and M8, M9, V7 and V8 are held in every case.
+     - ``reports/eco_nets.txt`` of ``make metal-eco`` (one branch net, the bank 1 leaf with M5); ``make
+       metal-eco-fault`` on a scan enable net with M7 wiring; sign-off's [frozen] check; ``make masks``
+   * - W3
+     - Release 1.3's ``clk`` skew at SS is 16.3 ps against the goal of 25 ps. A spare 20 um from the flip-flop that
+       it runs beside, itself 20 um from its leaf buffer, gives a sink about 40 um out. Release 1.1's new flip-flops 40
+       to 45 um from their buffers raised the skew by 10.5 ps, which would give 26.8 ps, and a metal-only change has
+       no cell to repair it. A new sink on a leaf that clocks port registers took 4 ps of an ingest port's hold in
+       release 1.1, where release 1.3 has +11.3 ps at FF.
+     - medium
+     - Among leaves with the same clock source and gate, the one whose buffer is nearest the spare. Each new sink's
+       estimated arrival lies within its leaf's spread, or the next nearest spare is taken. Leaves that clock port
+       registers are left alone.
+     - the arrival table of ``reports/metal_eco.txt``; the clock figures' skew bound and the hold at FF in release
+       1.4's sign-off run

@@ -1401,3 +1401,213 @@ Seven flip-flops are added, all on ``clk``, and none on ``ring_clk``. The logic 
 the ring node the decode of 0x06 and its OR into bit 0 of the read value. Each new flip-flop runs beside the one that
 holds the frame error flag at the same stage, on the same clock and gate: ``stage1_error`` to ``stage3_error``,
 ``frame_error``, ``copy[0]`` of each bank and ``push_error``.
+
+Release 1.4 layout
+~~~~~~~~~~~~~~~~~~
+
+The layout change is the stage ``make metal-eco``. It starts from release 1.3's routed database in ``build/flow``,
+which the stages above rebuild from release 1.3's flow, and stops unless that DEF has the released sha256
+(88d86f77...). Its steps write ``build/eco14/flow``:
+
+.. list-table:: Steps of the metal-only change
+   :header-rows: 1
+
+   * - step
+     - script
+     - result
+   * - edit
+     - ``flow/metal_eco.tcl``
+     - the spares wired in, clock leaves, stitches, the chain record and the list of changed nets (``1_edit.def``)
+   * - net check
+     - ``scripts/eco_nets.py check``
+     - every changed net with the layers of its release 1.3 wiring (``reports/eco_nets.txt``)
+   * - route
+     - ``flow/metal_route.tcl``
+     - the changed nets routed in a scratch copy in which every other net is held (``3_routed.def``)
+   * - splice
+     - ``scripts/eco_nets.py splice``
+     - their wiring in the edited DEF, with the held wiring checked (``4_spliced.def``)
+   * - final
+     - ``flow/metal_final.tcl``
+     - checks, extraction, timing and drop of release 1.4 (``final.*``)
+
+ECO netlist
+~~~~~~~~~~~
+
+No tool computes the patch, so the edit maps the RTL patch onto the spare cell types by hand, and the patched RTL is
+synthesized as ``files.synth`` (``make synth14``) for sign-off's equivalence check, which is the proof of the change.
+The edit finds every existing net by query from register names: a register's output, the inverter that its output
+drives, or, for the ring's read select, the true select of the multiplexer in front of ``ring_out_data[0]``. Each new
+cell takes the unused spare of its type nearest the register that it runs beside, and no cell is added, removed,
+moved or resized. The spare flip-flops have ``QN`` alone and hold the RTL's value, so a stage that needs the true
+value at ``D`` takes it from an inverter.
+
+.. list-table:: The change mapped onto spare cells
+   :header-rows: 1
+
+   * - function
+     - spares
+     - logic
+   * - ``stage1_long`` to ``stage3_long``
+     - 3 ``SDFHx1``, 2 ``INVx1``
+     - ``stage1_long`` takes the existing inverter of ``tap_index[9]``'s ``QN``, the next stages an inverter of the
+       stage before
+   * - ``frame_long``
+     - ``SDFHx1``, ``OR2x2``, ``OAI21x1``
+     - D = OAI21(``stage3_end``, ``frame_long_n``, ``stage3_end_n`` | ``stage3_long_n``)
+   * - ``copy_long`` of each bank
+     - 2 ``SDFHx1``, ``INVx1``
+     - D = ``frame_long``, one inverter for both
+   * - ``proc_long``
+     - ``AO22x1``, 2 ``INVx1``
+     - ``proc_long_n`` = AO22(``proc_bank``, ``copy_long_n[1]``, ``proc_bank_n``, ``copy_long_n[0]``), then an
+       inverter. ``proc_bank`` comes from a spare inverter, since the existing one drives a net with M5 wiring.
+   * - ``push_long``
+     - ``SDFHx1``, ``NOR2x1``, ``AOI21x1``
+     - D = AOI21(``error_push_n``, ``push_long_n``, NOR2(``error_push_n``, ``proc_long``))
+   * - bit 0 of the word
+     - ``NOR2x1``, ``BUFx2``, ``OR2x2``
+     - ``push_error`` & ``push_long`` beside the push register, one buffer on the 123 um to the FIFO rows, and an OR
+       with the old bit 0 into the eight row registers
+   * - ``REVISION``
+     - ``NAND3x1``, 2 ``NAND2x1``, ``NOR2x1``, ``NOR3x1``, ``AND2x2``, ``OR2x2``
+     - ``access_address`` == 0x06 from the registers' ``QN``, gated by the read select and ORed into the ``D`` of
+       ``ring_out_data[0]``
+
+That is 27 spares: 7 flip-flops and 20 gates in clusters c17, c23, c25, c30, c33, c34 and c43. No used gate has an
+input left on its tie. ``reports/metal_eco.txt`` lists each spare with its role, its nets and its distance from the
+register beside it. The bit 0 term crosses from the push register to the FIFO rows, which lie about 120 um apart in
+release 1.3's placement, on one spare buffer (``ECO_HOP_LENGTH``, 60 um, what a ``BUFx2`` drives well at SS).
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+Each new flip-flop takes the leaf of the same clock source and gate as the flip-flop that it runs beside, and among
+those the one whose buffer is nearest the spare. Leaves that clock a port register take no new sink (37 of the 398
+register leaves). The new sink's arrival on placement estimates must lie within the spread of the leaf's release 1.3
+sinks, because no cell can be added to mend skew. A spare that misses is passed over for the next nearest one. The
+bank copies choose first, because the leaves behind their gates spread over 1 to 2 ps. The nearest spares for the
+stage registers, in clusters c23 and c34, came out 0.2 to 0.8 ps late on their nearest leaves, so the stages took
+cluster c43 beside ``tap_index``.
+
+.. list-table:: Leaves of the new flip-flops, arrivals on placement estimates at SS (run metal-1)
+   :header-rows: 1
+
+   * - register
+     - leaf
+     - buffer distance
+     - new sink
+     - leaf's sinks
+   * - ``copy_long`` bank 0
+     - ``clknet_leaf_3__011475_``
+     - 13.2 um
+     - 293.9 ps
+     - 293.5 to 294.5 ps
+   * - ``copy_long`` bank 1
+     - ``clknet_leaf_3__011476_``
+     - 13.7 um
+     - 292.9 ps
+     - 292.6 to 293.5 ps
+   * - ``push_long``
+     - ``clknet_leaf_28_clk``
+     - 14.6 um
+     - 286.0 ps
+     - 283.7 to 286.1 ps
+   * - ``frame_long``, ``stage1_long`` to ``stage3_long``
+     - ``clknet_leaf_31_clk``
+     - 2.2 to 3.1 um
+     - 285.2 to 285.5 ps
+     - 284.2 to 285.9 ps
+
+Each is stitched next to the flip-flop of its leaf nearest to it whose output net keeps to M1 to M4, and takes that
+flip-flop's scan enable, or the nearest enable net below M5. The chain record is written again: chain 2 has 512
+stages and chain 3 has 516, against the bound of 600.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The router moves neighbours and clock trunks to make way, whatever their wire type, so the changed nets are routed in
+a scratch copy of the edited DEF in which every other net is a special net, its wiring held as fixed shapes. Global
+routing keeps to M2 to M4 and the detailed router follows it. The changed nets' wiring is then spliced into the edited
+DEF, so every other net keeps its release 1.3 wiring exactly.
+
+Leaf clock nets and signals route on M2 to M7 in release 1.3, so a changed net can already carry V4 and M5 wiring,
+which a new route on M2 to M4 would remove. The net check lists every changed net with the layers of its release 1.3
+wiring and fails when one that is routed anew reaches V4 or above. A net that only gains a pin keeps its wiring and
+gains a branch when its wiring reaches V4. The edit avoids such nets where it can: it takes no pin off one in a stitch
+and joins a new pin to another net of the same signal. One net remains, the bank 1 leaf ``clknet_leaf_3__011476_``,
+whose branch is on M1 to M4. The splice fails when a branch net loses a shape of its wiring or when any changed net
+gains a shape on V4 or above. ``make metal-eco-fault`` adds the scan enable net of ``u_ingest.stage1_error``, which
+reaches M7, to the changed nets as a net to route, and the net check must fail on it.
+
+.. list-table:: Changed nets (run metal-1)
+   :header-rows: 1
+
+   * - kind
+     - nets
+     - release 1.3 layers
+   * - new nets
+     - 27
+     - none
+   * - existing nets routed anew (functional nets, tie nets that lost a spare input, stitched scan nets)
+     - 37
+     - M1 to M4 at most
+   * - a branch on existing wiring
+     - 1
+     - M1 to M5
+
+``make masks`` compares the GDS of release 1.3 and release 1.4 layer by layer, flat through the hierarchy. It fails
+when it cannot read a routing layer of either GDS, or when a layer from V4 up changes, and ``make masks-fault`` shows
+it failing on a copy of release 1.4's GDS without V3. Six masks change: M2, M3, M4, V1, V2 and V3. M1 keeps its
+shapes, as the new wiring reaches the pins through V1 alone, and every layer from V4 up and every base layer is
+unchanged.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path that starts, ends or passes at a used spare is timed at SS and FF on the routed extraction
+(``reports/metal_eco_paths.txt``). Release 1.3's reach table costs one RVT stage wired 20 um out at 113.2 ps at SS.
+Every new path has several such stages in hand.
+
+.. list-table:: Worst slack of the new paths (run metal-1, ps)
+   :header-rows: 1
+
+   * - paths
+     - setup at SS
+     - hold at FF
+   * - ``push_error`` and ``push_long`` to the FIFO rows' bit 0, across the block, and the old bit 0 through the OR
+     - +253.8
+     - +58.6
+   * - ingest stages, frame, bank copies and push register among themselves
+     - +639.2
+     - +41.4
+   * - ``tap_index[9]`` to ``stage1_long``
+     - +786.1
+     - +41.6
+   * - scan hops into and out of the new flip-flops
+     - +761.4
+     - +22.5
+   * - ``access_address``, the read select and ``ring_in_data[0]`` to ``ring_out_data[0]`` (``ring_clk``)
+     - +4,936.2
+     - +62.5
+
+The worst hold is the scan hop from ``u_ingest.stage1_magnitude[27]`` into ``frame_long``, on one leaf. No spare
+buffer was needed for hold.
+
+Sign-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/aoa_1_4.toml`` keeps the locked limits, the shared part and the power goal, and adds a [frozen] table. Its
+start is release 1.3's routed DEF, and it keeps ports, placement, base layers, pins, pin order, outline and the clock
+tree, with the seven used spare flip-flops under ``except``, because they become sinks of leaves that release 1.3
+built. Its layers are V4 to M9. Its goals hold ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``
+at 0 and record ``nets_rerouted``. The list of spare flip-flops follows the edit, which takes the same spares each
+time from the same database.
+
+Sign-off's DRC reads 60 of the die's 300 windows in a run. Seeded draws of the DRC alone (``make drc-draws``) run side
+by side, and ``make drc-windows`` lists the windows of about 10 um that hold changed wiring with the draw that read
+each.
+
+The spare check reports the used spares by type and cluster, and after a metal-only change its reach and the spares
+within it are figures of the spares that remain (``SPARE_CHECK_ARGS=--bounds-as-figures``). The other checks of the
+final layout run on release 1.4's folder, with used spares counted as functional cells.
