@@ -43,7 +43,34 @@ ADDRESS_STATUS = 0x02
 ADDRESS_FRAMES = 0x03
 ADDRESS_FRAME_ERRORS = 0x04
 ADDRESS_NOISE = 0x05
+ADDRESS_REVISION = 0x06
 ID_VALUE = 0xA0A4
+
+
+# RELEASES
+# Release 1.4 is a metal-only change: REVISION at 0x06 and long_frame in bit 0 of a frame-error word. Earlier
+# releases read 0 at 0x06 and leave that bit at 0.
+RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4")
+BASE_RELEASE = "1.0"
+LONG_FRAME_RELEASE = "1.4"
+METAL_REVISIONS = {"1.4": 1}
+
+
+def release_index(release):
+    if release not in RELEASES:
+        raise ValueError("unknown release %s" % release)
+    return RELEASES.index(release)
+
+
+def release_has(release, first):
+    """The release carries what first brought in."""
+    return release_index(release) >= release_index(first)
+
+
+def revision_register(release=BASE_RELEASE):
+    """REVISION as read at 0x06: the metal revision in bits 3:0."""
+    release_index(release)
+    return METAL_REVISIONS.get(release, 0) & 0xF
 
 
 def wrap(value, bits):
@@ -428,8 +455,14 @@ def unpack_report(word):
     }
 
 
-def error_reports(sequence):
-    return [pack_report(0, 1, entry, sequence) for entry in range(ENTRIES)]
+def long_frame(taps):
+    """The tap index reached 512 without cir_last."""
+    return len(taps) > TAPS
+
+
+def error_reports(sequence, long=False):
+    """Words of a short or long frame, with long_frame in the residual's lowest bit."""
+    return [pack_report(0, 1, entry, sequence, residual=int(long)) for entry in range(ENTRIES)]
 
 
 # NOISE REGISTER
@@ -472,14 +505,15 @@ def stream_noise(frames, config=None, changes=None, first_sequence=0):
 
 # MEASUREMENT
 
-def measure_detail(taps, config=None, sequence=0):
+def measure_detail(taps, config=None, sequence=0, release=BASE_RELEASE):
     """Every intermediate result of one frame, with its four report words."""
     setting = settings(config)
     samples = frame_samples(taps)
     stats = ingest_statistics(samples, setting.noise_window)
+    long_frames = release_has(release, LONG_FRAME_RELEASE)
     detail = {"settings": setting, "stats": stats}
     if stats.frame_error:
-        detail["words"] = error_reports(sequence)
+        detail["words"] = error_reports(sequence, long_frames and long_frame(samples))
         return detail
 
     thr = threshold(stats.peak_power, stats.noise_sum, setting.noise_factor, setting.peak_shift, setting.noise_window)
@@ -506,12 +540,12 @@ def measure_detail(taps, config=None, sequence=0):
     return detail
 
 
-def measure(taps, config=None, sequence=0):
+def measure(taps, config=None, sequence=0, release=BASE_RELEASE):
     """Four report words of one frame."""
-    return measure_detail(taps, config, sequence)["words"]
+    return measure_detail(taps, config, sequence, release)["words"]
 
 
-def stream_reports(frames, config=None, changes=None, first_sequence=0):
+def stream_reports(frames, config=None, changes=None, first_sequence=0, release=BASE_RELEASE):
     """Report words of back-to-back frames; changes maps a frame index to the configuration used from it on."""
     changes = changes or {}
     current = config
@@ -519,7 +553,7 @@ def stream_reports(frames, config=None, changes=None, first_sequence=0):
     for index, taps in enumerate(frames):
         if index in changes:
             current = changes[index]
-        words.extend(measure(taps, current, (first_sequence + index) & 0xF))
+        words.extend(measure(taps, current, (first_sequence + index) & 0xF, release))
     return words
 
 

@@ -279,7 +279,49 @@ class Framing(unittest.TestCase):
         self.assertEqual(model.unpack_tap(value), tap)
 
 
+class LongFrame(unittest.TestCase):
+
+    def test_error_words(self):
+        frame = single_tap_frame(100, (8000, 0))
+        for length, long in ((1, 0), (300, 0), (511, 0), (513, 1), (514, 1), (700, 1), (1100, 1)):
+            taps = (frame * 3)[:length]
+            with self.subTest(length=length):
+                words = model.measure(taps, None, 9, "1.4")
+                self.assertEqual(words, [(1 << 62) | (entry << 60) | (9 << 56) | long for entry in range(4)])
+                self.assertEqual(model.unpack_report(words[0])["residual"], long)
+                for release in ("1.0", "1.1", "1.2", "1.3"):
+                    self.assertEqual(model.measure(taps, None, 9, release), model.measure(taps, None, 9))
+                    self.assertEqual(model.measure(taps, None, 9, release)[0] & 1, 0)
+
+    def test_good_frame_unchanged(self):
+        frames = [single_tap_frame(100, (8000, 0)), single_tap_frame(3, (-2000, 900))]
+        self.assertEqual(model.stream_reports(frames, release="1.4"), model.stream_reports(frames))
+
+    def test_stream(self):
+        frame = single_tap_frame(100, (8000, 0))
+        frames = [frame, frame + frame[:1], frame[:1], frame * 2, frame[:511]]
+        words = model.stream_reports(frames, release="1.4")
+        self.assertEqual([word & 1 for word in words[4::4]], [1, 0, 1, 0])
+        self.assertEqual([word >> 62 for word in words[::4]], [2, 1, 1, 1, 1])
+        self.assertEqual([model.unpack_report(word)["sequence"] for word in words[::4]], [0, 1, 2, 3, 4])
+
+    def test_unknown_release(self):
+        with self.assertRaises(ValueError):
+            model.measure(single_tap_frame(100, (8000, 0))[:1], None, 0, "1.5")
+        with self.assertRaises(ValueError):
+            model.revision_register("2.0")
+
+
 class Registers(unittest.TestCase):
+
+    def test_revision(self):
+        self.assertEqual(model.ADDRESS_REVISION, 0x06)
+        self.assertEqual(model.revision_register("1.4"), 1)
+        for release in ("1.0", "1.1", "1.2", "1.3"):
+            self.assertEqual(model.revision_register(release), 0)
+        self.assertEqual(model.revision_register(), 0)
+        self.assertNotIn(model.ADDRESS_REVISION, model.REGISTER_NAMES)
+        self.assertEqual(model.config_from_writes([(0x06, 0xFFFF), (0x07, 0xFFFF)]), model.reset_config())
 
     def test_writes(self):
         config = model.config_from_writes([(0x0C, 0xFFE0), (0x0F, 0x1F), (0x11, 0xF800), (0x00, 0x1234),
