@@ -12,6 +12,7 @@ import gen_cases
 
 CASES = os.path.join(HERE, "cases")
 CASES_PATCH = os.path.join(HERE, os.pardir, "eco", "cases.patch")
+CASES_1_4_PATCH = os.path.join(HERE, os.pardir, "eco", "cases_1_4.patch")
 
 
 def content(path):
@@ -123,6 +124,72 @@ class ReleaseCases(unittest.TestCase):
                 for file_name in os.listdir(os.path.join(self.tree, name)):
                     with open(os.path.join(self.tree, name, file_name)) as handle:
                         self.assertEqual(handle.readline().rstrip("\n"), gen_cases.RELEASE_BANNER)
+
+
+class Release14Cases(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.scratch = tempfile.TemporaryDirectory()
+        cls.base = os.path.join(cls.scratch.name, "cases_1_1")
+        cls.tree = os.path.join(cls.scratch.name, "cases_1_4")
+        gen_cases.write_release(cls.base)
+        gen_cases.write_release_1_4(cls.base, cls.tree)
+
+    @classmethod
+    def tearDownClass(cls):
+        cls.scratch.cleanup()
+
+    def test_patch_is_current(self):
+        with open(CASES_1_4_PATCH) as handle:
+            committed = handle.read()
+        self.assertEqual(committed.splitlines()[0], gen_cases.PATCH_1_4_BANNER)
+        self.assertEqual(committed, gen_cases.release_patch(self.tree, self.base, gen_cases.PATCH_1_4_BANNER))
+
+    def test_cases_replay(self):
+        names = sorted(list(gen_cases.CASES) + list(gen_cases.RELEASE_CASES) + list(gen_cases.RELEASE_1_4_CASES))
+        self.assertEqual(sorted(os.listdir(self.tree)), names)
+        for name in names:
+            directory = os.path.join(self.tree, name)
+            config, config_b, frames, meta = gen_cases.read_case(directory)
+            for file_name, (config_used, changes) in gen_cases.expectation_sets(config, config_b, meta).items():
+                path = os.path.join(directory, file_name)
+                if not os.path.exists(path):
+                    continue
+                with self.subTest(case=name, file=file_name):
+                    words = [int(word[0], 16) for word in content(path)]
+                    self.assertEqual(model.stream_reports(frames, config_used, changes, release="1.4"), words)
+
+    # Only the words of long frames change, in bit 0 alone.
+    def test_changes_from_release_1_1(self):
+        for name in os.listdir(self.base):
+            for file_name in os.listdir(os.path.join(self.base, name)):
+                if not file_name.startswith("expect"):
+                    continue
+                before = [int(word[0], 16) for word in content(os.path.join(self.base, name, file_name))]
+                after = [int(word[0], 16) for word in content(os.path.join(self.tree, name, file_name))]
+                config, config_b, frames, meta = gen_cases.read_case(os.path.join(self.base, name))
+                long = [len(taps) > model.TAPS for taps in frames for _ in range(4)]
+                with self.subTest(case=name, file=file_name):
+                    self.assertEqual([old ^ new for old, new in zip(before, after)], [int(flag) for flag in long])
+
+    def test_frame_kinds(self):
+        config, config_b, frames, meta = gen_cases.read_case(os.path.join(self.tree, "frame_kinds"))
+        lengths = [len(taps) for taps in frames]
+        self.assertEqual(config, model.reset_config())
+        for bank in range(2):
+            kinds = {("long" if length > model.TAPS else "short" if length < model.TAPS else "good")
+                     for length in lengths[bank::2]}
+            self.assertEqual(kinds, {"long", "short", "good"})
+        pairs = list(zip(lengths, lengths[1:]))
+        self.assertIn((1, 1), pairs)
+        self.assertTrue(any(first == 1 and second > model.TAPS for first, second in pairs))
+        self.assertTrue(any(first > model.TAPS and second == 1 for first, second in pairs))
+        self.assertTrue(any(first > model.TAPS and second > model.TAPS for first, second in pairs))
+        self.assertTrue({511, 513}.issubset(lengths))
+
+        # a core reset after the 64th tap still leaves more than 512
+        self.assertTrue(any(length - 64 > model.TAPS + 1 for length in lengths))
 
 
 if __name__ == "__main__":
