@@ -62,13 +62,13 @@
       "+test=stalls +seed=2",
       "+test=backpressure",
       "+test=config_mid",
-      "+test=reset_core +seed=3",
+      "+test=reset_core +seed=3 +then=long_frame_resets",
       "+test=reset_ring +seed=4",
       "+test=reset_both +seed=5",
       "+test=handshake_sweep",
-      "+test=framing",
+      "+test=framing +then=frame_kinds",
       "+test=edges",
-      "+test=registers",
+      "+test=registers +then=revision",
       "+test=corners +seed=12"
     ]
   },
