@@ -310,13 +310,15 @@ $(E14)/4_spliced.def: $(E14)/metal_eco.stamp
 	mv $@.new $@
 	@tail -1 $(E14_REPORTS)/eco_nets.txt
 
-METAL_FINAL_INPUTS := $(E14)/4_spliced.def flow/metal_final.tcl flow/report.tcl flow/ir.tcl flow/config.mk $(SDC_FUNC) \
+METAL_FINAL_INPUTS := $(E14)/4_spliced.def flow/metal_final.tcl flow/checks.tcl flow/spare_wiring.tcl flow/report.tcl \
+  flow/ir.tcl flow/config.mk $(SDC_FUNC) $(START_B)/reports/spares.tsv \
   tools/layout_hooks.tcl tools/tools.mk
 $(E14)/final.stamp: $(METAL_FINAL_INPUTS) FORCE
 	@mkdir -p $(E14_REPORTS)
 	$(call stamp,$(METAL_FINAL_INPUTS),$(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(IR_VOLTAGE))
 
 $(E14)/final.odb: $(E14)/final.stamp
+	cp $(START_B)/reports/spares.tsv $(E14_REPORTS)/spares.tsv
 	FINAL_INPUT=$(E14)/4_spliced.def STAGE_OUTPUT=$@ REPORTS=$(E14_REPORTS) ECO_SPARES=$(E14)/eco_spares.txt \
 	  $(call layout,flow/metal_final.tcl,$(E14)/metal_final.log)
 
@@ -345,14 +347,55 @@ check-tests: metal-eco-fault
 
 # HOLD CELLS OF RELEASE 1.4
 # The metal-only change adds no cell, so its netlist keeps release 1.3's hold cells within release 1.2's bounds.
-$(E14_REPORTS)/hold_cells.txt: $(E14)/final.odb scripts/hold_cells.py
+$(E14_REPORTS)/hold_cells_eco.txt: $(E14)/final.odb scripts/hold_cells.py
 	$(hold_cells) --netlist $(E14)/final.v --before $(START_B)/final.v --max-total $(HOLD_CELLS_MAX) \
 	  --max-scan $(HOLD_SCAN_MAX) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
 .PHONY: hold-cells-eco
-hold-cells-eco: $(E14_REPORTS)/hold_cells.txt
+hold-cells-eco: $(E14_REPORTS)/hold_cells_eco.txt
 	@cat $<
+
+# MASKS
+# Release 1.4's GDS against release 1.3's, layer by layer. The layers from V4 up that sign-off's [frozen] table holds
+# must not change, and the comparison fails on a routing layer that it cannot read.
+HELD_LAYERS := V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+compare_masks = $(PYTHON_EXE) scripts/compare_masks.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --held $(HELD_LAYERS)
+
+$(E14_REPORTS)/masks.txt: $(E14)/final.gds $(START_B)/final.gds scripts/compare_masks.py
+	$(compare_masks) --before $(START_B)/final.gds --after $(E14)/final.gds > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: masks masks-fault
+masks: $(E14_REPORTS)/masks.txt
+	@tail -2 $<
+
+# The comparison must fail on a copy of release 1.4's GDS without its V3 shapes.
+masks-fault: $(E14)/final.gds scripts/compare_masks.py
+	$(PYTHON_EXE) -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.delete_layer(layout.find_layer(35, 0)); layout.write(sys.argv[2])" $(E14)/final.gds $(E14)/masks_damaged.gds
+	! $(compare_masks) --before $(START_B)/final.gds --after $(E14)/masks_damaged.gds > $(E14)/masks_damaged.txt
+	grep "^FAIL: layer V3 cannot be read from the second layout" $(E14)/masks_damaged.txt
+	@echo "the mask comparison failed on the GDS without V3, as it must"
+
+# DRC DRAWS
+# Sign-off's DRC reads a draw of 60 of the die's 300 windows a run. Seeded draws of DRC alone are run side by side,
+# and the window script lists the windows that hold release 1.4's changed wiring with the draw that read each.
+DRC_SEEDS ?= 2 3 4 5 6 7 8 9
+DRC_JOBS  ?= 3
+DRC_CORES ?= 4
+$(E14_REPORTS)/changed_wiring.tsv: $(E14)/final.odb scripts/eco_nets.py
+	$(eco_nets) wiring --final $(E14)/final.def --start $(START_B)/final.def --changed $(E14)/eco_nets.tsv --out $@
+
+.PHONY: drc-draws drc-windows
+drc-draws: $(E14)/final.gds
+	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c '$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(DRC_CORES) --only drc --seed SEED \
+	  --out build/signoff/drc_seed_SEED > build/signoff/drc_seed_SEED.log 2>&1; tail -3 build/signoff/drc_seed_SEED.log'
+
+drc-windows: $(E14_REPORTS)/changed_wiring.tsv
+	$(PYTHON_EXE) scripts/drc_windows.py --total 300 --changed $< --draw signoff=$(SIGNOFF_RUN)/drc \
+	  $(foreach seed,$(sort $(patsubst build/signoff/drc_seed_%/drc,%,$(wildcard build/signoff/drc_seed_*/drc))),\
+	  --draw seed-$(seed)=build/signoff/drc_seed_$(seed)/drc) | tee $(E14_REPORTS)/drc_windows.txt
 
 # RELEASE 1.4 NETLIST
 # The patched RTL as synthesis maps it, which sign-off's equivalence check holds the layout's netlist to. The layout
@@ -457,7 +500,7 @@ equivalence: $(B)/eq/pass
 # the early sign-off run on the placed DEF, and the layout check, then the rest of the flow for the checks seen
 # failing and the chains of the second stitch, which read the routed layout; each step fails the run.
 ci:
-	$(MAKE) eco-src eco14-src
+	$(MAKE) eco-src eco14-src synth14
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place_detail
 	$(MAKE) equivalence

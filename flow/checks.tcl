@@ -39,7 +39,14 @@ unset -nocomplain section
 puts "pins of unused spares left out of the setup check: $spare_pins"
 
 # SPARES
-# Every spare of the record still stands unused, with its cell type, place and status, and dont_touch.
+# Every spare of the record still stands unused, with its cell type, place and status, and dont_touch. After a
+# metal-only change, the spares that it lists in ECO_SPARES must be used by their wiring instead.
+set used_spares {}
+if {[info exists ::env(ECO_SPARES)]} {
+  set used_list [open $::env(ECO_SPARES)]
+  set used_spares [split [string trim [read $used_list]] \n]
+  close $used_list
+}
 if {[file exists $::env(REPORTS)/spares.tsv]} {
   set spare_record [open $::env(REPORTS)/spares.tsv]
   gets $spare_record
@@ -59,20 +66,26 @@ if {[file exists $::env(REPORTS)/spares.tsv]} {
     if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
       lappend failures "spare $name is [$inst getPlacementStatus], dont_touch [$inst isDoNotTouch]"
     }
-    if {[lsearch -exact $spare_names $name] < 0} {
+    if {$name in $used_spares} {
+      if {[lsearch -exact $spare_names $name] >= 0} {
+        lappend failures "spare $name, which the change uses, is still unused by its wiring"
+      }
+    } elseif {[lsearch -exact $spare_names $name] < 0} {
       lappend failures "spare $name is no longer unused by its wiring"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
-        lappend failures "tie net [$net getName] of spare $name is not dont_touch"
+    } else {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+          lappend failures "tie net [$net getName] of spare $name is not dont_touch"
+        }
       }
     }
     dict incr spare_counts "$cluster $master"
   }
   close $spare_record
-  if {[llength $spare_names] != $spare_rows} {
-    lappend failures "[llength $spare_names] unused spares by wiring, against $spare_rows in the record"
+  if {[llength $spare_names] + [llength $used_spares] != $spare_rows} {
+    lappend failures "[llength $spare_names] unused spares by wiring and [llength $used_spares] used, against\
+      $spare_rows in the record"
   }
   set by_master {}
   dict for {key count} $spare_counts {

@@ -43,6 +43,26 @@ if {$faults || $markers} {
   error "release 1.4's wiring has $faults faults and $markers router markers"
 }
 
+# SPARES
+# A DEF carries no dont_touch, so the spares of the record and their tie nets are marked again, as release 1.3 left
+# them, before the stage checks count them.
+set spare_record [open $::env(REPORTS)/spares.tsv]
+gets $spare_record
+while {[gets $spare_record line] >= 0} {
+  set inst [$block findInst [lindex [split $line \t] 1]]
+  if {$inst eq "NULL"} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+close $spare_record
+set chains_open 0
+source $::env(FLOW_DIR)/checks.tcl
+
 # OUTPUTS
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def

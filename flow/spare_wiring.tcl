@@ -31,12 +31,12 @@ proc unused_spare {inst} {
   return [expr {$inputs > 0}]
 }
 
-# A tie cell is a spare's when its net has loads, all of them unused spares, and no port.
+# A tie cell is a spare's when its net has no port and every load that it has is an unused spare. A metal-only change
+# can leave one with no load at all.
 proc spare_tie {inst} {
   if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
     return 0
   }
-  set loads 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     if {[llength [[$iterm getNet] getBTerms]]} {
@@ -47,10 +47,9 @@ proc spare_tie {inst} {
       if {![unused_spare [$load getInst]]} {
         return 0
       }
-      incr loads
     }
   }
-  return [expr {$loads > 0}]
+  return 1
 }
 
 proc unused_spares {block} {
