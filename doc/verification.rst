@@ -329,6 +329,155 @@ Release 1.3 keeps release 1.2's source, testbench and checks, and adds checks of
 - Equivalence of the placed netlist, with its 1,974 spares, with release 1.1's patched RTL passed, and sign-off's
   structure, equivalence, crossings, gate simulation and LVS checks read the spares with no entry.
 
+Release 1.4
+-----------
+
+Release 1.4 puts ``long_frame`` into bit 0 of frame-error words and adds ``REVISION`` at 0x06, as a metal-only change
+on release 1.3's layout. It is verified on a patched copy of its own (``make eco14-src``), in which release 1.4's RTL,
+testbench and case patches follow release 1.1's, against ``signoff/aoa_1_4.toml``.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The model's report functions take a release. From release 1.4 on, a frame of more than 512 taps gives error words with
+bit 0 at 1, and ``revision_register`` gives 1. Earlier releases keep their words, so release 1.0's cases and
+``eco/cases.patch`` are still what the generator writes.
+
+``make eco14-cases`` runs ``gen_cases.py --release 1.4`` on release 1.1's patched cases and writes
+``eco/cases_1_4.patch``. It rewrites every expectation file whose words change under release 1.4, which is only
+``framing/expect.txt`` (the four words of its 700-tap frame), and adds the case ``frame_kinds``. That case runs on the
+reset configuration, so a core reset changes none of its expected words, and its frames take banks 0 and 1 in turn
+from a reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frames
+     - taps
+     - purpose
+   * - 0, 3, 11, 14
+     - 512
+     - good frames among the others
+   * - 1, 2
+     - 513, 700
+     - long frames in bank 1 and bank 0, the first as short as a long frame can be
+   * - 4, 5
+     - 511, 300
+     - short frames in bank 0 and bank 1, the first as long as a short frame can be
+   * - 6 to 8
+     - 1
+     - one-tap frames back to back
+   * - 9, 10
+     - 1,100, 1
+     - a one-tap frame on each side of a long frame
+   * - 12, 13
+     - 600, 514
+     - long frames back to back
+
+The new model tests check the bit at 1, 300, 511, 513, 514, 700 and 1,100 taps under every release, good frames
+unchanged, ``REVISION`` by release, that ``eco/cases_1_4.patch`` is current, that every case of the release 1.4 copy
+replays under release 1.4, that only long frames' words change from release 1.1 and only in bit 0, and what
+``frame_kinds`` covers. They failed on a model that flags a 511-tap frame as long and on a patch with one word's bit 0
+cleared. The model tests run with ``python3 -m unittest discover -s tests -p 'test_model_*.py'``, and all 74 pass.
+
+Testbench patch
+~~~~~~~~~~~~~~~
+
+``eco/tb_1_4.patch`` changes exactly two locked expectations, and a comment names each where it is changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - up to release 1.3
+     - release 1.4
+   * - 0x06 in both sweeps of all 256 addresses in ``registers``, before and after the writes of ones
+     - reads 0, an unused address
+     - reads 1 (``REVISION``)
+   * - frame-error words predicted for a partial frame after a core reset
+     - bits 55:0 at 0
+     - bit 0 at 1 when more than 512 taps of the frame followed the reset
+
+Words of whole frames come from the cases, so ``framing`` meets the new rule through its rewritten expectations. The
+case folder moves to ``build/eco14/src/tests/cases/``. The rest of the patch only adds.
+
+The bench already has sign-off's limit of twelve runs, so each new test runs after a locked one in the same run, named
+by ``+then=NAME`` in ``eco/design_1_4.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what the added test covers
+   * - ``+test=framing +then=frame_kinds``
+     - ``frame_kinds`` once without gaps and with ``rpt_ready`` high, then twice with ingest gaps and random report
+       stalls. It fails if no word with ``long_frame`` arrives.
+   * - ``+test=reset_core +seed=3 +then=long_frame_resets``
+     - core resets of minimum length at taps 40 and 520 of the 1,100-tap frame and at taps 60 and 300 of the 700-tap
+       frame. They leave partial frames of 1,056, 636, 576 and 396 taps, and the bench requires three long ones.
+   * - ``+test=registers +then=revision``
+     - ``REVISION`` and 0x07 read back to back beside ``ID`` and ``THRESHOLD``, with and without idle words inside
+       the accesses; writes of 0x0000, 0xFFFE, 0xFFFF and 0x0001 to both; 254 accesses at 0x06 for other nodes,
+       finished or without an operation, whose data words must pass unchanged with bit 0 at 0 and at 1; two ring
+       resets in mid-access, each followed by a read of ``REVISION`` in the first access that the node accepts
+
+Results
+~~~~~~~
+
+Sign-off ran ``lock,design,bench,coverage,mutants`` on the patched copy with release 1.4's RTL patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``design``
+     - pass, 12 runs
+   * - ``bench``
+     - pass, all twelve runs, 1.35 s of simulation; the workload still gives 512 cycles a measurement and a latency of
+       432 cycles
+   * - ``coverage``
+     - pass, 99.6% of lines and 98.6% of branches. The points left are release 1.1's, and none is in new code.
+   * - ``mutants``
+     - pass, 30 of 30 and 20 of 20 at the default draw, with no survivor. No mutant fell in the new logic.
+   * - ``lock``
+     - not applicable in that run, which found no locked copy beside the checkout. ``signoff lock`` against the
+       locked files passed, with all seven unchanged.
+
+We ran the patched bench once on release 1.1's RTL, which reads 0 at 0x06 and leaves bit 0 at 0. Nine runs passed
+and three failed, each only on release 1.4's checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks that fired
+   * - ``framing`` then ``frame_kinds``
+     - 72 word mismatches such as ``planned frame 3 word 0 is 4300000000000000, expected 4300000000000001``, on the
+       700-tap frames of ``framing`` and every long frame of ``frame_kinds``, and the check that some word carries
+       ``long_frame``
+   * - ``reset_core`` then ``long_frame_resets``
+     - 12 word mismatches, the four words of each of the three long partial frames
+   * - ``registers`` then ``revision``
+     - 35 errors: ``REVISION reads 0000, expected 0001`` in both sweeps, the back-to-back reads, after each write,
+       after the accesses for other nodes and in the first access after each ring reset, and the long frames of
+       ``frame_kinds``
+
+Sign-off's mutant check at seeds 2 and 3 also passed its bars on the patched copy. Its survivors are the six of the
+extra draws on release 1.0 listed above and, at seed 2, the capture condition of ``stat_snapshot`` inverted
+(``aoa_config_cdc.sv:245``), which is release 1.1's logic. None lies in release 1.4's logic.
+
+Since no draw reached the new logic, we mutated each of its lines in a trial copy of the patched RTL and ran all twelve
+runs on each mutant: stuck at 0, stuck at 1 and inverted for each stage of the flag, each bank's copy, the report's
+register and the word's bit, the processing bank's select inverted, loads on every cycle, the ``REVISION`` decode stuck
+and on 0x07, 0x02 or 0x46, and revisions 0, 3 and 9. The runs caught 28 of the 30. Every mutant of the flag failed
+the runs that stream ``frame_kinds``, and all but those of bank 1's copy failed ``long_frame_resets`` too. Every
+mutant of the decode and the revision value failed ``revision``, and the two that also change other reads (the decode
+stuck at 1 and on 0x02) failed every run. The two others change no output:
+``frame_long`` loaded on every cycle and ``push_long`` loaded on every cycle. The bank copy reads ``frame_long`` only on
+the edge after the frame register's own load, and ``push_long`` is read while the processing bank and its copy are
+held, so both still give the value of their load.
+
 Not run
 -------
 
@@ -341,6 +490,10 @@ Not run
 
 - The chain rules of the layout check are not seen failing, since no fault run damages a chain in a DEF. A cut chain
   is seen failing only in the scan shift's fault run.
+- Release 1.4's testbench has not run on a netlist, since the ECO's netlists do not exist yet, so sign-off's
+  ``gatesim`` is still to run on them.
+- No test lets exactly 512 taps of a frame follow a core reset. The core then reports a good measurement of taps that
+  the bench cannot predict, and the bench refuses such a frame, as the locked bench does.
 - ``scan_out`` is not compared by the functional testbench, since stitching rewires it in the netlist. The scan shift
   run covers it.
 - A write of 1 to ``write_refused`` in the same cycle as a refused write cannot be produced from the ports and is not
