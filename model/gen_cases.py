@@ -645,7 +645,7 @@ def case_frame_kinds():
     array = array_setup()
     frames = []
     for length in FRAME_KIND_LENGTHS:
-        taps = np.concatenate(multipath_frames(rng, -(-length // aoa_model.TAPS), array, path_counts=(1, 2, 3)))
+        taps = np.concatenate(multipath_frames(rng, math.ceil(length / aoa_model.TAPS), array, path_counts=(1, 2, 3)))
         frames.append(taps[:length])
     return {"config": aoa_model.reset_config(), "frames": frames}
 
