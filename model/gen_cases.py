@@ -875,7 +875,8 @@ def write_release_1_4(base, root):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", choices=("1.0", "1.1", "1.4"), default="1.0")
-    parser.add_argument("--output", help="case folder; for releases 1.1 and 1.4 a new folder that takes a copy of the cases")
+    parser.add_argument("--output",
+                        help="case folder; for releases 1.1 and 1.4 a new folder that takes a copy of the cases")
     parser.add_argument("--base", help="release 1.4: release 1.1's patched cases, which the copy starts from")
     parser.add_argument("--patch", help="releases 1.1 and 1.4: write the patch from the cases before to the copy here")
     parser.add_argument("cases", nargs="*")
@@ -883,7 +884,8 @@ def main():
 
     if arguments.release == "1.4":
         if arguments.output is None or arguments.base is None or arguments.cases:
-            parser.error("release 1.4 takes --base and --output and no case names, since it writes every case into a copy")
+            parser.error("release 1.4 takes --base and --output and no case names, since it writes every case into a "
+                         "copy")
         summary = write_release_1_4(arguments.base, arguments.output)
         for name, text in summary.items():
             print("%-13s %s" % (name, text))
