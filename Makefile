@@ -384,11 +384,13 @@ masks-fault: $(E14)/final.gds scripts/compare_masks.py
 DRC_SEEDS ?= 2 3 4 5 6 7 8 9
 DRC_JOBS  ?= 3
 DRC_CORES ?= 4
-$(E14_REPORTS)/changed_wiring.tsv: $(E14)/final.odb scripts/eco_nets.py
+# Both read the layout that the ECO wrote and remake nothing, so that draws can run beside other work.
+$(E14_REPORTS)/changed_wiring.tsv: $(E14)/final.def $(E14)/eco_nets.tsv scripts/eco_nets.py
 	$(eco_nets) wiring --final $(E14)/final.def --start $(START_B)/final.def --changed $(E14)/eco_nets.tsv --out $@
 
 .PHONY: drc-draws drc-windows
-drc-draws: $(E14)/final.gds
+drc-draws:
+	@ls $(E14)/final.gds $(E14)/final.def > /dev/null
 	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c '$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(DRC_CORES) --only drc --seed SEED \
 	  --out build/signoff/drc_seed_SEED > build/signoff/drc_seed_SEED.log 2>&1; tail -3 build/signoff/drc_seed_SEED.log'
 

@@ -332,6 +332,32 @@ takes it as a new GDS and new views with the same abstract outline and pins. The
 equivalence or structure check at the chip sees 1,974 cells with tied inputs and open outputs, 240 of them flip-flops
 whose clock pins are tied low. They are fixed and dont_touch and must not be removed by any chip-level optimization.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change on release 1.3's layout, and ``make signoff`` on main builds it. Two functions are
+added, both defined in the interface specification:
+
+- ``REVISION`` at 0x06 reads the layout's metal revision in bits 3:0, 1 in release 1.4, and 0 in bits 15:4. Releases
+  1.0 to 1.3 read 0 at that address, so software tells a metal-only release from its base by reading it. 0x07 is
+  still unused and reads 0.
+- In a frame-error word, bit 0 (the lowest bit of the residual field) is ``long_frame``: 1 when the frame had more
+  than 512 taps, 0 when ``cir_last`` came before the 512th. Valid words and ``FRAME_ERRORS`` do not change, so
+  software that ignores the residual of frame-error words is unaffected.
+
+Every cell, filler and place is release 1.3's, and so are the outline, the pins, their order and layers, the supply
+and the routing over the block. What the chip sees change is:
+
+- the GDS, in the masks M2, M3, M4, V1, V2 and V3 alone; M1, every layer from V4 up and every base layer are
+  release 1.3's, so the chip's own layers over the block need no change;
+- the scan chains: seven spare flip-flops join chains 2 and 3, which grow to 512 and 516 stages, so the chip's
+  patterns must be made again from ``build/eco14/flow/reports/scan_chains_cts.tsv``;
+- the netlist, the SPEF and the timing views, which ``make signoff`` rebuilds into ``build/eco14/views/`` from release
+  1.4's layout, with the record of the sign-off run that judged it.
+
+The abstract's outline, pins and obstructions are release 1.3's. 1,947 spares remain unused and must still be left
+alone by any chip-level optimization; 27 are now functional cells.
+
 Not checked
 -----------
 

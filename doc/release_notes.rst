@@ -1,6 +1,118 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change on release 1.3's routed layout. It adds ``long_frame`` in bit 0 of frame-error
+words and the read-only ``REVISION`` register at 0x06, which reads 1. Every cell, filler and place of release 1.3 is
+kept, and 27 of its spare cells are wired in. The RTL change is ``eco/rtl_1_4.patch``, applied after release 1.1's
+patches with the testbench and case patches of release 1.4 (``eco/release_1_4.rst``). It is judged by
+``signoff/aoa_1_4.toml``, whose [frozen] table holds release 1.3's ports, placement, base layers, pins, pin order,
+outline and clock tree and the layers from V4 up. ``make signoff`` on main rebuilds release 1.3's layout, checks its
+DEF against the released one, runs the change and signs off release 1.4.
+
+The change
+~~~~~~~~~~
+
+- Function: seven flip-flops carry ``long_frame`` from the ingest's tap index to the report word (three ingest
+  stages, the frame register, one statistics copy a bank, the push register), and the ring node decodes 0x06 into
+  bit 0 of its read data under the read select. The interface specification defines both.
+- Spares used: 7 ``SDFHx1``, 5 ``INVx1``, 3 ``NOR2x1``, 3 ``OR2x2``, 2 ``NAND2x1``, and one each of ``OAI21x1``,
+  ``AOI21x1``, ``AO22x1``, ``BUFx2``, ``NAND3x1``, ``NOR3x1`` and ``AND2x2``, in clusters c17, c23, c25, c30, c33, c34 and
+  c43. The specification lists each spare's role; ``reports/metal_eco.txt`` lists its nets and distance.
+- Clock and scan: each new flip-flop is on a leaf of its neighbour's source and gate, with its arrival on placement
+  estimates inside that leaf's spread, and is stitched into that leaf's chain. Chains 2 and 3 grow to 512 and 516
+  stages.
+- Wiring: 65 nets change. 64 are routed anew on M1 to M4, and one, the bank 1 leaf, keeps its M5 wiring and gains a
+  branch on M1 to M4. Every other net keeps its release 1.3 wiring.
+
+Changed masks
+~~~~~~~~~~~~~
+
+``make masks`` compares the GDS of releases 1.3 and 1.4 layer by layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - changed
+   * - M2, M3, M4, V1, V2, V3
+     - yes, the changed nets' wiring
+   * - M1
+     - no: the new wiring reaches the pins through V1, and every M1 shape is release 1.3's
+   * - V4 to V8, M5 to M9
+     - no, and sign-off's [frozen] layers hold them
+   * - every base layer (wells, diffusion, gate, contacts, cell boundaries)
+     - no
+
+Six masks change, within the aim of seven.
+
+Hand-off
+~~~~~~~~
+
+``make signoff`` writes release 1.4's views into ``build/eco14/views/`` from ``build/eco14/flow/``. The outline, pins,
+pin order and the abstract are release 1.3's. The chip must take the new GDS, netlist, SPEF and timing views, and make
+its scan patterns again from ``build/eco14/flow/reports/scan_chains_cts.tsv``, since chains 2 and 3 gained the seven
+used spare flip-flops. The timing views match flat timing within 0.94 ps at SS and 0.54 ps at FF.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.3
+   * - cells added, removed, resized and moved against release 1.3
+     - 0, 0, 0, 0
+     - none
+   * - nets rerouted, masks changed
+     - 65, 6
+     - none
+   * - hold repair cells, to scan inputs
+     - 794, 366
+     - 794, 366
+   * - skew of ``clk`` over all registers at SS and FF
+     - 16.3 ps and 25.8 ps
+     - 16.3 ps and 25.8 ps
+   * - power on the workload at TT, and without the SRAMs
+     - 54.71 mW, 8.03 mW
+     - 54.70 mW, 8.02 mW
+   * - setup slack, function and scan shift, SS
+     - +40.1 ps and +772 ps
+     - +40.1 ps and +772 ps
+   * - hold slack at SS and FF
+     - +43.0 ps and +11.4 ps
+     - +43.0 ps and +11.3 ps
+   * - worst slack of a new path, setup at SS and hold at FF
+     - +253.8 ps and +22.5 ps
+     - none
+   * - spares unused, their farthest functional cell
+     - 1,947, 30.6 um
+     - 1,974, 20.0 um
+   * - wire length
+     - 293,120 um
+     - 292,480 um
+
+Release 1.4's figures are those of its sign-off run signoff-10 and of the own checks of checks-1 on the layout of
+metal-1 (runs/release_5.rst).
+
+Known limits
+~~~~~~~~~~~~
+
+- The limits of release 1.3 still hold. The hold at FF is +11.4 ps, on ``cir_data[55]`` into ingest as before.
+- The spares left near the ingest and controller are fewer: one unused spare flip-flop and 30 gates within 25 um of
+  the cells near (67, 67) um, and 843 functional cells lie over 25 um from a complete cluster. A later metal-only fix
+  there has less to draw on.
+- The two ``long_frame`` registers that load on an enable, ``frame_long`` and ``push_long``, survive as mutants that
+  load every cycle. By reading of the RTL neither shows at a port, since each is read only while it equals what it
+  was loaded with; no proof was run.
+- Ten draws of sign-off's DRC (signoff-10 and seeds 2 to 10) read 23 of the 26 windows of about 10 um that hold
+  changed wiring, all clean. Three windows on the word bit's crossing, between x = 89 and 119 um at y = 38 to 47 um,
+  were not read.
+
 Release 1.3
 -----------
 

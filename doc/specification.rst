@@ -1611,3 +1611,45 @@ each.
 The spare check reports the used spares by type and cluster, and after a metal-only change its reach and the spares
 within it are figures of the spares that remain (``SPARE_CHECK_ARGS=--bounds-as-figures``). The other checks of the
 final layout run on release 1.4's folder, with used spares counted as functional cells.
+
+Goals of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+Every target of the specification still holds, with the same limits, and release 1.2's goals are kept: at most 1,500
+hold cells with at most 600 to scan inputs and none added by the change, the skew of ``clk`` over all registers at SS
+at most 25 ps, and power on the workload at TT at most 54.8 mW. The changed masks are listed, at most seven. Release
+1.4 meets them all (runs signoff-10 and checks-1 on the layout of metal-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.3
+   * - cells added, removed, resized and moved (sign-off's [frozen] figures)
+     - 0, 0, 0, 0
+     - none
+   * - nets rerouted
+     - 65
+     - none
+   * - changed masks
+     - 6 (M2, M3, M4, V1, V2, V3)
+     - none
+   * - hold cells, to scan inputs
+     - 794, 366, none added
+     - 794, 366
+   * - skew of ``clk`` over all registers at SS and FF
+     - 16.3 ps and 25.8 ps
+     - 16.3 ps and 25.8 ps
+   * - power on the workload at TT
+     - 54.712 mW
+     - 54.704 mW
+   * - setup slack at SS, function and scan shift
+     - +40.1 ps and +772 ps
+     - +40.1 ps and +772 ps
+   * - hold slack at SS and FF
+     - +43.0 ps and +11.4 ps
+     - +43.0 ps and +11.3 ps
+   * - spares unused, farthest functional cell from a complete cluster
+     - 1,947, 30.6 um
+     - 1,974, 20.0 um

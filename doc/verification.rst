@@ -478,11 +478,23 @@ stuck at 1 and on 0x02) failed every run. The two others change no output:
 the edge after the frame register's own load, and ``push_long`` is read while the processing bank and its copy are
 held, so both still give the value of their load.
 
+Release 1.4 layout
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's whole run on release 1.4's layout (signoff-10) passed its bench, gate simulation (24 runs on the
+synthesized and the final netlist), equivalence of the final netlist with the patched RTL's synthesis, and the rtl
+check against the patched RTL. On that layout the project's own checks ran with the 27 used spares counted as
+functional cells (checks-1): the stage checks of the final stage, the layout check with the new chain record, the
+rules, the clock figures, slack by mode, the hold cells, the spare check with its bounds as figures, the scan shift
+through all 24 chains, the four-state reset bench and the random starts on release 1.4's source, the net check and
+the mask comparison, and the fault run of each. The hold fall from estimate to extraction is a check of release 1.3's
+repair behind the tree, which release 1.4 does not run again, so it runs on release 1.3's layout.
+
 Not run
 -------
 
-- No metal-only change has used a spare yet, so the rules for a used spare (its leaf, its chain, and the checks that
-  then count it as functional) are exercised only by the spare check's fault run and the scan table.
+- Release 1.4 is the first change that uses spares, so the rules for a used spare (its leaf, its chain, and the checks
+  that count it as functional) have run on one layout, metal-1's, besides the spare check's fault run.
 
 - Three mutants of the extra draws on release 1.0 stay undecided in ``make proofs``: the solver's clock gate held
   open, ``angle_valid`` inverted and the covariance's ``busy`` stuck at 1. They are misses, and ``make proofs`` is
@@ -490,8 +502,9 @@ Not run
 
 - The chain rules of the layout check are not seen failing, since no fault run damages a chain in a DEF. A cut chain
   is seen failing only in the scan shift's fault run.
-- Release 1.4's testbench has not run on a netlist, since the ECO's netlists do not exist yet, so sign-off's
-  ``gatesim`` is still to run on them.
+- The hand-made mutants of release 1.4's logic were run once, in a trial copy, and are not part of CI or ``make
+  signoff``. The two survivors, ``frame_long`` and ``push_long`` loaded every cycle, rest on the reading above; no
+  proof was run for them.
 - No test lets exactly 512 taps of a frame follow a core reset. The core then reports a good measurement of taps that
   the bench cannot predict, and the bench refuses such a frame, as the locked bench does.
 - ``scan_out`` is not compared by the functional testbench, since stitching rewires it in the netlist. The scan shift

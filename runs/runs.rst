@@ -531,3 +531,54 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 8,836
      - `release 1.3 <release_4.rst>`_
+   * - metal-1
+     - 9ae0b14, then 4655e23 (same DEF)
+     - release 1.4's metal-only change on release 1.3's routed layout: 27 spares, 65 changed nets, spliced DEF
+       sha256 828a4234...; the flow's own timer after extraction
+     - +28.0
+     - 0
+     - +16.9
+     - not read
+     - 0 router markers
+     - 8,836
+     - `release 1.4 <release_5.rst>`_
+   * - partial-2
+     - 9ae0b14, the layout of metal-1
+     - sign-off's structure, equivalence, frozen, slack, clocks, routing and rtl checks, all passed
+     - +40.1
+     - 0
+     - +11.4
+     - not read
+     - not run
+     - 8,836
+     - `release 1.4 <release_5.rst>`_
+   * - checks-1
+     - 4655e23, the layout of metal-1
+     - every own check of release 1.4's layout and source, and their fault runs, passed
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 on each rule
+     - 8,836
+     - `release 1.4 <release_5.rst>`_
+   * - signoff-10
+     - df675c1, the layout of metal-1
+     - whole sign-off with ``--record``, 14 min 39 s, SIGNOFF PASS aoa_1_4, 29 passed
+     - +40.1
+     - 0
+     - +11.4
+     - not read
+     - 0
+     - 8,836
+     - `release 1.4 <release_5.rst>`_
+   * - draws-1
+     - df675c1, the layout of metal-1
+     - sign-off's DRC alone at seeds 2 to 10, each passed
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0
+     - not read
+     - `release 1.4 <release_5.rst>`_

@@ -59,3 +59,18 @@ aoa_1_3,setup_slack_ns,0.040139
 aoa_1_3,synth_cells,49307
 aoa_1_3,timed_endpoints,45186
 aoa_1_3,wire_length_um,292480
+aoa_1_4,bench_measurement_cycles,512
+aoa_1_4,bench_report_latency_cycles,432
+aoa_1_4,cell_area_um2,8836.4
+aoa_1_4,core_area_um2,19005.5
+aoa_1_4,die_area_um2,28206.7
+aoa_1_4,excepted_endpoints,1514
+aoa_1_4,exceptions,14
+aoa_1_4,hold_slack_ns,0.011433
+aoa_1_4,max_delays_ns,11
+aoa_1_4,period_ns,1
+aoa_1_4,power_mw,54.7124
+aoa_1_4,setup_slack_ns,0.04014
+aoa_1_4,synth_cells,49104
+aoa_1_4,timed_endpoints,45214
+aoa_1_4,wire_length_um,293120
