@@ -498,18 +498,19 @@ $(B)/eq/pass: $(B)/5_place_detail.odb tools/equivalence.yaml
 equivalence: $(B)/eq/pass
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks on the patched copy, the flow to a placed design with scan, its equivalence with the RTL,
-# the early sign-off run on the placed DEF, and the layout check, then the rest of the flow for the checks seen
-# failing and the chains of the second stitch, which read the routed layout; each step fails the run.
+# Sign-off's source checks on release 1.4's patched copy, the flow to a placed design with scan, its equivalence with
+# the RTL, the early sign-off run on the placed DEF, and the layout check, then the rest of the flow for the checks
+# seen failing, and release 1.4's metal-only change with the layout check of its routed layout and chains; each step
+# fails the run.
 ci:
 	$(MAKE) eco-src eco14-src synth14
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place_detail
 	$(MAKE) equivalence
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/5_place_detail.def
-	$(MAKE) check-layout check-tests image
+	$(MAKE) check-layout check-tests
 	$(MAKE) metal-eco metal-eco-fault
-	$(MAKE) B=$(E14) check-layout-final
+	$(MAKE) B=$(E14) check-layout-final image
 
 # PICTURE
 # Cells need 0.2 um a pixel to show, and a palette keeps the file small.
