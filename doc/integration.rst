@@ -5,7 +5,7 @@ The modem carries one instance of ``aoa``, a flat hard block on ASAP7 with eight
 give what the chip must provide and what it can rely on. Port behaviour and registers are in the interface
 specification, and the order of every pin is in the pin list. The figures below come from release 1.0 (commit
 a541370, runs rebuild-3 and release-1), whose layout gave SIGNOFF PASS with the release bars, where a table names no
-other release. The sections Release 1.1 and Release 1.2 give what each later release changes.
+other release. The sections Release 1.1 to Release 1.4 give what each later release changes.
 
 Outline and pins
 ----------------
@@ -97,6 +97,11 @@ one clock pin load and the insertion delay below.
      - 10,211
      - 260.4, 193.7, 157.2
      - 16.3, 19.8, 25.8
+   * - ``clk``
+     - 1.4 (checks-1)
+     - 10,218
+     - 260.4, 193.7, 157.3
+     - 16.3, 19.8, 25.8
    * - ``ring_clk``
      - 1.0
      - 724
@@ -116,6 +121,11 @@ one clock pin load and the insertion delay below.
      - 1.3 (spares-5)
      - 737
      - 113.7, 83.6, 66.8
+     - 2.6, 2.8, 3.1
+   * - ``ring_clk``
+     - 1.4 (checks-1)
+     - 737
+     - 113.7, 83.7, 66.9
      - 2.6, 2.8, 3.1
 
 Shift mode gives the same figures, since the clock gates pass the clock while ``scan_en`` is high. The port budgets
@@ -299,7 +309,7 @@ skew.
 Release 1.2
 -----------
 
-Release 1.2 is a new layout of release 1.1's RTL, which ``make signoff`` on main builds. The RTL, the ports, the
+Release 1.2 is a new layout of release 1.1's RTL, which ``make release RELEASE=1.2`` builds. The RTL, the ports, the
 registers and their behaviour are those of release 1.1, and so are the outline, the pins, their order and layers, the
 supply and the routing over the block. It puts in far fewer hold cells than release 1.1, and what the chip sees change
 is:
@@ -318,7 +328,7 @@ Release 1.3
 -----------
 
 Release 1.3 is a new layout of release 1.2's source with spare cells for metal-only changes, and ``make signoff`` on
-main builds it. The RTL, the ports, the registers and their behaviour, the outline, the pins, the supply and the
+main builds it as the start of release 1.4. The RTL, the ports, the registers and their behaviour, the outline, the pins, the supply and the
 routing over the block are those of release 1.2. What the chip sees change is:
 
 - the clock insertion delay and skew, given in the section Clocks: the mean insertion delay of ``clk`` at SS is

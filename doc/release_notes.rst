@@ -119,8 +119,8 @@ Release 1.3
 Release 1.3 is a new layout of release 1.2's source with spare cells for metal-only changes. The RTL, the testbench,
 the floorplan, the outline, the pins and their order, the macro places, the power grid, the constraints and the
 locked limits are those of release 1.2. It is judged by ``signoff/aoa_1_3.toml``, which keeps release 1.2's power
-goal. Release 1.3 is commit f0c45a3. ``make signoff`` on main builds and signs it off, ``make release RELEASE=1.3``
-rebuilds it from its commit, and ``make release RELEASE=1.2`` (and 1.0, 1.1) rebuilds the earlier releases from
+goal. Release 1.3 is commit f0c45a3. ``make signoff`` on main builds its layout as the start of release 1.4, ``make
+release RELEASE=1.3`` rebuilds and signs it off from its commit, and ``make release RELEASE=1.2`` (and 1.0, 1.1) rebuilds the earlier releases from
 theirs. A clean checkout of f0c45a3 gave SIGNOFF PASS in ``make signoff`` with every own check passing (rebuild-9), and
 SIGNOFF PASS with the release bars, nothing open, on the same layout (release-4).
 
