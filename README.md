@@ -78,7 +78,7 @@ The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.c
 | 1.1 | 87f9963 | `NOISE` at 0x05, as a functional ECO on release 1.0's routed database | release-2, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.1` |
 | 1.2 | 5fcfc31 | a new layout of release 1.1's RTL, with the hold repair and clock tree recovered | release-3, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.2` |
 | 1.3 | f0c45a3 | a new layout of the same source with spare cells for metal-only changes | release-4, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.3` |
-| 1.4 | the commit that adds this row | `long_frame` and `REVISION` at 0x06, as a metal-only change on release 1.3's routed layout | signoff-10, SIGNOFF PASS | `make release RELEASE=1.4`, or `make signoff` on main |
+| 1.4 | the commit that makes `make signoff` compare the masks | `long_frame` and `REVISION` at 0x06, as a metal-only change on release 1.3's routed layout | signoff-10, SIGNOFF PASS | `make release RELEASE=1.4`, or `make signoff` on main |
 
 `make release RELEASE=1.0`, `RELEASE=1.1`, `RELEASE=1.2`, `RELEASE=1.3` or `RELEASE=1.4` checks that release's commit out into
 `build/release-NAME/src`, runs its own `make signoff` there, and fails unless its routed DEFs are the released ones.
