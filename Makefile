@@ -396,7 +396,7 @@ drc-draws:
 
 drc-windows: $(E14_REPORTS)/changed_wiring.tsv
 	$(PYTHON_EXE) scripts/drc_windows.py --total 300 --changed $< --draw signoff=$(SIGNOFF_RUN)/drc \
-	  $(foreach seed,$(sort $(patsubst build/signoff/drc_seed_%/drc,%,$(wildcard build/signoff/drc_seed_*/drc))),\
+	  $(foreach seed,$(shell printf '%s\n' $(patsubst build/signoff/drc_seed_%/drc,%,$(wildcard build/signoff/drc_seed_*/drc)) | sort -n),\
 	  --draw seed-$(seed)=build/signoff/drc_seed_$(seed)/drc) | tee $(E14_REPORTS)/drc_windows.txt
 
 # RELEASE 1.4 NETLIST

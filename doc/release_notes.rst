@@ -9,8 +9,11 @@ words and the read-only ``REVISION`` register at 0x06, which reads 1. Every cell
 kept, and 27 of its spare cells are wired in. The RTL change is ``eco/rtl_1_4.patch``, applied after release 1.1's
 patches with the testbench and case patches of release 1.4 (``eco/release_1_4.rst``). It is judged by
 ``signoff/aoa_1_4.toml``, whose [frozen] table holds release 1.3's ports, placement, base layers, pins, pin order,
-outline and clock tree and the layers from V4 up. ``make signoff`` on main rebuilds release 1.3's layout, checks its
-DEF against the released one, runs the change and signs off release 1.4.
+outline and clock tree and the layers from V4 up. Release 1.4 is commit cab5357. ``make signoff`` on main rebuilds
+release 1.3's layout, checks its DEF against the released one, runs the change and signs off release 1.4, and ``make
+release RELEASE=1.4`` rebuilds it from its commit. A clean checkout of cab5357 gave SIGNOFF PASS in ``make signoff``
+with every own check passing and both routed DEFs as released (rebuild-12), and SIGNOFF PASS with the release bars,
+nothing open, on the same layout (release-5).
 
 The change
 ~~~~~~~~~~
@@ -109,9 +112,9 @@ Known limits
 - The two ``long_frame`` registers that load on an enable, ``frame_long`` and ``push_long``, survive as mutants that
   load every cycle. By reading of the RTL neither shows at a port, since each is read only while it equals what it
   was loaded with; no proof was run.
-- Ten draws of sign-off's DRC (signoff-10 and seeds 2 to 10) read 23 of the 26 windows of about 10 um that hold
-  changed wiring, all clean. Three windows on the word bit's crossing, between x = 89 and 119 um at y = 38 to 47 um,
-  were not read.
+- 24 draws of sign-off's DRC (signoff-10 and seeds 2 to 24) read 25 of the 26 windows of about 10 um that hold
+  changed wiring, all clean, and 222 of the die's 300 windows. One window on the word bit's crossing, x = 99 to 109 um
+  and y = 38 to 47 um, was not read.
 
 Release 1.3
 -----------

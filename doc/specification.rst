@@ -1606,7 +1606,7 @@ time from the same database.
 
 Sign-off's DRC reads 60 of the die's 300 windows in a run. Seeded draws of the DRC alone (``make drc-draws``) run side
 by side, and ``make drc-windows`` lists the windows of about 10 um that hold changed wiring with the draw that read
-each.
+each. On release 1.4, 24 draws read 25 of the 26 windows that hold changed wiring, all clean (draws-1).
 
 The spare check reports the used spares by type and cluster, and after a metal-only change its reach and the spares
 within it are figures of the spares that remain (``SPARE_CHECK_ARGS=--bounds-as-figures``). The other checks of the

@@ -254,11 +254,11 @@ DRC draws (draws-1)
 -------------------
 
 Sign-off's DRC reads 60 of the die's 300 windows a run. Besides signoff-10's own draw, we ran its DRC alone at seeds
-2 to 10 on the same layout (``make drc-draws``), each passing with no marker beyond a stock block's, and counted the
+2 to 24 on the same layout (``make drc-draws``), each passing with no marker beyond a stock block's, and counted the
 windows with ``make drc-windows``::
 
     draw              windows   new  read so far
-    signoff-10             60    60           60
+    signoff                60    60           60
     seed-2                 60    38           98
     seed-3                 60    33          131
     seed-4                 60    18          149
@@ -268,39 +268,109 @@ windows with ``make drc-windows``::
     seed-8                 60     4          186
     seed-9                 60     9          195
     seed-10                60     2          197
-    197 of 300 windows read, 103 not read
-    
+    seed-11                60     4          201
+    seed-12                60     4          205
+    seed-13                60     3          208
+    seed-14                60     0          208
+    seed-15                60     1          209
+    seed-16                60     2          211
+    seed-17                60     0          211
+    seed-18                60     2          213
+    seed-19                60     1          214
+    seed-20                60     3          217
+    seed-21                60     0          217
+    seed-22                60     2          219
+    seed-23                60     2          221
+    seed-24                60     1          222
+    222 of 300 windows read, 78 not read
+
     windows of 9.91 x 9.49 um holding changed wiring: 26
     window               x um           y um  nets  read by
     (0, 5)            0.0-9.9      47.4-56.9    11  seed-2
     (0, 6)            0.0-9.9      56.9-66.4    18  seed-5
-    (5, 7)          49.6-59.5      66.4-75.9     1  signoff-10
+    (5, 7)          49.6-59.5      66.4-75.9     1  signoff
     (6, 4)          59.5-69.4      37.9-47.4     4  seed-6
     (6, 5)          59.5-69.4      47.4-56.9     6  seed-3
     (6, 6)          59.5-69.4      56.9-66.4    34  seed-3
     (6, 7)          59.5-69.4      66.4-75.9    14  seed-2
     (6, 8)          59.5-69.4      75.9-85.4    12  seed-2
-    (7, 4)          69.4-79.3      37.9-47.4     1  signoff-10
+    (7, 4)          69.4-79.3      37.9-47.4     1  signoff
     (7, 5)          69.4-79.3      47.4-56.9     4  seed-6
-    (7, 6)          69.4-79.3      56.9-66.4    13  signoff-10
+    (7, 6)          69.4-79.3      56.9-66.4    13  signoff
     (7, 7)          69.4-79.3      66.4-75.9     4  seed-5
     (7, 8)          69.4-79.3      75.9-85.4     2  seed-9
     (8, 4)          79.3-89.2      37.9-47.4     1  seed-2
     (8, 6)          79.3-89.2      56.9-66.4     5  seed-3
-    (9, 4)          89.2-99.1      37.9-47.4     1  NOT READ
-    (9, 6)          89.2-99.1      56.9-66.4     5  signoff-10
+    (9, 4)          89.2-99.1      37.9-47.4     1  seed-20
+    (9, 6)          89.2-99.1      56.9-66.4     5  signoff
     (10, 4)        99.1-109.0      37.9-47.4     1  NOT READ
-    (11, 4)       109.0-118.9      37.9-47.4     3  NOT READ
+    (11, 4)       109.0-118.9      37.9-47.4     3  seed-11
     (12, 4)       118.9-128.9      37.9-47.4     1  seed-3
-    (13, 4)       128.9-138.8      37.9-47.4     1  signoff-10
+    (13, 4)       128.9-138.8      37.9-47.4     1  signoff
     (14, 2)       138.8-148.7      19.0-28.5     2  seed-4
     (14, 4)       138.8-148.7      37.9-47.4     1  seed-6
     (15, 2)       148.7-158.6      19.0-28.5     4  seed-3
     (15, 3)       148.7-158.6      28.5-37.9     1  seed-4
-    (15, 4)       148.7-158.6      37.9-47.4     1  signoff-10
-    23 of 26 windows with changed wiring read, 3 not read
+    (15, 4)       148.7-158.6      37.9-47.4     1  signoff
+    25 of 26 windows with changed wiring read, 1 not read
 
-The ten draws read 23 of the 26 windows that hold changed wiring. The three left lie on the crossing of the word
-bit's term from the push register to the FIFO rows, one wire each on M2 to M4. The first four seeds were run four
-side by side at sign-off's default of all cores, which put the machine's load at 60; the later draws ran with
-``-j 4``, two or three at a time.
+The 24 draws, the most that we allowed, read 25 of the 26 windows that hold changed wiring and 222 of the die's 300.
+The one left, x = 99.1 to 109.0 um and y = 37.9 to 47.4 um, holds one net of the word bit's crossing from the push
+register to the FIFO rows, on M2 to M4. After seed 8 each draw added four new windows at most, so the draw favours
+part of the die. The first four seeds ran four side by side at sign-off's default of all cores, which put the
+machine's load at 60; the later draws ran with ``-j 2`` to ``-j 4``, two to five at a time.
+
+The release commit
+------------------
+
+Run rebuild-11 rebuilt the first release candidate, 47ec01d, by ``make release RELEASE=1.4`` from main at 2251d3a: its
+commit checked out into ``build/release-1.4/src`` with an empty build folder and an empty home folder, and its own
+``make signoff``, in 31 min 19 s on 8 threads. It rebuilt release 1.3's layout, ran the change, every own check and its
+fault runs, sign-off and the views::
+
+    LAYOUT CHECK PASSED
+    HOLD FALL PASSED: at most 4.9 ps, within the 8 ps that the margin leaves
+    HOLD CELLS PASSED: at most 1500 in all and 600 to scan inputs
+    RULE CHECK PASSED
+    SPARE CHECK PASSED
+    SCAN PASS
+    SIGNOFF PASS aoa_1_4: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    ss: 1129 flat and 1129 model figures on 283 ports, 0 failures at a limit of 5 ps
+    ff: 1129 flat and 1129 model figures on 283 ports, 0 failures at a limit of 5 ps
+    build/flow/final.def is the released layout, sha256 88d86f77d6134e7918f51bc376fe6260fb8d9213a702c5593d4244bf4fe59c0e
+    build/eco14/flow/final.def is the released layout, sha256 828a423479613dd1e29832ca29792618f6ac70f103cec2dac70ac14520b17473
+
+Its sign-off's record check passed against the rows that signoff-10 wrote. That candidate's ``make signoff`` did not
+compare the masks, which the README said it did, so the release is the next commit, cab5357, whose ``make signoff``
+adds the mask comparison and its fault run and changes nothing else.
+
+On that layout, in the main build folder, whose DEFs are the same, the release bars were applied in a whole run of
+their own (release-5, ``signoff run signoff/aoa_1_4.toml --release``), in 16 min 7 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 305 s
+    PASS  frozen       18 of 18 items passed, 330 s
+    PASS  lvs          7 of 7 items passed, 561 s
+    PASS  drc          3 of 3 items passed, 832 s
+    PASS  gatesim      24 of 24 items passed, 842 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS aoa_1_4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing is open, and the project keeps no pending list. The testbench and release 1.1's testbench patch equal the
+locked copies (the lock check passed).
+
+Run rebuild-12 then rebuilt the release, cab5357, by ``make release RELEASE=1.4`` from main at edaeee7, in the same
+way, in 43 min 17 s (beside CI and DRC draws). Its ``make signoff`` passed as rebuild-11's did and added the mask
+comparison::
+
+    changed routing masks: 6 (M2 V1 V2 M3 V3 M4)
+    the mask comparison failed on the GDS without V3, as it must
+    SIGNOFF PASS aoa_1_4: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    build/flow/final.def is the released layout, sha256 88d86f77d6134e7918f51bc376fe6260fb8d9213a702c5593d4244bf4fe59c0e
+    build/eco14/flow/final.def is the released layout, sha256 828a423479613dd1e29832ca29792618f6ac70f103cec2dac70ac14520b17473
+    release 1.4 rebuilt from cab535706c3d0fa7abc04dc246d4a036bb645117 in build/release-1.4
+
+The GDS of each rebuild is the size of the main build's and differs from it in 1,320 bytes, from the first record's date
+on, as GDS records carry the date of writing; the DEFs are equal. CI (``.ci/run``) passed on a clean clone of edaeee7
+with an empty home folder in 12 min 38 s (ci-3), and left the clone clean.

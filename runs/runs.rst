@@ -574,11 +574,54 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - `release 1.4 <release_5.rst>`_
    * - draws-1
      - df675c1, the layout of metal-1
-     - sign-off's DRC alone at seeds 2 to 10, each passed
+     - sign-off's DRC alone at seeds 2 to 24, each passed; with signoff-10's draw, 25 of the 26 windows that hold
+       changed wiring read
      - not run
      - not run
      - not run
      - not read
      - 0
+     - not read
+     - `release 1.4 <release_5.rst>`_
+   * - rebuild-11
+     - 47ec01d, by ``make release RELEASE=1.4`` at 2251d3a
+     - ``make signoff`` of the first release candidate in its own build folder, 31 min 19 s, both routed DEFs as
+       released, SIGNOFF PASS; the candidate's ``make signoff`` did not compare the masks
+     - +40.1
+     - 0
+     - +11.4
+     - not read
+     - 0
+     - 8,836
+     - `release 1.4 <release_5.rst>`_
+   * - release-5
+     - cab5357, the layout of rebuild-11 and rebuild-12
+     - whole sign-off with ``--release``, 16 min 7 s, SIGNOFF PASS aoa_1_4, 30 passed, nothing open
+     - +40.1
+     - 0
+     - +11.4
+     - not read
+     - 0
+     - 8,836
+     - `release 1.4 <release_5.rst>`_
+   * - rebuild-12
+     - cab5357, by ``make release RELEASE=1.4`` at edaeee7
+     - ``make signoff`` of release 1.4's commit in its own build folder, 43 min 17 s, both routed DEFs as released,
+       the masks compared, SIGNOFF PASS
+     - +40.1
+     - 0
+     - +11.4
+     - not read
+     - 0
+     - 8,836
+     - `release 1.4 <release_5.rst>`_
+   * - ci-3
+     - edaeee7, clean clone
+     - ``.ci/run`` with an empty home folder, 12 min 38 s, passed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
      - not read
      - `release 1.4 <release_5.rst>`_

@@ -37,7 +37,7 @@ The picture shows release 1.4, and [runs/spares.png](runs/spares.png) its spare 
 | DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean |
 | coverage and mutants | 90%, 85% and 70% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% |
 | timing views against flat timing | within 5 ps at every port | within 1.06 ps at SS and 0.56 ps at FF | within 1.05 ps at SS and 0.56 ps at FF | within 0.99 ps at SS and 0.61 ps at FF | within 0.95 ps at SS and 0.54 ps at FF | within 0.94 ps at SS and 0.54 ps at FF |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open |
 
 Release 1.2's own goals, which releases 1.3 and 1.4 keep, and release 1.3's spare bounds, which become figures of the
 spares that remain after release 1.4's change, none of them part of the locked limits:
@@ -67,7 +67,9 @@ run rebuild-9 rebuilt it from a clean checkout of its release commit f0c45a3 to 
 figures and the same own checks, and run release-4 applied the release bars to that layout.
 [runs/release_4.rst](runs/release_4.rst) records them.
 Release 1.4's figures come from run signoff-10 and the own checks of run checks-1, both on the layout of run metal-1
-(DEF sha256 828a4234...) made by the flow at commit 4655e23; [runs/release_5.rst](runs/release_5.rst) records them.
+(DEF sha256 828a4234...) made by the flow at commit 4655e23; run rebuild-12 rebuilt it from a clean checkout of its
+release commit cab5357 to the same routed DEF, the same sign-off figures and the same own checks, and run release-5
+applied the release bars to that layout. [runs/release_5.rst](runs/release_5.rst) records them.
 The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded figures.
 
 ## Releases
@@ -78,7 +80,7 @@ The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.c
 | 1.1 | 87f9963 | `NOISE` at 0x05, as a functional ECO on release 1.0's routed database | release-2, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.1` |
 | 1.2 | 5fcfc31 | a new layout of release 1.1's RTL, with the hold repair and clock tree recovered | release-3, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.2` |
 | 1.3 | f0c45a3 | a new layout of the same source with spare cells for metal-only changes | release-4, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.3` |
-| 1.4 | the commit that makes `make signoff` compare the masks | `long_frame` and `REVISION` at 0x06, as a metal-only change on release 1.3's routed layout | signoff-10, SIGNOFF PASS | `make release RELEASE=1.4`, or `make signoff` on main |
+| 1.4 | cab5357 | `long_frame` and `REVISION` at 0x06, as a metal-only change on release 1.3's routed layout | release-5, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.4`, or `make signoff` on main |
 
 `make release RELEASE=1.0`, `RELEASE=1.1`, `RELEASE=1.2`, `RELEASE=1.3` or `RELEASE=1.4` checks that release's commit out into
 `build/release-NAME/src`, runs its own `make signoff` there, and fails unless its routed DEFs are the released ones.
@@ -86,13 +88,15 @@ Run rebuild-5 rebuilt release 1.1 so in 45 minutes on 8 threads: release 1.0's D
 release 1.1's as 7576216c..., and both configurations gave SIGNOFF PASS. Run rebuild-7 rebuilt release 1.2 so in 28
 minutes, and run rebuild-8 again from main at c28c775 in 27 min 43 s: its DEF came out as sha256 6efe64b3... both
 times, and its configuration gave SIGNOFF PASS. Run rebuild-10 rebuilt release 1.3 so in 33 minutes: its DEF came out
-as sha256 88d86f77..., and its configuration gave SIGNOFF PASS. Main keeps no layout script
+as sha256 88d86f77..., and its configuration gave SIGNOFF PASS. Run rebuild-12 rebuilt release 1.4 so in 43 minutes:
+release 1.3's DEF came out as released and release 1.4's as sha256 828a4234..., and its configuration gave SIGNOFF
+PASS. Main keeps no layout script
 of release 1.1's functional ECO, because release 1.2 is laid out from the start and that ECO works on release 1.0's
 routed database, which main no longer builds; release 1.1's commit keeps them. The hand-off of each release, how each
 part is built, the known limits and the changes are in the [release notes](doc/release_notes.rst), and the
 [integration notes](doc/integration.rst) give what the chip must provide.
 
-Every target in the first table is met by all four releases. These remain open, none of them a target of the
+Every target in the first table is met by all five releases. These remain open, none of them a target of the
 specification:
 
 - The SRAM has a typical timing view only, so every figure on an SRAM path is an estimate with a 10% derate, and so
@@ -123,9 +127,9 @@ specification:
   slack than any spare gate stage, so a metal-only fix cannot add a gate to their paths. No metal-only change has used
   spare until release 1.4. The tree stage gained a balancing step and the repair behind it buffers long scan wires
   again, beyond release 1.2's flow; [runs/release_4.rst](runs/release_4.rst) gives why.
-- In release 1.4, ten draws of sign-off's DRC (signoff-10 and seeds 2 to 10) read 23 of the 26 windows that hold the
-  change's wiring, without a violation, and 197 of the die's 300 windows. The three left, between x = 89 and 119 um at
-  y = 38 to 47 um, hold the word bit's crossing to the FIFO rows; [runs/release_5.rst](runs/release_5.rst) lists them.
+- In release 1.4, 24 draws of sign-off's DRC (signoff-10 and seeds 2 to 24) read 25 of the 26 windows that hold the
+  change's wiring, without a violation, and 222 of the die's 300 windows. The one left, x = 99 to 109 um and y = 38 to
+  47 um, holds one net of the word bit's crossing to the FIFO rows; [runs/release_5.rst](runs/release_5.rst) lists them.
   After the change, 1,947 spares remain unused, and the
   farthest functional cell lies 30.6 um from a complete cluster near the ingest and controller (a figure, no longer a
   bound). Two hand-made mutants of the new logic, `frame_long` and `push_long` loaded every cycle, survive the bench
