@@ -124,17 +124,16 @@ specification:
   and the skew of `clk` at FF is 25.8 ps, against 21.1 ps (there is no bound at FF). The spare bounds are met exactly
   (8 flip-flops and 40 gates within reach near the south edge at x = 155 um). The spares are 3.5% of placed cells
   rather than the plan's 2%, because cells at the die's edges must reach two clusters. 101 endpoints have less setup
-  slack than any spare gate stage, so a metal-only fix cannot add a gate to their paths. No metal-only change has used
-  spare until release 1.4. The tree stage gained a balancing step and the repair behind it buffers long scan wires
+  slack than any spare gate stage, so a metal-only fix cannot add a gate to their paths. No metal-only change used a
+  spare before release 1.4. The tree stage gained a balancing step and the repair behind it buffers long scan wires
   again, beyond release 1.2's flow; [runs/release_4.rst](runs/release_4.rst) gives why.
 - In release 1.4, 24 draws of sign-off's DRC (signoff-10 and seeds 2 to 24) read 25 of the 26 windows that hold the
   change's wiring, without a violation, and 222 of the die's 300 windows. The one left, x = 99 to 109 um and y = 38 to
-  47 um, holds one net of the word bit's crossing to the FIFO rows; [runs/release_5.rst](runs/release_5.rst) lists them.
-  After the change, 1,947 spares remain unused, and the
-  farthest functional cell lies 30.6 um from a complete cluster near the ingest and controller (a figure, no longer a
-  bound). Two hand-made mutants of the new logic, `frame_long` and `push_long` loaded every cycle, survive the bench
-  and show at no port by reading of the RTL; no proof was run for them. No test leaves exactly 512 taps after a core
-  reset.
+  47 um, holds one net of the word bit's crossing to the FIFO rows; [runs/release_5.rst](runs/release_5.rst) lists
+  them. After the change, 1,947 spares remain unused, and the farthest functional cell lies 30.6 um from a complete
+  cluster near the ingest and controller (a figure, no longer a bound). Two hand-made mutants of the new logic,
+  `frame_long` and `push_long` loaded every cycle, survive the bench and show at no port by reading of the RTL; no
+  proof was run for them. No test leaves exactly 512 taps after a core reset.
 
 ## Contents
 
