@@ -373,4 +373,5 @@ comparison::
 
 The GDS of each rebuild is the size of the main build's and differs from it in 1,320 bytes, from the first record's date
 on, as GDS records carry the date of writing; the DEFs are equal. CI (``.ci/run``) passed on a clean clone of edaeee7
-with an empty home folder in 12 min 38 s (ci-3), and left the clone clean.
+with an empty home folder in 12 min 38 s (ci-3), and again on 7f3b725, after the records, in 11 min 20 s (ci-4), and
+left the clone clean each time.

@@ -625,3 +625,13 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - not run
      - not read
      - `release 1.4 <release_5.rst>`_
+   * - ci-4
+     - 7f3b725, clean clone
+     - ``.ci/run`` with an empty home folder, 11 min 20 s, passed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `release 1.4 <release_5.rst>`_
