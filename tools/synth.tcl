@@ -25,6 +25,8 @@ if {$::env(SYNTH_UNITS)} {
 read_rtl -top $::env(TOP) -include $::env(RTL_INCLUDE) -undefined fixed {*}$::env(RTL_FILES)
 
 # CONSTRAINTS
+# The SDC sources the period setting beside it and sign-off's helper, so both folders are opened to it first.
+read_sdc -read_dir [file dirname $::env(SDC_FUNC)] [file join [file dirname $::env(SDC_FUNC)] aoa_period.sdc]
 read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_HELPER)] $::env(SDC_FUNC)
 
 # SYNTHESIS
