@@ -1,19 +1,23 @@
 # SOURCES
-# Releases 1.2 and 1.3 are new layouts of release 1.1's RTL: the frozen RTL, testbench and cases with release 1.1's
-# patches in eco/. They are copied and patched under build/eco/src, never in place, and every later step reads that
-# copy.
+# Release 1.5 is a new layout of release 1.4's function. The frozen RTL, testbench and cases take release 1.1's,
+# release 1.4's and release 1.5's patches from eco/ in a copy under build/eco15/src, never in place, and every step
+# of the flow reads that copy. Release 1.1's copy under build/eco/src and release 1.4's under build/eco14/src are
+# kept for the source checks of their patches.
 ECO_B          ?= build/eco
 ECO14_B        ?= build/eco14
-ECO14_SRC      := $(ECO14_B)/src
+ECO15_B        ?= build/eco15
 ECO_SRC        := $(ECO_B)/src
+ECO14_SRC      := $(ECO14_B)/src
+ECO15_SRC      := $(ECO15_B)/src
 ECO_PATCHES    := eco/rtl.patch eco/tb.patch eco/cases.patch
 FROZEN_RTL     := rtl/aoa_pkg.sv $(filter-out rtl/aoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ECO_COPIED     := $(FROZEN_RTL) $(wildcard tb/*) $(shell find tests/cases -type f | sort)
 ECO_RTL        := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(FROZEN_RTL))
-RTL_DIR        := $(ECO_SRC)/rtl
-RTL_FILES      := $(ECO_RTL)
-RTL_INCLUDE    := $(ECO_SRC)/rtl
-TB_DIR         := $(ECO_SRC)/tb
+ECO15_RTL      := $(patsubst rtl/%,$(ECO15_SRC)/rtl/%,$(FROZEN_RTL))
+RTL_DIR        := $(ECO15_SRC)/rtl
+RTL_FILES      := $(ECO15_RTL)
+RTL_INCLUDE    := $(ECO15_SRC)/rtl
+TB_DIR         := $(ECO15_SRC)/tb
 
 include flow/config.mk
 include tools/tools.mk
@@ -27,8 +31,8 @@ START_B    := build/flow
 E14        := $(ECO14_B)/flow
 FLOORPLAN_DEF ?= $(START_B)/1_floorplan.def
 SIGNOFF    ?= signoff
-SIGNOFF_CONFIG := signoff/aoa_1_4.toml
-SIGNOFF_RUN    ?= build/signoff/aoa_1_4
+SIGNOFF_CONFIG := signoff/aoa_1_5.toml
+SIGNOFF_RUN    ?= build/signoff/aoa_1_5
 SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v $(SIGNOFF))))/../sdc.tcl)
 
 export TOP RTL_FILES RTL_INCLUDE SDC_FUNC SDC_SHIFT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
@@ -58,7 +62,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-FLOW_SCRIPTS := flow/load.tcl flow/config.mk $(SDC_FUNC)
+FLOW_SCRIPTS := flow/load.tcl flow/config.mk $(SDC_FUNC) $(SDC_PERIOD)
 
 $(ECO_B)/src.stamp: $(ECO_COPIED) $(ECO_PATCHES) FORCE
 	@mkdir -p $(ECO_B)
@@ -73,7 +77,7 @@ $(ECO_SRC)/patched: $(ECO_B)/src.stamp
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
-$(ECO_RTL) $(TB_DIR)/aoa_tb.sv $(TB_DIR)/aoa_reset_tb.sv: $(ECO_SRC)/patched
+$(ECO_RTL): $(ECO_SRC)/patched
 	@test -f $@
 
 eco-src: $(ECO_SRC)/patched
@@ -111,9 +115,32 @@ eco14-cases: $(ECO_SRC)/patched
 	rm -rf $(ECO14_B)/cases
 	$(PYTHON) model/gen_cases.py --release 1.4 --base $(ECO_SRC)/tests/cases --output $(ECO14_B)/cases --patch eco/cases_1_4.patch
 
+# RELEASE 1.5 SOURCES
+# Release 1.5's RTL and testbench patches apply after release 1.4's, to the copy that the flow reads.
+ECO15_PATCHES := $(ECO14_PATCHES) eco/rtl_1_5.patch eco/tb_1_5.patch
+
+$(ECO15_B)/src.stamp: $(ECO_COPIED) $(ECO15_PATCHES) FORCE
+	@mkdir -p $(ECO15_B)
+	@{ cat $(ECO_COPIED) $(ECO15_PATCHES) | sha256sum; echo '$(ECO_COPIED) $(ECO15_PATCHES)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the release 1.5 sources changed"; fi
+
+$(ECO15_SRC)/patched: $(ECO15_B)/src.stamp
+	rm -rf $(ECO15_SRC)
+	mkdir -p $(ECO15_SRC)/tests
+	cp -r rtl tb $(ECO15_SRC)/
+	cp -r tests/cases $(ECO15_SRC)/tests/
+	for patch in $(ECO15_PATCHES); do patch -p1 -s -d $(ECO15_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(ECO15_RTL) $(TB_DIR)/aoa_tb.sv $(TB_DIR)/aoa_reset_tb.sv: $(ECO15_SRC)/patched
+	@test -f $@
+
+.PHONY: eco15-src
+eco15-src: $(ECO15_SRC)/patched
+
 # SYNTHESIS
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) tools/tools.mk flow/config.mk
-$(B)/synth.stamp: $(ECO_SRC)/patched $(SYNTH_INPUTS) FORCE
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SDC_PERIOD) tools/tools.mk flow/config.mk
+$(B)/synth.stamp: $(ECO15_SRC)/patched $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(TOP) $(SYNTH_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
 
 $(B)/synth/$(TOP).v: $(B)/synth.stamp

@@ -1,7 +1,8 @@
 set_cmd_units -time ps -capacitance fF
+source constraints/aoa_period.sdc
 
 # CORE CLOCK
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -58,7 +59,10 @@ set_output_delay {*}$ring_arrival -max 4500 $ring_outputs
 set_output_delay {*}$ring_arrival -min 0 $ring_outputs
 
 # SCAN
-set_input_delay {*}$core_arrival -max 450 [get_ports scan_en]
+# Ports without a budget of their own take 45% of the core period on inputs and 40% on outputs.
+set core_input_budget [expr {0.45 * $clk_period}]
+set core_output_budget [expr {0.40 * $clk_period}]
+set_input_delay {*}$core_arrival -max $core_input_budget [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 
 # Chains of the ring domain use the scan ports beside the ring's pins, and all other chains the core clock.
@@ -70,9 +74,9 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
   scan_out[7] scan_out[8] scan_out[9] scan_out[14] scan_out[15] scan_out[16] scan_out[17]
   scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23]}]
-set_input_delay {*}$core_arrival -max 450 $core_scan_in
+set_input_delay {*}$core_arrival -max $core_input_budget $core_scan_in
 set_input_delay {*}$core_arrival -min 0 $core_scan_in
-set_output_delay {*}$core_arrival -max 400 $core_scan_out
+set_output_delay {*}$core_arrival -max $core_output_budget $core_scan_out
 set_output_delay {*}$core_arrival -min 0 $core_scan_out
 set_input_delay {*}$ring_arrival -max 4500 $ring_scan_in
 set_input_delay {*}$ring_arrival -min 0 $ring_scan_in
@@ -82,9 +86,9 @@ set_output_delay {*}$ring_arrival -min 0 $ring_scan_out
 # RESETS
 # rst_n is asynchronous and enters only its synchronizer's first stage. It keeps a port budget, without which the
 # timer leaves its path untimed, and a hold check like any clocked port; its setup is bounded by a plain delay.
-set_input_delay {*}$core_arrival -max 450 [get_ports rst_n]
+set_input_delay {*}$core_arrival -max $core_input_budget [get_ports rst_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 
 # ring_rst_n enters the ring's reset synchronizer and the core's synchronizer of the ring reset, and nothing else.
 # One ring period bounds both, since each synchronizer only needs the edge to arrive within a few of its cycles.
@@ -95,14 +99,14 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # CROSSINGS
 # The ring request and the committed registers reach the core through a synchronized four-phase handshake, so the
 # data is stable for several core cycles; one core period bounds the skew across the word.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The handshake leaves no hold relation between the unrelated clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The acknowledge and the status snapshot go back to the ring through its synchronizer, bounded like the forward
 # direction.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # No hold relation exists in this direction either.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

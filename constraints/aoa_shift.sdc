@@ -1,4 +1,5 @@
 set_cmd_units -time ps -capacitance fF
+source constraints/aoa_period.sdc
 
 # CORE CLOCK
 create_clock -name clk -period 10000 [get_ports clk]
@@ -94,15 +95,15 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 
 # CROSSINGS
 # The ring request and the committed registers reach the core through a synchronized four-phase handshake, so the
-# data is stable for several core cycles; one core period bounds the skew across the word.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# data is stable for several core cycles; one core period of function mode bounds the skew across the word.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The handshake leaves no hold relation between the unrelated clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The acknowledge and the status snapshot go back to the ring through its synchronizer, bounded like the forward
 # direction.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # No hold relation exists in this direction either.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

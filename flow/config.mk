@@ -5,6 +5,8 @@ RTL_FILES        ?= $(RTL_DIR)/aoa_pkg.sv $(filter-out $(RTL_DIR)/aoa_pkg.sv,$(s
 RTL_INCLUDE      ?= $(RTL_DIR)
 SDC_FUNC         := constraints/aoa_func.sdc
 SDC_SHIFT        := constraints/aoa_shift.sdc
+# The period of clk, which both SDCs source.
+SDC_PERIOD       := constraints/aoa_period.sdc
 
 # PLATFORM
 PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
