@@ -26,10 +26,7 @@ PYTHON     ?= python3
 PYTHON_EXE ?= python3
 B          ?= build/flow
 REPORTS    := $(B)/reports
-# Release 1.4's layout is a metal-only change on the layout that build/flow holds, in a folder of its own.
-START_B    := build/flow
-E14        := $(ECO14_B)/flow
-FLOORPLAN_DEF ?= $(START_B)/1_floorplan.def
+FLOORPLAN_DEF ?= $(B)/1_floorplan.def
 SIGNOFF    ?= signoff
 SIGNOFF_CONFIG := signoff/aoa_1_5.toml
 SIGNOFF_RUN    ?= build/signoff/aoa_1_5
@@ -291,157 +288,31 @@ $(B)/eco.stamp: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(RESERVED_LAYERS) \
 	  $(RESERVED_EVERY) $(FILL_CELLS) $(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(IR_VOLTAGE))
 
-# Release 1.4's folder takes its final layout from the metal-only ECO below instead.
-ifneq ($(B),$(E14))
 $(B)/final.odb: $(B)/eco.stamp
 	STAGE_INPUT=$(B)/8_route_detail.odb STAGE_OUTPUT=$@ $(call layout,flow/eco.tcl,$(B)/eco.log)
 	@cat $(REPORTS)/eco_changes.txt
-endif
 
 eco: $(B)/final.odb
 
-# RELEASE 1.4: METAL-ONLY ECO
-# Release 1.3's routed database, rebuilt by the stages above and checked against the released DEF, takes release
-# 1.4's change in its wiring alone. The edit wires spares in and lists the nets whose pins change, the router routes
-# those nets in a scratch copy where every other net is held, and their wiring is spliced into the edited DEF.
-RELEASE_1_3_DEF := 88d86f77d6134e7918f51bc376fe6260fb8d9213a702c5593d4244bf4fe59c0e
-E14_REPORTS     := $(E14)/reports
-ECO_LAYERS      := M2-M4
-# Longest wire between repeaters where a new net crosses the block, and what a spare BUFx2 drives well at SS.
-ECO_HOP_LENGTH  := 60
-ECO14_RTL       := $(patsubst rtl/%,$(ECO14_SRC)/rtl/%,$(FROZEN_RTL))
-eco_nets = $(PYTHON) scripts/eco_nets.py
-
-METAL_ECO_INPUTS := $(START_B)/final.odb flow/metal_eco.tcl flow/metal_route.tcl flow/spare_wiring.tcl $(FLOW_SCRIPTS) \
-  scripts/eco_nets.py tools/layout_hooks.tcl tools/tools.mk
-$(E14)/metal_eco.stamp: $(METAL_ECO_INPUTS) FORCE
-	@mkdir -p $(E14_REPORTS)
-	$(call stamp,$(METAL_ECO_INPUTS),$(ECO_LAYERS) $(ECO_HOP_LENGTH) $(SIGNAL_LAYERS) $(SCAN_MAX_LENGTH))
-
-$(E14)/4_spliced.def: $(E14)/metal_eco.stamp
-	@hash=$$(sha256sum $(START_B)/final.def | cut -d' ' -f1); if [ "$$hash" != "$(RELEASE_1_3_DEF)" ]; then \
-	  echo "the start is not release 1.3's layout: $(START_B)/final.def has sha256 $$hash"; exit 1; fi
-	$(eco_nets) high --start $(START_B)/final.def --out $(E14)/high_nets.txt
-	STAGE_INPUT=$(START_B)/final.odb STAGE_OUTPUT=$(E14)/run.odb REPORTS=$(E14_REPORTS) ECO_REPORT=$(E14_REPORTS)/metal_eco.txt \
-	  ECO_CHAINS_IN=$(START_B)/reports/scan_chains_cts.tsv ECO_CHAINS_OUT=$(E14_REPORTS)/scan_chains_cts.tsv \
-	  ECO_HIGH_NETS=$(E14)/high_nets.txt ECO_NETS=$(E14)/eco_nets.tsv ECO_SPARES=$(E14)/eco_spares.txt \
-	  ECO_DEF=$(E14)/1_edit.def ECO_VERILOG=$(E14)/1_edit.v ECO_HOP_LENGTH=$(ECO_HOP_LENGTH) \
-	  $(call layout,flow/metal_eco.tcl,$(E14)/metal_eco.log)
-	$(eco_nets) check --start $(START_B)/final.def --changed $(E14)/eco_nets.tsv > $(E14_REPORTS)/eco_nets.txt || \
-	  { cat $(E14_REPORTS)/eco_nets.txt; exit 1; }
-	$(eco_nets) scratch --patched $(E14)/1_edit.def --changed $(E14)/eco_nets.tsv --out $(E14)/2_scratch.def
-	ROUTE_INPUT=$(E14)/2_scratch.def ROUTE_OUTPUT=$(E14)/3_routed.def ROUTE_DRC=$(E14_REPORTS)/metal_route_drc.rpt \
-	  ECO_NETS=$(E14)/eco_nets.tsv ECO_LAYERS=$(ECO_LAYERS) $(call layout,flow/metal_route.tcl,$(E14)/metal_route.log)
-	$(eco_nets) splice --patched $(E14)/1_edit.def --routed $(E14)/3_routed.def --start $(START_B)/final.def \
-	  --changed $(E14)/eco_nets.tsv --out $@.new > $(E14_REPORTS)/splice.txt || { cat $(E14_REPORTS)/splice.txt; exit 1; }
-	mv $@.new $@
-	@tail -1 $(E14_REPORTS)/eco_nets.txt
-
-METAL_FINAL_INPUTS := $(E14)/4_spliced.def flow/metal_final.tcl flow/checks.tcl flow/spare_wiring.tcl flow/report.tcl \
-  flow/ir.tcl flow/config.mk $(SDC_FUNC) $(START_B)/reports/spares.tsv \
-  tools/layout_hooks.tcl tools/tools.mk
-$(E14)/final.stamp: $(METAL_FINAL_INPUTS) FORCE
-	@mkdir -p $(E14_REPORTS)
-	$(call stamp,$(METAL_FINAL_INPUTS),$(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(IR_VOLTAGE))
-
-$(E14)/final.odb: $(E14)/final.stamp
-	cp $(START_B)/reports/spares.tsv $(E14_REPORTS)/spares.tsv
-	FINAL_INPUT=$(E14)/4_spliced.def STAGE_OUTPUT=$@ REPORTS=$(E14_REPORTS) ECO_SPARES=$(E14)/eco_spares.txt \
-	  $(call layout,flow/metal_final.tcl,$(E14)/metal_final.log)
-
-$(E14)/final.gds: $(E14)/final.odb scripts/def_to_gds.py
-	$(PYTHON_EXE) scripts/def_to_gds.py --def $(E14)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
-	  --out $(E14)/final_new.gds > $(E14)/gds.log 2>&1 || { tail -5 $(E14)/gds.log; exit 1; }
-	mv $(E14)/final_new.gds $@
-	@tail -1 $(E14)/gds.log
-
-.PHONY: metal-eco
-metal-eco: $(E14)/final.gds
-
-# The net check must fail where a net whose wiring reaches V4 and M5 would be routed anew: the scan enable net of the
-# stage 1 error register, added to the changed nets as a net to route.
-.PHONY: metal-eco-fault
-metal-eco-fault: $(E14)/4_spliced.def
-	net=$$(sed -n '/u_ingest.stage1_error\$$_DFF/,/;/s/.*\.SE(\([^)]*\)).*/\1/p' $(E14)/1_edit.v); \
-	grep -qx "$$net" $(E14)/high_nets.txt || { echo "the scan enable of u_ingest.stage1_error reaches no held layer"; exit 1; }; \
-	{ cat $(E14)/eco_nets.tsv; printf '%s\troute\n' $$net; } > $(E14)/eco_nets_damaged.tsv; \
-	! $(eco_nets) check --start $(START_B)/final.def --changed $(E14)/eco_nets_damaged.tsv > $(E14)/eco_nets_damaged.txt; \
-	grep "^FAIL: $$net is routed anew but its wiring reaches V4 M5" $(E14)/eco_nets_damaged.txt
-	@echo "the net check failed on a held net routed anew, as it must"
-
-check-tests: metal-eco-fault
-
-# HOLD CELLS OF RELEASE 1.4
-# The metal-only change adds no cell, so its netlist keeps release 1.3's hold cells within release 1.2's bounds.
-$(E14_REPORTS)/hold_cells_eco.txt: $(E14)/final.odb scripts/hold_cells.py
-	$(hold_cells) --netlist $(E14)/final.v --before $(START_B)/final.v --max-total $(HOLD_CELLS_MAX) \
-	  --max-scan $(HOLD_SCAN_MAX) > $@.new || { cat $@.new; exit 1; }
-	mv $@.new $@
-
-.PHONY: hold-cells-eco
-hold-cells-eco: $(E14_REPORTS)/hold_cells_eco.txt
-	@cat $<
-
-# MASKS
-# Release 1.4's GDS against release 1.3's, layer by layer. The layers from V4 up that sign-off's [frozen] table holds
-# must not change, and the comparison fails on a routing layer that it cannot read.
-HELD_LAYERS := V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
-compare_masks = $(PYTHON_EXE) scripts/compare_masks.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --held $(HELD_LAYERS)
-
-$(E14_REPORTS)/masks.txt: $(E14)/final.gds $(START_B)/final.gds scripts/compare_masks.py
-	$(compare_masks) --before $(START_B)/final.gds --after $(E14)/final.gds > $@.new || { cat $@.new; exit 1; }
-	mv $@.new $@
-
-.PHONY: masks masks-fault
-masks: $(E14_REPORTS)/masks.txt
-	@tail -2 $<
-
-# The comparison must fail on a copy of release 1.4's GDS without its V3 shapes.
-masks-fault: $(E14)/final.gds scripts/compare_masks.py
-	$(PYTHON_EXE) -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  layout.delete_layer(layout.find_layer(35, 0)); layout.write(sys.argv[2])" $(E14)/final.gds $(E14)/masks_damaged.gds
-	! $(compare_masks) --before $(START_B)/final.gds --after $(E14)/masks_damaged.gds > $(E14)/masks_damaged.txt
-	grep "^FAIL: layer V3 cannot be read from the second layout" $(E14)/masks_damaged.txt
-	@echo "the mask comparison failed on the GDS without V3, as it must"
-
 # DRC DRAWS
 # Sign-off's DRC reads a draw of 60 of the die's 300 windows a run. Seeded draws of DRC alone are run side by side,
-# and the window script lists the windows that hold release 1.4's changed wiring with the draw that read each.
+# and the window script counts the windows that the draws have read and lists those that none has.
 DRC_SEEDS ?= 2 3 4 5 6 7 8 9
 DRC_JOBS  ?= 3
 DRC_CORES ?= 4
-# Both read the layout that the ECO wrote and remake nothing, so that draws can run beside other work.
-$(E14_REPORTS)/changed_wiring.tsv: $(E14)/final.def $(E14)/eco_nets.tsv scripts/eco_nets.py
-	$(eco_nets) wiring --final $(E14)/final.def --start $(START_B)/final.def --changed $(E14)/eco_nets.tsv --out $@
 
+# Both read the final layout and remake nothing, so that draws can run beside other work.
 .PHONY: drc-draws drc-windows
 drc-draws:
-	@ls $(E14)/final.gds $(E14)/final.def > /dev/null
+	@ls $(B)/final.gds $(B)/final.def > /dev/null
 	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c '$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(DRC_CORES) --only drc --seed SEED \
 	  --out build/signoff/drc_seed_SEED > build/signoff/drc_seed_SEED.log 2>&1; tail -3 build/signoff/drc_seed_SEED.log'
 
-drc-windows: $(E14_REPORTS)/changed_wiring.tsv
-	$(PYTHON_EXE) scripts/drc_windows.py --total 300 --changed $< --draw signoff=$(SIGNOFF_RUN)/drc \
+drc-windows:
+	@mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/drc_windows.py --total 300 --list-unread --draw signoff=$(SIGNOFF_RUN)/drc \
 	  $(foreach seed,$(shell printf '%s\n' $(patsubst build/signoff/drc_seed_%/drc,%,$(wildcard build/signoff/drc_seed_*/drc)) | sort -n),\
-	  --draw seed-$(seed)=build/signoff/drc_seed_$(seed)/drc) | tee $(E14_REPORTS)/drc_windows.txt
-
-# RELEASE 1.4 NETLIST
-# The patched RTL as synthesis maps it, which sign-off's equivalence check holds the layout's netlist to. The layout
-# takes its change from the edit above, never from this netlist.
-ECO14_SYNTH_INPUTS := $(ECO14_RTL) tools/synth.tcl $(SDC_FUNC) tools/tools.mk flow/config.mk
-$(ECO14_B)/synth.stamp: $(ECO14_SRC)/patched $(ECO14_SYNTH_INPUTS) FORCE
-	@mkdir -p $(ECO14_B)/synth
-	@{ cat $(ECO14_SYNTH_INPUTS) | sha256sum; echo '$(TOP) $(SYNTH_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of release 1.4's synthesis changed"; fi
-
-$(ECO14_B)/synth/$(TOP).v: $(ECO14_B)/synth.stamp
-	@mkdir -p $(ECO14_B)/synth/stages
-	RTL_FILES="$(ECO14_RTL)" RTL_INCLUDE=$(ECO14_SRC)/rtl SYNTH_UNITS=0 SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO14_B)/synth/stages \
-	  SYNTH_WORDS=$(ECO14_B)/synth/words.v SYNTH_REPORTS=$(ECO14_B)/synth $(call synthesize,$(ECO14_B)/synth/synth.log)
-
-.PHONY: synth14
-synth14: $(ECO14_B)/synth/$(TOP).v
+	  --draw seed-$(seed)=build/signoff/drc_seed_$(seed)/drc) | tee $(REPORTS)/drc_windows.txt
 
 # GDS
 # The routed DEF with the cells' layouts, in KLayout with the platform's technology and layer map.
@@ -525,19 +396,16 @@ $(B)/eq/pass: $(B)/5_place_detail.odb tools/equivalence.yaml
 equivalence: $(B)/eq/pass
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks on release 1.4's patched copy, the flow to a placed design with scan, its equivalence with
-# the RTL, the early sign-off run on the placed DEF, and the layout check, then the rest of the flow for the checks
-# seen failing, and release 1.4's metal-only change with the layout check of its routed layout and chains; each step
-# fails the run.
+# Sign-off's source checks on release 1.5's patched copy, the flow to a placed design with scan, its equivalence with
+# the RTL, the early sign-off run on the placed DEF, the layout check, then the rest of the flow for the checks seen
+# failing, and the layout check of the routed layout and its chains; each step fails the run.
 ci:
-	$(MAKE) eco-src eco14-src synth14
+	$(MAKE) eco15-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place_detail
 	$(MAKE) equivalence
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/5_place_detail.def
-	$(MAKE) check-layout check-tests
-	$(MAKE) metal-eco metal-eco-fault
-	$(MAKE) B=$(E14) check-layout-final image
+	$(MAKE) check-layout check-tests check-layout-final image
 
 # PICTURE
 # Cells need 0.2 um a pixel to show, and a palette keeps the file small.
@@ -795,21 +663,16 @@ spare-check-fault: $(B)/final.odb scripts/check_spares.py scripts/damage_spares.
 check-tests: spare-check-fault
 
 # SIGN-OFF
-# Release 1.3's layout from whatever the build folder lacks, with the checks of its placement and the checks seen
-# failing, then release 1.4's metal-only ECO on it, the project's own checks on release 1.4's layout and source, the
-# sign-off command on every check, and release 1.4's views, which record the run that judged their layout. An empty
-# build folder rebuilds everything from the committed files.
-ECO14_SOURCE = RTL_FILES="$(ECO14_RTL)" RTL_INCLUDE=$(ECO14_SRC)/rtl RTL_DIR=$(ECO14_SRC)/rtl TB_DIR=$(ECO14_SRC)/tb
+# Release 1.5's layout from whatever the build folder lacks, the project's own checks on it and on its source with
+# the fault run of each, the sign-off command on every check, and release 1.5's views, which record the run that
+# judged their layout. An empty build folder rebuilds everything from the committed files.
 signoff:
-	$(MAKE) eco-src eco14-src
-	$(MAKE) gds check-layout check-tests hold-drop
-	$(MAKE) metal-eco metal-eco-fault synth14 hold-cells-eco masks masks-fault
-	$(MAKE) B=$(E14) image check-layout-final check-rules clock-figures mode-slack spare-check \
-	  SPARE_CHECK_ARGS=--bounds-as-figures
-	$(MAKE) B=$(E14) SIM_DIR=$(ECO14_B)/sim scan-sim scan-sim-fault
-	$(MAKE) $(ECO14_SOURCE) SIM_DIR=$(ECO14_B)/sim reset-sim reset-sim-fault random-start random-start-fault
+	$(MAKE) eco15-src
+	$(MAKE) gds image check-layout check-layout-final check-rules clock-figures check-tests
+	$(MAKE) hold-cells hold-drop mode-slack spare-check
+	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
-	$(MAKE) B=$(E14) VIEWS=$(ECO14_B)/views views check-views-lef-fault check-views-timing-fault check-views-timing
+	$(MAKE) views check-views-lef-fault check-views-timing-fault check-views-timing
 
 # The chains of the routed netlist are those of the second stitch, which the shift simulation reads.
 SCAN_RECORD ?= $(if $(wildcard $(B)/final.v),$(REPORTS)/scan_chains_cts.tsv,$(REPORTS)/scan_chains.tsv)

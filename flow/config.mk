@@ -34,7 +34,9 @@ DONT_USE_CELLS   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* IC
 SYNTH_EFFORT     ?= medium
 
 # LAYOUT
-PNR_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*
+# The repairs take no SLVT flip-flop. At 0.833 ns they chose 550 for setup, whose clock-to-output at FF left 612 scan
+# hops short of hold (run speed-2); without them the hops took 435 hold cells (speed-4) and setup held.
+PNR_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* SDFH*_ASAP7_75t_SL ICG* DHL* DLL*
 
 # FLOORPLAN
 # The core was sized at RTL freeze for 52% utilization at 1.4:1, and is fixed from then on. Utilization counts
@@ -80,8 +82,8 @@ SPARE_CLUSTER_MIX     := SDFHx1:4 AO22x1:4 INVx1:2 BUFx2:2 NAND2x1:2 NOR2x1:2 NA
   AOI21x1 OAI21x1
 SPARE_GATE_FLAVOUR    := L
 SPARE_GATE_MIX        := INVx1 BUFx2 NAND2x1:2 NOR2x1:2 AND2x2 OR2x2 AOI21x1 OAI21x1 XOR2x1 AO22x1
-SPARE_GATE_CELLS      := 2,0 3,0 8,0 3,1 4,1 5,1 7,1 8,1 1,2 4,2 6,2 7,2 8,2 5,3 6,3 7,3 8,3 2,4 3,4 \
-  4,4 6,4
+SPARE_GATE_CELLS      := 0,0 1,0 2,0 3,0 4,0 5,0 6,0 7,0 8,0 0,1 1,1 2,1 3,1 6,1 7,1 8,1 0,2 1,2 2,2 0,3 1,3 2,3 3,3 \
+  4,3 5,3 6,3 2,4 3,4 4,4 5,4 6,4 7,4
 SPARE_TIE_LOADS       := 20
 # Bounds of the spare check: the reach (um, Manhattan) of the fix class, and the spares it needs within that reach.
 SPARE_REACH           := 25
@@ -89,7 +91,7 @@ SPARE_MIN_FLOPS       := 8
 SPARE_MIN_GATES       := 40
 # LVT gate clusters go to the lattice cells with at least REACH_MIN_ENDS endpoints whose SS slack is under one RVT
 # spare stage at the lattice's worst distance (ps, 90th percentile at 20 um).
-REACH_DELAY           := 113.2
+REACH_DELAY           := 104.4
 REACH_MIN_ENDS        := 10
 
 # PLACEMENT

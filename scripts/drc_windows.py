@@ -8,14 +8,15 @@ beyond it), and prints how many windows each draw read, how many of them no earl
 read so far. Two windows are the same where their places lie within TOLERANCE um of each other in x and in y; the
 windows stand about 10 um apart.
 
-With --changed, a table of shapes (net, layer, x1, y1, x2, y2 in um), it also lists the windows that hold those
+With --list-unread it lists the windows that no draw read. With --changed, a table of shapes (net, layer, x1, y1, x2, y2 in um), it also lists the windows that hold those
 shapes and whether a draw read each one. The windows are the die cut into equal parts of at most 10 um a side, and
 a draw's window is the part that holds its place.
 
 It fails on a folder without windows and on a window with no small shape. It must run under the Python that has the
 klayout module (PYTHON_EXE).
 
-    $PYTHON_EXE scripts/drc_windows.py --draw NAME=FOLDER [--draw NAME=FOLDER ...] [--total 300] [--changed FILE]
+    $PYTHON_EXE scripts/drc_windows.py --draw NAME=FOLDER [--draw NAME=FOLDER ...] [--total 300] [--list-unread]
+      [--changed FILE]
 """
 
 import argparse
@@ -58,6 +59,7 @@ def main():
     parser.add_argument("--draw", action="append", required=True, help="NAME=FOLDER, a run's drc folder")
     parser.add_argument("--total", type=int, help="the die's windows, to print how many were not read")
     parser.add_argument("--changed", help="table of the shapes whose windows must be read")
+    parser.add_argument("--list-unread", action="store_true", help="list the windows that no draw read")
     parser.add_argument("--window-um", type=float, default=10.0)
     args = parser.parse_args()
 
@@ -90,14 +92,23 @@ def main():
         print(f"{name:<16} {len(places):>8} {len(new):>5} {len(seen):>12}")
     if args.total is not None:
         print(f"{len(seen)} of {args.total} windows read, {args.total - len(seen)} not read")
+    columns = math.ceil(die[0] / args.window_um)
+    rows = math.ceil(die[1] / args.window_um)
+    width, height = die[0] / columns, die[1] / rows
+    drawn = {}
+    for place, name in read_by.items():
+        key = (min(int(place[0] // width), columns - 1), min(int(place[1] // height), rows - 1))
+        drawn.setdefault(key, name)
+    if args.list_unread:
+        unread = [(column, line) for line in range(rows) for column in range(columns) if (column, line) not in drawn]
+        print()
+        print(f"windows of {width:.2f} x {height:.2f} um that no draw read: {len(unread)} of {columns * rows}")
+        print(f"{'window':<10} {'x um':>14} {'y um':>14}")
+        for key in unread:
+            span_x = f"{key[0] * width:.1f}-{(key[0] + 1) * width:.1f}"
+            span_y = f"{key[1] * height:.1f}-{(key[1] + 1) * height:.1f}"
+            print(f"{str(key):<10} {span_x:>14} {span_y:>14}")
     if args.changed:
-        columns = math.ceil(die[0] / args.window_um)
-        rows = math.ceil(die[1] / args.window_um)
-        width, height = die[0] / columns, die[1] / rows
-        drawn = {}
-        for place, name in read_by.items():
-            key = (min(int(place[0] // width), columns - 1), min(int(place[1] // height), rows - 1))
-            drawn.setdefault(key, name)
         needed = {}
         with open(args.changed) as handle:
             for row in csv.DictReader(handle, delimiter="\t"):
