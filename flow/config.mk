@@ -153,3 +153,5 @@ BUMP_PITCH       := 50
 BUMP_SIZE        := 16
 SRAM_POWER_MW    := 3.0
 IR_VOLTAGE       := 0.63
+# Each SRAM at the workload with clk at 1.2 GHz: its 3 mW of 1 GHz times 1.2, at the same energy per access.
+SRAM_WORKLOAD_MW := 3.6
