@@ -795,14 +795,15 @@ spare-check-fault: $(B)/final.odb scripts/check_spares.py scripts/damage_spares.
 check-tests: spare-check-fault
 
 # SIGN-OFF
-# Release 1.3's layout from whatever the build folder lacks, with the checks of its placement and the checks seen
-# failing, then release 1.4's metal-only ECO on it, the project's own checks on release 1.4's layout and source, the
-# sign-off command on every check, and release 1.4's views, which record the run that judged their layout. An empty
-# build folder rebuilds everything from the committed files.
+# Release 1.3's layout from whatever the build folder lacks, with the checks of its placement, the checks seen
+# failing and its drop at the workload's power, then release 1.4's metal-only ECO on it, the project's own checks on
+# release 1.4's layout and source, the sign-off command on every check, and release 1.4's views, which record the run
+# that judged their layout. An empty build folder rebuilds everything from the committed files.
 ECO14_SOURCE = RTL_FILES="$(ECO14_RTL)" RTL_INCLUDE=$(ECO14_SRC)/rtl RTL_DIR=$(ECO14_SRC)/rtl TB_DIR=$(ECO14_SRC)/tb
 signoff:
 	$(MAKE) eco-src eco14-src
 	$(MAKE) gds check-layout check-tests hold-drop
+	$(MAKE) ir-workload ir-workload-fault
 	$(MAKE) metal-eco metal-eco-fault synth14 hold-cells-eco masks masks-fault
 	$(MAKE) B=$(E14) image check-layout-final check-rules clock-figures mode-slack spare-check \
 	  SPARE_CHECK_ARGS=--bounds-as-figures
@@ -816,3 +817,48 @@ SCAN_RECORD ?= $(if $(wildcard $(B)/final.v),$(REPORTS)/scan_chains_cts.tsv,$(RE
 
 include tools/sim.mk
 include tools/views.mk
+include tools/power.mk
+
+# WORKLOAD DROP
+# The flow's own static drop at the workload's power. The routed netlist's activity is taken over eight back-to-back
+# measurements of the workload run from its third frame on, and each SRAM draws SRAM_WORKLOAD_MW. The check fails
+# above the specification's 2% on either rail, and where a rail, a power figure or the activity cannot be read.
+IR_DROP_MAX          := 2
+ACTIVITY_FIRST_FRAME := 2
+ACTIVITY_FRAMES      := 8
+POWER_DIR             = $(B)/power
+CLK_PERIOD_NS        := $(shell awk '$$1 == "set" && $$2 == "clk_period" { print $$3 / 1000 }' $(SDC_PERIOD))
+# $(call ir_workload,NAME,SRAM_MW,REPORT)
+ir_workload = STAGE_INPUT=$(B)/final.odb STAGE_OUTPUT=$(POWER_DIR)/$(1).odb REPORTS=$(POWER_DIR) SRAM_POWER_MW=$(2) \
+  IR_SPEF=$(B)/final.spef IR_ACTIVITY=$(POWER_DIR)/workload.vcd IR_SCOPE=aoa_tb/dut IR_REPORT=$(3) \
+  $(call layout,flow/ir_workload.tcl,$(POWER_DIR)/ir_$(1).log)
+check_drop = $(PYTHON) scripts/check_drop.py --max-drop $(IR_DROP_MAX) --report
+
+$(POWER_DIR)/workload.vcd: $(B)/final.odb $(ECO15_SRC)/patched $(ECO14_SRC)/patched $(SIM_DIR)/cell_flavours.v \
+  $(ACTIVITY_WINDOW) tb/fakeram_256x64.v tools/power.mk tools/sim.mk $(SDC_PERIOD)
+	@mkdir -p $(POWER_DIR)
+	$(call workload_activity,$(B)/final.v,$@,$(POWER_DIR)/workload_sim.log) || { tail -20 $(POWER_DIR)/workload_sim.log; exit 1; }
+	@! grep -m10 "ERROR" $(POWER_DIR)/workload_sim.log
+	@grep "^WINDOW" $(POWER_DIR)/workload_sim.log
+	@grep -q "^WINDOW end" $(POWER_DIR)/workload_sim.log
+
+$(REPORTS)/ir_workload.txt: $(POWER_DIR)/workload.vcd $(FLOW_SCRIPTS) flow/ir_workload.tcl flow/ir.tcl scripts/check_drop.py
+	$(call ir_workload,workload,$(SRAM_WORKLOAD_MW),$@.new)
+	$(check_drop) $@.new > $(POWER_DIR)/check.txt || { cat $(POWER_DIR)/check.txt; exit 1; }
+	mv $@.new $@
+
+.PHONY: ir-workload ir-workload-fault
+ir-workload: $(REPORTS)/ir_workload.txt
+	@cat $(POWER_DIR)/check.txt
+
+# The check must fail on the same analysis with each SRAM at IR_FAULT_SRAM_MW, and on the report without its VSS
+# block.
+IR_FAULT_SRAM_MW := 30
+ir-workload-fault: $(REPORTS)/ir_workload.txt
+	$(call ir_workload,fault,$(IR_FAULT_SRAM_MW),$(POWER_DIR)/fault.txt)
+	! $(check_drop) $(POWER_DIR)/fault.txt > $(POWER_DIR)/fault_check.txt
+	grep "^FAIL: VDD drops .*, over the bound of $(IR_DROP_MAX)%" $(POWER_DIR)/fault_check.txt
+	sed '/^Net *: VSS$$/,/^Percentage drop/d' $< > $(POWER_DIR)/no_vss.txt
+	! $(check_drop) $(POWER_DIR)/no_vss.txt > $(POWER_DIR)/no_vss_check.txt
+	grep "^FAIL: the report gives no drop for VSS$$" $(POWER_DIR)/no_vss_check.txt
+	@echo "the drop check failed with each SRAM at $(IR_FAULT_SRAM_MW) mW and on the report without VSS, as it must"
