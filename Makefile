@@ -664,12 +664,13 @@ check-tests: spare-check-fault
 
 # SIGN-OFF
 # Release 1.5's layout from whatever the build folder lacks, the project's own checks on it and on its source with
-# the fault run of each, the sign-off command on every check, and release 1.5's views, which record the run that
-# judged their layout. An empty build folder rebuilds everything from the committed files.
+# the fault run of each, its drop at the workload's power, the sign-off command on every check, and release 1.5's
+# views, which record the run that judged their layout. An empty build folder rebuilds everything from the committed
+# files.
 signoff:
 	$(MAKE) eco15-src
 	$(MAKE) gds image check-layout check-layout-final check-rules clock-figures check-tests
-	$(MAKE) hold-cells hold-drop mode-slack spare-check
+	$(MAKE) hold-cells hold-drop mode-slack spare-check ir-workload ir-workload-fault
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 	$(MAKE) views check-views-lef-fault check-views-timing-fault check-views-timing
@@ -679,3 +680,48 @@ SCAN_RECORD ?= $(if $(wildcard $(B)/final.v),$(REPORTS)/scan_chains_cts.tsv,$(RE
 
 include tools/sim.mk
 include tools/views.mk
+include tools/power.mk
+
+# WORKLOAD DROP
+# The flow's own static drop at the workload's power. The routed netlist's activity is taken over eight back-to-back
+# measurements of the workload run from its third frame on, and each SRAM draws SRAM_WORKLOAD_MW. The check fails
+# above the specification's 2% on either rail, and where a rail, a power figure or the activity cannot be read.
+IR_DROP_MAX          := 2
+ACTIVITY_FIRST_FRAME := 2
+ACTIVITY_FRAMES      := 8
+POWER_DIR             = $(B)/power
+CLK_PERIOD_NS        := $(shell awk '$$1 == "set" && $$2 == "clk_period" { print $$3 / 1000 }' $(SDC_PERIOD))
+# $(call ir_workload,NAME,SRAM_MW,REPORT)
+ir_workload = STAGE_INPUT=$(B)/final.odb STAGE_OUTPUT=$(POWER_DIR)/$(1).odb REPORTS=$(POWER_DIR) SRAM_POWER_MW=$(2) \
+  IR_SPEF=$(B)/final.spef IR_ACTIVITY=$(POWER_DIR)/workload.vcd IR_SCOPE=aoa_tb/dut IR_REPORT=$(3) \
+  $(call layout,flow/ir_workload.tcl,$(POWER_DIR)/ir_$(1).log)
+check_drop = $(PYTHON) scripts/check_drop.py --max-drop $(IR_DROP_MAX) --report
+
+$(POWER_DIR)/workload.vcd: $(B)/final.odb $(ECO15_SRC)/patched $(SIM_DIR)/cell_flavours.v \
+  $(ACTIVITY_WINDOW) tb/fakeram_256x64.v tools/power.mk tools/sim.mk $(SDC_PERIOD)
+	@mkdir -p $(POWER_DIR)
+	$(call workload_activity,$(B)/final.v,$@,$(POWER_DIR)/workload_sim.log) || { tail -20 $(POWER_DIR)/workload_sim.log; exit 1; }
+	@! grep -m10 "ERROR" $(POWER_DIR)/workload_sim.log
+	@grep "^WINDOW" $(POWER_DIR)/workload_sim.log
+	@grep -q "^WINDOW end" $(POWER_DIR)/workload_sim.log
+
+$(REPORTS)/ir_workload.txt: $(POWER_DIR)/workload.vcd $(FLOW_SCRIPTS) flow/ir_workload.tcl flow/ir.tcl scripts/check_drop.py
+	$(call ir_workload,workload,$(SRAM_WORKLOAD_MW),$@.new)
+	$(check_drop) $@.new > $(POWER_DIR)/check.txt || { cat $(POWER_DIR)/check.txt; exit 1; }
+	mv $@.new $@
+
+.PHONY: ir-workload ir-workload-fault
+ir-workload: $(REPORTS)/ir_workload.txt
+	@cat $(POWER_DIR)/check.txt
+
+# The check must fail on the same analysis with each SRAM at IR_FAULT_SRAM_MW, and on the report without its VSS
+# block.
+IR_FAULT_SRAM_MW := 30
+ir-workload-fault: $(REPORTS)/ir_workload.txt
+	$(call ir_workload,fault,$(IR_FAULT_SRAM_MW),$(POWER_DIR)/fault.txt)
+	! $(check_drop) $(POWER_DIR)/fault.txt > $(POWER_DIR)/fault_check.txt
+	grep "^FAIL: VDD drops .*, over the bound of $(IR_DROP_MAX)%" $(POWER_DIR)/fault_check.txt
+	sed '/^Net *: VSS$$/,/^Percentage drop/d' $< > $(POWER_DIR)/no_vss.txt
+	! $(check_drop) $(POWER_DIR)/no_vss.txt > $(POWER_DIR)/no_vss_check.txt
+	grep "^FAIL: the report gives no drop for VSS$$" $(POWER_DIR)/no_vss_check.txt
+	@echo "the drop check failed with each SRAM at $(IR_FAULT_SRAM_MW) mW and on the report without VSS, as it must"
