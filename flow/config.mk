@@ -106,8 +106,11 @@ CTS_LEAF_BUFFER  := BUFx4_ASAP7_75t_L
 CTS_CLUSTER_SIZE := 32
 # The SRAMs are clocked this much (ps, slow corner) before the registers' mean, by a leaf of their own. The FF offset
 # comes out at about half the SS one, so the window below leaves about 70 to 150 ps at SS, and a tree level moves a
-# leaf by about 40 ps either way of the aim.
+# leaf by about 40 ps either way of the aim. A leaf that comes more than SRAM_LEAF_EARLY before its aim gets a buffer
+# ahead of it, of the sizes that SRAM_DELAY_BUFFERS lists, where that brings it nearer.
 SRAM_CLOCK_OFFSET := 100
+SRAM_LEAF_EARLY  := 15
+SRAM_DELAY_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
 SRAM_LEAF_DELAY  := 40
 SRAM_LEAF_BUFFER := BUFx12f_ASAP7_75t_L
 SRAM_LEAF_LAYERS := M7
@@ -119,6 +122,12 @@ SRAM_OFFSET_MAX_FF := 165
 # A clock gate or free leaf whose registers arrive this much (ps, SS, estimates) before the mean gets a buffer ahead.
 CTS_BALANCE        := 6
 CTS_BALANCE_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Sizes that a leaf buffer may take to bring its registers' mean to the mean of all registers, the miss (ps, SS,
+# estimates) below which it keeps its size, and the clock slew (ps, SS) that a size must keep at its registers.
+CTS_LEAF_SIZES     := BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_LEAF_TOLERANCE := 2
+CTS_LEAF_SLEW      := 50
 # Bound on the skew of clk over all registers at SS in function mode, for release 1.2.
 CLK_SKEW_MAX_SS    := 25
 

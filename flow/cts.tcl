@@ -117,6 +117,45 @@ dict for {sram leaf} $fed {
   lassign [lindex [lsort -real -index 0 $tried] 0] miss feed arrival
   $input disconnect
   $input connect $feed
+  if {$target - $arrival > $::env(SRAM_LEAF_EARLY)} {
+    set name "[$sram getName]_clock_delay"
+    set delay_net [odb::dbNet_create $block "${name}_net"]
+    $delay_net setSigType CLOCK
+    set box [$leaf getBBox]
+    set best [list $miss ""]
+    foreach master_name $::env(SRAM_DELAY_BUFFERS) {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+      $delay setLocation [$box xMin] [expr {[$box yMin] - $row_height}]
+      $delay setPlacementStatus PLACED
+      $input disconnect
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $delay_net
+      $input connect $delay_net
+      estimate_parasitics -placement
+      set delayed [get_property [get_pins "[$sram getName]/clk"] arrival_max_rise]
+      if {abs($delayed - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($delayed - $target)}] $master_name $delayed]
+      }
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $delay
+    }
+    if {[lindex $best 1] eq ""} {
+      odb::dbNet_destroy $delay_net
+    } else {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $best 1]] $name]
+      $delay setLocation [$box xMin] [expr {[$box yMin] - $row_height}]
+      $delay setPlacementStatus PLACED
+      $input disconnect
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $delay_net
+      $input connect $delay_net
+      set feed $delay_net
+      set arrival [lindex $best 2]
+      lappend sram_leaves $delay_net
+    }
+    estimate_parasitics -placement
+  }
   puts $report [format "%-40s fed from %-24s clock at %.1f ps, %.1f ps before the registers' mean" [$sram getName] \
     [$feed getName] $arrival [expr {$register_mean - $arrival}]]
 }
@@ -129,8 +168,9 @@ estimate_parasitics -placement
 # only coarsely, and the SRAM leaves then load the free tree's nets near the macro strip. With the spares in place the
 # angle solver's branch, far from the strip, came out about 16 ps early at SS (run spares-2). Each clock gate and each free leaf whose registers arrive on average more than
 # CTS_BALANCE ps before the mean of all registers of clk gets a clock buffer ahead of its clock input, one at a time,
-# up to three, as long as each brings its mean nearer. One BUFx4 moved the solver's branch by about 24 ps, so smaller
-# buffers are tried too.
+# up to three. One BUFx4 moved the solver's branch by about 24 ps, so smaller buffers are tried too, and a buffer stays
+# only where it brings the branch within CTS_BALANCE of the mean: at 0.833 ns one that merely crossed the mean left the
+# covariance branch 8 ps late and the skew at 28.9 ps (run speed-5).
 proc unit_registers {net} {
   set pins {}
   set front [list $net]
@@ -177,12 +217,37 @@ foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_p
 }
 estimate_parasitics -placement
 set balanced 0
+set raised 0
 foreach unit $units {
   lassign $unit input net
   set pins [unit_registers $net]
+  if {![llength $pins]} continue
   set inst [$input getInst]
   for {set step 0} {$step < 3} {incr step} {
     set early [expr {[mean_arrival $all_pins] - [mean_arrival $pins]}]
+    puts [format "branch at %s, step %d: %.1f ps before the mean" [$inst getName] $step $early]
+
+    # A branch that arrives more than CTS_BALANCE after the mean takes its clock from the net one buffer up instead,
+    # where that brings its mean nearer.
+    if {$early < -$::env(CTS_BALANCE) && $step == 0} {
+      set feed [$input getNet]
+      set driver [[$feed getFirstDriverTerm] getInst]
+      set passed [clock_passes $driver]
+      if {$passed eq "" || [llength [$feed getBTerms]]} break
+      set upper [[lindex $passed 0] getNet]
+      if {[llength [$upper getBTerms]]} break
+      $input disconnect
+      $input connect $upper
+      estimate_parasitics -placement
+      if {abs([mean_arrival $all_pins] - [mean_arrival $pins]) > $::env(CTS_BALANCE)} {
+        $input disconnect
+        $input connect $feed
+        estimate_parasitics -placement
+        break
+      }
+      incr raised
+      continue
+    }
     if {$early <= $::env(CTS_BALANCE)} break
 
     # Each buffer of the list is tried, and the one that leaves the mean nearest stays.
@@ -209,7 +274,7 @@ foreach unit $units {
       $input connect $feed
       odb::dbInst_destroy $buffer
     }
-    if {[lindex $best 0] >= $early} {
+    if {[lindex $best 0] > $::env(CTS_BALANCE)} {
       odb::dbNet_destroy $buffer_net
       estimate_parasitics -placement
       break
@@ -226,6 +291,46 @@ foreach unit $units {
   }
 }
 puts "clock buffers put in to balance gates and leaves: $balanced"
+puts "late gates and leaves fed from one buffer up: $raised"
+
+# LEAF SIZES
+# Inside a branch the leaves spread by up to 16 ps at SS (run speed-6), more than a whole buffer moves a branch. Each
+# leaf buffer, behind the gates too, takes the size of CTS_LEAF_SIZES that brings its registers' mean nearest the mean
+# of all registers, where it keeps their clock slew under CTS_LEAF_SLEW. The wires stay as they are.
+set target [mean_arrival $all_pins]
+lassign [clock_network $block clk 1] trunk all_leaves
+set resized 0
+foreach net $all_leaves {
+  set driver_term [$net getFirstDriverTerm]
+  if {$driver_term eq "NULL"} continue
+  set driver [$driver_term getInst]
+  set size [[$driver getMaster] getName]
+  if {[lsearch -exact $::env(CTS_LEAF_SIZES) $size] < 0} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {![llength $pins]} continue
+  set best [list [expr {abs([mean_arrival $pins] - $target)}] $size]
+  if {[lindex $best 0] <= $::env(CTS_LEAF_TOLERANCE)} continue
+  foreach name $::env(CTS_LEAF_SIZES) {
+    if {$name eq $size} continue
+    $driver swapMaster [[ord::get_db] findMaster $name]
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+    set miss [expr {abs([mean_arrival $pins] - $target)}]
+    if {$slew <= $::env(CTS_LEAF_SLEW) && $miss < [lindex $best 0]} {
+      set best [list $miss $name]
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  if {[lindex $best 1] ne $size} {
+    incr resized
+  }
+}
+puts "leaf buffers sized to the registers' mean: $resized"
 global_connect
 apply_padding
 detailed_placement
