@@ -19,7 +19,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz in function, 100 MHz in scan shift
+     - core clock, 1.2 GHz in function from release 1.5 (1.0 GHz up to release 1.4), 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -286,8 +286,8 @@ the staging value.
    * - 0x06
      - ``REVISION``
      - read
-     - 0x0001
-     - 3:0 metal revision of the layout; new in release 1.4
+     - 0x0110
+     - 3:0 metal revision, 7:4 layout revision, 11:8 function level; new in release 1.4
    * - 0x08
      - ``THRESHOLD``
      - read and write
@@ -324,11 +324,38 @@ returns the ring's copy as of the last status transfer.
 Revision register
 ~~~~~~~~~~~~~~~~~
 
-``REVISION`` is a constant of the ring node. Bits 3:0 give the metal revision of the layout, which is 1 in release 1.4,
-and bits 15:4 read 0. Releases up to 1.3 had no register at 0x06 and read 0 there as an unused address, so software
-can tell a metal-only release from the layout that it was made on. A write to 0x06 is ignored and marked ``done``, as
-for every read-only register. The value replaces only the data word of a read addressed to this node, so a word
-that passes the node on its way to another keeps its bit 0.
+``REVISION`` is a constant of the ring node with three fields. Bits 11:8 give the function level, which is 1 where
+``long_frame`` and ``REVISION`` are present. Bits 7:4 give the layout (base-layer) revision and bits 3:0 the metal
+revision, which a new layout sets back to 0. Bits 15:12 read 0.
+
+.. list-table:: ``REVISION`` by release
+   :header-rows: 1
+
+   * - release
+     - value
+     - function level
+     - layout revision
+     - metal revision
+   * - 1.0 to 1.3
+     - 0x0000 (unused address)
+     - 0
+     - 0
+     - 0
+   * - 1.4
+     - 0x0001
+     - implied by a nonzero value
+     - 0
+     - 1
+   * - 1.5
+     - 0x0110
+     - 1
+     - 1
+     - 0
+
+Release 1.4 carries its function level only as a nonzero register, so software that keys ``long_frame`` on a nonzero
+``REVISION`` or on a function level of 1 reads both releases right. A write to 0x06 is ignored and marked ``done``, as
+for every read-only register. The value replaces only the data word of a read addressed to this node, so a word that
+passes the node on its way to another keeps its bits.
 
 Noise register
 ~~~~~~~~~~~~~~
