@@ -74,3 +74,19 @@ aoa_1_4,setup_slack_ns,0.04014
 aoa_1_4,synth_cells,49104
 aoa_1_4,timed_endpoints,45214
 aoa_1_4,wire_length_um,293120
+aoa_1_5,bench_measurement_cycles,512
+aoa_1_5,bench_report_latency_cycles,432
+aoa_1_5,cell_area_um2,9000.42
+aoa_1_5,core_area_um2,19005.5
+aoa_1_5,die_area_um2,28206.7
+aoa_1_5,energy_per_cycle_pj,50.4267
+aoa_1_5,excepted_endpoints,1514
+aoa_1_5,exceptions,14
+aoa_1_5,hold_slack_ns,0.010637
+aoa_1_5,max_delays_ns,10.833
+aoa_1_5,period_ns,0.833
+aoa_1_5,power_mw,60.5363
+aoa_1_5,setup_slack_ns,0.002403
+aoa_1_5,synth_cells,50693
+aoa_1_5,timed_endpoints,45214
+aoa_1_5,wire_length_um,297559
