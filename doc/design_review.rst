@@ -326,3 +326,46 @@ who had the requirements, the plan with its section on release 1.4 and the block
        registers are left alone.
      - the arrival table of ``reports/metal_eco.txt``; the clock figures' skew bound and the hold at FF in release
        1.4's sign-off run
+   * - V1
+     - The plan's first spare grid (8 by 5 clusters, 24 by 20 um apart) leaves a corner or edge cell with one cluster
+       in reach, so 4 flip-flops against the bound of 8. Release 1.3 met the bound exactly at one point on the south
+       edge, and a new placement with added registers can miss it.
+     - medium
+     - The plan states the as-built lattice (60 full clusters on 10 by 6 points, LVT gate clusters at the tight
+       endpoints). The bounds are measured on release 1.5's placement and held, and edge clusters gain cells where
+       one is missed.
+     - the spare check in ``make signoff``, which fails on a missed bound, on release 1.5's layout (checks-2)
+   * - V2
+     - At 1.2 GHz each SRAM draws 3.6 mW while sign-off's drop check uses the locked 3 mW, and the logic's current rises
+       on an unchanged grid.
+     - low
+     - The grid stays. The flow's own drop analysis runs at the workload's power with 3.6 mW per SRAM, and ``make
+       signoff`` fails above 2% on either rail.
+     - ``make ir-workload`` and its fault run ``make ir-workload-fault`` in ``make signoff`` (checks-2); sign-off's
+       drop check
+   * - V3
+     - The plan listed only internal paths. ``cir_ready`` keeps 833 - 450 - 30 = 353 ps and ``rpt_*`` 403 ps, and the
+       reader counted the launch register's whole insertion delay against them.
+     - low
+     - The port budgets count from the registers' mean arrival, so the insertion cancels. The port paths are listed
+       with their slack at 1.0 GHz beside the internal ones, the port registers stay at their pins and within
+       sign-off's bound of the mean, and no port path is given an early clock.
+     - the slack table of run speed-1 with the port classes; sign-off's slack and clocks checks at 0.833 ns
+       (signoff-13)
+   * - V4
+     - Release 1.4 defines ``REVISION`` bits 3:0 as the metal revision, reading 1. The plan's 0x0010 for release 1.5
+       reads 0 there, like releases 1.0 to 1.3, so software that keys ``long_frame`` on those bits drops it.
+     - low
+     - Bits 11:8 are the function level, so release 1.5 reads 0x0110, and a nonzero register means that
+       ``long_frame`` is present in both 1.4 and 1.5.
+     - the register run's sweeps with the one changed expectation of ``eco/tb_1_5.patch``
+   * - V5
+     - The plan bounds the added latency by the specification's 600 cycles, but a bank and its configuration copy are
+       freed only when the last report word enters the FIFO. With a registered ``cir_ready``, stages that add about 80
+       cycles delay the bank past cycle 512 of the next measurement, and the workload then needs more than 512 cycles
+       a measurement while the latency still reads under 600.
+     - medium
+     - The specification derives the added latency that the bank's release allows. Release 1.5 adds no stage, so the
+       latency stays at 432 cycles.
+     - the workload run's ``measurement_cycles`` (512) and ``report_latency_cycles`` (432) at 0.833 ns in sign-off's
+       bench (signoff-13)
