@@ -116,8 +116,8 @@ eco14-cases: $(ECO_SRC)/patched
 	$(PYTHON) model/gen_cases.py --release 1.4 --base $(ECO_SRC)/tests/cases --output $(ECO14_B)/cases --patch eco/cases_1_4.patch
 
 # RELEASE 1.5 SOURCES
-# Release 1.5's RTL and testbench patches apply after release 1.4's, to the copy that the flow reads.
-ECO15_PATCHES := $(ECO14_PATCHES) eco/rtl_1_5.patch eco/tb_1_5.patch
+# Release 1.5's RTL, testbench and case patches apply after release 1.4's, to the copy that the flow reads.
+ECO15_PATCHES := $(ECO14_PATCHES) eco/rtl_1_5.patch eco/tb_1_5.patch eco/cases_1_5.patch
 
 $(ECO15_B)/src.stamp: $(ECO_COPIED) $(ECO15_PATCHES) FORCE
 	@mkdir -p $(ECO15_B)
@@ -135,8 +135,13 @@ $(ECO15_SRC)/patched: $(ECO15_B)/src.stamp
 $(ECO15_RTL) $(TB_DIR)/aoa_tb.sv $(TB_DIR)/aoa_reset_tb.sv: $(ECO15_SRC)/patched
 	@test -f $@
 
-.PHONY: eco15-src
+.PHONY: eco15-src eco15-cases
 eco15-src: $(ECO15_SRC)/patched
+
+# The release 1.5 case patch is written by the model's case generator from a copy of release 1.4's cases.
+eco15-cases: $(ECO14_SRC)/patched
+	rm -rf $(ECO15_B)/cases
+	$(PYTHON) model/gen_cases.py --release 1.5 --base $(ECO14_SRC)/tests/cases --output $(ECO15_B)/cases --patch eco/cases_1_5.patch
 
 # SYNTHESIS
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SDC_PERIOD) tools/tools.mk flow/config.mk

@@ -49,11 +49,12 @@ ID_VALUE = 0xA0A4
 
 # RELEASES
 # Release 1.4 is a metal-only change: REVISION at 0x06 and long_frame in bit 0 of a frame-error word. Earlier
-# releases read 0 at 0x06 and leave that bit at 0.
-RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4")
+# releases read 0 at 0x06 and leave that bit at 0. Release 1.5 is a new layout of release 1.4's function, whose
+# REVISION also gives the function level in bits 11:8 and the layout revision in bits 7:4.
+RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4", "1.5")
 BASE_RELEASE = "1.0"
 LONG_FRAME_RELEASE = "1.4"
-METAL_REVISIONS = {"1.4": 1}
+REVISION_FIELDS = {"1.4": (0, 0, 1), "1.5": (1, 1, 0)}   # function level, layout revision, metal revision
 
 
 def release_index(release):
@@ -68,9 +69,10 @@ def release_has(release, first):
 
 
 def revision_register(release=BASE_RELEASE):
-    """REVISION as read at 0x06: the metal revision in bits 3:0."""
+    """REVISION as read at 0x06: function level in bits 11:8, layout revision in bits 7:4, metal revision in 3:0."""
     release_index(release)
-    return METAL_REVISIONS.get(release, 0) & 0xF
+    function, layout, metal = REVISION_FIELDS.get(release, (0, 0, 0))
+    return (function & 0xF) << 8 | (layout & 0xF) << 4 | (metal & 0xF)
 
 
 def wrap(value, bits):

@@ -13,6 +13,7 @@ import gen_cases
 CASES = os.path.join(HERE, "cases")
 CASES_PATCH = os.path.join(HERE, os.pardir, "eco", "cases.patch")
 CASES_1_4_PATCH = os.path.join(HERE, os.pardir, "eco", "cases_1_4.patch")
+CASES_1_5_PATCH = os.path.join(HERE, os.pardir, "eco", "cases_1_5.patch")
 
 
 def content(path):
@@ -190,6 +191,88 @@ class Release14Cases(unittest.TestCase):
 
         # a core reset after the 64th tap still leaves more than 512
         self.assertTrue(any(length - 64 > model.TAPS + 1 for length in lengths))
+
+
+class Release15Cases(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.scratch = tempfile.TemporaryDirectory()
+        cls.base = os.path.join(cls.scratch.name, "cases_1_1")
+        cls.base_1_4 = os.path.join(cls.scratch.name, "cases_1_4")
+        cls.tree = os.path.join(cls.scratch.name, "cases_1_5")
+        gen_cases.write_release(cls.base)
+        gen_cases.write_release_1_4(cls.base, cls.base_1_4)
+        gen_cases.write_release_1_5(cls.base_1_4, cls.tree)
+
+    @classmethod
+    def tearDownClass(cls):
+        cls.scratch.cleanup()
+
+    def test_patch_is_current(self):
+        with open(CASES_1_5_PATCH) as handle:
+            committed = handle.read()
+        self.assertEqual(committed.splitlines()[0], gen_cases.PATCH_1_5_BANNER)
+        self.assertEqual(committed, gen_cases.release_patch(self.tree, self.base_1_4, gen_cases.PATCH_1_5_BANNER))
+
+    # The patch only adds the new cases.
+    def test_only_new_cases(self):
+        old = sorted(os.listdir(self.base_1_4))
+        self.assertEqual(sorted(os.listdir(self.tree)), sorted(old + list(gen_cases.RELEASE_1_5_CASES)))
+        for name in old:
+            match, mismatch, failed = filecmp.cmpfiles(os.path.join(self.base_1_4, name), os.path.join(self.tree, name),
+                                                       os.listdir(os.path.join(self.base_1_4, name)), shallow=False)
+            with self.subTest(case=name):
+                self.assertEqual(mismatch + failed, [])
+
+    def test_new_cases_replay(self):
+        for name in gen_cases.RELEASE_1_5_CASES:
+            directory = os.path.join(self.tree, name)
+            config, config_b, frames, meta = gen_cases.read_case(directory)
+            for file_name, (config_used, changes) in gen_cases.expectation_sets(config, config_b, meta).items():
+                path = os.path.join(directory, file_name)
+                if not os.path.exists(path):
+                    continue
+                with self.subTest(case=name, file=file_name):
+                    words = [int(word[0], 16) for word in content(path)]
+                    self.assertEqual(model.stream_reports(frames, config_used, changes, release="1.5"), words)
+
+    # Each tie frame has a pair of equal aligned powers above the threshold, and its entries follow the rule of
+    # Path detection: the earlier of two equal taps is the candidate, and equal candidates rank by tap.
+    def test_ties(self):
+        config, config_b, frames, meta = gen_cases.read_case(os.path.join(self.tree, "ties"))
+        self.assertEqual(len(frames), len(gen_cases.TIE_FRAMES))
+        for index, (taps, (level, lobes, entries)) in enumerate(zip(frames, gen_cases.TIE_FRAMES)):
+            detail = model.measure_detail([model.unpack_tap(tap) for tap in taps], config)
+            powers = detail["powers"]
+            with self.subTest(frame=index):
+                self.assertEqual(detail["threshold"], level)
+                self.assertTrue(any(powers[2 * w] == powers[2 * w + 1] > level for w in range(model.TAPS // 2)))
+                self.assertEqual([path.delay for path in detail["paths"] if path.valid], list(entries))
+                later = [powers[delay] for delay in entries[1:]]
+                self.assertEqual(later, sorted(later, reverse=True))
+
+    # A core reset at tap 188 or 588 leaves exactly 512 taps, which are a good frame of the case.
+    def test_reset_tail(self):
+        config, config_b, frames, meta = gen_cases.read_case(os.path.join(self.tree, "reset_tail"))
+        self.assertEqual(config, model.reset_config())
+        self.assertEqual([len(taps) for taps in frames], [700, 512, 1100, 512, 512])
+        self.assertEqual(frames[0][188:], frames[1])
+        self.assertEqual(frames[2][588:], frames[3])
+        words = [int(word[0], 16) for word in content(os.path.join(self.tree, "reset_tail", "expect.txt"))]
+        self.assertTrue(all(word >> 62 == 1 and word & 1 for word in words[:4] + words[8:12]))
+        self.assertTrue(all(word >> 62 != 1 for word in words[4:8] + words[12:]))
+
+    def test_pipeline_sets_differ(self):
+        config, config_b, frames, meta = gen_cases.read_case(os.path.join(self.tree, "pipeline"))
+        under_a = [int(word[0], 16) for word in content(os.path.join(self.tree, "pipeline", "expect.txt"))]
+        under_b = [int(word[0], 16) for word in content(os.path.join(self.tree, "pipeline", "expect_b.txt"))]
+        for name in ("THRESHOLD", "OFFSET0", "OFFSET1", "OFFSET2", "OFFSET3", "G_U1", "G_V2"):
+            with self.subTest(register=name):
+                self.assertNotEqual(model.register_value(config, name), model.register_value(config_b, name))
+        for word_a, word_b in zip(under_a, under_b):
+            if word_a >> 63:
+                self.assertNotEqual(word_a, word_b)
 
 
 if __name__ == "__main__":

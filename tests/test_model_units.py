@@ -297,6 +297,12 @@ class LongFrame(unittest.TestCase):
         frames = [single_tap_frame(100, (8000, 0)), single_tap_frame(3, (-2000, 900))]
         self.assertEqual(model.stream_reports(frames, release="1.4"), model.stream_reports(frames))
 
+    # Release 1.5 is release 1.4's function on a new layout, so its words are release 1.4's.
+    def test_release_1_5_words(self):
+        frame = single_tap_frame(100, (8000, 0))
+        frames = [frame, frame + frame[:1], frame[:1], frame * 2, frame[:511]]
+        self.assertEqual(model.stream_reports(frames, release="1.5"), model.stream_reports(frames, release="1.4"))
+
     def test_stream(self):
         frame = single_tap_frame(100, (8000, 0))
         frames = [frame, frame + frame[:1], frame[:1], frame * 2, frame[:511]]
@@ -307,7 +313,7 @@ class LongFrame(unittest.TestCase):
 
     def test_unknown_release(self):
         with self.assertRaises(ValueError):
-            model.measure(single_tap_frame(100, (8000, 0))[:1], None, 0, "1.5")
+            model.measure(single_tap_frame(100, (8000, 0))[:1], None, 0, "1.6")
         with self.assertRaises(ValueError):
             model.revision_register("2.0")
 
@@ -316,7 +322,8 @@ class Registers(unittest.TestCase):
 
     def test_revision(self):
         self.assertEqual(model.ADDRESS_REVISION, 0x06)
-        self.assertEqual(model.revision_register("1.4"), 1)
+        self.assertEqual(model.revision_register("1.4"), 0x0001)
+        self.assertEqual(model.revision_register("1.5"), 0x0110)
         for release in ("1.0", "1.1", "1.2", "1.3"):
             self.assertEqual(model.revision_register(release), 0)
         self.assertEqual(model.revision_register(), 0)
