@@ -61,15 +61,15 @@
       "+test=workload +period_ns=0.833",
       "+test=stalls +seed=2 +period_ns=0.833",
       "+test=backpressure +period_ns=0.833",
-      "+test=config_mid +period_ns=0.833",
+      "+test=config_mid +then=config_pipeline +period_ns=0.833",
       "+test=reset_core +seed=3 +then=long_frame_resets +period_ns=0.833",
       "+test=reset_ring +seed=4 +period_ns=0.833",
-      "+test=reset_both +seed=5 +period_ns=0.833",
+      "+test=reset_both +seed=5 +then=reset_512 +period_ns=0.833",
       "+test=handshake_sweep +period_ns=0.833",
       "+test=framing +then=frame_kinds +period_ns=0.833",
-      "+test=edges +period_ns=0.833",
+      "+test=edges +then=edges_streamed +period_ns=0.833",
       "+test=registers +then=revision +period_ns=0.833",
-      "+test=corners +seed=12 +period_ns=0.833"
+      "+test=corners +seed=12 +then=ties +period_ns=0.833"
     ]
   },
   "spec": "doc/specification.rst",
