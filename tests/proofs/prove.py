@@ -15,6 +15,10 @@ HERE = os.path.join(ROOT, "tests", "proofs")
 RTL = os.path.join(ROOT, "rtl")
 RTL_FILES = ["aoa_pkg.sv"] + sorted(name for name in os.listdir(RTL) if name.endswith(".sv") and name != "aoa_pkg.sv")
 MODELS = [os.path.join(ROOT, "tb", "asap7_cells.v"), os.path.join(HERE, "cuts.sv")]
+
+# Release 1.5's source, the patched copy that make eco15-src builds, holds the logic of release 1.4.
+ECO15_RTL = os.path.join(ROOT, "build", "eco15", "src", "rtl")
+ECO15_MODELS = [os.path.join(ROOT, "tb", "asap7_cells.v"), os.path.join(HERE, "cuts_1_5.sv")]
 MACRO = os.path.join(ROOT, "tb", "fakeram_256x64.v")
 LEMMA_FILE = os.path.join(HERE, "lemmas.sv")
 
@@ -25,6 +29,7 @@ SETUPS = {
     "solver": ("aoa_angle_solver", "rst"),
     "solver_report": ("proof_solver_report", "rst"),
     "covariance_solver": ("proof_covariance_solver", "rst"),
+    "ingest_report": ("proof_ingest_report", "rst"),
 }
 
 # CUTS
@@ -55,7 +60,8 @@ R00_SUM = "u_covariance.g_accumulator[0].g_diagonal.sum"
 
 
 class Proof:
-    def __init__(self, name, recipe, unit, setup, changed, expect, seconds, reset="free", lemmas=None):
+    def __init__(self, name, recipe, unit, setup, changed, expect, seconds, reset="free", lemmas=None,
+                 release="1.0"):
         self.name = name
         self.recipe = recipe
         self.unit = unit
@@ -65,6 +71,8 @@ class Proof:
         self.seconds = seconds
         self.reset = reset
         self.lemmas = lemmas
+        self.rtl = ECO15_RTL if release == "1.5" else RTL
+        self.models = ECO15_MODELS if release == "1.5" else MODELS
 
 
 # MUTANTS
@@ -82,6 +90,18 @@ PROOFS = [
     Proof("covariance_busy_stuck", "covariance_busy_stuck.sed", "aoa_covariance.sv", None, [], "undecided", 0),
 ]
 
+# The two hand-made mutants of release 1.4's logic that no test catches, on release 1.5's source. The bank copy
+# reads frame_long only on the edge after the frame register's own load, and push_long is read only while the
+# processing bank and its copy are held. A reset that meets error_push leaves push_error set and lets the report
+# rows load a word of the mutant's push_long while the reset is high, so the rows stay whole in that proof and the
+# prover shows that no such row is read.
+PROOFS += [
+    Proof("frame_long_always", "frame_long_always.sed", "aoa_ingest.sv", "ingest_report",
+          ["u_ingest.frame_long", "u_ctrl.g_bank"], "proved", 1800, release="1.5"),
+    Proof("push_long_always", "push_long_always.sed", "aoa_report.sv", "ingest_report",
+          ["u_report.push_long", "u_report.g_row"], "proved", 3600, release="1.5"),
+]
+
 # Each setup, lemmas included, must fail on a mutant that changes its outputs.
 FAILING = [
     Proof("solver_angle_valid_low", "angle_valid_stuck_low.sed", "aoa_angle_solver.sv", "solver",
@@ -91,6 +111,11 @@ FAILING = [
     Proof("covariance_solver_angle_valid_low", "angle_valid_stuck_low.sed", "aoa_angle_solver.sv",
           "covariance_solver", [R00_SUM], "failed", 1800, lemmas=R00_LEMMAS),
 ]
+
+FAILING.append(Proof("ingest_report_frame_long_inverted", "frame_long_inverted.sed", "aoa_ingest.sv",
+                     "ingest_report", ["u_ingest.frame_long", "u_ctrl.g_bank"], "failed", 1800, release="1.5"))
+FAILING.append(Proof("ingest_report_push_long_inverted", "push_long_inverted.sed", "aoa_report.sv",
+                     "ingest_report", ["u_report.push_long", "u_report.g_row"], "failed", 3600, release="1.5"))
 
 # With the reset free, the report's entry registers of this mutant differ after a reset, so the proof holds only
 # from the reset.
@@ -106,9 +131,9 @@ def run(command, log, cwd):
 
 # Arrays are read as registers rather than memories, so that the invariants can name their elements, and each clock
 # gate, modelled by its simulation cell, becomes the enable of the flip-flops behind it.
-def read_design(top, rtl):
+def read_design(top, rtl, models=MODELS):
     files = " ".join(os.path.join(rtl, name) for name in RTL_FILES)
-    models = " ".join(MODELS)
+    models = " ".join(models)
     return f"""read_verilog -sv -lib {MACRO}
 read_slang --top {top} --single-unit --compat vcs --ignore-timing --ignore-assertions --no-implicit-memories -I{rtl} {files} {models}
 proc
@@ -131,7 +156,7 @@ def changed_register(name, changed):
 def data_registers(proof, folder):
     top = SETUPS[proof.setup][0]
     with open(os.path.join(folder, "registers.ys"), "w") as handle:
-        handle.write(read_design(top, RTL) + "write_json registers.json\n")
+        handle.write(read_design(top, proof.rtl, proof.models) + "write_json registers.json\n")
     if run(["yosys", "-q", "-s", "registers.ys"], os.path.join(folder, "registers.log"), folder):
         raise RuntimeError("yosys failed, see registers.log")
     module = json.load(open(os.path.join(folder, "registers.json")))["modules"][top]
@@ -154,8 +179,8 @@ def data_registers(proof, folder):
 def miter_script(proof, gate_rtl, cut):
     top = SETUPS[proof.setup][0]
     text = ""
-    for side, rtl in (("gold", RTL), ("gate", gate_rtl)):
-        text += read_design(top, rtl)
+    for side, rtl in (("gold", proof.rtl), ("gate", gate_rtl)):
+        text += read_design(top, rtl, proof.models)
         if cut:
             text += "expose -cut " + " ".join("w:" + name for name in cut) + "\nopt_clean\n"
         text += f"rename {top} {side}\ndesign -stash {side}\n"
@@ -321,7 +346,7 @@ def share_registers(miter_json, shared_json, lemmas):
 # RUN
 def mutate(proof, folder):
     gate_rtl = os.path.join(folder, "rtl")
-    shutil.copytree(RTL, gate_rtl)
+    shutil.copytree(proof.rtl, gate_rtl)
     target = os.path.join(gate_rtl, proof.unit)
     original = open(target).read()
     edited = subprocess.run(["sed", "-f", os.path.join(HERE, proof.recipe), target], check=True,
@@ -331,7 +356,7 @@ def mutate(proof, folder):
     with open(target, "w") as handle:
         handle.write(edited)
     with open(os.path.join(folder, "mutant.diff"), "w") as handle:
-        subprocess.run(["diff", os.path.join(RTL, proof.unit), target], stdout=handle)
+        subprocess.run(["diff", os.path.join(proof.rtl, proof.unit), target], stdout=handle)
     return gate_rtl
 
 
@@ -381,6 +406,8 @@ def main():
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     chosen = [proof for proof in PROOFS + FAILING if not args.names or proof.name in args.names]
+    if any(proof.rtl == ECO15_RTL for proof in chosen) and not os.path.isdir(ECO15_RTL):
+        parser.error(f"{ECO15_RTL} is missing; make eco15-src builds it")
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
     start = time.time()

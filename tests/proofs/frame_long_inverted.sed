@@ -1,0 +1,1 @@
+s/^      frame_long <= stage3_long;$/      frame_long <= ~stage3_long;/

@@ -1,0 +1,1 @@
+s/^      push_long <= proc_long;$/      push_long <= ~proc_long;/
