@@ -104,7 +104,8 @@ that contains the unit reading the changed signal (``tests/proofs/cuts.sv``):
 
 SymbiYosys proves each miter with ABC's PDR, and z3 replays every counterexample. Each setup, invariants included, is
 also run on a copy with ``angle_valid`` held at 0, which must fail. ``make proofs`` fails if a proof is not proved or
-a failing run does not fail, and it lists the undecided mutants. It takes about 90 seconds on four threads.
+a failing run does not fail, and it lists the undecided mutants. The proofs of release 1.0's mutants take about 90
+seconds on four threads.
 
 The equivalence tool of the flow (see ``tools/README.rst``) pairs registers by name. On the solver with ``fit_valid``
 stuck at 1 it reported a difference three cycles after reset at the solver's angle registers, which have no reset,
@@ -490,6 +491,190 @@ through all 24 chains, the four-state reset bench and the random starts on relea
 the mask comparison, and the fault run of each. The hold fall from estimate to extraction is a check of release 1.3's
 repair behind the tree, which release 1.4 does not run again, so it runs on release 1.3's layout.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function on a new layout with ``clk`` at 0.833 ns. Its source is a patched copy of its
+own (``make eco15-src``), in which ``eco/rtl_1_5.patch``, ``eco/tb_1_5.patch`` and ``eco/cases_1_5.patch`` follow
+release 1.4's patches, and ``signoff/aoa_1_5.toml`` runs the bench on that copy with ``+period_ns=0.833`` in every
+run. The RTL patch changes only the value of ``REVISION``, so every latency in cycles is release 1.4's.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The model reads ``REVISION`` by release. Release 1.5 gives 0x0110 (function level 1 in bits 11:8, layout revision 1
+in bits 7:4, metal revision 0 in bits 3:0), release 1.4 still 0x0001, and the report words of release 1.5 are
+release 1.4's. ``make eco15-cases`` runs ``gen_cases.py --release 1.5`` on release 1.4's patched cases, checks that
+every expectation there replays under release 1.5 unchanged, and writes ``eco/cases_1_5.patch``, which only adds
+three cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - frames
+     - purpose
+   * - ``ties``
+     - 4, noiseless, on the offsets of ``edges``
+     - equal aligned powers at taps 2w and 2w+1 of one pair, at tap 2w+1 and tap 2w+2 of the next pair, at the
+       crossing and its neighbour at both parities, plateaus of three taps, and equal later candidates with a
+       fourth equal one that must not displace the third. The generator checks each frame's threshold, powers and
+       entries in the model before it writes the case.
+   * - ``pipeline``
+     - 4, under set A and set B, with words under both
+     - set B differs from set A in the threshold, every offset, every calibration weight and the geometry, and the
+       generator refuses a frame with a valid word that both sets share
+   * - ``reset_tail``
+     - 700 and 1,100 taps, each followed by its last 512 taps as a frame of its own, and a good frame
+     - the words of the 512 taps that follow a core reset at tap 188 or 588, on the reset configuration
+
+The new model tests check ``REVISION`` by release, that release 1.5's words are release 1.4's, that
+``eco/cases_1_5.patch`` is current and adds only the three cases, that they replay under release 1.5, the tie
+entries, the differences between the two sets and the tails of ``reset_tail``. The model tests run with ``python3
+-m pytest tests/test_model_*.py`` (or ``unittest``), and all 81 pass. The test of an unknown release now asks for
+1.6.
+
+Testbench patch
+~~~~~~~~~~~~~~~
+
+``eco/tb_1_5.patch`` changes exactly one locked expectation, named in a comment where it is changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.4
+     - release 1.5
+   * - ``REVISION_VALUE``, read at 0x06 in both sweeps of ``registers`` and in every read of ``revision``
+     - 0x0001
+     - 0x0110
+
+The case folder moves to ``build/eco15/src/tests/cases/``. The rest of the patch only adds four tests, each run
+after a locked test through ``+then=`` in ``eco/design_1_5.json``, since the bench already has twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what the added test covers
+   * - ``+test=edges +then=edges_streamed``
+     - the frames of ``edges`` with a path at taps 0 to 2 and those with one at taps 509 to 511, back to back in
+       both orders, and each frame with a path at the last taps followed by each frame without a path, 36 frames
+       without a gap and with ``rpt_ready`` high. The offsets are at their limits (-32 and 31), so both the search
+       window and the covariance's five-tap window reach past both ends while the other bank is written.
+   * - ``+test=corners +seed=12 +then=ties``
+     - ``ties`` once back to back and twice with ingest gaps and report stalls
+   * - ``+test=config_mid +then=config_pipeline``
+     - eight applies on ``pipeline``, alternating the sets, each sent 150 to 570 cycles after the last tap of
+       measurement k, so that the core loads the new set while k is searched, accumulated or solved. k+1 is held
+       until the latest cycle at which the load can land and then streams at once. k must give the old set's words
+       and k+1 and k+2 the new set's, and the bench requires that k+1 started before the last word of k in at least
+       half of the trials (four of eight at a latency of 432 cycles; more if the latency grows).
+   * - ``+test=reset_both +seed=5 +then=reset_512``
+     - core resets of minimum length after exactly 188 taps of the 700-tap frame, 588 taps of the 1,100-tap frame
+       and 300 taps of a good frame, each followed by exactly 512 taps with ``cir_last`` on the last, which must
+       give the model's valid words of those taps, then resets that leave 511 and 513 taps, which must give
+       frame-error words with ``long_frame`` at 0 and 1. The driver stops with no tap on the port and steps to the
+       exact tap, and the words of earlier frames are taken first, so no word goes unchecked.
+
+The tests do not depend on the latency from the last tap to the last word, except through the count of trials in
+which k+1 overlaps k, which can only rise if a stage is added. Their waits are bounded by the bench's own limits
+(40,000 cycles for a frame to start or finish, 5,000 for words to drain).
+
+Results
+~~~~~~~
+
+Sign-off ran ``lock,design,bench,coverage,mutants`` on the patched copy (``build/signoff_ver``) and the mutant check
+again at seeds 2 and 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``design``
+     - pass, 12 runs
+   * - ``bench``
+     - pass, all twelve runs, 1.91 s of simulation. The workload gives 512 cycles a measurement and a latency of 432
+       cycles at 0.833 ns.
+   * - ``coverage``
+     - pass, 99.6% of lines (1,102 of 1,106) and 98.6% of branches (424 of 430), the points of release 1.1 as before
+   * - ``mutants``, default draw
+     - pass, 30 of 30 and 20 of 20, with one more control mutant proved equivalent by sign-off and replaced
+   * - ``mutants``, seed 2
+     - pass, 28 of 30 (two more proved equivalent) and 19 of 20
+   * - ``mutants``, seed 3
+     - pass, 30 of 30 (one set aside) and 16 of 20
+   * - ``lock``
+     - not applicable in those runs, which found no locked copy beside the checkout. ``signoff lock`` in a copy of
+       the commit with the locked files beside it passed, with none of the eight changed.
+
+The survivors are release 1.4's: at seed 2 the solver's clock gate held open through the alias of the core reset,
+the clear of ``R_00`` inverted (proved) and the capture condition of ``stat_snapshot`` inverted, and at seed 3
+``angle_valid`` inverted, ``elevation_done`` stuck at 1 (proved), ``fit_valid`` stuck at 1 (proved) and the
+covariance's ``busy`` stuck at 1. None lies in release 1.4's or release 1.5's logic, and no draw reached the
+``REVISION`` change.
+
+The two hand-made mutants of release 1.4 that no run catches are proved equivalent on release 1.5's source by
+``make proofs`` (``frame_long_always`` and ``push_long_always``). Their miter holds ingest, control and report
+(``tests/proofs/cuts_1_5.sv``), with every input free, the reset free, and search, covariance and solver standing as
+one unit that gives ``search_done`` once after each ``search_start`` and then ``solver_done`` once, each after any
+delay. That is the one assumption. Without it the first proof failed, on a ``solver_done`` with no measurement
+started. The second first failed on a reset that meets ``error_push``, which leaves ``push_error`` set and lets the
+report rows load the mutant's ``push_long`` while the reset is high. No such row is read before it is written again,
+and the proof keeps the rows whole to show it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - verdict
+   * - ``frame_long_always``: ``frame_long`` loaded on every cycle
+     - proved, in 5 s
+   * - ``push_long_always``: ``push_long`` loaded on every cycle
+     - proved, in 1,623 s on a loaded machine, under a limit of 3,600 s
+   * - ``ingest_report_frame_long_inverted``, ``ingest_report_push_long_inverted``: the same setups on mutants
+       that invert the flag
+     - failed, as they must
+
+Seen failing
+~~~~~~~~~~~~
+
+The patched bench was built on release 1.4's RTL (``build/eco14/src/rtl``), which reads 0x0001, and on four
+damaged copies of release 1.5's RTL in a scratch folder, one change each. All twelve runs ran on each build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - runs that failed
+     - lines from the new test or the changed check
+   * - release 1.4's, ``REVISION`` at 0x0001
+     - ``registers`` then ``revision`` alone, 15 errors
+     - ``REVISION reads 0001, expected 0110`` in the first sweep, ``REVISION reads 0001 after a write of ones,
+       expected 0110`` in the second, and ``read 0 of register 06 gives 0001, expected 0110`` and the other reads of
+       ``revision``
+   * - the covariance takes word 256 as inside the bank, so a window past tap 511 reads word 0
+     - ``edges`` then ``edges_streamed``, 14 errors, in both tests
+     - ``planned frame 19 word 2 is a0ff791c09a03c06, expected a0ff5fff60003c71``, on frames with a path at tap 510
+       or 511 in the streamed order
+   * - the sorter ranks a candidate above an entry of equal power
+     - ``corners`` then ``ties``, 24 errors, all in ``ties`` (``corners`` passed), and ``edges``, one error
+     - ``planned frame 20 word 1 is 90c808747b532e80, expected 903c74d0080e3080``
+   * - every unit reads the active set in place of its bank's copy
+     - ``config_mid`` then ``config_pipeline``, 12 errors, all in ``config_pipeline`` (``config_mid`` passed), and
+       ``backpressure``, ``reset_ring``, ``reset_both`` and ``corners``
+     - ``planned frame 8 word 0 is 8044fd2765c33dbb, expected 8044926c07fc3d80``, the four words of k in the trials
+       whose apply went out 150, 210 and 270 cycles after the last tap of k
+   * - a core reset does not clear the ingest's tap index
+     - ``reset_both`` then ``reset_512``, 37 errors, 16 of them in ``reset_512``, and ``reset_core`` then
+       ``long_frame_resets``
+     - ``planned frame 20 word 0 is 4000000000000001, expected 807584320dbe3b80``, the 512 taps after the reset at
+       tap 188 taken as the end of a long frame
+
+The damaged sorter passed ``corners`` and the damaged bank copies passed ``config_mid``, the locked runs that the
+new tests follow, so ``ties`` and ``config_pipeline`` add checks that the locked bench did not have at those places.
+
 Not run
 -------
 
@@ -503,10 +688,11 @@ Not run
 - The chain rules of the layout check are not seen failing, since no fault run damages a chain in a DEF. A cut chain
   is seen failing only in the scan shift's fault run.
 - The hand-made mutants of release 1.4's logic were run once, in a trial copy, and are not part of CI or ``make
-  signoff``. The two survivors, ``frame_long`` and ``push_long`` loaded every cycle, rest on the reading above; no
-  proof was run for them.
-- No test lets exactly 512 taps of a frame follow a core reset. The core then reports a good measurement of taps that
-  the bench cannot predict, and the bench refuses such a frame, as the locked bench does.
+  signoff``. The two survivors, ``frame_long`` and ``push_long`` loaded every cycle, are proved equivalent in ``make
+  proofs`` from release 1.5 on, under the assumption on search and solver stated there.
+- The locked scoreboard still refuses a partial frame of exactly 512 taps. ``reset_512`` therefore drops the rest of
+  the frame that the reset cut and sends the 512 taps as a planned frame of their own, which is what the core sees.
+- ``make proofs`` now takes about half an hour, almost all of it in ``push_long_always``.
 - ``scan_out`` is not compared by the functional testbench, since stitching rewires it in the netlist. The scan shift
   run covers it.
 - A write of 1 to ``write_refused`` in the same cycle as a refused write cannot be produced from the ports and is not
