@@ -2,8 +2,7 @@
 # Release 1.5 is a new layout of release 1.4's function. The frozen RTL, testbench and cases take release 1.1's,
 # release 1.4's and release 1.5's patches from eco/ in a copy under build/eco15/src, never in place, and every step
 # of the flow reads that copy. Release 1.1's copy under build/eco/src and release 1.4's under build/eco14/src are
-# kept for the source checks of their patches, and the bench reads its case files from release 1.4's copy, since
-# release 1.5 keeps release 1.4's cases.
+# kept for the source checks of their patches, and release 1.5's case patch is generated from release 1.4's copy.
 ECO_B          ?= build/eco
 ECO14_B        ?= build/eco14
 ECO15_B        ?= build/eco15
@@ -406,7 +405,7 @@ equivalence: $(B)/eq/pass
 # the RTL, the early sign-off run on the placed DEF, the layout check, then the rest of the flow for the checks seen
 # failing, and the layout check of the routed layout and its chains; each step fails the run.
 ci:
-	$(MAKE) eco14-src eco15-src
+	$(MAKE) eco15-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place_detail
 	$(MAKE) equivalence
@@ -675,7 +674,7 @@ check-tests: spare-check-fault
 # views, which record the run that judged their layout. An empty build folder rebuilds everything from the committed
 # files.
 signoff:
-	$(MAKE) eco14-src eco15-src
+	$(MAKE) eco15-src
 	$(MAKE) gds image check-layout check-layout-final check-rules clock-figures check-tests
 	$(MAKE) hold-cells hold-drop mode-slack spare-check ir-workload ir-workload-fault
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
@@ -704,7 +703,7 @@ ir_workload = STAGE_INPUT=$(B)/final.odb STAGE_OUTPUT=$(POWER_DIR)/$(1).odb REPO
   $(call layout,flow/ir_workload.tcl,$(POWER_DIR)/ir_$(1).log)
 check_drop = $(PYTHON) scripts/check_drop.py --max-drop $(IR_DROP_MAX) --report
 
-$(POWER_DIR)/workload.vcd: $(B)/final.odb $(ECO15_SRC)/patched $(ECO14_SRC)/patched $(SIM_DIR)/cell_flavours.v \
+$(POWER_DIR)/workload.vcd: $(B)/final.odb $(ECO15_SRC)/patched $(SIM_DIR)/cell_flavours.v \
   $(ACTIVITY_WINDOW) tb/fakeram_256x64.v tools/power.mk tools/sim.mk $(SDC_PERIOD)
 	@mkdir -p $(POWER_DIR)
 	$(call workload_activity,$(B)/final.v,$@,$(POWER_DIR)/workload_sim.log) || { tail -20 $(POWER_DIR)/workload_sim.log; exit 1; }
