@@ -5,7 +5,7 @@ The modem carries one instance of ``aoa``, a flat hard block on ASAP7 with eight
 give what the chip must provide and what it can rely on. Port behaviour and registers are in the interface
 specification, and the order of every pin is in the pin list. The figures below come from release 1.0 (commit
 a541370, runs rebuild-3 and release-1), whose layout gave SIGNOFF PASS with the release bars, where a table names no
-other release. The sections Release 1.1 to Release 1.4 give what each later release changes.
+other release. The sections Release 1.1 to Release 1.5 give what each later release changes.
 
 Outline and pins
 ----------------
@@ -64,10 +64,10 @@ Routing over and beside the block
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz in function and 100 MHz in scan shift. ``ring_clk`` runs at 100 MHz and has no phase relation
-to ``clk``. ``clk`` enters on M5 and ``ring_clk`` on M6, and the chip must route both to the pins on M5 to M7 only,
-as the clock rule asks above the last buffer level. Each clock drives its own tree inside the block, so the chip sees
-one clock pin load and the insertion delay below.
+``clk`` runs at 1.0 GHz in function up to release 1.4, at 1.2 GHz in release 1.5, and at 100 MHz in scan shift.
+``ring_clk`` runs at 100 MHz and has no phase relation to ``clk``. ``clk`` enters on M5 and ``ring_clk`` on M6, and the
+chip must route both to the pins on M5 to M7 only, as the clock rule asks above the last buffer level. Each clock drives
+its own tree inside the block, so the chip sees one clock pin load and the insertion delay below.
 
 .. list-table:: Clock insertion delay and skew at the registers, routed and extracted, function mode (ps)
    :header-rows: 1
@@ -102,6 +102,11 @@ one clock pin load and the insertion delay below.
      - 10,218
      - 260.4, 193.7, 157.3
      - 16.3, 19.8, 25.8
+   * - ``clk``
+     - 1.5 (checks-2)
+     - 10,218
+     - 277.0, 207.0, 168.6
+     - 23.3, 20.2, 19.1
    * - ``ring_clk``
      - 1.0
      - 724
@@ -127,6 +132,11 @@ one clock pin load and the insertion delay below.
      - 737
      - 113.7, 83.7, 66.9
      - 2.6, 2.8, 3.1
+   * - ``ring_clk``
+     - 1.5 (checks-2)
+     - 737
+     - 135.0, 102.1, 83.2
+     - 3.1, 2.9, 3.0
 
 Shift mode gives the same figures, since the clock gates pass the clock while ``scan_en`` is high. The port budgets
 count from the mean arrival, so the chip balances its clock to the block's pin by the mean insertion delay of the
@@ -367,6 +377,60 @@ and the routing over the block. What the chip sees change is:
 
 The abstract's outline, pins and obstructions are release 1.3's. 1,947 spares remain unused and must still be left
 alone by any chip-level optimization; 27 are now functional cells.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of release 1.4's function for ``clk`` at 1.2 GHz, and ``make signoff`` on main builds it.
+The outline, the pins, their order, layers and shapes, the macro places, the supply grid and the reserved tracks are
+release 1.4's, so the abstract's outline, pins and obstructions are unchanged and the block drops into the chip in
+release 1.4's place. What the chip sees change is:
+
+- the clock: ``clk`` runs at 0.833 ns (1.2 GHz) at SS in function mode. The ring and scan shift stay at 100 MHz. The
+  budgets of the streams and the ring stay in absolute time, and the ports without a budget of their own follow the
+  period (below).
+- the insertion delay of ``clk``: the mean at SS is 277.0 ps (260.4 ps in release 1.4), at TT 207.0 ps and at FF
+  168.6 ps, with a skew over all registers of 23.3, 20.2 and 19.1 ps. ``ring_clk`` has 135.0, 102.1 and 83.2 ps with a
+  skew of 3.1, 2.9 and 3.0 ps (the clock figures of checks-2). The chip balances its clock to the pin by the mean of
+  release 1.5.
+- latency in cycles: none. A measurement still takes 512 cycles and its last report word still comes 432 cycles after
+  its last tap, which at 1.2 GHz is 360 ns (432 ns in release 1.4).
+- ``REVISION`` reads 0x0110: function level 1 in bits 11:8, layout revision 1 in bits 7:4 and metal revision 0 in bits
+  3:0. Release 1.4 reads 0x0001, so software that keys ``long_frame`` on a nonzero value or on the function level reads
+  both right.
+- everything below the abstract: every mask of the GDS, the netlist, the SPEF, the timing views and the scan chains,
+  whose patterns the chip must make again from ``build/flow/reports/scan_chains_cts.tsv``. The timing views of release
+  1.5 are written for 0.833 ns.
+- the spares: the layout carries release 1.3's lattice of 60 full clusters again, with the LVT gate clusters in 32
+  lattice cells (2,128 unused spare cells in all), which chip-level optimization must leave alone.
+
+.. list-table:: Port budgets of release 1.5 in function mode, from the registers' mean arrival
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - clock
+   * - ``cir_*``
+     - 450 ps
+     - 450 ps
+     - ``clk``
+   * - ``rpt_*``
+     - 400 ps
+     - 400 ps
+     - ``clk``
+   * - ``ring_*``
+     - 4.5 ns
+     - 4.5 ns
+     - ``ring_clk``
+   * - ``rst_n``, ``scan_en``, the core's ``scan_*``
+     - 374.85 ps (45% of the period)
+     - 333.2 ps (40%)
+     - ``clk``
+
+``rst_n``'s setup is bounded by one core period, 833 ps, and the crossings between ``clk`` and ``ring_clk`` by the same.
+Power on the workload at TT rises with the clock, and the energy a cycle stays under release 1.2's bound plus 5%
+(below). The chip's supply must deliver it at the same drop.
 
 Not checked
 -----------

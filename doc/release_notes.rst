@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is the block's 1.2 GHz speed grade: a new layout of release 1.4's function with ``clk`` at 0.833 ns at SS,
+on release 1.4's outline, pins, pin order, macro places, power grid, rules and locked limits. The RTL change is
+``eco/rtl_1_5.patch``, after release 1.4's patches: ``REVISION`` reads 0x0110. No register stage was added, because
+release 1.4's source synthesized at 0.833 ns met every path class after placement (run speed-1). The testbench and case
+patches of release 1.5 change the expected ``REVISION`` value and add tests. It is judged by ``signoff/aoa_1_5.toml``,
+and ``make signoff`` on main builds and signs it off.
+
+The change
+~~~~~~~~~~
+
+- Constraints: the period of ``clk`` comes from one setting (``constraints/aoa_period.sdc``, 833 ps). The stream and
+  ring budgets stay absolute, the other core ports take 45% and 40% of the period, and the bound from ``rst_n`` and
+  the crossing bounds are one core period.
+- Flow: the repairs take no SLVT flip-flop, which keeps the hold cells at scan inputs under 600. The tree stage keeps a
+  balance buffer only where it lands its branch within 6 ps of the mean, sizes each leaf buffer to its registers' mean
+  and puts a delay buffer ahead of an SRAM leaf that comes early, which brings the skew of ``clk`` to 23.3 ps.
+- Spares: release 1.3's 60 full clusters, with the LVT gate clusters moved to the 32 lattice cells that hold the tight
+  endpoints at 0.833 ns (2,128 spare cells).
+- Checks: ``make ir-workload`` runs the flow's drop analysis at the workload's power with 3.6 mW per SRAM and fails
+  above 2%. ``make drc-windows`` lists the windows that no draw read.
+
+Hand-off
+~~~~~~~~
+
+``make signoff`` writes release 1.5's views into ``build/views/`` from ``build/flow/``, for 0.833 ns. The outline, pins,
+pin order and the abstract are release 1.4's. The chip takes the new GDS, netlist, SPEF and timing views, balances its
+clock to the new mean insertion delay (277.0 ps at SS), and makes its scan patterns again from
+``build/flow/reports/scan_chains_cts.tsv``. The integration notes list what the chip sees change.
+
+Sign-off
+~~~~~~~~
+
+The figures are those of sign-off run signoff-13 and of the own checks of checks-2 on speed-9's layout
+(``runs/speed_1.rst``); the specification's section Goals of release 1.5 lists them against release 1.4.
+
+Known limits
+~~~~~~~~~~~~
+
+- The worst setup slack at SS is +2.4 ps, on ``rst_n``'s bound of one core period into its synchronizer's first
+  stage; between registers it is +38.6 ps at sign-off.
+- The hold at FF is +10.6 ps, 0.8 ps under release 1.4's.
+- The spare bounds are met exactly again (8 flip-flops and 40 gates within reach at one point near the east edge).
+  221 endpoints have less setup slack than any spare stage.
+- The skew of ``clk`` at SS is 23.3 ps against the bound of 25 ps, with less in hand than release 1.4's 16.3 ps.
+- Figures on SRAM paths remain estimates from the typical-only view, and the SRAM offset window is derived from
+  release 1.2's terms with the new period.
+
 Release 1.4
 -----------
 

@@ -6,9 +6,9 @@ resource. The upstream PRS correlator delivers, for each measurement, a 512-tap 
 four antennas. The block stores the responses, finds the first path and the three strongest later peaks, accumulates a
 4x4 spatial covariance around each, and solves for azimuth and elevation. It reports four 64-bit words per measurement.
 
-The block is one flat level, ``aoa``, on ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C). It contains about 50,000
-placed standard cells and eight ``fakeram_256x64`` SRAM macros. Configuration and calibration arrive over a daisy-chained
-register ring on its own 100 MHz clock. Ports, registers and the report word are defined in the interface
+The block is one flat level, ``aoa``, on ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), and at 1.2 GHz from
+release 1.5 (section Release 1.5). It contains about 50,000 placed standard cells and eight ``fakeram_256x64`` SRAM
+macros. Configuration and calibration arrive over a daisy-chained register ring on its own 100 MHz clock. Ports, registers and the report word are defined in the interface
 specification (``doc/interface.rst`` is its source in this repository).
 
 Normal operation
@@ -1653,3 +1653,171 @@ at most 25 ps, and power on the workload at TT at most 54.8 mW. The changed mask
    * - spares unused, farthest functional cell from a complete cluster
      - 1,947, 30.6 um
      - 1,974, 20.0 um
+
+Release 1.5
+-----------
+
+Release 1.5 is the block's faster speed grade: a new layout of release 1.4's function with ``clk`` at 0.833 ns
+(1.2 GHz) at SS, 0.63 V, 100 C. The outline, pins, pin order, macro places, power grid, technology rules and locked
+limits are release 1.4's, so the block drops into the chip's floorplan in its place. Release 1.5's patches,
+``eco/rtl_1_5.patch``, ``eco/tb_1_5.patch`` and ``eco/cases_1_5.patch``, apply after release 1.4's to a copy of their
+own in ``build/eco15/src`` (``make eco15-src``), which every stage of the flow reads, and ``eco/design_1_5.json``
+describes that copy to ``signoff/aoa_1_5.toml``. Main's flow builds release 1.5. Release 1.4's layout, a metal-only
+change on release 1.3's, is rebuilt from its own commit by ``make release RELEASE=1.4``.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed netlist, timed at 0.833 ns, misses by up to 139 ps, in the solver's products, its CORDIC stages,
+the covariance products and the search's powers (run speed-1). That netlist was synthesized for 1.0 GHz. Release 1.4's
+source synthesized at 0.833 ns and placed with the scan flip-flops, the clock gates, the 5% derates and the 30 ps
+uncertainty meets every class after the placement's repair, with 14.6 ps at least on ideal clocks and 24.3 ps after
+routing and extraction. Mapping and threshold voltage do it alone (21% LVT and 7% SLVT cells, against 11% and 6% in
+release 1.3). The port paths keep 79 ps or more at 0.833 ns, because their budgets count from the registers' mean
+arrival (``cir_ready`` and ``cir_last`` into it +79.2 ps, ``rpt_data`` +133.3 ps, against +165.1 ps and +190.7 ps at
+1.0 GHz). The record of speed-1 gives the classes by unit.
+
+A path met by synthesis, placement, sizing or the tree gets no RTL change, so release 1.5 adds no register stage. Its
+RTL change is the value of ``REVISION``. The latency, the rates of the sorter (two candidates a cycle), the
+accumulators (one tap a cycle), the solver (one cross term a cycle) and the covariance (two cycles a tap), and every
+port's cycle behaviour stay as in release 1.4.
+
+Latency and the bank's release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage added behind the covariance would lengthen the time from a measurement's last tap to its last report word,
+and the bound that binds is the bank's release, not the 600 cycles. Let the last tap of measurement k be taken at
+cycle 0. Measurement k+1 streams its 512 taps in cycles 1 to 512 into the other bank. ``cir_ready`` is registered, and
+at the edge that takes k+1's last tap it stays high only if k's bank reads free in that cycle, so k's bank must turn
+free by the edge at cycle 511. The bank turns free on the edge after ``meas_done``, which the report raises as the
+fourth word enters the FIFO, so ``meas_done`` must come by cycle 510. The output register takes a word at most every
+second cycle, so the fourth word leaves the block five cycles after ``meas_done``: the latency that the bench measures
+may reach 515 cycles before ``cir_ready`` falls between back-to-back measurements. Release 1.4's 432 cycles leave 83
+cycles for added stages. Release 1.5 adds none, and its workload run reads 512 cycles per measurement and a latency of
+432 cycles at 0.833 ns (signoff-13).
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/aoa_period.sdc`` holds the period of ``clk`` (833 ps), the one setting of the speed grade, which both
+SDCs source. The uncertainty stays 30 ps for setup and 8 ps for hold, with the 5% derates. The port budgets of the
+streams and the ring are absolute: 450 ps on ``cir_*``, 400 ps on ``rpt_*``, 4.5 ns on ``ring_*``. Ports without a
+budget of their own take the specification's share of the core period, 45% on inputs (374.85 ps) and 40% on outputs
+(333.2 ps), for ``rst_n``, ``scan_en`` and the core's scan ports in function mode. With the 1.0 GHz value of 450 ps,
+``rst_n``'s bound of one core period left 5.9 ps for its setup and no room for the hold that FF asked. The bound from
+``rst_n`` and each crossing bound between ``clk`` and ``ring_clk`` is one core period, now 833 ps, and each
+synchronizer keeps its two stages. The ring and scan shift stay at 100 MHz.
+
+Cells and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+LVT cells are unrestricted and SLVT cells stay within 25% of cells, which the rule check counts (7.0% in release
+1.5). The repairs take no SLVT flip-flop (``PNR_DONT_USE``): given them, the setup repair chose 550, and their
+clock-to-output at FF left so many scan hops short of hold that 612 hold cells went to scan inputs (run speed-2).
+Without them 435 did (speed-4). Synthesis keeps its own choice of flip-flops.
+
+Clock tree at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bound on the skew of ``clk`` over all registers at SS stays 25 ps. Three steps of the tree stage changed for it
+(runs speed-6 to speed-9):
+
+- A balance buffer stays only where it brings its branch within ``CTS_BALANCE`` (6 ps) of the registers' mean. One that
+  merely brought the mean nearer left the covariance branch 8 ps late and the skew at 28.9 ps.
+- Each leaf buffer, behind the clock gates too, takes the size of ``CTS_LEAF_SIZES`` that brings its registers' mean
+  nearest the registers' mean, where the registers' clock slew stays under ``CTS_LEAF_SLEW`` (50 ps). Leaves inside a
+  branch had spread by up to 16 ps.
+- An SRAM leaf that comes more than ``SRAM_LEAF_EARLY`` (15 ps) before its aim gets a delay buffer ahead of it, of
+  ``SRAM_DELAY_BUFFERS``, where that brings it nearer. The bank 1 SRAMs hung on the root net, and the routed layout
+  put them up to 159 ps before the mean, outside the window.
+
+The clock gates' enables are timed at 0.833 ns from each gate's own early clock, with the tree built, and meet: no
+enable called for a register or for its gate to move to its sinks.
+
+The window of SRAM clock offsets follows from the four checks of the SRAM paths above with ``T`` = 833 ps. Hold sets
+both ends, and hold does not depend on the period, so the window stays 0 to 150 ps at SS and 35 to 165 ps at FF. The
+setup checks move by 167 ps and still leave most of the cycle: the SRAM input setup allows up to 473.9 ps and the
+read setup down to -383.2 ps at SS with the terms of the table above.
+
+Hold, scan and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's margins and second stitch carry over, with 24 chains of at most 600 flip-flops. The spare stage keeps
+release 1.3's lattice of 60 full clusters and their mix. ``make spare-reach`` measured one spare stage again at
+0.833 ns, on speed-2's layout (reach-2, 100 flip-flops sampled): an RVT stage costs 104.4 ps at the 90th percentile
+at 20 um, against 113.2 ps at 1.0 GHz, and 948 endpoints have less slack than that. 32 lattice cells hold at least 10
+of them (900 in all), and the LVT gate clusters move to those 32 cells (``SPARE_GATE_CELLS``), against 21. 221
+endpoints have less setup slack than an LVT stage at 5 um (48.8 ps), so no spare stage can reach them: 119 in the
+solver, 47 in search, 45 in covariance, 9 in ingest and 1 in the core reset synchronizer.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The bound is on energy per cycle on the workload at TT, power in mW times the period in ns: at most 57.5 pJ, release
+1.2's 54.8 pJ plus 5%, so power at 1.2 GHz may reach 69.0 mW. Sign-off's drop check uses the locked 3 mW per SRAM.
+The flow's own drop analysis (``make ir-workload``) runs at the workload's power with 3.6 mW per SRAM, the 3 mW of
+1 GHz at the same energy per access: its activity comes from the routed netlist in the testbench's workload run, over
+eight back-to-back measurements (4,096 cycles) from the third frame on, and it fails above 2% on either rail. The SRAMs'
+power is a set figure, so the drop is an estimate.
+
+Sign-off of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/aoa_1_5.toml`` includes the locked limits and the shared part, names release 1.5's design description and
+files, and adds two goals: ``period_ns`` at most 0.8334 and the energy per cycle, ``power_mw * period_ns``, at most
+57.5 pJ. The locked limits bound the period from above (1.0 ns), so the goal holds the speed grade. Sign-off's DRC
+reads 60 of the die's 300 windows a run, and seeded draws (``make drc-draws``) run side by side until ``make
+drc-windows`` counts at least 240 of the 300 read; it lists the rest.
+
+Goals of release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+Every target of the specification holds at SIGNOFF PASS with ``clk`` at 0.833 ns, with setup at SS and hold at SS and
+FF in both modes. Release 1.2's goals and release 1.3's spare bounds are kept, and the energy per cycle is bounded.
+Release 1.5 meets them all on speed-9's layout (sign-off run signoff-13 and the own checks of checks-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.4
+   * - period of ``clk`` at SS
+     - 0.833 ns
+     - 1.0 ns
+   * - setup slack at SS, function and scan shift
+     - +2.4 ps on ``rst_n``'s bound, +38.6 ps between registers, and +612 ps
+     - +40.1 ps and +772 ps
+   * - hold slack at SS and FF
+     - +31.2 ps and +10.6 ps
+     - +43.0 ps and +11.4 ps
+   * - hold cells, to scan inputs (at most 1,500 and 600)
+     - 886, 475
+     - 794, 366
+   * - skew of ``clk`` over all registers at SS (at most 25 ps) and FF
+     - 23.3 ps and 19.1 ps
+     - 16.3 ps and 25.8 ps
+   * - SRAM clock offsets at SS and FF
+     - 97.6 to 132.1 ps and 42.1 to 69.3 ps
+     - 98.2 to 104.3 ps and 42.9 to 48.3 ps
+   * - power on the workload at TT, outside the SRAMs
+     - 60.54 mW, 9.56 mW
+     - 54.71 mW, 8.03 mW
+   * - energy per cycle (at most 57.5 pJ)
+     - 50.43 pJ
+     - 54.71 pJ
+   * - drop, sign-off with 3 mW per SRAM and own with 3.6 mW (at most 2%)
+     - 0.58% (4.0 mV), and 0.47% on VDD and 0.34% on VSS
+     - 0.53% (3.7 mV), own not run
+   * - SLVT share (at most 25%), utilization
+     - 7.3%, 53.4%
+     - 4.4%, 52.8%
+   * - spares, farthest functional cell from a complete cluster, fewest flip-flops and gates within 25 um
+     - 2,128 unused, 20.0 um, 8 and 40
+     - 1,947 unused, 30.6 um, 1 and 30
+   * - scan chains
+     - 24, at most 511 flip-flops
+     - 24, at most 516
+   * - cycles per measurement, latency from the last tap to the last report word
+     - 512, 432
+     - 512, 432
