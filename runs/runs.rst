@@ -635,3 +635,143 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - not run
      - not read
      - `release 1.4 <release_5.rst>`_
+   * - speed-1
+     - 40f0ad6 with release 1.4's source and the 1.0 GHz port budgets
+     - whole flow at 0.833 ns, extracted
+     - +5.9 (``rst_n``), +24.3 between registers
+     - 0
+     - -13.2 (``rst_n``)
+     - 0
+     - 0 (router)
+     - not read
+     - `release 1.5 <speed_1.rst>`_
+   * - speed-2
+     - 40f0ad6
+     - whole flow of release 1.5's source, extracted; 612 hold cells to scan inputs
+     - +6.0
+     - 0
+     - +15.7
+     - 0
+     - 0 (router)
+     - 8,978
+     - `release 1.5 <speed_1.rst>`_
+   * - signoff-11
+     - 40f0ad6, speed-2's layout
+     - whole sign-off, failed only its record (no row yet)
+     - +2.1
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 8,978
+     - `release 1.5 <speed_1.rst>`_
+   * - speed-3
+     - trial on 40f0ad6, not kept
+     - repair behind the tree with fast scan-hop launches sent back to RVT; 672 hold cells to scan inputs
+     - +33.7 (after the tree's repair)
+     - 0
+     - -1.6
+     - not run
+     - not run
+     - not read
+     - `release 1.5 <speed_1.rst>`_
+   * - speed-4
+     - trial on 40f0ad6, kept in c3f3363
+     - whole flow with no SLVT flip-flop in the repairs; 435 hold cells to scan inputs, skew 25.9 ps
+     - +8.4
+     - 0
+     - +11.9
+     - 0
+     - 0 (router)
+     - not read
+     - `release 1.5 <speed_1.rst>`_
+   * - reach-2
+     - 40f0ad6, speed-2's layout
+     - one spare stage at 5 to 25 um on 100 flip-flops at 0.833 ns, 32 lattice cells for LVT gate clusters
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - `release 1.5 <speed_1.rst>`_
+   * - speed-5
+     - c3f3363
+     - whole flow with the LVT gate clusters in 32 cells; skew 28.9 ps, three SRAM clocks outside the window
+     - +9.2
+     - 0
+     - +11.1
+     - 0
+     - 0 (router)
+     - not read
+     - `release 1.5 <speed_1.rst>`_
+   * - signoff-12
+     - c3f3363, speed-5's layout
+     - whole sign-off, SIGNOFF PASS
+     - +8.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - not read
+     - `release 1.5 <speed_1.rst>`_
+   * - speed-6
+     - trial on c7add25, kept in 2a3b799
+     - tree stage with balance buffers kept only within 6 ps of the mean; skew 25.6 ps
+     - +13.0
+     - 0
+     - +5.8
+     - 0
+     - 0 (router)
+     - not read
+     - `release 1.5 <speed_1.rst>`_
+   * - speed-7
+     - trial on c7add25, kept in 2a3b799
+     - tree stage with leaf buffers sized to the registers' mean; skew 23.4 ps, one SRAM clock 0.8 ps outside
+     - +6.7
+     - 0
+     - +14.5
+     - 0
+     - 0 (router)
+     - not read
+     - `release 1.5 <speed_1.rst>`_
+   * - speed-8
+     - trial on c7add25, not kept
+     - SRAM aim of 75 ps; skew 51.0 ps, every SRAM clock under 35 ps at FF
+     - +31.8
+     - 0
+     - +15.9
+     - 0
+     - 0 (router)
+     - not read
+     - `release 1.5 <speed_1.rst>`_
+   * - speed-9
+     - 2a3b799
+     - whole flow with delay buffers ahead of early SRAM leaves; release 1.5's layout, DEF sha256 8f94c01c...
+     - +6.8
+     - 0
+     - +12.1
+     - 0
+     - 0 (router)
+     - 9,000
+     - `release 1.5 <speed_1.rst>`_
+   * - checks-2
+     - 2a3b799, speed-9's layout
+     - every own check of ``make signoff`` and its fault runs, the drop at the workload's power, views-2's views
+     - +8.1 (slack by mode)
+     - 0
+     - +12.1
+     - 0
+     - not run
+     - 9,000
+     - `release 1.5 <speed_1.rst>`_
+   * - signoff-13
+     - 2a3b799, speed-9's layout
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +2.4 (``rst_n``), +38.6 between registers
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 9,000
+     - `release 1.5 <speed_1.rst>`_

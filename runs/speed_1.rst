@@ -197,3 +197,59 @@ each leaf buffer within ``CTS_LEAF_SIZES`` where its registers' clock slew stays
 The bank 1 SRAMs hung on the root net, about 124 ps before the registers' mean on estimates, which the routed layout
 moved to 151 to 159 ps; a BUFx2 or BUFx3 ahead of their leaves now brings them to 96 to 101 ps on estimates.
 Speed-9 is release 1.5's layout.
+
+Sign-off of speed-9 (signoff-13)
+--------------------------------
+
+The whole sign-off ran on speed-9's layout with ``--record``, which wrote release 1.5's row of ``runs/signoff.csv``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 35 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    6 of 6 items passed, 47 s
+    PASS  design       14 of 14 items passed, 50 s
+    PASS  parasitics   3 of 3 items passed, 180 s
+    PASS  electrical   13 of 13 items passed, 180 s
+    PASS  slack        36 of 36 items passed, 185 s
+    PASS  corners      11 of 11 items passed, 186 s
+    PASS  lvs          7 of 7 items passed, 232 s
+    PASS  crossings    6 of 6 items passed, 249 s
+    PASS  equiv        6 of 6 items passed, 515 s
+    PASS  clocks       16 of 16 items passed, 644 s
+    PASS  constrained  19 of 19 items passed, 644 s
+    PASS  exceptions   3 of 3 items passed, 644 s
+    PASS  sdc          21 of 21 items passed, 644 s
+    PASS  bench        16 of 16 items passed, 657 s
+    PASS  routing      6 of 6 items passed, 673 s
+    PASS  grid         7 of 7 items passed, 712 s
+    PASS  coverage     3 of 3 items passed, 784 s
+    PASS  rtl          7 of 7 items passed, 797 s
+    PASS  power        4 of 4 items passed, 820 s
+    PASS  macros       7 of 7 items passed, 826 s
+    PASS  gatesim      24 of 24 items passed, 926 s
+    PASS  drc          3 of 3 items passed, 989 s
+    PASS  ir           2 of 2 items passed, 1013 s
+    PASS  mutants      2 of 2 items passed, 1027 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS aoa_1_5: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS is ``rst_n`` into ``u_core_reset_sync.sync_stage1`` under its bound of one core period
+(+2.4 ps); the worst between registers is +38.6 ps, from the status snapshot into the ring's shadow registers. Power on
+the workload at TT is 60.54 mW, 50.98 mW of it in the SRAMs, so the energy per cycle is 50.43 pJ.
+
+Own checks (checks-2)
+---------------------
+
+On the same layout every own check of ``make signoff`` passed with its fault run: the rules (SLVT 7.3%, utilization
+53.4%), the layout checks, the clock figures (skew 23.3 ps at SS, SRAM offsets 97.6 to 132.1 ps at SS and 42.1 to 69.3
+ps at FF), the hold cells (886, 475 to scan inputs), the hold fall (6.5 ps at most, within the 8 ps left), slack by mode
+(+8.1 ps setup and +12.1 ps hold at FF on the flow's extraction), the spare check (20.0 um, 8 flip-flops and 40 gates),
+the drop at the workload's power with 3.6 mW per SRAM (0.47% on VDD, 0.34% on VSS, with 10.98 mW of logic at SS), the
+scan shift through all 24 chains, the four-state reset bench and the random starts. The views (views-2) match flat
+timing within 0.96 ps at SS and 0.54 ps at FF.
