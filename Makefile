@@ -384,6 +384,48 @@ clock-figures-fault: $(CLOCK_DEF) scripts/clock_report.tcl $(SDC_SHIFT)
 
 check-tests: clock-figures-fault
 
+# SRAM CLOCK OFFSET WINDOW
+# The terms of the SRAM paths on the routed layout at SS and FF in function mode, the window that they give at the
+# period of the SDC, and the clock figures' offsets of each corner held to it. The clock figures' reports are read as
+# they stand, so that a missing one fails here instead of being rebuilt.
+WINDOW_DEF  ?= $(B)/final.def
+WINDOW_SPEF ?= $(B)/final.spef
+SRAM_WINDOW_SESSION = openroad -threads 1 -exit scripts/sram_window.tcl
+$(REPORTS)/sram_window.txt: $(WINDOW_DEF) $(WINDOW_SPEF) scripts/sram_window.tcl $(SDC_FUNC) $(SDC_PERIOD) flow/config.mk \
+  $(wildcard $(REPORTS)/clock_func_ss.txt $(REPORTS)/clock_func_ff.txt)
+	@mkdir -p $(REPORTS)
+	@sessions=""; for corner in ss ff; do \
+	  eval CLOCK_LIBS=\"\$$CLOCK_LIBS_$$corner\"; export CLOCK_LIBS; \
+	  WINDOW_CORNER=$$corner WINDOW_DEF=$(WINDOW_DEF) WINDOW_SPEF=$(WINDOW_SPEF) \
+	  WINDOW_FIGURES=$(REPORTS)/clock_func_$$corner.txt WINDOW_REPORT=$(REPORTS)/sram_window_$$corner.txt $(CLOCK_WINDOW) \
+	  $(SRAM_WINDOW_SESSION) > $(REPORTS)/sram_window_$$corner.log 2>&1 & sessions="$$sessions $$!:$$corner"; done; \
+	failed=0; for session in $$sessions; do corner=$${session#*:}; wait $${session%%:*} && continue; failed=1; \
+	  grep -h "^FAIL:" $(REPORTS)/sram_window_$$corner.txt 2>/dev/null || \
+	  { echo "FAIL: the session at $$corner ended without a verdict"; tail -5 $(REPORTS)/sram_window_$$corner.log; }; \
+	  done; exit $$failed
+	cat $(REPORTS)/sram_window_ss.txt $(REPORTS)/sram_window_ff.txt > $@
+
+sram-window: $(REPORTS)/sram_window.txt
+	@cat $<
+
+# A session at SS on a copy of the layout with one SRAM's ce_in cut from its net, and on a copy of the clock figures
+# with one SRAM moved to 200 ps before the mean, must fail on the unmeasured path and on the offset outside the window.
+.PHONY: sram-window sram-window-fault
+sram-window-fault: $(WINDOW_DEF) $(WINDOW_SPEF) scripts/sram_window.tcl $(SDC_FUNC)
+	sed 's/ ( u_tap_store.u_sram_b0_a0.u_macro ce_in )//' $(WINDOW_DEF) > $(B)/sram_damaged.def
+	sed 's|^\(u_tap_store.u_sram_b1_a3.u_macro/clk .*\) [-0-9.]*$$|\1 200.0|' $(REPORTS)/clock_func_ss.txt \
+	  > $(B)/sram_damaged_figures.txt
+	! WINDOW_CORNER=ss WINDOW_DEF=$(B)/sram_damaged.def WINDOW_SPEF=$(WINDOW_SPEF) CLOCK_LIBS="$(CLOCK_LIBS_ss)" \
+	  WINDOW_FIGURES=$(B)/sram_damaged_figures.txt WINDOW_REPORT=$(B)/sram_damaged.txt $(CLOCK_WINDOW) \
+	  $(SRAM_WINDOW_SESSION) > $(B)/sram_damaged.log 2>&1
+	grep -q "^FAIL: no path reaches u_tap_store.u_sram_b0_a0.u_macro/ce_in" $(B)/sram_damaged.txt
+	grep -q "^FAIL: u_tap_store.u_sram_b1_a3.u_macro/clk lies 200.0 ps before the mean, outside the window" \
+	  $(B)/sram_damaged.txt
+	@grep "^FAIL:" $(B)/sram_damaged.txt
+	@echo "the SRAM window failed on the cut SRAM input and on the offset outside it"
+
+check-tests: sram-window-fault
+
 # EQUIVALENCE
 # The last netlist of the placement flow, stitched and repaired, is proved equal register by register to the RTL as
 # synthesis read it, with scan_en held low and the scan outputs left out of both.
