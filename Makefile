@@ -418,7 +418,7 @@ sram-window-fault: $(WINDOW_DEF) $(WINDOW_SPEF) scripts/sram_window.tcl $(SDC_FU
 	! WINDOW_CORNER=ss WINDOW_DEF=$(B)/sram_damaged.def WINDOW_SPEF=$(WINDOW_SPEF) CLOCK_LIBS="$(CLOCK_LIBS_ss)" \
 	  WINDOW_FIGURES=$(B)/sram_damaged_figures.txt WINDOW_REPORT=$(B)/sram_damaged.txt $(CLOCK_WINDOW) \
 	  $(SRAM_WINDOW_SESSION) > $(B)/sram_damaged.log 2>&1
-	grep -q "^FAIL: no path reaches u_tap_store.u_sram_b0_a0.u_macro/ce_in" $(B)/sram_damaged.txt
+	grep -q "^FAIL: no register of clk reaches u_tap_store.u_sram_b0_a0.u_macro/ce_in" $(B)/sram_damaged.txt
 	grep -q "^FAIL: u_tap_store.u_sram_b1_a3.u_macro/clk lies 200.0 ps before the mean, outside the window" \
 	  $(B)/sram_damaged.txt
 	@grep "^FAIL:" $(B)/sram_damaged.txt
@@ -712,7 +712,7 @@ check-tests: spare-check-fault
 # files.
 signoff:
 	$(MAKE) eco14-src eco15-src
-	$(MAKE) gds image check-layout check-layout-final check-rules clock-figures check-tests
+	$(MAKE) gds image check-layout check-layout-final check-rules clock-figures sram-window check-tests
 	$(MAKE) hold-cells hold-drop mode-slack spare-check ir-workload ir-workload-fault
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)

@@ -35,6 +35,7 @@ if {[catch {read_def $::env(WINDOW_DEF)} message]} {
   finish
 }
 set ::clock_tree_built 1
+suppress_message STA 1010
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 if {[catch {read_spef $::env(WINDOW_SPEF)} message]} {
@@ -131,15 +132,14 @@ foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
   foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
     set class [pin_class $pin]
     if {$class eq "clk"} continue
-    set starts [get_fanin -to $pin -startpoints_only -flat]
-    if {[llength $starts] == 0} {
-      fail "no path reaches [get_full_name $pin]"
-    }
-    foreach start $starts {
+    # An input left unconnected is its own startpoint.
+    set measured 0
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
       if {![dict exists $registers [get_full_name $start]]} {
         lappend others "[get_full_name $start] to [get_full_name $pin]"
         continue
       }
+      incr measured
       set launch_late [get_property $start arrival_max_rise]
       set launch_early [get_property $start arrival_min_rise]
       foreach {delay launch} [list max $launch_late min $launch_early] {
@@ -162,6 +162,9 @@ foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
         }
       }
     }
+    if {$measured == 0} {
+      fail "no register of clk reaches [get_full_name $pin]"
+    }
   }
 
   # Outputs
@@ -171,14 +174,13 @@ foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
       dict set ends [get_full_name $end] $end
     }
   }
-  if {[dict size $ends] == 0} {
-    fail "no register captures the read data of $sram_name"
-  }
+  set measured 0
   dict for {end_name end} $ends {
     if {[get_property $end lib_pin_name] ne "D" || ![dict exists $register_cells [get_full_name [$end instance]]]} {
       lappend others "$sram_name to $end_name"
       continue
     }
+    incr measured
     foreach {delay clock_arrival} [list max $clock_late min $clock_early] {
       set path [lindex [find_timing_paths -from $sram -to $end -path_delay $delay] 0]
       if {$path eq ""} {
@@ -202,6 +204,9 @@ foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
       dict set local D_rd,$delay [expr {[dict exists $local D_rd,$delay] ?
         [tcl::mathfunc::$delay [dict get $local D_rd,$delay] $value] : $value}]
     }
+  }
+  if {$measured == 0} {
+    fail "no register of clk captures the read data of $sram_name"
   }
   lappend rows [list $sram_name $local $spread $offset]
 }
