@@ -58,8 +58,9 @@ proc check_parasitics {points} {
   global unannotated
   foreach point $points {
     set name [get_full_name [get_property $point pin]]
-    if {[dict exists $unannotated $name]} {
+    if {[dict exists $unannotated $name] && [dict get $unannotated $name]} {
       fail "the net of $name has no parasitics from $::env(WINDOW_SPEF)"
+      dict set unannotated $name 0
     }
   }
 }
