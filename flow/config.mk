@@ -114,11 +114,12 @@ SRAM_DELAY_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
 SRAM_LEAF_DELAY  := 40
 SRAM_LEAF_BUFFER := BUFx12f_ASAP7_75t_L
 SRAM_LEAF_LAYERS := M7
-# The offsets (ps before the registers' mean) that the SRAM paths allow at each corner.
+# The offsets (ps before the registers' mean) that the SRAM paths allow at each corner, derived again at 0.833 ns on
+# release 1.5's layout (make sram-window): -5 to 150 at SS, kept at 0, and 35 to 160 at FF, where read hold gives 160.9.
 SRAM_OFFSET_MIN_SS := 0
 SRAM_OFFSET_MAX_SS := 150
 SRAM_OFFSET_MIN_FF := 35
-SRAM_OFFSET_MAX_FF := 165
+SRAM_OFFSET_MAX_FF := 160
 # A clock gate or free leaf whose registers arrive this much (ps, SS, estimates) before the mean gets a buffer ahead.
 CTS_BALANCE        := 6
 CTS_BALANCE_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
