@@ -1734,10 +1734,43 @@ The bound on the skew of ``clk`` over all registers at SS stays 25 ps. Three ste
 The clock gates' enables are timed at 0.833 ns from each gate's own early clock, with the tree built, and meet: no
 enable called for a register or for its gate to move to its sinks.
 
-The window of SRAM clock offsets follows from the four checks of the SRAM paths above with ``T`` = 833 ps. Hold sets
-both ends, and hold does not depend on the period, so the window stays 0 to 150 ps at SS and 35 to 165 ps at FF. The
-setup checks move by 167 ps and still leave most of the cycle: the SRAM input setup allows up to 473.9 ps and the
-read setup down to -383.2 ps at SS with the terms of the table above.
+The window of SRAM clock offsets follows from the four checks of the SRAM paths above with ``T`` = 833 ps, and ``make
+sram-window`` reads their terms again on the routed layout at SS and FF, with the derates of the constraints (run
+sram-1 on speed-9's layout). Each term is the worst of its kind over the eight SRAMs, as before.
+
+.. list-table:: Terms of the window at 0.833 ns, from release 1.5's routed layout (ps)
+   :header-rows: 1
+
+   * - term
+     - SS
+     - FF
+   * - ``D_in,max``
+     - 507.4 (``addr_in``)
+     - 231.6 (``addr_in``)
+   * - ``D_in,min``
+     - 116.3 (``wd_in``)
+     - 58.0 (``wd_in``)
+   * - ``D_rd,max`` and ``D_rd,min``
+     - 54.0 and 26.7
+     - 27.8 and 14.2
+   * - ``t_su`` and ``t_h`` of the read registers
+     - 44.6 and 12.1
+     - 20.6 and 7.7
+   * - ``r_l`` and ``r_e``
+     - 37.8 and 35.2
+     - 24.8 and 21.4
+   * - ``s``, the largest of the eight SRAMs
+     - 13.4
+     - 8.9
+   * - window, rounded inward to 5 ps
+     - -5 to 150 (input hold -9.6, read hold 151.6)
+     - 35 to 160 (input hold 30.3, read hold 160.9)
+
+Hold still sets both ends. Input setup comes closest of the setup checks, at 194.4 ps at SS, because the address of
+``u_sram_b0_a0`` runs 507 ps through six buffers from its request register; read setup allows down to -415.9 ps. The
+flow keeps 0 as the earliest offset at SS and now ends the FF window at 160 ps. The routed offsets are 97.6 to
+132.1 ps at SS and 42.1 to 69.3 ps at FF, so ``u_sram_b0_a0`` at FF is the tightest leaf, with 7.1 ps to spare.
+``make sram-window`` fails when a term cannot be measured or an offset lies outside the window it derives.
 
 Hold, scan and spares
 ~~~~~~~~~~~~~~~~~~~~~

@@ -775,3 +775,13 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 9,000
      - `release 1.5 <speed_1.rst>`_
+   * - sram-1
+     - 43e7adb, speed-9's layout
+     - the SRAM window's terms at SS and FF, window -5 to 150 ps and 35 to 160 ps, every offset inside
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - `release 1.5 <speed_1.rst>`_

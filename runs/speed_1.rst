@@ -253,3 +253,8 @@ ps at FF), the hold cells (886, 475 to scan inputs), the hold fall (6.5 ps at mo
 the drop at the workload's power with 3.6 mW per SRAM (0.47% on VDD, 0.34% on VSS, with 10.98 mW of logic at SS), the
 scan shift through all 24 chains, the four-state reset bench and the random starts. The views (views-2) match flat
 timing within 0.96 ps at SS and 0.54 ps at FF.
+
+The SRAM window's terms, read again on this layout by ``make sram-window`` (sram-1), give -5 to 150 ps at SS and 35 to
+160 ps at FF. The FF end comes 5 ps inside release 1.2's 165 ps, from a read hold of 160.9 ps, and the flow's window
+now ends there. The address of ``u_sram_b0_a0`` runs 507 ps at SS through six buffers, so input setup allows only
+194.4 ps, still 44 ps beyond read hold.

@@ -36,7 +36,7 @@ spare clusters alone.
 | SLVT share | at most 25% of cells | 3.9% | 3.9% | 6.2% | 4.4% | 4.4% | 7.3% |
 | static drop | at most 2% per rail | 0.53% (3.7 mV) at the workload's power | 0.53% (3.7 mV) at the workload's power | 0.53% (3.7 mV) at the workload's power | 0.53% (3.7 mV) at the workload's power | 0.53% (3.7 mV) at the workload's power | 0.58% (4.0 mV) at the workload's power; 0.47% with 3.6 mW per SRAM in the own check |
 | technology rules in the routed database | zero violations | 0 on each rule | 0 on each rule | 0 on each rule | 0 on each rule | 0 on each rule | 0 on each rule |
-| SRAM clock offset, within the window of the SRAM paths | 0 to 150 ps at SS, 35 to 165 ps at FF (estimates) | 96.5 to 112.9 ps at SS, 47.9 to 53.2 ps at FF | 97.3 to 113.2 ps at SS, 48.3 to 53.3 ps at FF | 92.6 to 148.3 ps at SS, 40.4 to 76.7 ps at FF | 98.2 to 104.2 ps at SS, 42.8 to 48.3 ps at FF | 98.2 to 104.3 ps at SS, 42.9 to 48.3 ps at FF | 97.6 to 132.1 ps at SS, 42.1 to 69.3 ps at FF |
+| SRAM clock offset, within the window of the SRAM paths | 0 to 150 ps at SS, 35 to 165 ps at FF (estimates) | 96.5 to 112.9 ps at SS, 47.9 to 53.2 ps at FF | 97.3 to 113.2 ps at SS, 48.3 to 53.3 ps at FF | 92.6 to 148.3 ps at SS, 40.4 to 76.7 ps at FF | 98.2 to 104.2 ps at SS, 42.8 to 48.3 ps at FF | 98.2 to 104.3 ps at SS, 42.9 to 48.3 ps at FF | 97.6 to 132.1 ps at SS, 42.1 to 69.3 ps at FF, in a window of 0 to 150 and 35 to 160 ps derived again |
 | DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean |
 | coverage and mutants | 90%, 85% and 70% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% |
 | timing views against flat timing | within 5 ps at every port | within 1.06 ps at SS and 0.56 ps at FF | within 1.05 ps at SS and 0.56 ps at FF | within 0.99 ps at SS and 0.61 ps at FF | within 0.95 ps at SS and 0.54 ps at FF | within 0.94 ps at SS and 0.54 ps at FF | within 0.96 ps at SS and 0.54 ps at FF |
@@ -151,7 +151,8 @@ specification:
   1.7 ps left under the bound. The spare bounds are met exactly again (8 flip-flops and 40 gates within reach near the
   east edge), and 221 endpoints have less setup slack than any spare stage. No register stage was added, since every
   path class met after placement at 0.833 ns, so the latency bound from the bank's release (83 cycles more) is derived
-  but not used. The SRAM window's terms were read on an earlier layout, and release 1.5's SRAM offsets lie inside it.
+  but not used. The SRAM window's terms were read again on release 1.5's layout (`make sram-window`, run sram-1), which ends the
+  FF window at 160 ps in place of 165.
   `make proofs` proves release 1.4's two surviving mutants equivalent, in about half an hour; the three undecided
   mutants of release 1.0 remain, and a mutant of release 1.1's status snapshot capture survives sign-off's draw at
   seed 2. Releases 1.0 to 1.3 were not rebuilt from their commits in release 1.5's work.
