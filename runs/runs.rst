@@ -785,3 +785,43 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - not run
      - not read
      - `release 1.5 <speed_1.rst>`_
+   * - rebuild-13
+     - 70b69bb, by ``make release RELEASE=1.5`` at cc4e1ed
+     - ``make signoff`` of release 1.5's commit in its own build folder, 34 min 38 s, the routed DEF as released, SIGNOFF PASS
+     - +2.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 9,000
+     - `release 1.5 sign-off <release_6.rst>`_
+   * - rebuild-14
+     - cab5357, by ``make release RELEASE=1.4`` at cc4e1ed
+     - ``make signoff`` of release 1.4's commit in its own build folder, 42 min 9 s, both routed DEFs as released, SIGNOFF PASS
+     - +40.1
+     - 0
+     - +11.4
+     - not read
+     - 0
+     - 8,836
+     - `release 1.5 sign-off <release_6.rst>`_
+   * - release-6
+     - cc4e1ed, speed-9's layout (the DEF of 70b69bb)
+     - whole sign-off with ``--release``, SIGNOFF PASS, nothing open, lock and record passed
+     - +2.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 9,000
+     - `release 1.5 sign-off <release_6.rst>`_
+   * - ci-5
+     - cc4e1ed, clean clone
+     - ``.ci/run`` with an empty home folder, 15 min 21 s, passed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `release 1.5 sign-off <release_6.rst>`_
