@@ -438,7 +438,8 @@ Not checked
 - Sign-off's DRC reads 60 of the die's 300 windows a run, a fifth of the die. Eight draws on release 1.0's layout read
   183 windows, all clean, and the other 117 windows were not read. Eight draws on release 1.2's layout read 190
   windows, all clean, and the other 110 were not read. 24 draws on release 1.4's layout read 222 windows, all clean,
-  among them 25 of the 26 that hold the change's wiring.
+  among them 25 of the 26 that hold the change's wiring. 21 draws on release 1.5's layout read 214 windows, all
+  clean, and 69 of the 86 left lie over the SRAM strip.
 - The SRAMs have no layout, so DRC and LVS inside and at the edge of each SRAM are left to the chip.
 - The drop was analysed with ideal sources at the modelled bumps, not with the chip's package or grid.
 - No chip-level router was run on the abstract, so access to the pins and the reserved tracks rests on the abstract

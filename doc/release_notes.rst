@@ -51,6 +51,8 @@ Known limits
 - The spare bounds are met exactly again (8 flip-flops and 40 gates within reach at one point near the east edge).
   221 endpoints have less setup slack than any spare stage.
 - The skew of ``clk`` at SS is 23.3 ps against the bound of 25 ps, with less in hand than release 1.4's 16.3 ps.
+- 21 draws of sign-off's DRC (signoff-13 and seeds 2 to 21) read 214 of the die's 300 windows, all clean, short of
+  the 240 aimed at; 69 of the 86 left lie over the SRAM strip (``runs/release_6.rst`` lists them).
 - Figures on SRAM paths remain estimates from the typical-only view. The SRAM offset window was derived again on
   release 1.5's layout (``make sram-window``), and its FF end moved from 165 to 160 ps.
 

@@ -1711,7 +1711,7 @@ synchronizer keeps its two stages. The ring and scan shift stay at 100 MHz.
 Cells and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-LVT cells are unrestricted and SLVT cells stay within 25% of cells, which the rule check counts (7.0% in release
+LVT cells are unrestricted and SLVT cells stay within 25% of cells, which the rule check counts (7.3% in release
 1.5). The repairs take no SLVT flip-flop (``PNR_DONT_USE``): given them, the setup repair chose 550, and their
 clock-to-output at FF left so many scan hops short of hold that 612 hold cells went to scan inputs (run speed-2).
 Without them 435 did (speed-4). Synthesis keeps its own choice of flip-flops.
@@ -1731,8 +1731,8 @@ The bound on the skew of ``clk`` over all registers at SS stays 25 ps. Three ste
   ``SRAM_DELAY_BUFFERS``, where that brings it nearer. The bank 1 SRAMs hung on the root net, and the routed layout
   put them up to 159 ps before the mean, outside the window.
 
-The clock gates' enables are timed at 0.833 ns from each gate's own early clock, with the tree built, and meet: no
-enable called for a register or for its gate to move to its sinks.
+The clock gates' enables are timed at 0.833 ns from each gate's own early clock, with the tree built, and meet in
+sign-off's slack check (signoff-13), so no enable called for a register or for its gate to move to its sinks.
 
 The window of SRAM clock offsets follows from the four checks of the SRAM paths above with ``T`` = 833 ps, and ``make
 sram-window`` reads their terms again on the routed layout at SS and FF, with the derates of the constraints (run
@@ -1799,8 +1799,9 @@ Sign-off of release 1.5
 ``signoff/aoa_1_5.toml`` includes the locked limits and the shared part, names release 1.5's design description and
 files, and adds two goals: ``period_ns`` at most 0.8334 and the energy per cycle, ``power_mw * period_ns``, at most
 57.5 pJ. The locked limits bound the period from above (1.0 ns), so the goal holds the speed grade. Sign-off's DRC
-reads 60 of the die's 300 windows a run, and seeded draws (``make drc-draws``) run side by side until ``make
-drc-windows`` counts at least 240 of the 300 read; it lists the rest.
+reads 60 of the die's 300 windows a run, and seeded draws (``make drc-draws``) run side by side, aiming at 240 of the
+300 read, which ``make drc-windows`` counts, listing the rest. On release 1.5, 21 draws read 214 windows, all clean
+(draws-2): the draws return to the same windows, and 69 of the 86 left lie over the SRAM strip.
 
 Goals of release 1.5
 ~~~~~~~~~~~~~~~~~~~~

@@ -825,3 +825,13 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - not run
      - not read
      - `release 1.5 sign-off <release_6.rst>`_
+   * - draws-2
+     - cc4e1ed, speed-9's layout
+     - 20 seeded draws of sign-off's DRC beside signoff-13's, all clean, 214 of the 300 windows read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - `release 1.5 sign-off <release_6.rst>`_

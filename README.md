@@ -40,7 +40,7 @@ spare clusters alone.
 | DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean |
 | coverage and mutants | 90%, 85% and 70% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% |
 | timing views against flat timing | within 5 ps at every port | within 1.06 ps at SS and 0.56 ps at FF | within 1.05 ps at SS and 0.56 ps at FF | within 0.99 ps at SS and 0.61 ps at FF | within 0.95 ps at SS and 0.54 ps at FF | within 0.94 ps at SS and 0.54 ps at FF | within 0.96 ps at SS and 0.54 ps at FF |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS (signoff-13) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open |
 
 Release 1.2's own goals, which releases 1.3 to 1.5 keep, and release 1.3's spare bounds, which become figures of the
 spares that remain after release 1.4's change and bounds again in release 1.5, none of them part of the locked
@@ -76,9 +76,10 @@ release commit cab5357 to the same routed DEF, the same sign-off figures and the
 applied the release bars to that layout. [runs/release_5.rst](runs/release_5.rst) records them.
 Release 1.5's figures come from run signoff-13 and the own checks of run checks-2, both on the layout of run speed-9
 (DEF sha256 8f94c01c...) made by the flow at commit 2a3b799, and its views from views-2. Its spares cost 2,128 cells
-(3.7% of placed cells), 269.8 um2 of cell area (3.0%) and 0.66 uW of leakage at TT by Liberty. A rebuild from a clean
-checkout of its release commit and a run with the release bars are still to come. [runs/speed_1.rst](runs/speed_1.rst) records
-the runs that decided it.
+(3.7% of placed cells), 269.8 um2 of cell area (3.0%) and 0.66 uW of leakage at TT by Liberty. Run rebuild-13 rebuilt it
+from a clean checkout of its release commit 70b69bb to the same routed DEF, the same sign-off figures and the same own
+checks, and run release-6 applied the release bars to that layout. [runs/release_6.rst](runs/release_6.rst) records
+them, and [runs/speed_1.rst](runs/speed_1.rst) the runs that decided it.
 The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded figures.
 
 ## Releases
@@ -90,22 +91,23 @@ The run table and the records are in [runs/](runs/runs.rst), and `runs/signoff.c
 | 1.2 | 5fcfc31 | a new layout of release 1.1's RTL, with the hold repair and clock tree recovered | release-3, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.2` |
 | 1.3 | f0c45a3 | a new layout of the same source with spare cells for metal-only changes | release-4, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.3` |
 | 1.4 | cab5357 | `long_frame` and `REVISION` at 0x06, as a metal-only change on release 1.3's routed layout | release-5, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.4` |
-| 1.5 | this commit | the 1.2 GHz speed grade, a new layout of release 1.4's function with `REVISION` at 0x0110 | signoff-13, SIGNOFF PASS | `make signoff` on main |
+| 1.5 | 70b69bb | the 1.2 GHz speed grade, a new layout of release 1.4's function with `REVISION` at 0x0110 | release-6, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.5`, or `make signoff` on main |
 
-`make release RELEASE=1.0` to `RELEASE=1.5` checks that release's commit out into
-`build/release-NAME/src`, runs its own `make signoff` there, and fails unless its routed DEFs are the released ones.
-Run rebuild-5 rebuilt release 1.1 so in 45 minutes on 8 threads: release 1.0's DEF came out as sha256 9f47717e...,
-release 1.1's as 7576216c..., and both configurations gave SIGNOFF PASS. Run rebuild-7 rebuilt release 1.2 so in 28
-minutes, and run rebuild-8 again from main at c28c775 in 27 min 43 s: its DEF came out as sha256 6efe64b3... both
-times, and its configuration gave SIGNOFF PASS. Run rebuild-10 rebuilt release 1.3 so in 33 minutes: its DEF came out
-as sha256 88d86f77..., and its configuration gave SIGNOFF PASS. Run rebuild-12 rebuilt release 1.4 so in 43 minutes:
-release 1.3's DEF came out as released and release 1.4's as sha256 828a4234..., and its configuration gave SIGNOFF
-PASS. Main no longer carries release 1.4's metal-only stage, which works on release 1.3's
-routed layout; release 1.4's commit keeps it. Main keeps no layout script
-of release 1.1's functional ECO, because release 1.2 is laid out from the start and that ECO works on release 1.0's
-routed database, which main no longer builds; release 1.1's commit keeps them. The hand-off of each release, how each
-part is built, the known limits and the changes are in the [release notes](doc/release_notes.rst), and the
-[integration notes](doc/integration.rst) give what the chip must provide.
+`make release RELEASE=1.0` to `RELEASE=1.5` checks that release's commit out into `build/release-NAME/src`, runs its own
+`make signoff` there, and fails unless its routed DEFs are the released ones. Run rebuild-5 rebuilt release 1.1 so in 45
+minutes on 8 threads: release 1.0's DEF came out as sha256 9f47717e..., release 1.1's as 7576216c..., and both
+configurations gave SIGNOFF PASS. Run rebuild-7 rebuilt release 1.2 so in 28 minutes, and run rebuild-8 again from main
+at c28c775 in 27 min 43 s: its DEF came out as sha256 6efe64b3... both times, and its configuration gave SIGNOFF PASS.
+Run rebuild-10 rebuilt release 1.3 so in 33 minutes: its DEF came out as sha256 88d86f77..., and its configuration gave
+SIGNOFF PASS. Run rebuild-12 rebuilt release 1.4 so in 43 minutes: release 1.3's DEF came out as released and release
+1.4's as sha256 828a4234..., and its configuration gave SIGNOFF PASS; run rebuild-14 did so again from main at cc4e1ed
+in 42 minutes. Run rebuild-13 rebuilt release 1.5 so in 35 minutes: its DEF came out as sha256 8f94c01c..., and its
+configuration gave SIGNOFF PASS. Main's make no longer runs release 1.4's metal-only stage, which works on release 1.3's
+routed layout; its scripts stay in `flow/` and `scripts/` for a later metal-only change, and release 1.4's commit runs
+them. Main keeps no layout script of release 1.1's functional ECO, because release 1.2 is laid out from the start and
+that ECO works on release 1.0's routed database, which main no longer builds; release 1.1's commit keeps them. The
+hand-off of each release, how each part is built, the known limits and the changes are in the [release
+notes](doc/release_notes.rst), and the [integration notes](doc/integration.rst) give what the chip must provide.
 
 Every target in the first table is met by all six releases. These remain open, none of them a target of the
 specification:
@@ -156,6 +158,9 @@ specification:
   `make proofs` proves release 1.4's two surviving mutants equivalent, in about half an hour; the three undecided
   mutants of release 1.0 remain, and a mutant of release 1.1's status snapshot capture survives sign-off's draw at
   seed 2. Releases 1.0 to 1.3 were not rebuilt from their commits in release 1.5's work.
+- In release 1.5, 21 draws of sign-off's DRC read 214 of the die's 300 windows, all clean, short of the 240
+  aimed at: the draws keep coming back to the same windows, and 69 of the 86 left lie over the SRAM strip,
+  where the SRAMs have no layout. [runs/release_6.rst](runs/release_6.rst) lists them.
 
 ## Contents
 
