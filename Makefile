@@ -1,23 +1,26 @@
 # SOURCES
-# Release 1.5 is a new layout of release 1.4's function. The frozen RTL, testbench and cases take release 1.1's,
-# release 1.4's and release 1.5's patches from eco/ in a copy under build/eco15/src, never in place, and every step
-# of the flow reads that copy. Release 1.1's copy under build/eco/src and release 1.4's under build/eco14/src are
-# kept for the source checks of their patches, and release 1.5's case patch is generated from release 1.4's copy.
+# Release 1.6 is a second layout of release 1.5's function. The frozen RTL, testbench and cases take the patches of
+# releases 1.1, 1.4, 1.5 and 1.6 from eco/ in a copy under build/eco16/src, never in place, and every step of the
+# flow reads that copy. The copies of the earlier releases under build/eco, build/eco14 and build/eco15 are kept for
+# the source checks of their patches, and the testbench of releases 1.5 and 1.6 reads its cases from release 1.5's.
 ECO_B          ?= build/eco
 ECO14_B        ?= build/eco14
 ECO15_B        ?= build/eco15
+ECO16_B        ?= build/eco16
 ECO_SRC        := $(ECO_B)/src
 ECO14_SRC      := $(ECO14_B)/src
 ECO15_SRC      := $(ECO15_B)/src
+ECO16_SRC      := $(ECO16_B)/src
 ECO_PATCHES    := eco/rtl.patch eco/tb.patch eco/cases.patch
 FROZEN_RTL     := rtl/aoa_pkg.sv $(filter-out rtl/aoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ECO_COPIED     := $(FROZEN_RTL) $(wildcard tb/*) $(shell find tests/cases -type f | sort)
 ECO_RTL        := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(FROZEN_RTL))
 ECO15_RTL      := $(patsubst rtl/%,$(ECO15_SRC)/rtl/%,$(FROZEN_RTL))
-RTL_DIR        := $(ECO15_SRC)/rtl
-RTL_FILES      := $(ECO15_RTL)
-RTL_INCLUDE    := $(ECO15_SRC)/rtl
-TB_DIR         := $(ECO15_SRC)/tb
+ECO16_RTL      := $(patsubst rtl/%,$(ECO16_SRC)/rtl/%,$(FROZEN_RTL))
+RTL_DIR        := $(ECO16_SRC)/rtl
+RTL_FILES      := $(ECO16_RTL)
+RTL_INCLUDE    := $(ECO16_SRC)/rtl
+TB_DIR         := $(ECO16_SRC)/tb
 
 include flow/config.mk
 include tools/tools.mk
@@ -28,8 +31,8 @@ B          ?= build/flow
 REPORTS    := $(B)/reports
 FLOORPLAN_DEF ?= $(B)/1_floorplan.def
 SIGNOFF    ?= signoff
-SIGNOFF_CONFIG := signoff/aoa_1_5.toml
-SIGNOFF_RUN    ?= build/signoff/aoa_1_5
+SIGNOFF_CONFIG := signoff/aoa_1_6.toml
+SIGNOFF_RUN    ?= build/signoff/aoa_1_6
 SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v $(SIGNOFF))))/../sdc.tcl)
 
 export TOP RTL_FILES RTL_INCLUDE SDC_FUNC SDC_SHIFT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
@@ -129,7 +132,7 @@ $(ECO15_SRC)/patched: $(ECO15_B)/src.stamp
 	for patch in $(ECO15_PATCHES); do patch -p1 -s -d $(ECO15_SRC) < $$patch || exit 1; done
 	touch $@
 
-$(ECO15_RTL) $(TB_DIR)/aoa_tb.sv $(TB_DIR)/aoa_reset_tb.sv: $(ECO15_SRC)/patched
+$(ECO15_RTL): $(ECO15_SRC)/patched
 	@test -f $@
 
 .PHONY: eco15-src eco15-cases
@@ -140,9 +143,33 @@ eco15-cases: $(ECO14_SRC)/patched
 	rm -rf $(ECO15_B)/cases
 	$(PYTHON) model/gen_cases.py --release 1.5 --base $(ECO14_SRC)/tests/cases --output $(ECO15_B)/cases --patch eco/cases_1_5.patch
 
+# RELEASE 1.6 SOURCES
+# Release 1.6's RTL and testbench patches apply after release 1.5's, to the copy that the flow reads. It has no case
+# patch of its own, and its testbench reads release 1.5's cases, so that copy is built first.
+ECO16_PATCHES := $(ECO15_PATCHES) eco/rtl_1_6.patch eco/tb_1_6.patch
+
+$(ECO16_B)/src.stamp: $(ECO_COPIED) $(ECO16_PATCHES) FORCE
+	@mkdir -p $(ECO16_B)
+	@{ cat $(ECO_COPIED) $(ECO16_PATCHES) | sha256sum; echo '$(ECO_COPIED) $(ECO16_PATCHES)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the release 1.6 sources changed"; fi
+
+$(ECO16_SRC)/patched: $(ECO16_B)/src.stamp $(ECO15_SRC)/patched
+	rm -rf $(ECO16_SRC)
+	mkdir -p $(ECO16_SRC)/tests
+	cp -r rtl tb $(ECO16_SRC)/
+	cp -r tests/cases $(ECO16_SRC)/tests/
+	for patch in $(ECO16_PATCHES); do patch -p1 -s -d $(ECO16_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(ECO16_RTL) $(TB_DIR)/aoa_tb.sv $(TB_DIR)/aoa_reset_tb.sv: $(ECO16_SRC)/patched
+	@test -f $@
+
+.PHONY: eco16-src
+eco16-src: $(ECO16_SRC)/patched
+
 # SYNTHESIS
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SDC_PERIOD) tools/tools.mk flow/config.mk
-$(B)/synth.stamp: $(ECO15_SRC)/patched $(SYNTH_INPUTS) FORCE
+$(B)/synth.stamp: $(ECO16_SRC)/patched $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(TOP) $(SYNTH_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
 
 $(B)/synth/$(TOP).v: $(B)/synth.stamp
@@ -455,7 +482,7 @@ equivalence: $(B)/eq/pass
 # the RTL, the early sign-off run on the placed DEF, the layout check, then the rest of the flow for the checks seen
 # failing, and the layout check of the routed layout and its chains; each step fails the run.
 ci:
-	$(MAKE) eco15-src
+	$(MAKE) eco16-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place_detail
 	$(MAKE) equivalence
@@ -726,7 +753,7 @@ check-tests: spare-check-fault
 # views, which record the run that judged their layout. An empty build folder rebuilds everything from the committed
 # files.
 signoff:
-	$(MAKE) eco15-src
+	$(MAKE) eco16-src
 	$(MAKE) gds image check-layout check-layout-final check-rules clock-figures sram-window check-tests
 	$(MAKE) hold-cells hold-drop mode-slack spare-check ir-workload ir-workload-fault
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
@@ -755,7 +782,7 @@ ir_workload = STAGE_INPUT=$(B)/final.odb STAGE_OUTPUT=$(POWER_DIR)/$(1).odb REPO
   $(call layout,flow/ir_workload.tcl,$(POWER_DIR)/ir_$(1).log)
 check_drop = $(PYTHON) scripts/check_drop.py --max-drop $(IR_DROP_MAX) --report
 
-$(POWER_DIR)/workload.vcd: $(B)/final.odb $(ECO15_SRC)/patched $(SIM_DIR)/cell_flavours.v \
+$(POWER_DIR)/workload.vcd: $(B)/final.odb $(ECO16_SRC)/patched $(SIM_DIR)/cell_flavours.v \
   $(ACTIVITY_WINDOW) tb/fakeram_256x64.v tools/power.mk tools/sim.mk $(SDC_PERIOD)
 	@mkdir -p $(POWER_DIR)
 	$(call workload_activity,$(B)/final.v,$@,$(POWER_DIR)/workload_sim.log) || { tail -20 $(POWER_DIR)/workload_sim.log; exit 1; }

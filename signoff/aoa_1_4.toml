@@ -1,4 +1,4 @@
-include = ["signoff/aoa.limits.toml", "signoff/aoa_common.toml"]
+include = ["signoff/aoa.limits.toml", "signoff/aoa_common.toml", "signoff/aoa_bumps_wide.toml"]
 design = "eco/design_1_4.json"
 
 [files]
