@@ -84,11 +84,13 @@ set_output_delay {*}$ring_arrival -max 4000 $ring_scan_out
 set_output_delay {*}$ring_arrival -min 0 $ring_scan_out
 
 # RESETS
-# rst_n is asynchronous and enters only its synchronizer's first stage. It keeps a port budget, without which the
-# timer leaves its path untimed, and a hold check like any clocked port; its setup is bounded by a plain delay.
+# rst_n enters only its synchronizer's first stage, and is timed like any other core input: its budget of 45% of the
+# period after the mean clock arrival, then one period to the first stage with the clock's latency counted at both
+# ends. An edge inside the budget is then taken by the next clock edge, so the release comes on the cycle that the
+# specification counts. A plain delay bound with -ignore_clock_latency, as before release 1.6, took the insertion
+# delay off the capture side only, while the budget still counted it at launch through the reference pin.
 set_input_delay {*}$core_arrival -max $core_input_budget [get_ports rst_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports rst_n]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 
 # ring_rst_n enters the ring's reset synchronizer and the core's synchronizer of the ring reset, and nothing else.
 # One ring period bounds both, since each synchronizer only needs the edge to arrive within a few of its cycles.

@@ -81,11 +81,10 @@ set_output_delay {*}$ring_arrival -max 4000 $ring_scan_out
 set_output_delay {*}$ring_arrival -min 0 $ring_scan_out
 
 # RESETS
-# rst_n is asynchronous and enters only its synchronizer's first stage. It keeps a port budget, without which the
-# timer leaves its path untimed, and a hold check like any clocked port; its setup is bounded by a plain delay.
+# rst_n enters only its synchronizer's first stage and is timed like any other core input, with the clock's latency
+# counted at both ends, as in function mode.
 set_input_delay {*}$core_arrival -max 4500 [get_ports rst_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 
 # ring_rst_n enters the ring's reset synchronizer and the core's synchronizer of the ring reset, and nothing else.
 # One ring period bounds both, since each synchronizer only needs the edge to arrive within a few of its cycles.
