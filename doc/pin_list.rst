@@ -160,3 +160,160 @@ Scan ports come in pairs, so that each chain starts and ends beside its own band
      - scan_high
      - M4
      - in pairs
+
+Release 1.6
+-----------
+
+Release 1.6 is the layout for a second chip, whose slot for the block stands upright. Its pin requirements differ
+from the first chip's: both wide buses enter on the south edge, which is now the short one, and the ring and the scan
+ports are on the north edge, between the two SRAM columns. The order along each edge is the first chip's, so the
+neighbouring blocks keep their port order. On the north edge the stretches count along the core's width, like the
+south edge's, and all scan ports stand at one height, so the scan chains take their ports from west to east.
+
+Every pin is on M5 but ``ring_clk``, which is on M7 away from the reserved tracks. A pin on the north edge needs a
+vertical layer, and both layers are clock layers.
+
+Groups of release 1.6
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - from (%)
+     - to (%)
+   * - ingest
+     - south
+     - 2
+     - 62
+   * - clock
+     - south
+     - 65
+     - 68
+   * - report
+     - south
+     - 71
+     - 98
+   * - scan_low
+     - north
+     - 15
+     - 40
+   * - ring
+     - north
+     - 43
+     - 62
+   * - scan_high
+     - north
+     - 65
+     - 85
+
+South edge of release 1.6, west to east
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - group
+     - layer
+     - note
+   * - ``cir_data[0:31]``
+     - ingest
+     - M5
+     - antenna 0, I then Q
+   * - ``cir_data[32:63]``
+     - ingest
+     - M5
+     - antenna 1
+   * - ``cir_data[64:95]``
+     - ingest
+     - M5
+     - antenna 2
+   * - ``cir_data[96:127]``
+     - ingest
+     - M5
+     - antenna 3
+   * - ``cir_valid``
+     - ingest
+     - M5
+     -
+   * - ``cir_last``
+     - ingest
+     - M5
+     -
+   * - ``cir_ready``
+     - ingest
+     - M5
+     -
+   * - ``rst_n``
+     - clock
+     - M5
+     -
+   * - ``clk``
+     - clock
+     - M5
+     - clock layer
+   * - ``rpt_ready``
+     - report
+     - M5
+     -
+   * - ``rpt_valid``
+     - report
+     - M5
+     -
+   * - ``rpt_last``
+     - report
+     - M5
+     -
+   * - ``rpt_data[0:63]``
+     - report
+     - M5
+     -
+
+North edge of release 1.6, west to east
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - group
+     - layer
+     - note
+   * - ``scan_en``
+     - scan_low
+     - M5
+     -
+   * - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[11]``, ``scan_out[11]``
+     - scan_low
+     - M5
+     - in pairs
+   * - ``ring_rst_n``
+     - ring
+     - M5
+     -
+   * - ``ring_in_valid``
+     - ring
+     - M5
+     -
+   * - ``ring_in_data[0:15]``
+     - ring
+     - M5
+     -
+   * - ``ring_clk``
+     - ring
+     - M7
+     - clock layer, off the reserved tracks
+   * - ``ring_out_valid``
+     - ring
+     - M5
+     -
+   * - ``ring_out_data[0:15]``
+     - ring
+     - M5
+     -
+   * - ``scan_in[12]``, ``scan_out[12]`` to ``scan_in[23]``, ``scan_out[23]``
+     - scan_high
+     - M5
+     - in pairs

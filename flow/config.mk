@@ -39,14 +39,36 @@ SYNTH_EFFORT     ?= medium
 PNR_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* SDFH*_ASAP7_75t_SL ICG* DHL* DLL*
 
 # FLOORPLAN
+# The same scripts draw either outline. Release 1.6's chip takes the tall one, with the SRAMs in two columns against
+# the west and east edges, the buses on the south edge and the ring and scan ports on the north edge. The first
+# chip's wide outline (releases 1.0 to 1.5) has the SRAMs in a row of pairs along the north edge and the ring on the
+# west edge. The specification derives each figure.
+OUTLINE          ?= tall
+# The core of each outline has its lower-left corner at CORE_MARGIN on both axes, 20 sites and 4 rows from the die's
+# origin. The tall die keeps the locked area with 1.136 um above the core, which lies off the row grid.
+CORE_SIZE_wide   := 196.074 140.130
+DIE_SIZE_wide    := 198.234 142.290
+CORE_ROWS_wide   := 519
+CORE_SIZE_tall   := 140.130 196.020
+DIE_SIZE_tall    := 142.290 198.236
+CORE_ROWS_tall   := 726
+CORE_SIZE        := $(CORE_SIZE_$(OUTLINE))
+DIE_SIZE         := $(DIE_SIZE_$(OUTLINE))
+CORE_ROWS        := $(CORE_ROWS_$(OUTLINE))
+CORE_MARGIN      := 1.08
 # The core was sized at RTL freeze for 52% utilization at 1.4:1, and is fixed from then on. Utilization counts
 # scan-swapped cell area with padding sites, plus the macros, over the core, and is now only reported.
 CORE_UTILIZATION := 0.52
-CORE_ASPECT      := 1.4
-CORE_SIZE        := 196.074 140.130
-CORE_MARGIN      := 1.08
+CORE_ASPECT_wide := 1.4
+CORE_ASPECT_tall := 0.7149
+CORE_ASPECT      := $(CORE_ASPECT_$(OUTLINE))
+# Pin channel between the two banks of a pair on the wide outline, and the gap between macros in a column.
 PIN_CHANNEL      := 9.0
 MACRO_HALO       := 1.0
+# The pin list's sections of each outline.
+PIN_SECTIONS_wide := Groups|South edge, west to east|West edge, south to north
+PIN_SECTIONS_tall := Groups of release 1.6|South edge of release 1.6, west to east|North edge of release 1.6, west to east
+PIN_SECTIONS      := $(PIN_SECTIONS_$(OUTLINE))
 
 # ROUTING
 SIGNAL_LAYERS    := M2-M7
@@ -72,9 +94,23 @@ LOCKUP_MISS      := 24
 
 # SPARES
 # A lattice of full clusters over the rows, inset from their edges, and LVT gate clusters in the middle of the
-# lattice cells, by column and row, that hold the tight endpoints. The specification derives each figure.
-SPARE_COLUMNS         := 10
-SPARE_ROWS            := 6
+# lattice cells, by column and row, that hold the tight endpoints. On the tall outline the lattice stands between the
+# macro columns, and two more full clusters stand in each end of the south band, below a column. The specification
+# derives each figure.
+SPARE_COLUMNS_wide    := 10
+SPARE_ROWS_wide       := 6
+SPARE_BAND_CLUSTERS_wide :=
+SPARE_GATE_CELLS_wide := 0,0 1,0 2,0 3,0 4,0 5,0 6,0 7,0 8,0 0,1 1,1 2,1 3,1 6,1 7,1 8,1 0,2 1,2 2,2 0,3 1,3 2,3 3,3 \
+  4,3 5,3 6,3 2,4 3,4 4,4 5,4 6,4 7,4
+SPARE_COLUMNS_tall    := 7
+SPARE_ROWS_tall       := 8
+SPARE_BAND_CLUSTERS_tall := 6.0,5.5 12.0,14.5 136.29,5.5 130.29,14.5
+SPARE_GATE_CELLS_tall := 0,0 1,0 2,0 3,0 4,0 5,0 0,1 1,1 2,1 3,1 4,1 5,1 0,2 1,2 2,2 3,2 4,2 5,2 0,3 1,3 2,3 3,3 \
+  4,3 5,3 1,4 2,4 3,4 4,4 1,5 2,5 3,5 4,5
+SPARE_COLUMNS         := $(SPARE_COLUMNS_$(OUTLINE))
+SPARE_ROWS            := $(SPARE_ROWS_$(OUTLINE))
+SPARE_BAND_CLUSTERS   := $(SPARE_BAND_CLUSTERS_$(OUTLINE))
+SPARE_GATE_CELLS      := $(SPARE_GATE_CELLS_$(OUTLINE))
 SPARE_INSET           := 2.0
 SPARE_CLUSTER_ROWS    := 6
 SPARE_CLUSTER_FLAVOUR := R
@@ -82,8 +118,6 @@ SPARE_CLUSTER_MIX     := SDFHx1:4 AO22x1:4 INVx1:2 BUFx2:2 NAND2x1:2 NOR2x1:2 NA
   AOI21x1 OAI21x1
 SPARE_GATE_FLAVOUR    := L
 SPARE_GATE_MIX        := INVx1 BUFx2 NAND2x1:2 NOR2x1:2 AND2x2 OR2x2 AOI21x1 OAI21x1 XOR2x1 AO22x1
-SPARE_GATE_CELLS      := 0,0 1,0 2,0 3,0 4,0 5,0 6,0 7,0 8,0 0,1 1,1 2,1 3,1 6,1 7,1 8,1 0,2 1,2 2,2 0,3 1,3 2,3 3,3 \
-  4,3 5,3 6,3 2,4 3,4 4,4 5,4 6,4 7,4
 SPARE_TIE_LOADS       := 20
 # Bounds of the spare check: the reach (um, Manhattan) of the fix class, and the spares it needs within that reach.
 SPARE_REACH           := 25

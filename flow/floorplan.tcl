@@ -49,14 +49,21 @@ puts $sizes [format "utilization %.3f" [expr {($cell_area + $macro_area) / ($cor
 close $sizes
 
 # OUTLINE
+# The core's corner is snapped to the site and row grid, and the die is drawn at its frozen size around it.
 set margin $::env(CORE_MARGIN)
 set core_lx [expr {round($margin / $site_width) * $site_width}]
 set core_ly [expr {round($margin / $row_height) * $row_height}]
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_ux + $core_lx}] [expr {$core_uy + $core_ly}]] \
+lassign $::env(DIE_SIZE) die_width die_height
+if {$die_width < $core_ux + $core_lx - 1e-6 || $die_height < $core_uy + $core_ly - 1e-6} {
+  error "die $die_width x $die_height um leaves less margin above or east of the core than below or west of it"
+}
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
+if {[llength [$block getRows]] != $::env(CORE_ROWS)} {
+  error "the floorplan has [llength [$block getRows]] rows, not $::env(CORE_ROWS)"
+}
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 

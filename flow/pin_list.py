@@ -46,12 +46,23 @@ def expand(cell):
     return ports
 
 
-def pins(path):
-    """(port, edge, layer, fraction) for every port, in order along each edge."""
+WIDE = "Groups|South edge, west to east|West edge, south to north"
+
+
+def pins(path, sections=WIDE):
+    """(port, edge, layer, fraction) for every port, in order along each edge.
+
+    The sections are the titles of the groups table and of each edge's table, separated by '|'.
+    """
     tables = list_tables(Path(path).read_text())
-    groups = {row[0]: (row[1], float(row[2]) / 100, float(row[3]) / 100) for row in tables["Groups"]}
+    group_section, *edge_sections = sections.split("|")
+    for section in (group_section, *edge_sections):
+        if section not in tables:
+            raise ValueError(f"the pin list has no table under '{section}'")
+    groups = {row[0]: (row[1], float(row[2]) / 100, float(row[3]) / 100) for row in tables[group_section]}
     placed = []
-    for section, edge in (("South edge, west to east", "south"), ("West edge, south to north", "west")):
+    for section in edge_sections:
+        edge = re.match(r"(South|North|West|East) edge", section).group(1).lower()
         members = {}
         for cell, group, layer, _ in tables[section]:
             if groups[group][0] != edge:
@@ -74,7 +85,7 @@ def pins(path):
 
 
 if __name__ == "__main__":
-    rows = pins(sys.argv[1])
+    rows = pins(sys.argv[1], *sys.argv[3:4])
     with open(sys.argv[2], "w", newline="") as out:
         writer = csv.writer(out)
         writer.writerow(["port", "edge", "layer", "fraction"])

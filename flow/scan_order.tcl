@@ -201,7 +201,9 @@ proc domain_order {members start_x start_y} {
 
 # CHAIN PORTS
 # Chains keep their ports, their domains and their count. The order of a domain is cut into chains of equal length,
-# which take that domain's ports from the south up. A chain never ends on a synchronizer's first stage.
+# which take that domain's ports in their order along the edge that holds them: from the south up on the west edge,
+# and from the west on the north edge, where all ports stand at one height. The walk starts at the first port. A
+# chain never ends on a synchronizer's first stage.
 set ports [dict create ring_clk $::env(RING_SCAN_CHAINS) clk {}]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   if {$chain ni $::env(RING_SCAN_CHAINS)} {
@@ -218,7 +220,8 @@ proc port_place {name} {
 
 set chains {}
 dict for {domain members} $flops {
-  set chain_ports [lsort -integer -index 2 [lmap chain [dict get $ports $domain] {
+  set along [expr {$::env(OUTLINE) eq "tall" ? 1 : 2}]
+  set chain_ports [lsort -integer -index $along [lmap chain [dict get $ports $domain] {
     list $chain {*}[port_place "scan_in\[$chain\]"]
   }]]
   set count [llength $chain_ports]

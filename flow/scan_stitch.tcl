@@ -46,8 +46,11 @@ foreach inst [$block getInsts] {
 
 # CHAIN PORTS
 # The ring domain's chains use the scan ports beside the ring's pins, as the constraints time them; the core domain
-# takes all other ports. Within a domain the flip-flops are cut into horizontal bands of equal count, and bands and
-# ports are matched in order of height, so each chain starts and ends beside its own pins.
+# takes all other ports. Within a domain the flip-flops are cut into bands of equal count along the edge that holds
+# the scan ports, horizontal bands beside the west edge and vertical ones below the north edge, and bands and ports
+# are matched in their order along that edge, so each chain starts and ends beside its own pins.
+set along [expr {$::env(OUTLINE) eq "tall" ? 1 : 2}]
+set across [expr {3 - $along}]
 set ports [dict create ring_clk $::env(RING_SCAN_CHAINS) clk {}]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   if {$chain ni $::env(RING_SCAN_CHAINS)} {
@@ -61,14 +64,14 @@ set bands {}
 dict for {domain flops} $domains {
   set chains [lmap chain [dict get $ports $domain] {
     set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-    list $chain [$box yMin]
+    list $chain [$box xMin] [$box yMin]
   }]
-  set chains [lsort -integer -index 1 $chains]
+  set chains [lsort -integer -index $along $chains]
   set count [llength $chains]
   if {[llength $flops] > $count * $::env(SCAN_MAX_LENGTH)} {
     error "[llength $flops] flip-flops on $domain need more than its $count chains"
   }
-  set flops [lsort -integer -index 2 $flops]
+  set flops [lsort -integer -index $along $flops]
   for {set band 0} {$band < $count} {incr band} {
     set first [expr {$band * [llength $flops] / $count}]
     set last [expr {($band + 1) * [llength $flops] / $count - 1}]
@@ -77,16 +80,19 @@ dict for {domain flops} $domains {
 }
 
 # STITCHING
-# Within its band a chain runs east along the lower half and back west along the upper half. SDFH has only QN, so
-# each stage inverts. A chain never ends on a synchronizer's first stage.
+# Within its band a chain runs away from its ports along the half nearer the corner where the edge starts, and back
+# along the other half: east and back west beside the west edge, south and back north below the north edge. SDFH has
+# only QN, so each stage inverts. A chain never ends on a synchronizer's first stage.
 set record [open $::env(REPORTS)/scan_chains.tsv w]
 puts $record "chain\tposition\tinstance\tdomain"
 foreach band $bands {
   lassign $band chain port members
-  set members [lsort -integer -index 2 $members]
+  set members [lsort -integer -index $along $members]
   set half [expr {[llength $members] / 2}]
-  set order [concat [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
+  set outward [expr {$::env(OUTLINE) eq "tall" ? "-decreasing" : "-increasing"}]
+  set inward [expr {$::env(OUTLINE) eq "tall" ? "-increasing" : "-decreasing"}]
+  set order [concat [lsort -integer $outward -index $across [lrange $members 0 [expr {$half - 1}]]] \
+    [lsort -integer $inward -index $across [lrange $members $half end]]]
   set order [lmap flop $order { lindex $flop 0 }]
   set last [expr {[llength $order] - 1}]
   for {set index $last} {$index > 0 && [string match *stage1* [[lindex $order $index] getName]]} {incr index -1} {}

@@ -10,9 +10,11 @@ if {$::env(REACH_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# ROWS
-set rows_box [list {*}[lmap edge {xMin yMin} { tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] $edge }] }] \
-  {*}[lmap edge {xMax yMax} { tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] $edge }] }]]
+# LATTICE EXTENT
+# The spare lattice spans the top row's width and the rows' height.
+set top_row [lindex [lsort -integer -index 1 [lmap row [$block getRows] { list $row [[$row getBBox] yMin] }]] end 0]
+set rows_box [list [[$top_row getBBox] xMin] [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] yMin }]] \
+  [[$top_row getBBox] xMax] [tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] yMax }]]]
 set rows_file [open $::env(REACH_ROWS) w]
 puts $rows_file [join [lmap value $rows_box { format %.3f [expr {$value / double($dbu)}] }] " "]
 close $rows_file

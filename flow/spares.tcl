@@ -40,23 +40,35 @@ proc kind {master_name} {
 }
 
 # CLUSTER GRID
-# Full clusters sit on a lattice inset from the rows' edges. LVT gate clusters sit in the middle of the lattice cells
-# that the configuration lists by column and row, where the tight endpoints are.
+# Full clusters sit on a lattice inset from the edges of the top row, which spans the rows between the macro columns
+# on the tall outline and every row on the wide one, and from the rows' south and north ends. More full clusters
+# stand at the points that SPARE_BAND_CLUSTERS gives (um), where the lattice leaves a corner of the rows short.
+# LVT gate clusters sit in the middle of the lattice cells that the configuration lists by column and row, where the
+# tight endpoints are.
+set lattice_x_min [[[lindex $rows end] getBBox] xMin]
+set lattice_x_max [[[lindex $rows end] getBBox] xMax]
 set inset [expr {round($::env(SPARE_INSET) * $dbu)}]
-set pitch_x [expr {double($rows_x_max - $rows_x_min - 2 * $inset) / ($::env(SPARE_COLUMNS) - 1)}]
+set pitch_x [expr {double($lattice_x_max - $lattice_x_min - 2 * $inset) / ($::env(SPARE_COLUMNS) - 1)}]
 set pitch_y [expr {double($rows_y_max - $rows_y_min - 2 * $inset) / ($::env(SPARE_ROWS) - 1)}]
 set clusters {}
 for {set row 0} {$row < $::env(SPARE_ROWS)} {incr row} {
   for {set column 0} {$column < $::env(SPARE_COLUMNS)} {incr column} {
     lappend clusters [list [format c%02d [expr {$row * $::env(SPARE_COLUMNS) + $column}]] \
-      [expr {$rows_x_min + $inset + $column * $pitch_x}] [expr {$rows_y_min + $inset + $row * $pitch_y}] \
+      [expr {$lattice_x_min + $inset + $column * $pitch_x}] [expr {$rows_y_min + $inset + $row * $pitch_y}] \
       [expand_mix $::env(SPARE_CLUSTER_MIX) $::env(SPARE_CLUSTER_FLAVOUR)]]
   }
+}
+set index [llength $clusters]
+foreach point $::env(SPARE_BAND_CLUSTERS) {
+  lassign [split $point ,] x y
+  lappend clusters [list [format c%02d $index] [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
+    [expand_mix $::env(SPARE_CLUSTER_MIX) $::env(SPARE_CLUSTER_FLAVOUR)]]
+  incr index
 }
 foreach cell $::env(SPARE_GATE_CELLS) {
   lassign [split $cell ,] column row
   lappend clusters [list [format g%02d [expr {$row * ($::env(SPARE_COLUMNS) - 1) + $column}]] \
-    [expr {$rows_x_min + $inset + ($column + 0.5) * $pitch_x}] [expr {$rows_y_min + $inset + ($row + 0.5) * $pitch_y}] \
+    [expr {$lattice_x_min + $inset + ($column + 0.5) * $pitch_x}] [expr {$rows_y_min + $inset + ($row + 0.5) * $pitch_y}] \
     [expand_mix $::env(SPARE_GATE_MIX) $::env(SPARE_GATE_FLAVOUR)]]
 }
 

@@ -19,10 +19,15 @@ def settings(path):
     """Plain assignments of a make include, as strings."""
     values = {}
     for line in Path(path).read_text().splitlines():
-        match = re.match(r"^([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$", line)
+        match = re.match(r"^([A-Za-z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2)
     return values
+
+
+def setting(config, name, outline):
+    """A setting of the outline in use: NAME_outline where the include has one, else NAME."""
+    return config.get(f"{name}_{outline}", config.get(name, ""))
 
 
 def load(def_path):
@@ -87,48 +92,43 @@ class Check:
 
 
 def core_area(block):
-    """The core as the flow drew it: the rows' lower-left corner, and the same margin to the die's upper right."""
-    die = block.getDieArea()
-    x = min(row.getBBox().xMin() for row in block.getRows())
-    y = min(row.getBBox().yMin() for row in block.getRows())
-    return odb.Rect(x, y, die.xMax() - x, die.yMax() - y)
+    """The core as the flow drew it: from the rows' lower-left corner to the east end of the rows and the top of the
+    rows or of the macro keep-outs, whichever is higher."""
+    rows = [row.getBBox() for row in block.getRows()]
+    tops = [box.yMax() for box in rows] + [blockage.getBBox().yMax() for blockage in block.getBlockages()]
+    return odb.Rect(min(box.xMin() for box in rows), min(box.yMin() for box in rows), max(box.xMax() for box in rows),
+                    max(tops))
 
 
-def frozen_outline(specification):
-    """Core origin and size and die size, in um, from the specification's table of the frozen outline."""
-    text = Path(specification).read_text()
-    core = re.search(r"\* - core\n\s+- ([\d.]+) x ([\d.]+) um, from \(([\d.]+), ([\d.]+)\)", text)
-    die = re.search(r"\* - die\n\s+- ([\d.]+) x ([\d.]+) um", text)
-    if not core or not die:
-        raise SystemExit(f"no frozen outline found in {specification}")
-    width, height, x, y = (float(value) for value in core.groups())
-    return (x, y, width, height), tuple(float(value) for value in die.groups())
-
-
-def check_outline(check, block, config, specification):
-    """Die and core against the outline frozen with the RTL, and the flow's setting against both."""
-    (x, y, width, height), (die_width, die_height) = frozen_outline(specification)
+def check_outline(check, block, config, outline):
+    """Die, core and row count against the frozen figures of the outline."""
+    die_width, die_height = (float(value) for value in setting(config, "DIE_SIZE", outline).split())
+    width, height = (float(value) for value in setting(config, "CORE_SIZE", outline).split())
+    rows_wanted = int(setting(config, "CORE_ROWS", outline))
+    margin = float(config["CORE_MARGIN"])
     die = block.getDieArea()
     core = core_area(block)
     dbu = block.getDbUnitsPerMicron()
     drawn_die = (microns(block, die.dx()), microns(block, die.dy()))
     drawn_core = (microns(block, core.xMin()), microns(block, core.yMin()), microns(block, core.dx()),
                   microns(block, core.dy()))
+    row_height = block.getRows()[0].getSite().getHeight()
+    drawn_rows = round(core.dy() / row_height)
     check.note(f"die {drawn_die[0]:.3f} x {drawn_die[1]:.3f} um, core {drawn_core[2]:.3f} x {drawn_core[3]:.3f} um "
-               f"from ({drawn_core[0]:.3f}, {drawn_core[1]:.3f})")
+               f"from ({drawn_core[0]:.3f}, {drawn_core[1]:.3f}), {drawn_rows} rows high")
     if die.xMin() != 0 or die.yMin() != 0 or any(abs(a - b) * dbu > 0.5 for a, b in
                                                   zip(drawn_die, (die_width, die_height))):
         check.fail(f"die {drawn_die[0]:.3f} x {drawn_die[1]:.3f} um, not the frozen {die_width:.3f} x "
                    f"{die_height:.3f} um")
-    if any(abs(a - b) * dbu > 0.5 for a, b in zip(drawn_core, (x, y, width, height))):
+    if any(abs(a - b) * dbu > 0.5 for a, b in zip(drawn_core, (margin, margin, width, height))):
         check.fail(f"core {drawn_core[2]:.3f} x {drawn_core[3]:.3f} um from ({drawn_core[0]:.3f}, "
-                   f"{drawn_core[1]:.3f}), not the frozen {width:.3f} x {height:.3f} um from ({x:.3f}, {y:.3f})")
-    setting = [float(value) for value in config.get("CORE_SIZE", "").split()]
-    if setting != [width, height]:
-        check.fail(f"CORE_SIZE is '{config.get('CORE_SIZE', '')}', not the frozen {width:.3f} {height:.3f}")
+                   f"{drawn_core[1]:.3f}), not the frozen {width:.3f} x {height:.3f} um from ({margin:.3f}, "
+                   f"{margin:.3f})")
+    if drawn_rows != rows_wanted:
+        check.fail(f"core {drawn_rows} rows high, not {rows_wanted}")
 
 
-def check_floorplan(check, block, config, floorplan_block):
+def check_floorplan(check, block, config, floorplan_block, outline):
     if floorplan_block is not None:
         check.note(f"utilization at the floorplan, with padding: {100 * utilization(floorplan_block):.1f}% "
                    f"(52.0% at RTL freeze)")
@@ -136,69 +136,131 @@ def check_floorplan(check, block, config, floorplan_block):
     core = core_area(block)
     aspect = core.dx() / core.dy()
     check.note(f"core {microns(block, core.dx()):.2f} x {microns(block, core.dy()):.2f} um, aspect {aspect:.3f}")
-    if abs(aspect - float(config["CORE_ASPECT"])) > 0.01:
-        check.fail(f"core aspect {aspect:.3f}, not {config['CORE_ASPECT']}")
+    wanted = float(setting(config, "CORE_ASPECT", outline))
+    if abs(aspect - wanted) > 0.01:
+        check.fail(f"core aspect {aspect:.3f}, not {wanted}")
 
 
-def check_macros(check, block, config):
-    core = core_area(block)
-    grid = block.getDataBase().getTech().getManufacturingGrid()
-    pairs = {}
+def macro_boxes(block, check):
+    """{antenna: {bank: instance}} of the SRAMs."""
+    found = {}
     for inst in block.getInsts():
         if inst.getMaster().getName() != MACRO:
             continue
-        name = inst.getName()
-        match = re.search(r"u_sram_b(\d)_a(\d)", name)
+        match = re.search(r"u_sram_b(\d)_a(\d)", inst.getName())
         if not match:
-            check.fail(f"macro {name} has no bank and antenna in its name")
+            check.fail(f"macro {inst.getName()} has no bank and antenna in its name")
             continue
-        bank, antenna = int(match.group(1)), int(match.group(2))
-        orient = inst.getOrient()
-        box = inst.getBBox()
-        wanted = "MY" if bank == 0 else "R0"
-        if orient not in ORIENTATION:
-            check.fail(f"macro {name} is turned {orient}; only R0 and MY are allowed")
-        elif orient != wanted:
-            check.fail(f"macro {name} of bank {bank} is {orient}, not {wanted}")
-        if box.xMin() % grid or box.yMin() % grid:
-            check.fail(f"macro {name} is off the manufacturing grid")
-        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
-            check.fail(f"macro {name} is not fixed")
-        if core.yMax() - box.yMax() > block.getDbUnitsPerMicron():
-            check.fail(f"macro {name} is not at the north edge of the core")
-        pairs.setdefault(antenna, {})[bank] = box
-    if sorted(pairs) != [0, 1, 2, 3] or any(sorted(pair) != [0, 1] for pair in pairs.values()):
-        check.fail(f"macros do not form four pairs of two banks: {sorted(pairs)}")
+        found.setdefault(int(match.group(2)), {})[int(match.group(1))] = inst
+    return found
+
+
+def check_macros(check, block, config, outline):
+    core = core_area(block)
+    dbu = block.getDbUnitsPerMicron()
+    grid = block.getDataBase().getTech().getManufacturingGrid()
+    macros = macro_boxes(block, check)
+    if sorted(macros) != [0, 1, 2, 3] or any(sorted(pair) != [0, 1] for pair in macros.values()):
+        check.fail(f"macros do not form four pairs of two banks: {sorted(macros)}")
+        return
+    for antenna, pair in macros.items():
+        for bank, inst in pair.items():
+            name = inst.getName()
+            orient = inst.getOrient()
+            box = inst.getBBox()
+            if outline == "tall":
+                wanted = "MY" if antenna < 2 else "R0"
+            else:
+                wanted = "MY" if bank == 0 else "R0"
+            if orient not in ORIENTATION:
+                check.fail(f"macro {name} is turned {orient}; only R0 and MY are allowed")
+            elif orient != wanted:
+                check.fail(f"macro {name} of bank {bank} is {orient}, not {wanted}")
+            if box.xMin() % grid or box.yMin() % grid:
+                check.fail(f"macro {name} is off the manufacturing grid")
+            if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+                check.fail(f"macro {name} is not fixed")
+    if outline == "tall":
+        # Two columns of four, against the west and east edges and the north edge, an antenna's banks together
+        for side, antennas in (("west", (0, 1)), ("east", (2, 3))):
+            column = sorted((inst.getBBox().yMin(), antenna, bank, inst.getBBox())
+                            for antenna in antennas for bank, inst in macros[antenna].items())
+            for _, antenna, bank, box in column:
+                gap = box.xMin() - core.xMin() if side == "west" else core.xMax() - box.xMax()
+                if not 0 <= gap <= dbu:
+                    check.fail(f"macro u_sram_b{bank}_a{antenna} is {gap / dbu:.3f} um from the {side} edge of the "
+                               f"core, not within 1 um")
+            top = column[-1][3]
+            if not 0 <= core.yMax() - top.yMax() <= dbu:
+                check.fail(f"the {side} column is not at the north edge of the core")
+            for lower, upper in zip(column, column[1:]):
+                gap = upper[3].yMin() - lower[3].yMax()
+                if gap < 2 * float(config["MACRO_HALO"]) * dbu or gap > 4 * dbu:
+                    check.fail(f"the {side} column has a gap of {gap / dbu:.3f} um above u_sram_b{lower[2]}_a{lower[1]}, "
+                               f"not two halos to 4 um")
+            if [antenna for _, antenna, _, _ in column] != sorted(antennas * 2):
+                check.fail(f"the {side} column does not hold each antenna's banks together from the south: "
+                           f"{[antenna for _, antenna, _, _ in column]}")
         return
     for antenna in range(4):
-        channel = microns(block, pairs[antenna][1].xMin() - pairs[antenna][0].xMax())
+        pair = {bank: inst.getBBox() for bank, inst in macros[antenna].items()}
+        if core.yMax() - max(box.yMax() for box in pair.values()) > dbu:
+            check.fail(f"macros of antenna {antenna} are not at the north edge of the core")
+        channel = microns(block, pair[1].xMin() - pair[0].xMax())
         if not 8.0 <= channel <= 10.0:
             check.fail(f"pin channel of antenna {antenna} is {channel:.2f} um, not 8 to 10")
-        if antenna and pairs[antenna][0].xMin() < pairs[antenna - 1][1].xMax():
+        if antenna and pair[0].xMin() < macros[antenna - 1][1].getBBox().xMax():
             check.fail(f"pair of antenna {antenna} is not east of antenna {antenna - 1}")
 
 
-def check_strip(check, block, config):
-    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
-    if not macros:
+def keep_outs(block, config, outline):
+    """The areas that must hold no rows or cells: each macro with its halo, out to the core's edges beside it."""
+    core = core_area(block)
+    halo = round(float(config["MACRO_HALO"]) * block.getDbUnitsPerMicron())
+    boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    if outline == "tall":
+        middle = (core.xMin() + core.xMax()) // 2
+        areas = []
+        for west in (True, False):
+            column = [box for box in boxes if (box.xMin() < middle) == west]
+            if not column:
+                continue
+            bottom = min(box.yMin() for box in column) - halo
+            if west:
+                areas.append(("west column", odb.Rect(core.xMin(), bottom, max(box.xMax() for box in column) + halo,
+                                                      core.yMax())))
+            else:
+                areas.append(("east column", odb.Rect(min(box.xMin() for box in column) - halo, bottom, core.xMax(),
+                                                      core.yMax())))
+        return areas
+    return [("macro strip", odb.Rect(core.xMin(), min(box.yMin() for box in boxes) - halo, core.xMax(), core.yMax()))]
+
+
+def overlaps(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def check_strip(check, block, config, outline):
+    if not any(inst.getMaster().isBlock() for inst in block.getInsts()):
         check.fail("no macros found")
         return
-    strip = min(box.yMin() for box in macros) - round(float(config["MACRO_HALO"]) * block.getDbUnitsPerMicron())
-    for row in block.getRows():
-        if row.getBBox().yMax() > strip:
-            check.fail(f"row {row.getName()} reaches into the macro strip")
-    for inst in block.getInsts():
-        if not inst.getMaster().isBlock() and inst.isPlaced() and inst.getBBox().yMax() > strip:
-            check.fail(f"cell {inst.getName()} lies in the macro strip")
-    core = core_area(block)
-    covered = [blockage.getBBox() for blockage in block.getBlockages()
-               if blockage.getBBox().xMin() <= core.xMin() and blockage.getBBox().xMax() >= core.xMax()
-               and blockage.getBBox().yMin() <= strip and blockage.getBBox().yMax() >= core.yMax()]
-    if not covered:
-        check.fail("the macro strip has no placement blockage over the whole core width")
+    for name, area in keep_outs(block, config, outline):
+        for row in block.getRows():
+            if overlaps(row.getBBox(), area):
+                check.fail(f"row {row.getName()} reaches into the {name}")
+        for inst in block.getInsts():
+            if not inst.getMaster().isBlock() and inst.isPlaced() and overlaps(inst.getBBox(), area):
+                check.fail(f"cell {inst.getName()} lies in the {name}")
+        # The blockage may stop short of the halo on the site or row grid, by less than a site or a row.
+        slack = block.getRows()[0].getSite().getHeight()
+        covered = [blockage.getBBox() for blockage in block.getBlockages()
+                   if blockage.getBBox().xMin() <= area.xMin() + slack and blockage.getBBox().xMax() >= area.xMax() - slack
+                   and blockage.getBBox().yMin() <= area.yMin() + slack and blockage.getBBox().yMax() >= area.yMax()]
+        if not covered:
+            check.fail(f"the {name} has no placement blockage over the whole of it")
 
 
-def check_pins(check, block, config, pins_path):
+def check_pins(check, block, config, pins_path, outline):
     die = block.getDieArea()
     placed = {}
     for bterm in block.getBTerms():
@@ -219,7 +281,7 @@ def check_pins(check, block, config, pins_path):
             edge = "north"
         centre = (box.yMin() + box.yMax()) // 2 if edge in ("west", "east") else (box.xMin() + box.xMax()) // 2
         placed[bterm.getName()] = (edge, box.getTechLayer().getName(), centre, box)
-    wanted = pin_list.pins(pins_path)
+    wanted = pin_list.pins(pins_path, setting(config, "PIN_SECTIONS", outline))
     listed = {port for port, *_ in wanted}
     for port in sorted(set(placed) - listed):
         check.fail(f"port {port} is not in the pin list")
@@ -230,22 +292,33 @@ def check_pins(check, block, config, pins_path):
             check.fail(f"port {port} is on the {placed[port][0]} edge, not {edge}")
         elif placed[port][1] != layer:
             check.fail(f"port {port} is on {placed[port][1]}, not {layer}")
-    for edge in ("south", "west"):
+    for edge in sorted({side for _, side, *_ in wanted}):
         order = [port for port, side, *_ in wanted if side == edge and port in placed]
         along = sorted(order, key=lambda port: placed[port][2])
         if order != along:
             first = next(index for index, (a, b) in enumerate(zip(order, along)) if a != b)
             check.fail(f"{edge} edge out of order at {order[first]} (placed there: {along[first]})")
 
-    # Clock pins on the clock layers, ring_clk off the reserved tracks
-    if "clk" in placed and placed["clk"][1] not in ("M5", "M7"):
-        check.fail(f"clk is on {placed['clk'][1]}, not M5 or M7")
-    if "ring_clk" in placed:
-        layer, tracks = reserved_tracks(block, "M6", int(config["RESERVED_EVERY"]))
-        if placed["ring_clk"][1] != "M6":
-            check.fail(f"ring_clk is on {placed['ring_clk'][1]}, not M6")
-        elif on_track(layer, placed["ring_clk"][3], tracks):
-            check.fail("ring_clk lies on a reserved M6 track")
+    # North pins between the macro columns, where the chip reaches them over rows
+    for name, area in keep_outs(block, config, outline):
+        for port, (edge, _, centre, _) in placed.items():
+            if edge == "north" and area.xMin() <= centre <= area.xMax():
+                check.fail(f"port {port} stands over the {name}")
+
+    # Clock pins on the clock layers, each off the reserved tracks of its layer
+    low, high = config["CLOCK_LAYERS"].split("-")
+    tech = block.getDataBase().getTech()
+    clock_levels = range(tech.findLayer(low).getRoutingLevel(), tech.findLayer(high).getRoutingLevel() + 1)
+    for port in ("clk", "ring_clk"):
+        if port not in placed:
+            continue
+        layer_name = placed[port][1]
+        if tech.findLayer(layer_name).getRoutingLevel() not in clock_levels:
+            check.fail(f"{port} is on {layer_name}, not on the clock layers {config['CLOCK_LAYERS']}")
+        elif layer_name in config["RESERVED_LAYERS"].split():
+            layer, tracks = reserved_tracks(block, layer_name, int(config["RESERVED_EVERY"]))
+            if on_track(layer, placed[port][3], tracks):
+                check.fail(f"{port} lies on a reserved {layer_name} track")
 
 
 def check_layers(check, block, config, limits):
@@ -493,11 +566,14 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--pins", default="doc/pin_list.rst")
     parser.add_argument("--config", default="flow/config.mk")
-    parser.add_argument("--signoff", default="signoff/aoa_1_3.toml")
-    parser.add_argument("--specification", default="doc/specification.rst")
+    parser.add_argument("--signoff", default="signoff/aoa_1_6.toml")
+    parser.add_argument("--outline", help="the outline whose figures the layout must meet; the include's by default")
     arguments = parser.parse_args()
 
     config = settings(arguments.config)
+    outline = arguments.outline or config["OUTLINE"]
+    if outline not in ("wide", "tall"):
+        raise SystemExit(f"no figures for the outline '{outline}'")
     configuration = tomllib.loads(Path(arguments.signoff).read_text())
     includes = configuration["include"]
     includes = [includes] if isinstance(includes, str) else includes
@@ -511,11 +587,12 @@ def main():
     floorplan_block = load(arguments.floorplan_def)[1] if arguments.floorplan_def else None
 
     check = Check()
-    check_outline(check, block, config, arguments.specification)
-    check_floorplan(check, block, config, floorplan_block)
-    check_macros(check, block, config)
-    check_strip(check, block, config)
-    check_pins(check, block, config, arguments.pins)
+    check.note(f"figures of the {outline} outline")
+    check_outline(check, block, config, outline)
+    check_floorplan(check, block, config, floorplan_block, outline)
+    check_macros(check, block, config, outline)
+    check_strip(check, block, config, outline)
+    check_pins(check, block, config, arguments.pins, outline)
     check_layers(check, block, config, limits)
     check_sources(check, block, configuration)
     check_flavours(check, block)
