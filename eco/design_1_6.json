@@ -65,7 +65,7 @@
       "+test=reset_core +seed=3 +then=long_frame_resets +period_ns=0.833",
       "+test=reset_ring +seed=4 +period_ns=0.833",
       "+test=reset_both +seed=5 +then=reset_512 +period_ns=0.833",
-      "+test=handshake_sweep +period_ns=0.833",
+      "+test=handshake_sweep +then=status_holdoff +period_ns=0.833",
       "+test=framing +then=frame_kinds +period_ns=0.833",
       "+test=edges +then=edges_streamed +period_ns=0.833",
       "+test=registers +then=revision +period_ns=0.833",
