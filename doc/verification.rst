@@ -675,6 +675,157 @@ damaged copies of release 1.5's RTL in a scratch folder, one change each. All tw
 The damaged sorter passed ``corners`` and the damaged bank copies passed ``config_mid``, the locked runs that the
 new tests follow, so ``ties`` and ``config_pipeline`` add checks that the locked bench did not have at those places.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function on a tall outline. Its source is a patched copy of its own (``make
+eco16-src``), in which ``eco/rtl_1_6.patch`` and ``eco/tb_1_6.patch`` follow release 1.5's patches, and
+``signoff/aoa_1_6.toml`` runs the bench on that copy with ``+period_ns=0.833`` in every run. The RTL patch changes
+only the layout field of ``REVISION``. Release 1.6 has no case patch, and its testbench reads release 1.5's cases
+(``build/eco15/src/tests/cases/``), so every report word is release 1.5's.
+
+Testbench patch
+~~~~~~~~~~~~~~~
+
+``eco/tb_1_6.patch`` is written against release 1.5's patched testbench and changes exactly one expectation, named in
+a comment where it is changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.5
+     - release 1.6
+   * - ``REVISION_VALUE``, read at 0x06 in both sweeps of ``registers`` and in every read of ``revision``
+     - 0x0110
+     - 0x0120
+
+The rest of the patch adds one test, ``status_holdoff``, and a record of the ring edge at which each read takes the
+ring's copy. The bench already has twelve runs, so the test runs after ``handshake_sweep`` in the same run
+(``+test=handshake_sweep +then=status_holdoff`` in ``eco/design_1_6.json``). It adds about 47 us of simulated time,
+and the twelve runs together took 2.35 s of simulation in sign-off.
+
+Status hold-off test
+~~~~~~~~~~~~~~~~~~~~
+
+``status_holdoff`` checks what the ring shows of the core's status across a core reset. The interface specification
+(Resets) says that after ``rst_n`` alone the ring keeps its copy until the next status transfer, and that the core
+holds that transfer off for 15 cycles after its reset ends. The core leaves reset on the third ``clk`` edge after
+``rst_n`` rises, so no snapshot of the reset core is taken before the 18th edge, and its acknowledge must still pass
+the ring's two-flop synchronizer. A read whose data word the node takes up to one ring cycle after that edge must
+therefore return the copy from before the reset.
+
+The test runs on the ``resets`` case, with no ingest gaps, ``rpt_ready`` high and no idle ring words. Each of its 24
+trials goes as follows:
+
+- One good frame runs under set A, so that ``FRAMES`` is 1, ``NOISE`` holds that frame's code with ``noise_valid``
+  set and ``core_default`` is 0. The bench waits until the ring's copy shows exactly these values, which all differ
+  from the reset core's.
+- Reads of ``NOISE``, ``FRAMES`` and ``STATUS`` in turn run back to back, one on every second ring edge, from at least
+  eight ring cycles before the reset until past the window in which the ring may show its old copy (18 ``clk``
+  cycles and five ring cycles after ``rst_n`` rises, the bound that the locked NOISE checks already use).
+- ``rst_n`` falls at an offset after a whole number of status transfers (six ring cycles each) from the release of
+  the reset before. The even trials hold it for its minimum length of 8 cycles and the odd ones for 48 cycles. The
+  offset steps by half a ring cycle from 0 to 5.5 ring cycles, so that both lengths meet every part of a transfer.
+- After the reset, set A is applied again and the bench waits for ``core_default`` at 0.
+
+Every read before the bound must return the value from before the reset. After it a read may return that value or
+the reset core's (``STATUS`` 0x0008, ``FRAMES`` and ``NOISE`` 0), and once one read has shown the reset core no later
+read may show the old status, since one transfer copies all of it. Past the window only the reset core's values are
+accepted, and a trial in which no read showed them fails. The bench also fails a trial that took no read between the
+fall of ``rst_n`` and the bound. That check fired in a first draft that took the release time from a variable which
+the simulator had not yet updated, so every trial's window lay in the past.
+
+On the real copy the run passes with 58 reads inside the windows, on the same values as before the reset. We also ran
+the test after ``workload`` with seeds 1 to 10, which between them cover all seven ring periods of the bench, and at
+``+period_ns=1.0`` with seeds 1 to 3, and every run passed.
+
+Surviving mutant
+~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check at seed 2 left one control mutant of release 1.1's logic alive (mutant 97): the capture
+condition of ``stat_snapshot`` inverted (``aoa_config_cdc.sv:245``). The snapshot register then loads the live status
+in every cycle except the one in which it should capture, so the ring copies whatever the status is when its
+synchronizer has seen the acknowledge. Sign-off's proof found that the change reaches an output, so it is not
+equivalent.
+
+No locked test caught it. In traffic the mutant only makes the ring's copy newer, and the specification bounds how
+stale a read may be but not how fresh. The locked NOISE checks restart their history with the reset core's value as
+soon as a reset begins, so they accept a copy of the reset core at any time after the fall of ``rst_n``. ``FRAMES``
+reads are held only to the number of frames taken. What the mutant breaks is the hold-off: when a core reset comes
+after a snapshot but before the ring has copied it, the mutant's register takes the reset core's status during the
+reset, and the ring shows it up to about 40 ns before the first snapshot after the hold-off could arrive.
+
+We applied the mutant by hand to a scratch copy of ``build/eco16/src`` (``if (!snapshot_capture)`` at line 244 of
+``aoa_config_cdc.sv``) and built the bench on it as sign-off does. The run
+``+test=handshake_sweep +then=status_holdoff`` failed with 10 errors, in trials 7, 8, 13, 15 and 17 (offsets of 15
+to 40 ns, trial 8 at the minimum reset length). ``handshake_sweep`` itself passed, as it does on sign-off's mutant.
+The first and the last lines were:
+
+.. code-block:: text
+
+   ERROR 212071.904 ns: status holdoff trial 7, reset of 48 cycles at offset 15.0 ns: FRAMES read 40.3 ns after
+   rst_n fell gives 0000, expected 0001 from before the reset, since no snapshot of the reset core can reach the
+   ring before 64.7 ns
+   ERROR 229747.124 ns: status holdoff trial 17, reset of 48 cycles at offset 39.9 ns: NOISE read 61.4 ns after
+   rst_n fell gives 0000, expected 1054 from before the reset, since no snapshot of the reset core can reach the
+   ring before 64.4 ns
+   BENCH FAIL: 10 errors in test handshake_sweep
+
+With the mutant, the test after ``workload`` failed at each of seeds 1 to 10 (8 to 12 errors) and at
+``+period_ns=1.0`` with seeds 1 to 3.
+
+Results
+~~~~~~~
+
+Sign-off ran ``bench,coverage,mutants`` on the patched copy at its default draw and at seed 3, and ``mutants`` at
+seed 2 before and after the new test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - coverage
+     - all modules
+     - control logic
+     - survivors
+   * - seed 2, before the test
+     - not run
+     - not run
+     - 28 of 30 (two more proved equivalent)
+     - 19 of 20
+     - the solver's clock gate held open, the clear of ``R_00`` inverted, the capture of ``stat_snapshot``
+       inverted
+   * - seed 2
+     - not run
+     - not run
+     - 28 of 30 (two more proved equivalent)
+     - 20 of 20
+     - the solver's clock gate held open and the clear of ``R_00`` inverted
+   * - default
+     - pass, twelve runs, 512 cycles a measurement, latency 432 cycles
+     - 99.6% of lines (1,102 of 1,106), 98.6% of branches (424 of 430)
+     - 30 of 30
+     - 20 of 20 (one more proved equivalent)
+     - none
+   * - seed 3
+     - pass, twelve runs
+     - 99.6% of lines and 98.6% of branches, as at the default draw
+     - 30 of 30 (one set aside)
+     - 16 of 20
+     - ``angle_valid`` inverted, ``elevation_done`` stuck at 1, ``fit_valid`` stuck at 1 and the covariance's
+       ``busy`` stuck at 1
+
+At seed 2 the new run catches mutant 97. The two survivors left there, and the four at seed 3, are the ones listed
+under Mutant draws and left by release 1.5 at the same seeds. ``make proofs`` proves the clear of ``R_00``,
+``elevation_done`` stuck at 1 and ``fit_valid`` stuck at 1 equivalent, and leaves the solver's clock gate,
+``angle_valid`` inverted and the covariance's ``busy`` stuck at 1 undecided. None of the survivors lies in release
+1.6's change or in the status transfer.
+
+The four lines and six branches that no run reaches are those of release 1.5. ``signoff lock`` passed on the commit,
+with none of the nine locked files changed.
+
 Not run
 -------
 
@@ -697,3 +848,9 @@ Not run
   run covers it.
 - A write of 1 to ``write_refused`` in the same cycle as a refused write cannot be produced from the ports and is not
   tested.
+- The hand-applied mutant of ``stat_snapshot`` was run in a scratch copy and is not part of CI or ``make signoff``.
+  Sign-off draws it at seed 2 only, not in the default draw that CI runs.
+- ``status_holdoff`` sweeps its resets over a transfer of six ring cycles, the period that the interface specification
+  gives as about six. A transfer of another length would still be met at twelve offsets, but no longer evenly.
+- In zero-delay simulation a snapshot that changes while the ring copies it still gives one consistent word, so no
+  bench run can show a copy torn across bits.
