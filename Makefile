@@ -41,7 +41,7 @@ export OUTLINE DIE_SIZE CORE_ROWS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_
 export SPARE_COLUMNS SPARE_ROWS SPARE_INSET SPARE_CLUSTER_ROWS SPARE_CLUSTER_FLAVOUR SPARE_CLUSTER_MIX SPARE_GATE_FLAVOUR
 export SPARE_GATE_MIX SPARE_GATE_CELLS SPARE_BAND_CLUSTERS SPARE_TIE_LOADS SPARE_REACH
 export SIGNAL_LAYERS CLOCK_LAYERS RESERVED_LAYERS RESERVED_EVERY SCAN_CHAINS SCAN_MAX_LENGTH RING_SCAN_CHAINS LOCKUP_MISS PLACE_DENSITY
-export CTS_BALANCE CTS_BALANCE_BUFFERS CTS_LEAF_SIZES CTS_LEAF_TOLERANCE CTS_LEAF_SLEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_CLUSTER_SIZE SRAM_CLOCK_OFFSET SRAM_LEAF_EARLY SRAM_DELAY_BUFFERS SRAM_LEAF_DELAY SRAM_LEAF_BUFFER
+export CTS_BALANCE CTS_BALANCE_BUFFERS CTS_LEAF_SIZES CTS_LEAF_TOLERANCE CTS_LEAF_SLEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_CLUSTER_SIZE SRAM_CLOCK_OFFSET SRAM_LEAF_EARLY SRAM_DELAY_BUFFERS SRAM_LEAF_BUFFER
 export SRAM_LEAF_LAYERS SETUP_SLACK_MARGIN CTS_SETUP_MARGIN CTS_HOLD_MARGIN MAX_WIRE_LENGTH SCAN_WIRE_BUFFER SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export FLOW_DIR := flow
 export REPORTS
@@ -270,7 +270,7 @@ CTS_INPUTS := $(B)/5_place_detail.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_ne
   flow/checks.tcl tools/tools.mk tools/layout_hooks.tcl
 $(B)/cts.stamp: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_LIMITS) $(CTS_BALANCE) $(CTS_BALANCE_BUFFERS) $(CTS_LEAF_SIZES) $(CTS_LEAF_TOLERANCE) $(CTS_LEAF_SLEW) \
-	  $(SRAM_CLOCK_OFFSET) $(SRAM_LEAF_EARLY) $(SRAM_DELAY_BUFFERS) $(SRAM_LEAF_DELAY) $(SRAM_LEAF_BUFFER) $(SRAM_LEAF_LAYERS))
+	  $(SRAM_CLOCK_OFFSET) $(SRAM_LEAF_EARLY) $(SRAM_DELAY_BUFFERS) $(SRAM_LEAF_BUFFER) $(SRAM_LEAF_LAYERS))
 
 $(B)/6_cts.odb: $(B)/cts.stamp
 	STAGE_INPUT=$(B)/5_place_detail.odb STAGE_OUTPUT=$@ $(call layout,flow/cts.tcl,$(B)/cts.log)
@@ -309,6 +309,20 @@ $(B)/7_route_global.odb: $(B)/route_global.stamp
 	STAGE_INPUT=$(B)/6_2_repair.odb STAGE_OUTPUT=$@ $(call layout,flow/route_global.tcl,$(B)/route_global.log)
 
 route_global: $(B)/7_route_global.odb
+
+# CONGESTION MAP
+# The global routes' demand against the plain track capacity of each gcell, as a picture with north up and the
+# fuller direction shown, and the figures of the die and of the south band below the macro columns. The capacity
+# leaves out supply straps, pins and blockages, so the map reads low beside them; the router's own overflow stands in
+# route_global_congestion.txt.
+CONGESTION_BAND := 18.63
+$(REPORTS)/congestion_map.txt $(B)/congestion_map.png &: $(B)/7_route_global.odb scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --def $(B)/7_route_global.def --guides $(B)/7_route_global.guide \
+	  --summary $(REPORTS)/route_global_congestion.txt --band $(CONGESTION_BAND) --png $(B)/congestion_map.png > $(REPORTS)/congestion_map.txt
+	@cat $(REPORTS)/congestion_map.txt
+
+.PHONY: congestion-map
+congestion-map: $(REPORTS)/congestion_map.txt
 
 # DETAILED ROUTE AND EXTRACTION
 ROUTE_DETAIL_INPUTS := $(B)/7_route_global.odb $(FLOW_SCRIPTS) flow/route_detail.tcl flow/report.tcl tools/tools.mk \

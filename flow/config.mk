@@ -105,8 +105,8 @@ SPARE_GATE_CELLS_wide := 0,0 1,0 2,0 3,0 4,0 5,0 6,0 7,0 8,0 0,1 1,1 2,1 3,1 6,1
 SPARE_COLUMNS_tall    := 7
 SPARE_ROWS_tall       := 8
 SPARE_BAND_CLUSTERS_tall := 6.0,5.5 12.0,14.5 136.29,5.5 130.29,14.5
-SPARE_GATE_CELLS_tall := 0,0 1,0 2,0 3,0 4,0 5,0 0,1 1,1 2,1 3,1 4,1 5,1 0,2 1,2 2,2 3,2 4,2 5,2 0,3 1,3 2,3 3,3 \
-  4,3 5,3 1,4 2,4 3,4 4,4 1,5 2,5 3,5 4,5
+SPARE_GATE_CELLS_tall := 0,0 1,0 2,0 3,0 5,0 0,1 1,1 2,1 3,1 5,1 0,2 1,2 2,2 3,2 5,2 0,3 1,3 2,3 3,3 4,3 5,3 1,4 2,4 \
+  3,4 4,4 5,4 1,5 4,5 5,5
 SPARE_COLUMNS         := $(SPARE_COLUMNS_$(OUTLINE))
 SPARE_ROWS            := $(SPARE_ROWS_$(OUTLINE))
 SPARE_BAND_CLUSTERS   := $(SPARE_BAND_CLUSTERS_$(OUTLINE))
@@ -138,21 +138,20 @@ CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
 CTS_LEAF_BUFFER  := BUFx4_ASAP7_75t_L
 CTS_CLUSTER_SIZE := 32
-# The SRAMs are clocked this much (ps, slow corner) before the registers' mean, by a leaf of their own. The FF offset
-# comes out at about half the SS one, so the window below leaves about 70 to 150 ps at SS, and a tree level moves a
-# leaf by about 40 ps either way of the aim. A leaf that comes more than SRAM_LEAF_EARLY before its aim gets a buffer
-# ahead of it, of the sizes that SRAM_DELAY_BUFFERS lists, where that brings it nearer.
+# The SRAMs aim at this much (ps, slow corner) before the registers' mean, on a tree of their own with a leaf at each
+# clock pin. The tree's levels set the offset, about 85 ps on the tall outline, and the FF offset comes out at about
+# half the SS one. A leaf that comes more than SRAM_LEAF_EARLY before its aim gets a buffer ahead of it, of the sizes
+# that SRAM_DELAY_BUFFERS lists, where that brings it nearer.
 SRAM_CLOCK_OFFSET := 100
 SRAM_LEAF_EARLY  := 15
 SRAM_DELAY_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
-SRAM_LEAF_DELAY  := 40
 SRAM_LEAF_BUFFER := BUFx12f_ASAP7_75t_L
 SRAM_LEAF_LAYERS := M7
-# The offsets (ps before the registers' mean) that the SRAM paths allow at each corner, derived again at 0.833 ns on
-# release 1.5's layout (make sram-window): -5 to 150 at SS, kept at 0, and 35 to 160 at FF, where read hold gives 160.9.
+# The offsets (ps before the registers' mean) that the SRAM paths allow at each corner, derived again on release 1.6's
+# layout (make sram-window): -15 to 150 at SS, kept at 0, and 30 to 160 at FF, where input hold gives 29.0.
 SRAM_OFFSET_MIN_SS := 0
 SRAM_OFFSET_MAX_SS := 150
-SRAM_OFFSET_MIN_FF := 35
+SRAM_OFFSET_MIN_FF := 30
 SRAM_OFFSET_MAX_FF := 160
 # A clock gate or free leaf whose registers arrive this much (ps, SS, estimates) before the mean gets a buffer ahead.
 CTS_BALANCE        := 6

@@ -37,12 +37,14 @@ foreach net $leaves {
 }
 puts "clock nets buffered behind a port or gate: $small"
 
-# SRAM CLOCK LEAVES
-# Each SRAM gets a leaf buffer at its channel mouth, fed from a net of the free tree near it, so that its clock pin
-# comes SRAM_CLOCK_OFFSET before the registers' mean at the slow corner. A leaf that comes late is tried one level
-# higher up at a time, about 40 ps earlier each, and keeps the level nearest the target. The early clock meets the SRAMs' 50 ps input hold at the fast corner with few hold buffers, and their
-# read data has the slack to give.
-lassign [clock_network $block clk 0] trunk leaves
+# SRAM CLOCK TREE
+# The SRAMs are clocked SRAM_CLOCK_OFFSET before the registers' mean at the slow corner, by a tree of their own: a
+# root buffer beside the register tree's root, on the clock port's net, a leaf buffer in the rows at each SRAM's clock
+# pin, and the tree builder's levels between. Its load on the register tree is one buffer input beside that tree's
+# root, so it moves no register against another. Behind the register tree's root it came 37 ps late (run tall-4). Leaves taken from the register tree near the macros, as on
+# the wide outline, loaded nets that also clock gates and registers, and on the tall outline, where the columns run
+# the core's height, that left half the tree up to 38 ps late (runs tall-2 and tall-3). The early clock meets the
+# SRAMs' 50 ps input hold at the fast corner with few hold buffers, and their read data has the slack to give.
 set register_arrivals {}
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} continue
@@ -51,41 +53,50 @@ foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_p
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 set target [expr {$register_mean - $::env(SRAM_CLOCK_OFFSET)}]
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
-set strip_bottom [tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] yMax }]]
 set leaf_master [[ord::get_db] findMaster $::env(SRAM_LEAF_BUFFER)]
 
-proc driver_pin {net} {
-  set driver [$net getFirstDriverTerm]
-  get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+# The place in the rows nearest a point, as the lower-left corner of a cell of the given width
+proc row_place {x y width} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set place_x [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+    set distance [expr {abs($place_x + $width / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $place_x [$box yMin]]
+    }
+  }
+  return [lrange $best 1 2]
 }
+
+# The register tree's root is the one load of the clock port's net.
+set port_loads [lmap iterm [[[$block findBTerm clk] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+if {[llength $port_loads] != 1} {
+  error "the clk port drives [llength $port_loads] pins, not the register tree's root alone"
+}
+set register_root [[lindex $port_loads 0] getInst]
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] sram_clock_root]
+$sram_root setLocation [[$register_root getBBox] xMin] [[$register_root getBBox] yMin]
+$sram_root setPlacementStatus PLACED
+set sram_net [odb::dbNet_create $block sram_clock_root_net]
+$sram_net setSigType CLOCK
+[$sram_root findITerm A] connect [[$block findBTerm clk] getNet]
+[$sram_root findITerm Y] connect $sram_net
 
 set sram_leaves {}
 set fed {}
 foreach entry $srams {
   lassign $entry sram old_net
-  regexp {u_sram_b(\d)_a(\d)} [$sram getName] -> bank antenna
-  set box [$sram getBBox]
-  set channel_x [expr {$bank == 0 ? [$box xMax] : [$box xMin]}]
-  set mouth_x [expr {$channel_x + ($bank == 0 ? 1 : -1) * 2 * $dbu}]
-  set mouth_y [expr {$strip_bottom - $row_height}]
-  set best ""
-  foreach net $trunk {
-    if {[llength [$net getBTerms]]} continue
-    set driver_box [[[$net getFirstDriverTerm] getInst] getBBox]
-    set distance [expr {(abs([$driver_box xMin] - $mouth_x) + abs([$driver_box yMin] - $mouth_y)) / double($dbu)}]
-    set arrival [get_property [driver_pin $net] arrival_max_rise]
-    set cost [expr {abs($arrival + $::env(SRAM_LEAF_DELAY) - $target) + $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net]
-    }
-  }
+  set pin_box [[$sram findITerm clk] getBBox]
+  lassign [row_place [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] \
+    [$leaf_master getWidth]] leaf_x leaf_y
   set name "[$sram getName]_clock_leaf"
   set leaf [odb::dbInst_create $block $leaf_master $name]
-  $leaf setLocation [expr {$mouth_x - ($bank == 0 ? 0 : [$leaf_master getWidth])}] $mouth_y
+  $leaf setLocation $leaf_x $leaf_y
   $leaf setPlacementStatus PLACED
   set leaf_net [odb::dbNet_create $block "${name}_net"]
   $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect [lindex $best 1]
+  [$leaf findITerm A] connect $sram_net
   [$leaf findITerm Y] connect $leaf_net
   [$sram findITerm clk] connect $leaf_net
   if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
@@ -97,26 +108,20 @@ foreach entry $srams {
 global_connect
 apply_padding
 detailed_placement
+clock_tree_synthesis -clk_nets [list [$sram_net getName]] -buf_list $::env(CTS_BUFFERS) \
+  {*}$::env(CTS_LIMITS)
+set_propagated_clock [all_clocks]
+lassign [clock_network $block clk 0] trunk leaves
 
+# An SRAM that the tree clocks more than SRAM_LEAF_EARLY before its aim gets a delay buffer ahead of its leaf.
 set report [open $::env(REPORTS)/cts_sram_clock.txt w]
 puts $report [format "registers' mean at the slow corner %.1f ps, SRAM target %.1f ps" $register_mean $target]
 dict for {sram leaf} $fed {
+  estimate_parasitics -placement
   set input [$leaf findITerm A]
-  set tried {}
-  for {set step 0} {$step < 4} {incr step} {
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins "[$sram getName]/clk"] arrival_max_rise]
-    set feed [$input getNet]
-    lappend tried [list [expr {abs($arrival - $target)}] $feed $arrival]
-    set driver [[$feed getFirstDriverTerm] getInst]
-    set upper [[lindex [clock_passes $driver] 0] getNet]
-    if {$arrival <= $target || [llength [$upper getBTerms]]} break
-    $input disconnect
-    $input connect $upper
-  }
-  lassign [lindex [lsort -real -index 0 $tried] 0] miss feed arrival
-  $input disconnect
-  $input connect $feed
+  set feed [$input getNet]
+  set arrival [get_property [get_pins "[$sram getName]/clk"] arrival_max_rise]
+  set miss [expr {abs($arrival - $target)}]
   if {$target - $arrival > $::env(SRAM_LEAF_EARLY)} {
     set name "[$sram getName]_clock_delay"
     set delay_net [odb::dbNet_create $block "${name}_net"]

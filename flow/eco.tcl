@@ -51,11 +51,12 @@ set wiring_after [net_wiring $block]
 
 # FILLERS
 # Every gap in every row is filled with plain fillers, which carry only the rails; the taps stay where they are. The
-# blockages over the spare clusters' free sites go first, since nothing is placed after this point.
-set rows_top [tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] yMax }]]
+# blockages over the spare clusters' free sites go first, since nothing is placed after this point. Each is one row
+# high, and the macro keep-outs, which stand many rows high, stay.
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 set cleared 0
 foreach blockage [$block getBlockages] {
-  if {[[$blockage getBBox] yMax] <= $rows_top} {
+  if {[[$blockage getBBox] dy] <= $row_height} {
     odb::dbBlockage_destroy $blockage
     incr cleared
   }
