@@ -228,12 +228,15 @@ foreach unit $units {
   set pins [unit_registers $net]
   if {![llength $pins]} continue
   set inst [$input getInst]
+  set raised_from ""
   for {set step 0} {$step < 3} {incr step} {
     set early [expr {[mean_arrival $all_pins] - [mean_arrival $pins]}]
     puts [format "branch at %s, step %d: %.1f ps before the mean" [$inst getName] $step $early]
 
-    # A branch that arrives more than CTS_BALANCE after the mean takes its clock from the net one buffer up instead,
-    # where that brings its mean nearer.
+    # A branch that arrives more than CTS_BALANCE after the mean takes its clock from the net one buffer up instead.
+    # Where that makes it early by more than CTS_BALANCE, the steps below try a buffer ahead of it, and where none
+    # brings it within CTS_BALANCE the branch goes back to its net. On the tall outline the search branch was left
+    # 8 ps late this way and 11.3 ps late once routed, which took the skew to 26.2 ps (run tall-6).
     if {$early < -$::env(CTS_BALANCE) && $step == 0} {
       set feed [$input getNet]
       set driver [[$feed getFirstDriverTerm] getInst]
@@ -244,12 +247,14 @@ foreach unit $units {
       $input disconnect
       $input connect $upper
       estimate_parasitics -placement
-      if {abs([mean_arrival $all_pins] - [mean_arrival $pins]) > $::env(CTS_BALANCE)} {
+      set raised_early [expr {[mean_arrival $all_pins] - [mean_arrival $pins]}]
+      if {$raised_early < -$::env(CTS_BALANCE)} {
         $input disconnect
         $input connect $feed
         estimate_parasitics -placement
         break
       }
+      set raised_from $feed
       incr raised
       continue
     }
@@ -281,6 +286,11 @@ foreach unit $units {
     }
     if {[lindex $best 0] > $::env(CTS_BALANCE)} {
       odb::dbNet_destroy $buffer_net
+      if {$raised_from ne "" && $step == 1} {
+        $input disconnect
+        $input connect $raised_from
+        incr raised -1
+      }
       estimate_parasitics -placement
       break
     }
