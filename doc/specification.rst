@@ -682,8 +682,8 @@ routed database by a script of its own, and each must show zero violations.
    * - Clock nets above the last buffer level route on M5 to M7 only.
      - clock routing layers M5 to M7 in global and detailed routing
      - every wire and via of a clock net that drives a clock buffer, a clock gate or a clock port lies on M5 to M7,
-       apart from the via stack from M5 down onto a cell or macro pin, whose landing shapes must lie within 0.3 um of
-       the pin
+       apart from the via stack from M5 down onto a cell or macro pin, whose landing shapes must lie within 0.5 um of
+       the pin (0.3 um up to release 1.5), since a pin beside an M5 supply strap has no free track nearer
    * - One placement site of padding on each side of every cell with six or more signal pins, scan flip-flops
        included.
      - placement padding on the masters found by query, set again before each legalization

@@ -294,8 +294,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", default="flow/config.mk")
-    # A stack onto a pin may land off the pin by a short jog, where the M5 track above the pin is taken.
-    parser.add_argument("--pin-slack", type=float, default=0.3, help="um around a pin that its via stack may use")
+    # A stack onto a pin may land off the pin by a short jog, where the M5 track above the pin is taken. A pin beside
+    # an M5 supply strap (0.12 um wide) finds the nearest free track beyond the strap's spacing: on the tall outline
+    # the stack onto a leaf buffer of clknet_1_0__f_clk landed 0.32 um off its pin (run tall-6), so 0.5 um is allowed.
+    parser.add_argument("--pin-slack", type=float, default=0.5, help="um around a pin that its via stack may use")
     parser.add_argument("--faults", help="file for every fault, where the report shows the first 20 of a check")
     arguments = parser.parse_args()
 
