@@ -167,10 +167,11 @@ CLK_SKEW_MAX_SS    := 25
 
 # TIMING REPAIR
 # Hold is repaired once, behind the tree and the second stitch, to the post-route margin plus the largest fall of an
-# end's hold slack from that stage's estimate to the routed extraction.
+# end's hold slack from that stage's estimate to the routed extraction. On the tall outline the ingest registers fed
+# from the denser south edge fell by up to 8.1 ps at FF (run tall-7), against 8 ps at 20.
 SETUP_SLACK_MARGIN := 5
 CTS_SETUP_MARGIN   := 25
-CTS_HOLD_MARGIN    := 20
+CTS_HOLD_MARGIN    := 23
 # Nets longer than this (um) are buffered behind the tree. The estimates of longer ones read up to 20 ps more hold
 # slack than their extraction, on the scan ports' wires above all, which the hold margin would have to cover.
 MAX_WIRE_LENGTH    := 40
