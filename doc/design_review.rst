@@ -13,7 +13,10 @@ its section on release 1.2, the block as released and the sign-off command's doc
 reading of release 1.3, the new layout with spare cells for metal-only changes, by a reader who had the requirements,
 the plan with its section on release 1.3, the block as released and the sign-off command's and layout tool's
 documentation. Rows W1 to W3 come from a reading of release 1.4, the metal-only change on release 1.3, by a reader
-who had the requirements, the plan with its section on release 1.4 and the block as released.
+who had the requirements, the plan with its section on release 1.4 and the block as released. Rows V1 to V5 come from
+a reading of release 1.5, the 1.2 GHz speed grade, and rows T1 to T5 from a reading of release 1.6, the derivative on
+a tall outline, each by a reader who had the requirements, the plan with the release's section and the block as
+released.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +372,45 @@ who had the requirements, the plan with its section on release 1.4 and the block
        latency stays at 432 cycles.
      - the workload run's ``measurement_cycles`` (512) and ``report_latency_cycles`` (432) at 0.833 ns in sign-off's
        bench (signoff-13)
+   * - T1
+     - The plan put release 1.6's core corner at (1.080, 1.108) um. The floorplan snaps the corner up to the row grid
+       (0.270 um), so the core starts at 1.350 um, 195.778 um remain under its top at 197.128 um, and the flow makes
+       725 rows against the 726 that the layout check holds.
+     - high
+     - The corner stays at (1.080, 1.080) um, 4 rows and 20 sites from the origin as in every release, and the
+       0.056 um left over goes to the north margin (1.136 um). The die stays 142.290 x 198.236 um.
+     - the floorplan stage, which stops on any row count but ``CORE_ROWS``, and the layout check, which holds the
+       die, the core and the row count of the outline in use and fails on the other outline's (``make check-tests``)
+   * - T2
+     - The plan kept ``ring_clk`` on M6 on the north edge. M6 runs horizontally, so a pin on it lies along the edge,
+       where the chip cannot reach it across the edge, and the pin placer puts top-edge pins only on vertical layers.
+     - medium
+     - The north pins go on M5 and ``ring_clk`` on M7 off the reserved tracks, both clock layers. The hand-off LEF
+       leaves its hole around the pin on M7.
+     - the layout check's pin layers and reserved-track test of the clock pins, the clock-layer rule check, and the
+       LEF check of the views in ``make signoff``
+   * - T3
+     - A plain 6 by 10 spare lattice between the columns, from (20.8, 3.1) um at 20.1 by 21.3 um, leaves the register
+       of ``cir_data[0]`` at its pin, about (2.9, 1.5) um under the west column, with one full cluster within 25 um:
+       4 flip-flops and 20 gates against the bounds of 8 and 40. The report registers at the east end are the mirror
+       case.
+     - medium
+     - The lattice is 7 by 8 clusters between the columns and two more in each end of the south band, 60 in all, and
+       the bounds are measured on the placement.
+     - the spare check in ``make signoff``, which fails on a missed bound
+   * - T4
+     - The second stitch starts each domain's walk at its southernmost scan input and gives chains to ports from the
+       south up. With all 24 scan ports on the north edge at one height every port ties, and the order falls to the
+       tool's listing.
+     - low
+     - Both stitches order the ports along the edge that holds them, west to east on the north edge, and the walk
+       starts at the westernmost.
+     - the chain record and the scan shift simulation through every chain, which the layout check ties to the pin
+       order
+   * - T5
+     - The statement of work puts both wide buses on the south long edge and the ring on the west edge. In release 1.6
+       the south edge is the short one and the ring is on the north edge.
+     - low
+     - The second chip's slot sets these edges. The specification states them as release 1.6's pin requirements,
+       and the README shows them beside the first chip's, which releases 1.0 to 1.5 meet.
+     - the layout check's pin sides, read from release 1.6's section of the pin list
