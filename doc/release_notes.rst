@@ -166,10 +166,11 @@ Known limits
   there has less to draw on.
 - The two ``long_frame`` registers that load on an enable, ``frame_long`` and ``push_long``, survive as mutants that
   load every cycle. By reading of the RTL neither shows at a port, since each is read only while it equals what it
-  was loaded with; no proof was run.
+  was loaded with. No proof was run for them in release 1.4, and no test left exactly 512 taps after a core reset.
+  Release 1.5's proofs and bench cover both on its source.
 - 24 draws of sign-off's DRC (signoff-10 and seeds 2 to 24) read 25 of the 26 windows of about 10 um that hold
   changed wiring, all clean, and 222 of the die's 300 windows. One window on the word bit's crossing, x = 99 to 109 um
-  and y = 38 to 47 um, was not read.
+  and y = 38 to 47 um, was not read. ``runs/release_5.rst`` lists the windows.
 
 Release 1.3
 -----------
@@ -187,8 +188,8 @@ Spare cells
 
 - Where: 60 full clusters on a lattice of 10 by 6 points over the standard-cell rows, 21.34 um apart along the rows
   and 18.59 um across them, inset 2 um from the rows' edges, and 21 LVT gate clusters at the centres of the lattice
-  cells that hold the tight endpoints of the angle solver, covariance and search. ``runs/spares.png`` shows them alone
-  with the macros and taps. Each cluster spans six rows, about 3 um wide.
+  cells that hold the tight endpoints of the angle solver, covariance and search, 81 clusters in all.
+  ``runs/spares.png`` shows them alone with the macros and taps. Each cluster spans six rows, about 3 um wide.
 - Mix: a full cluster holds 4 ``SDFHx1`` scan flip-flops, 4 ``AO22x1`` for enable muxes and 16 other gates
   (``INVx1`` and ``BUFx2``, ``NAND2x1`` and ``NOR2x1`` two each; ``NAND3x1``, ``NOR3x1``, ``AND2x2``, ``OR2x2``,
   ``XOR2x1``, ``XNOR2x1``, ``AOI21x1``, ``OAI21x1`` one each), all RVT, with one tie-high and three tie-low cells. An
@@ -270,6 +271,9 @@ Sign-off
      - 292,480 um
      - 287,896 um
 
+The spares take 3.5% of placed cells and 2.9% of cell area. Against release 1.2 the layout has 2,645 more placed
+cells, 315 um2 more cell area and 4,585 um more wire, and it takes 0.08 mW less power.
+
 Release 1.3's figures are those of its sign-off run signoff-9 and of the own checks of spares-5, which rebuild-9
 reproduced from the release commit (runs/release_4.rst);
 release 1.2's are those of its release runs (runs/release_3.rst).
@@ -278,9 +282,14 @@ Known limits
 ~~~~~~~~~~~~
 
 - The limits of release 1.2 still hold, apart from its power and hold items below.
-- The hold at FF is +11.3 ps at sign-off, on ``cir_data[55]`` into ingest, the same ports as in release 1.2, whose
-  input delay counts from the registers' mean arrival while the ingest leaf arrives later.
-- The spare bounds are met exactly: 8 flip-flops and 40 gates within 25 um of the cells near (155, 12) um.
+- The hold at FF is +11.3 ps at sign-off, 0.7 ps under release 1.2's, on ``cir_data[55]`` into ingest, the same
+  ports as in release 1.2, whose input delay counts from the registers' mean arrival while the ingest leaf arrives
+  later.
+- The skew of ``clk`` at FF is 25.8 ps against release 1.2's 21.1 ps. There is no bound at FF.
+- The spare bounds are met exactly: 8 flip-flops and 40 gates within 25 um of the cells near (155, 12) um, close to
+  the south edge.
+- The spares are 3.5% of placed cells rather than the plan's 2%, because cells at the die's edges must reach two
+  clusters.
 - 101 endpoints have less setup slack at SS than one LVT spare gate 5 um away, so no metal-only fix can add a gate to
   their paths. The specification lists what else a metal-only fix cannot reach.
 - No metal-only change has used a spare yet, so the rules for a used spare are tested only by the spare check's and
@@ -387,12 +396,12 @@ Known limits
   flip-flop behind them, while the second stitch's hops, the scan ports' wires to chain heads anywhere on the die and
   the buffers on long nets added about 8,400 um of wire and 0.1 mW of logic power. The goal, no more than release
   1.1's 54.8 mW, is met by 0.02 mW.
-- The hold at FF is +12.0 ps at sign-off, 0.9 ps under release 1.1's. The flow's own extraction read +15.7 ps after
-  its last repair, which pads to 12 ps in its own timing.
+- The hold at FF is +12.0 ps at sign-off, 0.9 ps under release 1.1's, on the ingest input ports. The flow's own
+  extraction read +15.7 ps after its last repair, which pads to 12 ps in its own timing.
 - The clock gates stay where placement put them, and no lockup latch was written, as the specification's section on
-  release 1.2 gives.
-- Sign-off's DRC read 190 of the die's 300 windows of release 1.2's layout in eight draws, with no marker beyond a
-  stock block's; the other 110 were not read.
+  release 1.2 gives. ``runs/release_3.rst`` gives the causes of these limits.
+- Sign-off's DRC read 190 of the die's 300 windows of release 1.2's layout in eight draws (release-3 and seeds 2 to
+  8, counted by ``scripts/drc_windows.py``), with no marker beyond a stock block's. The other 110 were not read.
 
 Release 1.1
 -----------
@@ -468,6 +477,8 @@ Sign-off
    * - timing views against flat timing
      - within 1.1 ps at SS and 0.6 ps at FF on every compared port
 
+The 637 added cells are sign-off's count in the ``[frozen]`` table (``cells_added``), fillers aside.
+
 Known limits
 ~~~~~~~~~~~~
 
@@ -477,10 +488,13 @@ Known limits
   to 45 um from their buffers.
 - The netlist update rewired 65 pins of released gates in the ingest adders and the read multiplexer, where the
   patched netlist's synthesis differs; the equivalence proof covers the result. The worst setup at SS, +30.2 ps, is
-  now on such a rewired path in the ingest squarers, 1.7 ps under release 1.0's worst.
+  now on such a rewired path in the ingest squarers, 1.7 ps under release 1.0's worst. ``runs/functional_eco_1.rst``
+  gives the causes of the hold, the skew and the rewiring.
 - Sign-off's DRC read release 1.1's layout only in the windows that its runs drew.
-- Of the six mutants of release 1.0's extra draws that show at no port, ``make proofs`` proves three and leaves three
-  undecided, as the verification notes list.
+- Of the six mutants of release 1.0's extra draws that show at no port, ``make proofs`` proves three equivalent (one
+  of them only from a reset that is not repeated). Three stay undecided, because their proofs need the whole core,
+  which the prover did not finish: the solver's clock gate held open, ``angle_valid`` inverted and the covariance's
+  ``busy`` stuck at 1. These three are misses.
 
 
 Release 1.0
@@ -582,6 +596,8 @@ Known limits
 Changes since RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+The RTL and the outline were frozen at commit 0e6dcf2, and the specification lists the RTL changes made since.
+
 .. list-table::
    :header-rows: 1
 
@@ -608,3 +624,255 @@ Changes since RTL freeze
    * - The timing views time each gate input on its own.
      - The layout tool's timer counts two inputs on one net as switching together, which made a hold arc of
        ``ring_in_data`` 16 ps more pessimistic than flat timing.
+
+Figures of releases 1.0 to 1.4
+------------------------------
+
+Targets and goals
+~~~~~~~~~~~~~~~~~
+
+Every release from 1.0 to 1.4 gave SIGNOFF PASS in whole runs of the sign-off command with the three technology rules
+in force, and the project's own checks passed on every layout. The last six rows are release 1.2's own goals, which
+releases 1.3 to 1.5 keep, and release 1.3's spare bounds, which become figures of the spares that remain after
+release 1.4's change and bounds again in release 1.5. Release 1.5 bounds the energy per cycle in place of the power.
+None of them is part of the locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification or goal
+     - release 1.0
+     - release 1.1
+     - release 1.2
+     - release 1.3
+     - release 1.4
+   * - core clock at SS, 0.63 V, 100 C
+     - 1.0 GHz
+     - setup slack +31.9 ps, extracted
+     - setup slack +30.2 ps, extracted
+     - setup slack +40.9 ps, extracted
+     - setup slack +40.1 ps, extracted
+     - setup slack +40.1 ps, extracted
+   * - hold at SS and FF
+     - closed
+     - +27.2 ps at SS, +13.1 ps at FF
+     - +25.5 ps at SS, +12.9 ps at FF
+     - +23.5 ps at SS, +12.0 ps at FF
+     - +43.0 ps at SS, +11.3 ps at FF
+     - +43.0 ps at SS, +11.4 ps at FF
+   * - scan shift at 100 MHz
+     - closed
+     - setup +809 ps, hold +13.1 ps
+     - setup +704 ps, hold +12.9 ps
+     - setup +790 ps, hold +12.0 ps
+     - setup +772 ps, hold +11.3 ps
+     - setup +772 ps, hold +11.4 ps
+   * - throughput
+     - 512 cycles per measurement
+     - 512
+     - 512
+     - 512
+     - 512
+     - 512
+   * - latency, last tap to last report word
+     - at most 600 cycles
+     - 432
+     - 432
+     - 432
+     - 432
+     - 432
+   * - placed cells
+     - about 50,000
+     - 54,978
+     - 55,642 (637 added by the ECO)
+     - 53,312
+     - 55,957, of which 1,974 spares
+     - 55,957, the same cells, 27 spares now in use
+   * - outline
+     - 1.4:1 from 52%, fixed at RTL freeze
+     - frozen 196.074 x 140.130 um core, die 28,207 um2, 52.1% routed
+     - the same outline, 52.4% routed
+     - the same outline, 51.7% routed
+     - the same outline, 52.8% routed
+     - the same outline and placement, 52.8% routed
+   * - scan chains
+     - at most 600 flip-flops
+     - 24 chains, at most 505, all flushed
+     - 24 chains, at most 600, all flushed
+     - 24 chains, at most 511, all flushed
+     - 24 chains, at most 511, all flushed; 240 spare flip-flops on none
+     - 24 chains, at most 516, all flushed; 7 spare flip-flops stitched in
+   * - SLVT share
+     - at most 25% of cells
+     - 3.9%
+     - 3.9%
+     - 6.2%
+     - 4.4%
+     - 4.4%
+   * - static drop
+     - at most 2% per rail
+     - 0.53% (3.7 mV) at the workload's power
+     - 0.53% (3.7 mV) at the workload's power
+     - 0.53% (3.7 mV) at the workload's power
+     - 0.53% (3.7 mV) at the workload's power
+     - 0.53% (3.7 mV) at the workload's power
+   * - technology rules in the routed database
+     - zero violations
+     - 0 on each rule
+     - 0 on each rule
+     - 0 on each rule
+     - 0 on each rule
+     - 0 on each rule
+   * - SRAM clock offset, within the window of the SRAM paths
+     - 0 to 150 ps at SS, 35 to 165 ps at FF (estimates)
+     - 96.5 to 112.9 ps at SS, 47.9 to 53.2 ps at FF
+     - 97.3 to 113.2 ps at SS, 48.3 to 53.3 ps at FF
+     - 92.6 to 148.3 ps at SS, 40.4 to 76.7 ps at FF
+     - 98.2 to 104.2 ps at SS, 42.8 to 48.3 ps at FF
+     - 98.2 to 104.3 ps at SS, 42.9 to 48.3 ps at FF
+   * - DRC and LVS
+     - no error beyond a stock block's
+     - DRC 0, LVS clean
+     - DRC 0, LVS clean
+     - DRC 0, LVS clean
+     - DRC 0, LVS clean
+     - DRC 0, LVS clean
+   * - coverage and mutants
+     - 90%, 85% and 70%
+     - 99.6% lines, 98.6% branches, mutants 100% and 100%
+     - 99.6% lines, 98.6% branches, mutants 100% and 100%
+     - 99.6% lines, 98.6% branches, mutants 100% and 100%
+     - 99.6% lines, 98.6% branches, mutants 100% and 100%
+     - 99.6% lines, 98.6% branches, mutants 100% and 100%
+   * - timing views against flat timing
+     - within 5 ps at every port
+     - within 1.06 ps at SS and 0.56 ps at FF
+     - within 1.05 ps at SS and 0.56 ps at FF
+     - within 0.99 ps at SS and 0.61 ps at FF
+     - within 0.95 ps at SS and 0.54 ps at FF
+     - within 0.94 ps at SS and 0.54 ps at FF
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS with the release bars, nothing open
+     - SIGNOFF PASS with the release bars, nothing open
+     - SIGNOFF PASS with the release bars, nothing open
+     - SIGNOFF PASS with the release bars, nothing open
+     - SIGNOFF PASS with the release bars, nothing open
+   * - hold repair cells, counted by ``make hold-cells``
+     - at most 1,500
+     - 3,393
+     - 3,399
+     - 574
+     - 794
+     - 794, none added
+   * - of which lead to scan inputs
+     - at most 600
+     - 2,807
+     - 2,808
+     - 248
+     - 366
+     - 366
+   * - skew of ``clk`` over all registers at SS, by ``make clock-figures``
+     - at most 25 ps
+     - 43.8 ps
+     - 54.3 ps
+     - 19.9 ps
+     - 16.3 ps
+     - 16.3 ps
+   * - power on the workload at TT (without the SRAMs)
+     - at most 54.8 mW
+     - 54.63 mW (7.94)
+     - 54.78 mW (8.10)
+     - 54.78 mW (8.10)
+     - 54.70 mW (8.02)
+     - 54.71 mW (8.03)
+   * - distance from a functional cell to a complete spare cluster, by ``make spare-check``
+     - at most 25 um
+     - none
+     - none
+     - none
+     - 20.0 um
+     - 30.6 um, a figure after the change
+   * - spare flip-flops and gates within 25 um of every functional cell
+     - at least 8 and 40
+     - none
+     - none
+     - none
+     - 8 and 40
+     - 1 and 30, figures after the change
+
+Where the figures come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 1.0: run release-1 (commit a541370), and run rebuild-3 at the same commit for the placed cells, outline,
+  chains, SLVT share, rules, SRAM offsets and views.
+- Release 1.1: run release-2 (commit 87f9963), and run rebuild-4 (commit 87f9963) for the own checks.
+- Releases 1.0 and 1.1: the hold cell counts, clock figures and power come from run rebuild-5, which rebuilt both from
+  87f9963 by ``make release RELEASE=1.1``.
+- Release 1.2: run signoff-8 and the own checks of layout-3 (commit 8cebc71). Run rebuild-6 rebuilt it from a clean
+  checkout of its release commit 5fcfc31 to the same routed DEF, the same sign-off figures and the same own checks,
+  and run release-3 applied the release bars to that layout (``runs/release_3.rst``).
+- Release 1.3: run signoff-9 and the own checks of run spares-5, both of the flow at commit a78cca0. Run rebuild-9
+  rebuilt it from a clean checkout of its release commit f0c45a3 to the same routed DEF, the same sign-off figures and
+  the same own checks, and run release-4 applied the release bars to that layout (``runs/release_4.rst``).
+- Release 1.4: run signoff-10 and the own checks of run checks-1, both on the layout of run metal-1 (DEF sha256
+  828a4234...) made by the flow at commit 4655e23. Run rebuild-12 rebuilt it from a clean checkout of its release
+  commit cab5357 to the same routed DEF, the same sign-off figures and the same own checks, and run release-5 applied
+  the release bars to that layout (``runs/release_5.rst``).
+
+Rebuilds
+~~~~~~~~
+
+``make release RELEASE=NAME`` checks the release commit out into ``build/release-NAME/src``, runs its own ``make
+signoff`` there and fails unless the routed DEFs are the released ones. Each rebuild below gave SIGNOFF PASS on every
+configuration that it signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release
+     - from
+     - time
+     - routed DEF
+   * - rebuild-5
+     - 1.0 and 1.1
+     - 87f9963, by ``make release RELEASE=1.1``
+     - 45 minutes on 8 threads
+     - release 1.0's sha256 9f47717e..., release 1.1's 7576216c...
+   * - rebuild-7
+     - 1.2
+     - 5fcfc31
+     - 28 minutes
+     - sha256 6efe64b3...
+   * - rebuild-8
+     - 1.2
+     - 5fcfc31, again from main at c28c775
+     - 27 min 43 s
+     - sha256 6efe64b3...
+   * - rebuild-10
+     - 1.3
+     - f0c45a3
+     - 33 minutes
+     - sha256 88d86f77...
+   * - rebuild-12
+     - 1.4
+     - cab5357
+     - 43 minutes
+     - release 1.3's as released, release 1.4's sha256 828a4234...
+   * - rebuild-14
+     - 1.4
+     - cab5357, again from main at cc4e1ed
+     - 42 minutes
+     - both as released
+   * - rebuild-13
+     - 1.5
+     - 70b69bb
+     - 35 minutes
+     - sha256 8f94c01c...
+
+Main's make no longer runs release 1.4's metal-only stage, which works on release 1.3's routed layout. Its scripts
+stay in ``flow/`` and ``scripts/`` for a later metal-only change, and release 1.4's commit runs them. Main keeps no
+layout script of release 1.1's functional ECO, because release 1.2 is laid out from the start and that ECO works on
+release 1.0's routed database, which main no longer builds. Release 1.1's commit keeps them.
