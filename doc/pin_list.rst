@@ -1,9 +1,14 @@
 Pin list
 ========
 
-The block has its ports on two edges. Both wide buses and the core clock enter on the south edge, in the order of the
-ports of the neighbouring blocks, so that no bus crosses itself in the channel. The ring and the scan ports are on the
-west edge. The flow reads this list, places every pin in the order given, and checks the placed design against it.
+The block has its ports on two edges, and the two chips that carry it put them on different ones. The first chip
+(releases 1.0 to 1.5) takes both wide buses and the core clock on the south edge, which is the long one, and the ring
+and the scan ports on the west edge. Its pins are listed first, under Groups and the two edge sections that follow.
+The second chip takes release 1.6, whose slot stands upright, with the buses on the south edge, now the short one, and
+the ring and the scan ports on the north edge. Its pins are listed in the sections of release 1.6 at the end. On
+either chip the pins follow the order of the ports of the neighbouring blocks, so that no bus crosses itself in the
+channel. The flow reads the sections of the outline that it builds, places every pin in the order given, and checks
+the placed design against them.
 
 Each group of pins is spread evenly over a stretch of its edge. A stretch is given in percent of the edge's length,
 counted from the south-west corner. The west edge counts only its part beside the standard-cell rows, below the macro
@@ -45,9 +50,9 @@ Groups
      - 66
      - 98
 
-The core clock sits between the two buses, about two thirds along the south edge, with its reset beside it. It is on
-M5, and ``ring_clk`` is on M6 away from the reserved tracks, so that both clock nets stay on the clock layers from the
-pin on.
+On the first chip the core clock sits between the two buses, about two thirds along the south edge, with its reset
+beside it. It is on M5, and ``ring_clk`` is on M6 away from the reserved tracks, so that both clock nets stay on the
+clock layers from the pin on.
 
 South edge, west to east
 ------------------------
