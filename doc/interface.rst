@@ -114,6 +114,10 @@ Ports
 All outputs come from flip-flops, apart from the forcing of ``cir_ready``, ``rpt_valid`` and ``ring_out_valid`` to 0
 during reset. ``rpt_ready`` and ``cir_valid`` go into flip-flops through at most one gate.
 
+The pin list gives the edge, layer and order of every port. Release 1.6 puts the ring and the scan ports on the north
+edge, where releases 1.0 to 1.5 have them on the west edge, and the pin list has a section for each. The ports and
+their behaviour are the same on both.
+
 Ingest stream
 -------------
 
@@ -286,7 +290,7 @@ the staging value.
    * - 0x06
      - ``REVISION``
      - read
-     - 0x0110
+     - by release, below
      - 3:0 metal revision, 7:4 layout revision, 11:8 function level; new in release 1.4
    * - 0x08
      - ``THRESHOLD``
@@ -351,9 +355,15 @@ revision, which a new layout sets back to 0. Bits 15:12 read 0.
      - 1
      - 1
      - 0
+   * - 1.6
+     - 0x0120
+     - 1
+     - 2
+     - 0
 
 Release 1.4 carries its function level only as a nonzero register, so software that keys ``long_frame`` on a nonzero
-``REVISION`` or on a function level of 1 reads both releases right. A write to 0x06 is ignored and marked ``done``, as
+``REVISION`` or on a function level of 1 reads every release from 1.4 on right. Releases 1.5 and 1.6 have the same
+function on two layouts, for two chips, and differ only in bits 7:4. A write to 0x06 is ignored and marked ``done``, as
 for every read-only register. The value replaces only the data word of a read addressed to this node, so a word that
 passes the node on its way to another keeps its bits.
 
