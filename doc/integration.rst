@@ -5,7 +5,9 @@ The modem carries one instance of ``aoa``, a flat hard block on ASAP7 with eight
 give what the chip must provide and what it can rely on. Port behaviour and registers are in the interface
 specification, and the order of every pin is in the pin list. The figures below come from release 1.0 (commit
 a541370, runs rebuild-3 and release-1), whose layout gave SIGNOFF PASS with the release bars, where a table names no
-other release. The sections Release 1.1 to Release 1.5 give what each later release changes.
+other release. The sections Release 1.1 to Release 1.5 give what each later release changes for the first chip.
+Release 1.6 is a layout of release 1.5's function for a second chip, on an outline and pin edges of its own, and its
+section gives what that chip must provide.
 
 Outline and pins
 ----------------
@@ -24,10 +26,12 @@ Outline and pins
    * - SRAMs
      - in one row along the north edge, from 1 um below the core's north edge
 
-Both wide buses (``cir_*`` and ``rpt_*``), ``clk`` and ``rst_n`` are on the south edge, the ring, ``ring_rst_n``,
-``ring_clk`` and the scan ports on the west edge. The north and east edges have no pins. Signal pins are 0.024 um wide
-and reach 0.084 um into the block, on M5 on the south edge and on M4 on the west edge, apart from ``ring_clk``, which
-is on M6 and reaches 0.07 um in.
+The outline above and the pins below are the first chip's, which releases 1.0 to 1.5 keep. Release 1.6 has a tall
+outline with the ring and scan ports on the north edge (section Release 1.6). On the first chip both wide buses
+(``cir_*`` and ``rpt_*``), ``clk`` and ``rst_n`` are on the south edge, and the ring, ``ring_rst_n``, ``ring_clk``
+and the scan ports on the west edge. The north and east edges have no pins. Signal pins are 0.024 um wide and reach
+0.084 um into the block, on M5 on the south edge and on M4 on the west edge, apart from ``ring_clk``, which is on M6
+and reaches 0.07 um in.
 
 Supply
 ------
@@ -48,8 +52,8 @@ Routing over and beside the block
 - The block routes its signals on M1 to M7. One track in four on M6 and M7 is left free across the whole block for
   the chip's own routing, with no block shape within the spacing rule of it.
 - The abstract obstructs M1 to M5 over the block. M6 and M7 are obstructed only off the reserved tracks and around
-  the ``ring_clk`` pin, and each obstruction carries a design rule width of 0.032 um, so a wire on a reserved track
-  keeps the minimum spacing, not the wide-metal one.
+  the ``ring_clk`` pin (on M6, and on M7 in release 1.6), and each obstruction carries a design rule width of
+  0.032 um, so a wire on a reserved track keeps the minimum spacing, not the wide-metal one.
 - M8 is obstructed over the mesh, not whole. The strips of 1.2 to 4.7 um between the mesh and the block edge hold no
   M8 shape. M8 has no pin, and the obstruction costs the chip nothing because the chip connects to the supply on M9.
 - M9 is obstructed over the whole block except for a hole around each VDD and VSS strap. Each hole is the strap grown
@@ -57,17 +61,18 @@ Routing over and beside the block
   obstruction. The obstruction stands over no metal and carries a design rule width of 0.04 um, because at its drawn
   width it would ask the 1.0 um wide-metal spacing of every chip wire beside it. The 1.07 um between each strap end
   and the north or south edge stays obstructed, so a strap is reached from above and not end-on.
-- The core's edge stands 1.08 um inside the die on every side, and the block's rows and rails stop there. We assume
-  the chip keeps its own cells out of the die's outline and places no cell row against it closer than its own
-  spacing rules ask.
+- The core's edge stands 1.08 um inside the die on every side (1.136 um on the north side in release 1.6), and the
+  block's rows and rails stop there. We assume the chip keeps its own cells out of the die's outline and places no
+  cell row against it closer than its own spacing rules ask.
 
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz in function up to release 1.4, at 1.2 GHz in release 1.5, and at 100 MHz in scan shift.
-``ring_clk`` runs at 100 MHz and has no phase relation to ``clk``. ``clk`` enters on M5 and ``ring_clk`` on M6, and the
-chip must route both to the pins on M5 to M7 only, as the clock rule asks above the last buffer level. Each clock drives
-its own tree inside the block, so the chip sees one clock pin load and the insertion delay below.
+``clk`` runs at 1.0 GHz in function up to release 1.4, at 1.2 GHz in releases 1.5 and 1.6, and at 100 MHz in scan
+shift. ``ring_clk`` runs at 100 MHz and has no phase relation to ``clk``. ``clk`` enters on M5 and ``ring_clk`` on M6
+(M7 in release 1.6), and the chip must route both to the pins on M5 to M7 only, as the clock rule asks above the last
+buffer level. Each clock drives its own tree inside the block, so the chip sees one clock pin load and the insertion
+delay below.
 
 .. list-table:: Clock insertion delay and skew at the registers, routed and extracted, function mode (ps)
    :header-rows: 1
@@ -189,6 +194,7 @@ Both resets enter only their synchronizers. Their setup is bounded by a plain de
 and 10 ns for ``ring_rst_n`` (``set_max_delay -ignore_clock_latency``), beside the port budgets of the table above.
 The timing views cannot carry such a bound and give an ordinary setup arc that counts the block's clock latency, so
 the chip must apply the same two bounds at its own level. Their hold is in the views and agrees with flat timing.
+Release 1.6 times ``rst_n`` as an ordinary core input instead, and its section says what that changes for the chip.
 
 Scan
 ----
@@ -223,7 +229,8 @@ netlist.
 
 Shift runs at 100 MHz on both clocks. The tester must hold ``scan_en`` at 1 for the whole shift, which opens every
 clock gate and holds the SRAMs' chip enables off, and hold ``rst_n`` and ``ring_rst_n`` low. The scan ports of chains
-10 to 13 sit beside the ring pins on the west edge. ``scan_en`` must be 0 in function.
+10 to 13 sit beside the ring pins, on the west edge up to release 1.5 and on the north edge in release 1.6.
+``scan_en`` must be 0 in function.
 
 Register ring
 -------------
@@ -432,6 +439,176 @@ release 1.4's place. What the chip sees change is:
 Power on the workload at TT rises with the clock, and the energy a cycle stays under release 1.2's bound plus 5%
 (below). The chip's supply must deliver it at the same drop.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function laid out again for a second chip, whose slot for the block stands upright. The
+die has the same area on an outline of 1:1.4, width to height, and ``make signoff`` on main builds it. Release 1.5
+stays the first chip's layout and is rebuilt from its own commit (70b69bb) by ``make release RELEASE=1.5``. The
+ports, the registers and their behaviour, the clocks, the port budgets and the rules are release 1.5's, apart from
+the constraint on ``rst_n`` (below), and the report words are bit-exact with release 1.5's on every case.
+``REVISION`` reads 0x0120 (layout revision 2). The abstract is new, so the block does not drop into release 1.5's
+place.
+
+.. list-table:: Outline of release 1.6
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die
+     - 142.290 x 198.236 um (28,207.0 um2), origin at the lower-left corner (0, 0)
+   * - core, inside the die
+     - 140.130 x 196.020 um from (1.080, 1.080) to (141.210, 197.100), 2,595 sites by 726 rows
+   * - margins from the core to the die's edge
+     - 1.080 um on the west, south and east sides, 1.136 um on the north side
+   * - SRAMs
+     - two columns of four against the west and east edges of the core, from y = 20.736 um to 196.368 um
+   * - symmetry
+     - none declared in the abstract
+
+The core's corner stays 20 sites and 4 rows from the die's origin, as in every release, and the 0.056 um that the
+area leaves above the row grid goes to the north margin.
+
+Macros and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+The west column holds antennas 0 and 1, mirrored (MY) with their pins on its east side, and the east column holds
+antennas 2 and 3, unmirrored (R0) with their pins on its west side, so every SRAM pin faces the core. From the south
+a column holds banks 0 and 1 of antenna 0 (or 2), then banks 0 and 1 of antenna 1 (or 3). The macro origins
+lie on a 0.768 um grid, which aligns the supply straps over them.
+
+.. list-table:: SRAM places of release 1.6 (um, lower-left corner of each macro)
+   :header-rows: 1
+
+   * - column
+     - x
+     - orientation
+     - y of the four macros, from the south
+   * - west, antennas 0 and 1
+     - 1.536
+     - MY
+     - 20.736, 65.280, 109.824, 154.368
+   * - east, antennas 2 and 3
+     - 124.416
+     - R0
+     - 20.736, 65.280, 109.824, 154.368
+
+Each column and the strip out to the core's edge is a keep-out with no rows and a hard placement blockage, from
+(1.080, 19.710) to (19.278, 197.100) um in the west and from (123.390, 19.710) to (141.210, 197.100) um in the east.
+The rows between the columns are 104.112 um wide, and below the columns a band of 69 rows (18.63 um) runs across the
+whole core. No block signal crosses a column.
+
+Pins
+~~~~
+
+The pin list's sections of release 1.6 give every pin's order. Both buses, ``clk`` and ``rst_n`` are on the south
+edge, which is now the short one. The ring, ``ring_rst_n``, ``ring_clk`` and all scan ports are on the north edge,
+between the two SRAM columns. The west and east edges have no pins. Every pin lies on the die's edge, on a track of
+its layer and never on a reserved track. A stretch counts along the core's width from its west edge at x = 1.080 um.
+
+.. list-table:: Pins of release 1.6, west to east along each edge
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - stretch (% of the core's width)
+     - layer
+     - spacing
+   * - south
+     - ``cir_data[0:127]`` in antenna order, ``cir_valid``, ``cir_last``, ``cir_ready``
+     - 2 to 62
+     - M5
+     - 131 pins, about 0.642 um apart
+   * - south
+     - ``rst_n``, ``clk``
+     - 65 to 68
+     - M5
+     - x about 93.2 and 95.3 um
+   * - south
+     - ``rpt_ready``, ``rpt_valid``, ``rpt_last``, ``rpt_data[0:63]``
+     - 71 to 98
+     - M5
+     - 67 pins, about 0.565 um apart
+   * - north
+     - ``scan_en``, then ``scan_in[i]``, ``scan_out[i]`` in pairs for chains 0 to 11
+     - 15 to 40
+     - M5
+     -
+   * - north
+     - ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0:15]``, ``ring_clk``, ``ring_out_valid``,
+       ``ring_out_data[0:15]``
+     - 43 to 62
+     - M5, ``ring_clk`` on M7
+     - ``ring_clk`` at x about 75.0 um
+   * - north
+     - ``scan_in[i]``, ``scan_out[i]`` in pairs for chains 12 to 23
+     - 65 to 85
+     - M5
+     -
+
+The ingest pins stand at about 0.642 um against about 0.90 um on the first chip, so the chip's channel must reach
+131 ingest pins in 84 um of the south edge. A north-edge pin needs a vertical layer, which is why the north pins are on
+M5 and ``ring_clk`` is on M7, both clock layers, where the first chip had the ring on M4 and ``ring_clk`` on M6.
+
+Clocks
+~~~~~~
+
+``clk`` enters on the south edge between the two buses, at x about 95.3 um on M5, with ``rst_n`` beside it. The register
+tree's root and the root buffer of the SRAMs' own tree (``sram_clock_root``) both stand beside the pin. That tree has a
+leaf buffer in the rows at each SRAM's clock pin, near the top of the macro on its core side. The farthest clock pin, at
+the top of the west column, is about 273 um of Manhattan distance from the ``clk`` pin. ``ring_clk`` enters on the north
+edge at x about 75.0 um on M7. The chip routes both on M5 to M7 only.
+
+Both trees are new, so the insertion delay and skew of release 1.5 do not carry over. The chip balances its clock to
+release 1.6's mean insertion delay, from release 1.6's sign-off run.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block routes its signals on M1 to M7 and keeps one track in four on M6 and M7 free across the whole block for the
+chip, as before. The abstract obstructs M6 and M7 everywhere but the reserved tracks and a hole around each pin, and the
+hole around ``ring_clk`` is now on M7. The M8 and M9 obstructions and the holes around the M9 supply straps are drawn as
+the section Routing over and beside the block describes, on the new outline.
+
+Supply and bumps
+~~~~~~~~~~~~~~~~
+
+The grid is release 1.5's drawn again on the tall outline: M5 straps 0.12 um wide at a pitch of 2.304 um over the
+core and 1.536 um over the macros, and the M8 and M9 mesh 1.6 um wide at a pitch of 5.376 um. ``VDD`` and ``VSS`` are
+pins on the M9 straps only, running north to south over the core, and the chip joins them from above as on the first
+chip.
+
+The drop assumed bump pads 16 um wide, with each net's pads 50 um apart along both axes on a 25 um grid that
+alternates ``VDD`` and ``VSS``. That gives 48 pads over the tall die, 6 columns by 8 rows and 24 for each net, fed at
+408 points on the M9 straps under the pads (``signoff/aoa_bumps_tall.toml``, written by ``make bumps``). A macro
+column draws about 12 mW (four SRAMs at 3 mW) over 16.7 x 174 um, about 4 W/mm2, at the die's west and east edges,
+where it has bump neighbours on one side only. The chip's bumps over the two columns must be at least as dense as the
+model's, and a coarser pitch there must be analysed again. The chip's share of the 2% is what release 1.6's own
+drop leaves.
+
+What the chip does differently
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against the first chip, the second chip must:
+
+- place the block upright, with the tall abstract (142.290 x 198.236 um), and bring both buses to the south edge at
+  the tighter pitch above, in the pin list's order;
+- bring the ring, ``ring_rst_n`` and every scan port to the north edge between the columns, and ``ring_clk`` on M7
+  off the reserved tracks;
+- time ``rst_n`` as an ordinary core input. Release 1.6 gives it the budget of 45% of the period (374.85 ps) after
+  the registers' mean arrival and one period to its synchronizer's first stage, with the clock's latency counted at
+  both ends. The timing views carry this as an ordinary setup arc, and the chip applies no bound of its own for
+  ``rst_n``. Release 1.5's bound of one period with ``-ignore_clock_latency`` counted the insertion delay at launch,
+  through the budget's reference pin, but not at capture, and its worst setup path was that bound and not a real
+  path. ``ring_rst_n`` keeps its 10 ns bound, which the chip still applies at its own level;
+- make its scan patterns from release 1.6's chain record, ``build/flow/reports/scan_chains_cts.tsv``. There are 24
+  chains of at most 600 flip-flops in the same domains as before. The stitch orders the north ports from west to east
+  and starts each domain's walk at its westernmost port, and chains 10 to 13 use the ports beside the ring;
+- leave the spares alone: 60 full clusters, on a lattice of 7 by 8 between the columns and two in each end of the
+  south band below a column, and 29 LVT gate clusters;
+- take release 1.6's views from ``build/views/``, which ``make signoff`` writes for 0.833 ns from release 1.6's
+  layout.
+
 Not checked
 -----------
 
@@ -442,7 +619,7 @@ Not checked
   clean, and 69 of the 86 left lie over the SRAM strip.
 - The SRAMs have no layout, so DRC and LVS inside and at the edge of each SRAM are left to the chip.
 - The drop was analysed with ideal sources at the modelled bumps, not with the chip's package or grid.
-- No chip-level router was run on the abstract, so access to the pins and the reserved tracks rests on the abstract
-  check alone.
+- No chip-level router was run on either abstract, so access to the pins and the reserved tracks rests on the
+  abstract check alone. On release 1.6 that includes the ingest pins at about 0.642 um and ``ring_clk`` on M7.
 - Release 1.2's clock figures come from layout-3, in the flow's own clock figures on its extraction. Sign-off's run of
   that layout (signoff-8) passed its clock checks, with the port registers within 9.2 ps of the mean.
