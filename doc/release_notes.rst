@@ -1,6 +1,82 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 is a second layout of release 1.5's function, for a chip whose slot for the block stands upright. The die
+keeps the locked area on an outline of 1:1.4, width to height, with both wide buses on the south edge, now the short
+one, and the ring and the scan ports on the north edge. Everything else of release 1.5 stands: ``clk`` at 0.833 ns at
+SS, the ring and scan shift at 100 MHz, the port budgets, the three rules, the locked limits, 512 cycles per
+measurement and 432 cycles of latency. The RTL change is ``eco/rtl_1_6.patch``, after release 1.5's patches:
+``REVISION`` reads 0x0120. It is judged by ``signoff/aoa_1_6.toml``, which keeps the goals of release 1.5. Release 1.5
+stays the layout of the first chip.
+
+Building
+~~~~~~~~
+
+``make signoff`` on main builds and signs off release 1.6. Its sources are a patched copy, ``build/eco16/src``, which
+``make eco16-src`` writes from ``rtl/``, ``tb/`` and ``tests/cases`` with the patches of releases 1.1, 1.4 and 1.5 and
+then ``eco/rtl_1_6.patch`` and ``eco/tb_1_6.patch``, and every step of the flow reads that copy. ``make release
+RELEASE=1.5`` rebuilds release 1.5 from its own commit, 70b69bb, and checks its routed DEF against the released one.
+``make release RELEASE=1.6`` rebuilds release 1.6 from its release commit in the same way.
+
+The change
+~~~~~~~~~~
+
+- Outline: the core is 140.130 x 196.020 um (2,595 sites by 726 rows) from (1.080, 1.080) um, and the die is
+  142.290 x 198.236 um, 28,207.0 um2, against release 1.5's 198.234 x 142.290 um. The 0.056 um that the area leaves
+  above the row grid goes to the north margin (1.136 um). One setting (``OUTLINE``) draws either outline with the same
+  scripts, and the layout check takes its figures from it and fails on the other outline's.
+- Macros: the eight SRAMs stand in two columns of four against the north edge of the core, with their pins facing the
+  core. The west column (x = 1.536 um, MY) holds antennas 0 and 1 and the east column (x = 124.416 um, R0) antennas 2
+  and 3, each antenna's two banks next to each other. Each column is a keep-out with no rows, and below the columns a
+  band of 69 rows runs across the whole core for the interface registers.
+- Pins: the pin list's sections of release 1.6. The ingest pins, ``rst_n`` and ``clk``, and the report pins are on the
+  south edge on M5, and the ingest pitch falls from about 0.90 to about 0.642 um. The scan ports and the ring are on
+  the north edge between the columns, on M5 but for ``ring_clk``, which is on M7 off the reserved tracks, since a
+  north-edge pin needs a vertical layer. The abstract's hole around ``ring_clk`` moves to M7.
+- SRAM clock tree: the SRAMs are clocked by a tree of their own, from a root buffer (``sram_clock_root``) beside the
+  register tree's root at the ``clk`` pin, with a leaf buffer in the rows at each SRAM's clock pin. Leaves taken from
+  the register tree near the macros, as on the first chip, loaded nets that also clock gates and registers, and along
+  the tall columns that left half the tree late. The farthest SRAM clock pin, at the top of the west column, is about
+  273 um from the ``clk`` pin. The SRAM offset window was derived again on the tall layout (``make sram-window``).
+- Constraints: release 1.5's, apart from ``rst_n``, which is now timed as a core input, with its budget of 45% of the
+  period after the registers' mean arrival and one period to its synchronizer's first stage, counting the clock's
+  latency at both ends. Release 1.5's plain bound (``set_max_delay -ignore_clock_latency``) counted the insertion
+  delay at launch through the budget's reference pin and took it off the capture side, so release 1.5's worst setup
+  path, on that bound, was not a real path. The SDC gives the reason, and the chip no longer applies a bound of its
+  own on ``rst_n``.
+- Spares: 60 full clusters as before, on a lattice of 7 by 8 between the columns from (21.278, 3.080) um, 16.685 um
+  apart along the rows and 27.431 um across them, and two more in each end of the south band below a column, at
+  (6.0, 5.5), (12.0, 14.5), (136.29, 5.5) and (130.29, 14.5) um. A plain 6 by 10 lattice between the columns left
+  the interface registers at both ends of the band with one full cluster within reach. The 29 LVT gate clusters
+  stand in the lattice cells that hold the tight endpoints of the tall placement.
+- Scan: 24 chains of at most 600 flip-flops, stitched by place. All scan ports lie on the north edge at one height,
+  so the stitch orders them from west to east and starts each domain's walk at its westernmost port.
+- Power grid: release 1.5's grid drawn again on the tall outline, with the bump model's 48 pads (6 by 8) written by
+  ``make bumps`` into ``signoff/aoa_bumps_tall.toml``.
+- ``REVISION`` reads 0x0120: function level 1, layout revision 2 and metal revision 0.
+- Testbench: ``eco/tb_1_6.patch`` changes the expected ``REVISION``, its one changed expectation, and adds
+  ``status_holdoff``. The test runs after ``handshake_sweep`` and sweeps core resets over a status transfer, checking
+  that the ring keeps its status copy until the first snapshot after the hold-off can arrive. The bench reads release
+  1.5's cases, and the report words are bit-exact with release 1.5's on every case.
+
+Hand-off
+~~~~~~~~
+
+``make signoff`` writes release 1.6's views into ``build/views/`` from ``build/flow/``, for 0.833 ns. The abstract is
+new: the tall outline, the pin edges and layers, and the hole around ``ring_clk`` on M7. The chip takes the GDS,
+netlist, SPEF, timing views and abstract, balances its clock to release 1.6's mean insertion delay, and makes its scan
+patterns from ``build/flow/reports/scan_chains_cts.tsv``. The integration notes' section Release 1.6 lists what the
+second chip must do.
+
+Sign-off
+~~~~~~~~
+
+Release 1.6's measured figures are in the README's table of targets and in the specification's section Goals of
+release 1.6.
+
 Release 1.5
 -----------
 
