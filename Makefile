@@ -40,7 +40,7 @@ export RC_RULES FILL_CELLS DONT_USE_CELLS PNR_DONT_USE SYNTH_EFFORT THREADS SIGN
 export OUTLINE DIE_SIZE CORE_ROWS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_SIZE PIN_CHANNEL MACRO_HALO STRAP_PITCH MACRO_STRAP_PITCH MESH_WIDTH MESH_PITCH BUMP_PITCH BUMP_SIZE SRAM_POWER_MW IR_VOLTAGE
 export SPARE_COLUMNS SPARE_ROWS SPARE_INSET SPARE_CLUSTER_ROWS SPARE_CLUSTER_FLAVOUR SPARE_CLUSTER_MIX SPARE_GATE_FLAVOUR
 export SPARE_GATE_MIX SPARE_GATE_CELLS SPARE_BAND_CLUSTERS SPARE_TIE_LOADS SPARE_REACH
-export SIGNAL_LAYERS CLOCK_LAYERS RESERVED_LAYERS RESERVED_EVERY SCAN_CHAINS SCAN_MAX_LENGTH RING_SCAN_CHAINS LOCKUP_MISS PLACE_DENSITY
+export SIGNAL_LAYERS CLOCK_LAYERS RESERVED_LAYERS RESERVED_EVERY SCAN_CHAINS SCAN_MAX_LENGTH RING_SCAN_CHAINS LOCKUP_MISS PLACE_DENSITY PORT_REGISTER_DEPTH PORT_REGISTER_GAP
 export CTS_BALANCE CTS_BALANCE_BUFFERS CTS_LEAF_SIZES CTS_LEAF_TOLERANCE CTS_LEAF_SLEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_CLUSTER_SIZE SRAM_CLOCK_OFFSET SRAM_LEAF_EARLY SRAM_DELAY_BUFFERS SRAM_LEAF_BUFFER
 export SRAM_LEAF_LAYERS SETUP_SLACK_MARGIN CTS_SETUP_MARGIN CTS_HOLD_MARGIN MAX_WIRE_LENGTH SCAN_WIRE_BUFFER SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export FLOW_DIR := flow
@@ -237,7 +237,7 @@ bumps: $(B)/2_pdn.odb
 # GLOBAL PLACEMENT
 PLACE_GLOBAL_INPUTS := $(B)/2_1_spares.odb $(FLOW_SCRIPTS) flow/place_global.tcl flow/padding.tcl flow/checks.tcl
 $(B)/place_global.stamp: $(PLACE_GLOBAL_INPUTS) FORCE
-	$(call stamp,$(PLACE_GLOBAL_INPUTS),$(PLACE_DENSITY))
+	$(call stamp,$(PLACE_GLOBAL_INPUTS),$(PLACE_DENSITY) $(PORT_REGISTER_DEPTH) $(PORT_REGISTER_GAP))
 
 $(B)/3_place_global.odb: $(B)/place_global.stamp
 	STAGE_INPUT=$(B)/2_1_spares.odb STAGE_OUTPUT=$@ $(call layout,flow/place_global.tcl,$(B)/place_global.log)
@@ -559,11 +559,14 @@ check-tests: $(B)/5_place_detail.odb $(B)/3_place_global.odb $(B)/final.odb
 	grep -q "reserved M6 tracks have no obstruction" $(B)/damaged_check.txt
 	grep -q "die 142.290 x 198.506 um, not the frozen 142.290 x 198.236 um" $(B)/damaged_check.txt
 	grep -q "core 727 rows high, not 726" $(B)/damaged_check.txt
-	! openroad -python -exit scripts/check_layout.py --def $(B)/5_place_detail.def --outline wide > $(B)/wide_check.txt 2>&1
+	! openroad -python -exit scripts/check_layout.py --def $(B)/5_place_detail.def --floorplan-def $(B)/1_floorplan.def \
+	  --chains $(REPORTS)/scan_chains.tsv --outline wide --all > $(B)/wide_check.txt 2>&1
 	grep -q "die 142.290 x 198.236 um, not the frozen 198.234 x 142.290 um" $(B)/wide_check.txt
-	grep -q "macro u_sram_b0_a2.u_macro of bank 0 is R0, not MY" $(B)/wide_check.txt
+	grep -q "core 726 rows high, not 519" $(B)/wide_check.txt
+	grep -q "macro u_tap_store.u_sram_b0_a2.u_macro of bank 0 is R0, not MY" $(B)/wide_check.txt
+	grep -q "row ROW_[0-9]* reaches into the macro strip" $(B)/wide_check.txt
 	grep -q "port scan_en is on the north edge, not west" $(B)/wide_check.txt
-	grep -q "cell .* lies in the macro strip" $(B)/wide_check.txt
+	grep -q "port ring_clk is on the north edge, not west" $(B)/wide_check.txt
 	sed 's/^set_load 4 \[all_outputs\]$$/&\nset_load 4 [get_ports no_such_port]/' $(SDC_FUNC) > $(B)/damaged.sdc
 	! STAGE_OUTPUT=$(B)/run.odb STAGE_INPUT=$(B)/2_pdn.odb SDC_FUNC=$(B)/damaged.sdc $(call layout,flow/load.tcl,$(B)/damaged_sdc.log)
 	grep -q "constraints:.*no_such_port" $(B)/damaged_sdc.log
@@ -791,7 +794,7 @@ check-tests: spare-check-fault
 signoff:
 	$(MAKE) eco16-src
 	$(MAKE) gds image check-layout check-layout-final check-rules clock-figures sram-window check-tests
-	$(MAKE) hold-cells hold-drop mode-slack spare-check ir-workload ir-workload-fault
+	$(MAKE) hold-cells hold-drop mode-slack spare-check congestion-map ir-workload ir-workload-fault
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 	$(MAKE) views check-views-lef-fault check-views-timing-fault check-views-timing

@@ -130,6 +130,10 @@ REACH_MIN_ENDS        := 10
 
 # PLACEMENT
 PLACE_DENSITY    ?= 0.62
+# Port registers stay within this depth (um) of their pins' edge, in one band for each run of pins less than
+# PORT_REGISTER_GAP (um) apart: 12 rows, where the 132 ingest registers take about a fifth of the rows' area.
+PORT_REGISTER_DEPTH := 3.24
+PORT_REGISTER_GAP   := 3.0
 THREADS          ?= 8
 
 # CLOCK TREE
@@ -167,11 +171,10 @@ CLK_SKEW_MAX_SS    := 25
 
 # TIMING REPAIR
 # Hold is repaired once, behind the tree and the second stitch, to the post-route margin plus the largest fall of an
-# end's hold slack from that stage's estimate to the routed extraction. On the tall outline the ingest registers fed
-# from the denser south edge fell by up to 8.1 ps at FF (run tall-7), against 8 ps at 20.
+# end's hold slack from that stage's estimate to the routed extraction.
 SETUP_SLACK_MARGIN := 5
 CTS_SETUP_MARGIN   := 25
-CTS_HOLD_MARGIN    := 23
+CTS_HOLD_MARGIN    := 20
 # Nets longer than this (um) are buffered behind the tree. The estimates of longer ones read up to 20 ps more hold
 # slack than their extraction, on the scan ports' wires above all, which the hold margin would have to cover.
 MAX_WIRE_LENGTH    := 40

@@ -568,6 +568,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--signoff", default="signoff/aoa_1_6.toml")
     parser.add_argument("--outline", help="the outline whose figures the layout must meet; the include's by default")
+    parser.add_argument("--all", action="store_true", help="print every fault, not the first 50")
     arguments = parser.parse_args()
 
     config = settings(arguments.config)
@@ -601,7 +602,7 @@ def main():
 
     for note in check.notes:
         print(f"note: {note}")
-    for failure in check.failures[:50]:
+    for failure in check.failures if arguments.all else check.failures[:50]:
         print(f"FAIL: {failure}")
     if check.failures:
         print(f"LAYOUT CHECK FAILED: {len(check.failures)} faults")
