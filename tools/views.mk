@@ -105,7 +105,9 @@ views-liberty: $(VIEW_WORK)/liberty_figures.txt
 # side. Every port's setup and hold requirement and clock-to-output delay must agree within VIEW_TIMING_LIMIT ps.
 VIEW_TIMING_CORNERS := ss ff
 VIEW_TIMING_LIMIT   := 5
-VIEW_RESET_PORTS    := rst_n ring_rst_n
+# Only ring_rst_n keeps a set_max_delay bound, which no Liberty model carries; rst_n is timed as a core input from
+# release 1.6 on, and its model is compared like any other port's.
+VIEW_RESET_PORTS    := ring_rst_n
 VIEW_TIMING_SESSION := sta -no_splash -threads 1 -exit scripts/compare_views.tcl
 
 # $(call view_figures,SIDE,LIBERTY,NETLIST,TOP,SPEF,FIGURES). The SRAM's Liberty is read beside a model only so that
