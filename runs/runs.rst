@@ -835,3 +835,106 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - not read
      - `release 1.5 sign-off <release_6.rst>`_
+   * - tall-1
+     - e36dbe0
+     - whole flow on the tall outline, SRAM leaves at the first chip's channel mouths; fill removed the column
+       keep-outs, SRAM offsets at FF down to 4.2 ps
+     - +9.0
+     - 0
+     - +14.4
+     - 0
+     - 0 (router)
+     - not read
+     - `release 1.6 <tall_1.rst>`_
+   * - tall-2
+     - after e36dbe0, not committed
+     - SRAM leaves at their pins on register tree nets near them; skew 51.7 ps
+     - +9.4
+     - 0
+     - +17.8
+     - 0
+     - 0 (router)
+     - not read
+     - `release 1.6 <tall_1.rst>`_
+   * - tall-3
+     - after e36dbe0, not committed
+     - SRAM leaves on nets that drive buffers alone; half the tree up to 38 ps late, second stitch stopped on a hop
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - `release 1.6 <tall_1.rst>`_
+   * - tall-4
+     - after e36dbe0, not committed
+     - tree stage alone, SRAMs on a tree of their own behind the register tree's root, 61 to 64 ps before the mean
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - `release 1.6 <tall_1.rst>`_
+   * - tall-5
+     - before 49f0eb2, not committed
+     - SRAM tree rooted on the clock port's net; every own check passed, skew 19.0 ps
+     - +28.7
+     - 0
+     - +12.4
+     - 0
+     - 0 (router)
+     - not read
+     - `release 1.6 <tall_1.rst>`_
+   * - reach-3
+     - before 49f0eb2, tall-5's layout
+     - ``make spare-reach``: 801 endpoints under 104.4 ps, 29 lattice cells for the LVT gate clusters
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `release 1.6 <tall_1.rst>`_
+   * - tall-6
+     - 49f0eb2
+     - LVT gate clusters at reach-3's cells; rule check failed on a via stack 0.32 um off its pin, then skew 26.2 ps
+     - +10.4
+     - 0
+     - +14.4
+     - 0
+     - 0 (router)
+     - not read
+     - `release 1.6 <tall_1.rst>`_
+   * - tall-7
+     - 5fd9028
+     - late branches balanced; skew 18.6 ps, hold fall 8.1 ps over the 8 ps allowed
+     - +23.7
+     - 0
+     - +13.2
+     - 0
+     - 0 (router)
+     - not read
+     - `release 1.6 <tall_1.rst>`_
+   * - tall-8
+     - 90919e6
+     - hold margin 23 ps behind the tree: 2,775 hold cells, 2,048 to scan inputs, both over their bounds; 21 ps in a
+       scratch folder gave 1,003 and 611
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - `release 1.6 <tall_1.rst>`_
+   * - tall-9
+     - 55d87b2
+     - port registers held at their pins, hold margin 20 ps; every own check passed; release 1.6's layout, DEF sha256
+       78817a4e...
+     - +32.1
+     - 0
+     - +18.4
+     - 0
+     - 0 (router)
+     - 9,043
+     - `release 1.6 <tall_1.rst>`_

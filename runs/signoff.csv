@@ -90,3 +90,19 @@ aoa_1_5,setup_slack_ns,0.002403
 aoa_1_5,synth_cells,50693
 aoa_1_5,timed_endpoints,45214
 aoa_1_5,wire_length_um,297559
+aoa_1_6,bench_measurement_cycles,512
+aoa_1_6,bench_report_latency_cycles,432
+aoa_1_6,cell_area_um2,9042.9
+aoa_1_6,core_area_um2,27468.3
+aoa_1_6,die_area_um2,28207
+aoa_1_6,energy_per_cycle_pj,50.7803
+aoa_1_6,excepted_endpoints,1512
+aoa_1_6,exceptions,12
+aoa_1_6,hold_slack_ns,0.018201
+aoa_1_6,max_delays_ns,10.833
+aoa_1_6,period_ns,0.833
+aoa_1_6,power_mw,60.9607
+aoa_1_6,setup_slack_ns,0.03622
+aoa_1_6,synth_cells,50849
+aoa_1_6,timed_endpoints,45214
+aoa_1_6,wire_length_um,307968
