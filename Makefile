@@ -527,7 +527,11 @@ runs/spares.png: $(B)/final.odb flow/image.tcl flow/spare_wiring.tcl scripts/png
 	  openroad -exit flow/image.tcl > $(B)/image_spares.log 2>&1 || { tail -20 $(B)/image_spares.log; exit 1; }
 	$(PYTHON_EXE) scripts/png_palette.py $(B)/spares.png $@
 
-image: runs/layout.png runs/spares.png
+# The congestion map of the global routes, as make congestion-map draws it.
+runs/congestion.png: $(B)/congestion_map.png scripts/png_palette.py
+	$(PYTHON_EXE) scripts/png_palette.py $(B)/congestion_map.png $@
+
+image: runs/layout.png runs/spares.png runs/congestion.png
 
 # A picture of any stage's DEF beside it, for study: make stage-image STAGE_DEF=$(B)/3_place_global.def
 STAGE_DEF ?= $(B)/1_floorplan.def
