@@ -1299,7 +1299,7 @@ branches. A change picks its leaf from these by the flip-flop that the new regis
 .. include:: spare_leaves.rst
 
 Spare check
-~~~~~~~~~~
+~~~~~~~~~~~
 
 ``make spare-check`` reads the final DEF and netlist and reports the spares by cell type, threshold voltage, cluster
 and state (unused, used, or broken when only partly wired), the largest distance from a functional standard cell to
@@ -1855,3 +1855,299 @@ Release 1.5 meets them all on speed-9's layout (sign-off run signoff-13 and the 
    * - cycles per measurement, latency from the last tap to the last report word
      - 512, 432
      - 512, 432
+
+Release 1.6
+-----------
+
+Release 1.6 is a second layout of release 1.5's function, for a chip whose slot for the block stands upright. The die
+keeps the locked area on an outline of 1:1.4, width to height, both wide buses enter on the south edge, which is now
+the short one, and the ring and scan ports leave on the north edge. Every timing, power and rule target of release 1.5
+stands: ``clk`` at 0.833 ns at SS, the 30 ps and 8 ps uncertainties with 5% derates, hold at SS and FF, the ring and
+scan shift at 100 MHz, the port budgets, SLVT at most 25%, the drop, the three rules, 512 cycles a measurement and 432
+cycles of latency, release 1.2's goals, release 1.3's spare bounds and release 1.5's energy bound. Release 1.6's
+patches, ``eco/rtl_1_6.patch`` and ``eco/tb_1_6.patch``, apply after release 1.5's to a copy in ``build/eco16/src``
+(``make eco16-src``), and ``signoff/aoa_1_6.toml`` judges the layout. Main's flow builds release 1.6, and release 1.5,
+the first chip's layout, is rebuilt from its own commit by ``make release RELEASE=1.5``.
+
+The one setting ``OUTLINE`` (``tall`` for release 1.6, ``wide`` for the first chip) selects the figures of the
+outline, and the same floorplan, pin, grid, spare and scan scripts draw either outline from it. The layout check takes
+its expected die, core, rows, keep-outs, pin sides, macro orientations and layers from the same setting, and fails on
+the other outline's figures (``make check-tests``).
+
+Outline of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core's width is release 1.5's core height, 140.130 um or 2,595 sites, and its height is 726 rows, 196.020 um.
+The core's lower-left corner stays at (1.080, 1.080) um, 20 sites and 4 rows from the die's origin, because the
+floorplan snaps the corner up to the site and row grid, and a margin of 1.108 um would start the core at 1.350 um and
+lose a row. The die is 142.290 um wide, the core plus 1.080 um on each side. Its height, 198.236 um, gives 28,207.0
+um2, inside the locked goal of 28,206 to 28,208 um2, and leaves 1.136 um above the core, which runs to (141.210,
+197.100) um. The flow stops when the floorplan has another row count than ``CORE_ROWS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - release 1.6
+     - release 1.5
+   * - core
+     - 140.130 x 196.020 um, from (1.080, 1.080)
+     - 196.074 x 140.130 um, from (1.080, 1.080)
+   * - die
+     - 142.290 x 198.236 um, 28,207.0 um2
+     - 198.234 x 142.290 um, 28,207.0 um2
+   * - rows
+     - 726, cut to 104.112 um between the macro columns
+     - 519, of which those under the macro strip are removed
+   * - row area
+     - 21,079 um2
+     - 18,929 um2
+
+Utilization, with the padding sites, is 53.0% at the floorplan, against release 1.5's 53.4% routed, because the same
+netlist fills the same core area.
+
+Pin requirements of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The statement of work puts both wide buses on the south long edge and the ring on the west edge, and releases 1.0 to
+1.5 meet that. The second chip's slot sets other edges, which are release 1.6's pin requirements:
+
+- Both buses on the south edge, in the order of the neighbour's ports: the ingest pins from the west in antenna order
+  (2% to 62% of the core's width, 131 pins at 0.642 um), then ``rst_n`` and ``clk`` (65% to 68%), then the report
+  pins (71% to 98%, 67 pins at 0.565 um), all on M5. The ingest pitch falls from 0.898 um in release 1.5.
+- The ring and all scan ports on the north edge, between the macro columns, with the scan ports of the ring's chains
+  beside the ring pins: ``scan_en`` and the scan pairs 0 to 11 (15% to 40%), the ring (43% to 62%) and the scan pairs
+  12 to 23 (65% to 85%). A north pin needs a vertical layer, so every north pin is on M5 and ``ring_clk`` is on M7 off
+  the reserved tracks, both clock layers. A pin on M6 would lie along the edge, where the chip cannot reach it.
+
+The pin list gives release 1.6's tables beside the first chip's, in the same port order.
+
+Macro columns
+~~~~~~~~~~~~~
+
+The eight SRAMs stand in two columns against the west and east edges, four high and against the north edge, with
+their pins facing the core, so no pin channel is needed. The west column is mirrored (MY, pins on its east side) and
+holds antennas 0 and 1, the east column is unmirrored (R0, pins on its west side) and holds antennas 2 and 3. From the
+south a column holds the lower antenna's banks 0 and 1, then the upper antenna's, so an antenna's two banks stand next
+to each other and its bank select and realignment sit at the column's inner edge between them. Macro origins stay on
+the 0.768 um grid that aligns the supply straps.
+
+- A macro step is two halos (2 um) above the macro's 42.0 um, rounded up to the grid: 44.544 um, a gap of 2.544 um.
+  The column is 4 x 42.0 + 3 x 2.544 = 175.632 um high.
+- The top macro's origin is the core's top less 42.0 um, rounded down to the grid: 154.368 um, 0.732 um under the
+  core's edge. The others stand at 109.824, 65.280 and 20.736 um. The west column's origin is at x = 1.536 um, the
+  first grid point in the core, and the east column's at 124.416 um, the last one that fits.
+- Each column's keep-out runs from the core's edge to one halo beyond the column on the core side, rounded to the
+  site, and from one halo under the lowest macro, rounded down to a row, to the core's top: (1.080, 19.710) to
+  (19.278, 197.100) um and (123.390, 19.710) to (141.210, 197.100) um. It has no rows and a hard placement blockage,
+  so no row lies between a column and the die edge.
+- Below the columns the south band is 18.63 um (69 rows) high across the whole width, for the interface registers and
+  the report. Between the columns the rows are 104.112 um wide (x = 19.278 to 123.390 um).
+
+The per-antenna work stands beside its macros and the power sum, threshold, sorter, covariance and solver between the
+columns, where the placement puts them from the netlist's connections.
+
+South band and congestion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The south edge is 56 um shorter than release 1.5's, so the 128 ingest bits and the report enter a narrower band.
+Antennas 0 and 1 turn west and up toward the west column, 2 and 3 east and up. ``make congestion-map`` draws the global
+routes' demand against the plain track capacity of each gcell and gives its figures for the die and for the south
+band. The router itself reports no overflow. On the signed-off layout (tall-9) the band reads 9.5% of its horizontal and 9.6% of its vertical
+capacity on average, and its fullest gcell 66.3%, at (61.6, 3.4) um among the ingest port registers. The fullest
+gcells of the die, two at 90.1%, lie along the west column's pin edge at (18.8, 146.5) um, where the SRAM pins are
+reached. The run record shows the map.
+
+Clock tree of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the south edge between the buses, at x = 95.3 um on M5, and the farthest SRAM clock pin, at the top
+of the west column, is 273 um of Manhattan distance away. ``ring_clk`` enters on the north edge at x = 75.0 um on M7.
+
+The SRAMs get a clock tree of their own. Its root buffer stands beside the register tree's root on the clock port's
+net, each SRAM has a leaf buffer in the rows at its clock pin, and the tree builder builds the levels between, with
+every SRAM balanced against the others. On the first chip each SRAM leaf took its clock from a net of the register
+tree near the macro strip. On the tall outline the columns run the core's height, and leaves taken from nets near the
+macros loaded nets that also clock gates and registers: the skew went to 51.7 ps (run tall-2), and with the leaves on
+nets that drive buffers alone, half the tree came up to 38 ps late (tall-3). Leaves at the top of the columns with
+long leaf nets left the lower SRAMs 4.2 ps before the mean at FF, outside the window (tall-1), because a wire's delay
+does not scale with the corner as a cell's does. The SRAM tree's root hangs on the port's net, since behind the
+register tree's root the SRAMs came 37 ps later (tall-4). The SRAMs' tree places them about 77 ps before the
+registers' mean at SS, short of the 100 ps aim, and no delay buffer is needed.
+
+The balance step now also closes branches that come late: such a branch takes its clock one buffer up, and where that
+makes it early, a balance buffer ahead of it. The search branch went from 8 ps late to within 1 ps (tall-7).
+
+The window of SRAM clock offsets was derived again on the tall layout with ``make sram-window``, from the same checks
+of the SRAM paths as in release 1.5 (run sram-2 on tall-9's layout):
+
+.. list-table:: Terms of the window on release 1.6's routed layout (ps)
+   :header-rows: 1
+
+   * - term
+     - SS
+     - FF
+   * - ``D_in,max``
+     - 310.0 (``wd_in``)
+     - 142.5 (``wd_in``)
+   * - ``D_in,min``
+     - 120.8 (``addr_in``)
+     - 57.5 (``addr_in``)
+   * - ``D_rd,max`` and ``D_rd,min``
+     - 87.6 and 30.0
+     - 48.3 and 16.2
+   * - ``t_su`` and ``t_h`` of the read registers
+     - 48.1 and 10.5
+     - 21.3 and 7.6
+   * - ``r_l`` and ``r_e``
+     - 33.2 and 31.4
+     - 21.2 and 19.8
+   * - ``s``, the largest of the eight SRAMs
+     - 14.1
+     - 8.0
+   * - window, rounded inward to 5 ps
+     - -15 to 160 (input hold -17.4, read hold 160.4)
+     - 30 to 165 (input hold 28.3, read hold 167.6)
+
+Input hold at FF sets the early end, so the flow's FF window now starts at 30 ps, and the SS window stays at 0 to
+150 ps. The routed offsets are 79.6 to 83.2 ps at SS and 40.7 to 44.0 ps at FF, so the FF end leaves 10.7 ps, and the
+skew of ``clk`` over all registers is 16.2 ps at SS and 16.1 ps at FF (clock figures of tall-9's layout).
+
+Power grid and drop of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.5's, drawn again on the new outline: M5 straps 0.12 um wide at 2.304 um pitch over the core and
+1.536 um over the macros, and the M8 and M9 mesh 1.6 um wide at 5.376 um pitch. The bump model is the chip's: pads 16
+um wide, each net's pads 50 um apart along both axes on a 25 um grid of alternating nets, 48 pads on the tall die (6
+columns by 8 rows), fed on the M9 straps under each pad, 408 points in ``signoff/aoa_bumps_tall.toml``, which ``make
+bumps`` writes from the grid stage. A macro column draws 4 x 3 mW over 16.72 x 175.6 um, 4.1 W/mm2, at the die's
+edge, where its pads have neighbours on one side only. Sign-off's drop with 3 mW per SRAM is 0.62% (4.34 mV) on VDD, at the top SRAM of the east column, and
+0.61% (4.29 mV) on VSS, at the bottom SRAM of the same column (signoff-14): the worst of both rails lies at the die's
+edge in a column, as the density predicts, and within the 2% bound. The flow's own run at the workload's activity,
+with 3.6 mW per SRAM and 11.27 mW of logic at SS, reads 0.40% on VDD and 0.43% on VSS. The SRAMs' power is a set
+figure, so both drops are estimates.
+
+Spares of release 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+The 60 full clusters stand on a 7 by 8 lattice between the columns, inset 2 um from the edges of the rows there,
+16.685 by 27.431 um apart from (21.278, 3.080) um, and two more stand in each end of the south band below a column, at
+(6.0, 5.5) and (12.0, 14.5) um in the west and at their mirror points (136.29, 5.5) and (130.29, 14.5) um in the east.
+A plain lattice between the columns would leave the register of ``cir_data[0]``, at its pin under the west column,
+with one full cluster in reach. The LVT gate clusters go to the 29 lattice cells that hold 10 or more endpoints under
+one RVT spare stage at 20 um (104.4 ps, release 1.5's figure): ``make spare-reach`` on tall-5's layout (reach-3) found
+801 such endpoints, 780 of them in those cells. On the signed-off layout the spare check gives 21.9 um from the farthest functional cell to a complete
+cluster, and 8 spare flip-flops and 40 spare gates within 25 um of every functional cell, exactly the bounds. The
+spares cost 2,086 cells (3.6% of placed cells), 266.0 um2 of cell area (2.9%) and 0.62 uW of leakage at TT. The same
+count on tall-9's layout (reach-4) finds 768 endpoints under 104.4 ps, 537 of them in the gate clusters' cells: the
+port-register bands moved the solver and covariance, and reach-4's own choice of 28 cells would hold 744. One RVT stage at 20 um costs 109.0 ps at the 90th percentile on this layout, against release 1.5's 104.4 ps that
+placed the clusters. 134 endpoints have less setup slack than an LVT stage at 5 um (51.9 ps), so no spare stage can
+reach them: 69 in the solver, 38 in covariance, 24 in search and 3 in ingest.
+
+Hold, scan and reset of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold margin behind the tree is now 23 ps: the ingest registers beside the denser south edge fell by up to 8.1 ps
+from the estimate to the routed extraction (tall-7), against the 8 ps that 20 ps left over the post-route margin of
+12 ps. The 24 chains of at most 600 flip-flops are stitched by location. All scan ports stand on the north edge at one
+height, so both stitches order the ports west to east and start each domain's walk at its westernmost port, and the
+first stitch cuts a domain into vertical bands, each chain running south along the west half of its band and back
+north. The layout check finds 24 chains, the longest of 511 flip-flops, with the 240 unused spare flip-flops on
+none, and the scan shift simulation flushes every chain of the routed netlist. The hold repair put in 1,130 cells, 487
+of them in front of scan inputs, against the bounds of 1,500 and 600.
+
+``rst_n`` enters only its synchronizer's first stage. Release 1.5 bounded its setup by a plain delay of one period
+with ``-ignore_clock_latency``, while its port budget counts from the registers' mean arrival through a reference pin,
+so the insertion delay stood on the launch side and not on the capture side. That made it release 1.5's worst setup
+path at +2.4 ps, although the path from the pin is only 117 ps long. The bound is meant to hold the edge, arriving
+within its budget, to the next clock edge at the first stage, so that the release comes on the cycle that the
+specification counts. Release 1.6 times ``rst_n`` as any other core input, with its 45% budget and the clock's
+latency at both ends. The path at SS, from sign-off's report on release 1.5's layout (signoff-13) and from the flow's extraction of
+release 1.6's (tall-9), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - release 1.5, plain delay bound
+     - release 1.6, core input
+   * - launch: reference pin's clock arrival plus the 374.9 ps budget
+     - 306.1 + 374.9
+     - 279.7 + 374.9
+   * - from the pin to the first stage
+     - 117.3 (input buffer, two hold buffers, one repair buffer)
+     - 173.7 (input buffer and five hold buffers)
+   * - required: the period, less setup, plus the capture clock's latency
+     - 833.0 - 32.3, no latency
+     - 833.0 - 30.0 - 14.1 + 237.5
+   * - slack
+     - +2.4
+     - +198.0
+
+The hold check of ``rst_n`` is unchanged, and its five hold buffers meet it at FF.
+
+Sign-off of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/aoa_1_6.toml`` includes the locked limits, the shared part and the tall outline's bumps, names release 1.6's
+design description and files, and keeps release 1.5's goals: ``period_ns`` at most 0.8334 and the energy per cycle at
+most 57.5 pJ. @DRAWS@
+
+Goals of release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+Every target of the specification holds at SIGNOFF PASS on the tall outline, with ``clk`` at 0.833 ns, setup at SS
+and hold at SS and FF in both modes, release 1.2's goals, release 1.3's spare bounds and release 1.5's energy bound.
+Release 1.6 meets them all on tall-9's layout (sign-off run signoff-14 and the own checks of checks-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - release 1.5
+   * - period of ``clk`` at SS
+     - 0.833 ns
+     - 0.833 ns
+   * - setup slack at SS, function and scan shift
+     - +36.2 ps and +611 ps
+     - +2.4 ps on ``rst_n``'s bound, +38.6 ps between registers, and +612 ps
+   * - hold slack at SS and FF
+     - +43.6 ps and +18.2 ps
+     - +31.2 ps and +10.6 ps
+   * - hold cells, to scan inputs (at most 1,500 and 600)
+     - 1,130, 487
+     - 886, 475
+   * - skew of ``clk`` over all registers at SS (at most 25 ps) and FF
+     - 16.2 ps and 16.1 ps
+     - 23.3 ps and 19.1 ps
+   * - SRAM clock offsets at SS and FF
+     - 79.6 to 83.2 ps and 40.7 to 44.0 ps
+     - 97.6 to 132.1 ps and 42.1 to 69.3 ps
+   * - power on the workload at TT, outside the SRAMs
+     - 60.96 mW, 9.92 mW
+     - 60.54 mW, 9.56 mW
+   * - energy per cycle (at most 57.5 pJ)
+     - 50.78 pJ
+     - 50.43 pJ
+   * - drop, sign-off with 3 mW per SRAM and own with 3.6 mW (at most 2%)
+     - 0.62% (4.34 mV), and 0.40% on VDD and 0.43% on VSS
+     - 0.58% (4.0 mV), and 0.47% on VDD and 0.34% on VSS
+   * - SLVT share (at most 25%), utilization
+     - 7.9%, 53.7%
+     - 7.3%, 53.4%
+   * - placed cells, of which spares
+     - 57,871, 2,086
+     - 57,243, 2,128
+   * - spares, farthest functional cell from a complete cluster, fewest flip-flops and gates within 25 um
+     - 21.9 um, 8 and 40
+     - 20.0 um, 8 and 40
+   * - scan chains
+     - 24, at most 511 flip-flops
+     - 24, at most 511
+   * - cycles per measurement, latency from the last tap to the last report word
+     - 512, 432
+     - 512, 432
+   * - timing views against flat timing (within 5 ps)
+     - 0.98 ps at SS and 0.54 ps at FF
+     - 0.96 ps at SS and 0.54 ps at FF
