@@ -938,3 +938,74 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0 (router)
      - 9,043
      - `release 1.6 <tall_1.rst>`_
+   * - checks-3
+     - 55d87b2, tall-9's layout
+     - every own check of ``make signoff`` and its fault runs, the drop at the workload's power; stopped at sign-off's
+       record check, which had no row yet
+     - +32.7 (slack by mode)
+     - 0
+     - +18.5
+     - 0
+     - not run
+     - 9,043
+     - `release 1.6 <tall_1.rst>`_
+   * - signoff-14
+     - 5e65357, tall-9's layout
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +36.2
+     - 0
+     - +18.2
+     - 0
+     - 0 (60 windows)
+     - 9,043
+     - `release 1.6 <tall_1.rst>`_
+   * - reach-4
+     - 5e65357, tall-9's layout
+     - ``make spare-reach``: 768 endpoints under 104.4 ps, 537 in the gate clusters' cells, 134 beyond any spare stage
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `release 1.6 <tall_1.rst>`_
+   * - views-3
+     - release 1.6's record, tall-9's layout
+     - hand-off views and their checks; timing views within 0.98 ps at SS and 0.54 ps at FF
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `release 1.6 <tall_1.rst>`_
+   * - release-7
+     - f287361, tall-9's layout
+     - whole sign-off with ``--release``, SIGNOFF PASS, nothing open
+     - +36.2
+     - 0
+     - +18.2
+     - 0
+     - 0 (60 windows)
+     - 9,043
+     - `release 1.6 sign-off <release_7.rst>`_
+   * - rebuild-15
+     - 70b69bb in its own build folder
+     - ``make release RELEASE=1.5``: release 1.5's DEF as released, SIGNOFF PASS aoa_1_5
+     - +2.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 9,000
+     - `release 1.6 sign-off <release_7.rst>`_
+   * - rebuild-16
+     - f287361 in its own build folder
+     - ``make release RELEASE=1.6``: release 1.6's DEF as released, SIGNOFF PASS aoa_1_6
+     - +36.2
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 9,043
+     - `release 1.6 sign-off <release_7.rst>`_

@@ -19,29 +19,29 @@ clusters alone are in [runs/spares.png](runs/spares.png) for release 1.6 and
 
 | target | specification | release 1.5 (first chip) | release 1.6 (second chip) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 1.2 GHz from release 1.5 | 0.833 ns (1.2 GHz): setup slack +2.4 ps on the reset's bound and +38.6 ps between registers, extracted | @R16@ |
-| hold at SS and FF | closed | +31.2 ps at SS, +10.6 ps at FF | @R16@ |
-| scan shift at 100 MHz | closed | setup +612 ps, hold +10.6 ps | @R16@ |
-| throughput | 512 cycles per measurement | 512 | @R16@ |
-| latency, last tap to last report word | at most 600 cycles | 432 | @R16@ |
-| placed cells | about 50,000 | 57,243, of which 2,128 spares | @R16@ |
-| outline | 1.4:1 from 52%, fixed at RTL freeze (1:1.4 at the same die area for release 1.6) | the same outline, 53.4% routed | @R16@ |
-| pin edges | both buses on the south long edge, ring on the west edge (first chip); release 1.6's slot: buses on the south edge, ring and scan on the north edge | south and west, as the statement of work | @R16@ |
-| scan chains | at most 600 flip-flops | 24 chains, at most 511, all flushed; 240 spare flip-flops on none | @R16@ |
-| SLVT share | at most 25% of cells | 7.3% | @R16@ |
-| static drop | at most 2% per rail | 0.58% (4.0 mV) at the workload's power; 0.47% with 3.6 mW per SRAM in the own check | @R16@ |
-| technology rules in the routed database | zero violations | 0 on each rule | @R16@ |
-| SRAM clock offset, within the window of the SRAM paths | 0 to 150 ps at SS, 35 to 165 ps at FF (estimates) | 97.6 to 132.1 ps at SS, 42.1 to 69.3 ps at FF, in a window of 0 to 150 and 35 to 160 ps derived again | @R16@ |
-| DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | @R16@ |
-| coverage and mutants | 90%, 85% and 70% | 99.6% lines, 98.6% branches, mutants 100% and 100% | @R16@ |
-| timing views against flat timing | within 5 ps at every port | within 0.96 ps at SS and 0.54 ps at FF | @R16@ |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, nothing open | @R16@ |
-| hold repair cells, counted by `make hold-cells` | at most 1,500 | 886 | @R16@ |
-| of which lead to scan inputs | at most 600 | 475 | @R16@ |
-| skew of `clk` over all registers at SS, by `make clock-figures` | at most 25 ps | 23.3 ps | @R16@ |
-| energy per cycle on the workload at TT (power without the SRAMs) | at most 57.5 pJ from release 1.5, 54.8 mW before | 60.54 mW (9.56) at 1.2 GHz, 50.43 pJ a cycle against the release's bound of 57.5 pJ | @R16@ |
-| distance from a functional cell to a complete spare cluster, by `make spare-check` | at most 25 um | 20.0 um | @R16@ |
-| spare flip-flops and gates within 25 um of every functional cell | at least 8 and 40 | 8 and 40 | @R16@ |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 1.2 GHz from release 1.5 | 0.833 ns (1.2 GHz): setup slack +2.4 ps on the reset's bound and +38.6 ps between registers, extracted | 0.833 ns (1.2 GHz): setup slack +36.2 ps, extracted |
+| hold at SS and FF | closed | +31.2 ps at SS, +10.6 ps at FF | +43.6 ps at SS, +18.2 ps at FF |
+| scan shift at 100 MHz | closed | setup +612 ps, hold +10.6 ps | setup +611 ps, hold +18.2 ps |
+| throughput | 512 cycles per measurement | 512 | 512 |
+| latency, last tap to last report word | at most 600 cycles | 432 | 432 |
+| placed cells | about 50,000 | 57,243, of which 2,128 spares | 57,871, of which 2,086 spares |
+| outline | 1.4:1 from 52%, fixed at RTL freeze (1:1.4 at the same die area for release 1.6) | the same outline, 53.4% routed | 142.290 x 198.236 um die (1:1.4), core 140.130 x 196.020 um, 28,207 um2, 53.7% routed |
+| pin edges | both buses on the south long edge, ring on the west edge (first chip); release 1.6's slot: buses on the south edge, ring and scan on the north edge | south and west, as the statement of work | both buses on the south edge, ring and scan on the north edge, as release 1.6's pin requirements |
+| scan chains | at most 600 flip-flops | 24 chains, at most 511, all flushed; 240 spare flip-flops on none | 24 chains, at most 511, all flushed; 240 spare flip-flops on none |
+| SLVT share | at most 25% of cells | 7.3% | 7.9% |
+| static drop | at most 2% per rail | 0.58% (4.0 mV) at the workload's power; 0.47% with 3.6 mW per SRAM in the own check | 0.62% (4.3 mV) at the workload's power; 0.43% with 3.6 mW per SRAM in the own check |
+| technology rules in the routed database | zero violations | 0 on each rule | 0 on each rule |
+| SRAM clock offset, within the window of the SRAM paths | 0 to 150 ps at SS, 35 to 165 ps at FF (estimates) | 97.6 to 132.1 ps at SS, 42.1 to 69.3 ps at FF, in a window of 0 to 150 and 35 to 160 ps derived again | 79.6 to 83.2 ps at SS, 40.7 to 44.0 ps at FF, in a window of 0 to 150 and 30 to 160 ps derived again |
+| DRC and LVS | no error beyond a stock block's | DRC 0, LVS clean | DRC 0, LVS clean |
+| coverage and mutants | 90%, 85% and 70% | 99.6% lines, 98.6% branches, mutants 100% and 100% | 99.6% lines, 98.6% branches, mutants 100% and 100% |
+| timing views against flat timing | within 5 ps at every port | within 0.96 ps at SS and 0.54 ps at FF | within 0.98 ps at SS and 0.54 ps at FF |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, nothing open | SIGNOFF PASS with the release bars, nothing open |
+| hold repair cells, counted by `make hold-cells` | at most 1,500 | 886 | 1,130 |
+| of which lead to scan inputs | at most 600 | 475 | 487 |
+| skew of `clk` over all registers at SS, by `make clock-figures` | at most 25 ps | 23.3 ps | 16.2 ps |
+| energy per cycle on the workload at TT (power without the SRAMs) | at most 57.5 pJ from release 1.5, 54.8 mW before | 60.54 mW (9.56) at 1.2 GHz, 50.43 pJ a cycle against the release's bound of 57.5 pJ | 60.96 mW (9.92) at 1.2 GHz, 50.78 pJ a cycle against the bound of 57.5 pJ |
+| distance from a functional cell to a complete spare cluster, by `make spare-check` | at most 25 um | 20.0 um | 21.9 um |
+| spare flip-flops and gates within 25 um of every functional cell | at least 8 and 40 | 8 and 40 | 8 and 40 |
 
 The last six rows are goals of releases 1.2, 1.3 and 1.5 and are not part of the locked limits. Release 1.5's figures
 come from sign-off run signoff-13 and the own checks of run checks-2, both on the layout of run speed-9 (DEF sha256
@@ -51,7 +51,12 @@ its release commit to the same routed DEF and figures, and run release-6 applied
 [runs/release_6.rst](runs/release_6.rst) records them, and [runs/speed_1.rst](runs/speed_1.rst) the runs that decided
 the release.
 
-@R16SOURCE@
+Release 1.6's figures come from sign-off run signoff-14 and the own checks of run checks-3, both on the layout of
+run tall-9 (DEF sha256 78817a4e...) made by the flow at commit 55d87b2, and its views from views-3. Its spares cost
+2,086 cells (3.6% of placed cells), 266.0 um2 of cell area (2.9%) and 0.62 uW of leakage at TT by Liberty. Run
+rebuild-16 rebuilt it from its release commit f287361 to the same routed DEF and figures, and run release-7 applied
+the release bars to that layout. [runs/tall_1.rst](runs/tall_1.rst) records the runs that decided the layout, with
+the congestion map of the south band, and [runs/release_7.rst](runs/release_7.rst) the release runs.
 
 The figures of releases 1.0 to 1.4 are in the [release notes](doc/release_notes.rst). The run table and the records
 are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded figures.
@@ -66,7 +71,7 @@ are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded figures
 | 1.3 | f0c45a3 | a new layout of the same source with spare cells for metal-only changes | release-4, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.3` |
 | 1.4 | cab5357 | `long_frame` and `REVISION` at 0x06, as a metal-only change on release 1.3's routed layout | release-5, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.4` |
 | 1.5 | 70b69bb | the 1.2 GHz speed grade, a new layout of release 1.4's function with `REVISION` at 0x0110 | release-6, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.5` |
-| 1.6 | @R16COMMIT@ | a second layout of release 1.5's function on a tall outline for a second chip, `REVISION` 0x0120 | @R16SIGNOFF@ | `make release RELEASE=1.6`, or `make signoff` on main |
+| 1.6 | f287361 | a second layout of release 1.5's function on a tall outline for a second chip, `REVISION` 0x0120 | release-7, SIGNOFF PASS with the release bars, nothing open | `make release RELEASE=1.6`, or `make signoff` on main |
 
 `make signoff` on main builds and signs off release 1.6, and release 1.5 is rebuilt from its own commit by `make
 release RELEASE=1.5`. `make release RELEASE=NAME` checks that release's commit out into `build/release-NAME/src`, runs
@@ -122,9 +127,20 @@ None of these is a target of the specification.
   again on its layout (run sram-1), which ends the FF window at 160 ps in place of 165.
 - `make proofs` proves release 1.4's two surviving mutants equivalent in about half an hour. Release 1.0's three
   undecided mutants remain misses, and a mutant of release 1.1's status snapshot capture survives sign-off's draw at
-  seed 2. Releases 1.0 to 1.3 were not rebuilt from their commits in release 1.5's work.
+  seed 2 on release 1.5; release 1.6's test `status_holdoff` kills it. Releases 1.0 to 1.3 were not rebuilt from their commits in release 1.5's work.
 - On release 1.5, 21 draws of sign-off's DRC read 214 of the die's 300 windows, all clean, short of the 240 aimed
   at. The draws keep coming back to the same windows, and 69 of the 86 left lie over the SRAM strip, where the SRAMs
   have no layout ([runs/release_6.rst](runs/release_6.rst) lists them).
 
-@R16OPEN@
+In release 1.6:
+
+- The worst setup at SS is +36.2 ps, in the solver's CORDIC, and the hold at FF +18.2 ps. The SRAMs' own clock tree
+  sets their offset at about 80 ps before the registers' mean at SS, short of the 100 ps aim, and at FF the offsets
+  (40.7 to 44.0 ps) leave 10.7 ps over the window's 30 ps; both rest on the typical-only SRAM view.
+- The spare bounds are met exactly (8 flip-flops and 40 gates). The LVT gate clusters stand at the tight endpoints of
+  an earlier placement (tall-5), and hold 537 of the 768 tight endpoints of the final one, where a refit would hold
+  744. 134 endpoints have less setup slack than any spare stage.
+- @DRAWSOPEN@
+- Release 1.0's three undecided mutant proofs remain misses, and at sign-off's seed 3 the solver's clock gate,
+  `angle_valid` and the covariance's `busy` survive undecided. The congestion map's capacity leaves out the supply
+  straps and pins, so it is a guide and not the router's figure.
