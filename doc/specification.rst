@@ -2091,7 +2091,10 @@ Sign-off of release 1.6
 
 ``signoff/aoa_1_6.toml`` includes the locked limits, the shared part and the tall outline's bumps, names release 1.6's
 design description and files, and keeps release 1.5's goals: ``period_ns`` at most 0.8334 and the energy per cycle at
-most 57.5 pJ. @DRAWS@
+most 57.5 pJ. On release 1.6's layout signoff-14 and seeded draws 2 to 21 of sign-off's DRC, run three side by side on four cores
+each (draws-3), were all clean and read 227 of the die's 300 windows by sign-off's count. Mapped onto a 15 by 20 grid
+of the die (``make drc-windows``), 82 cells hold no read window, 67 of them over the SRAM columns, where the SRAMs
+have no layout, and 15 over standard-cell rows. The record lists them.
 
 Goals of release 1.6
 ~~~~~~~~~~~~~~~~~~~~

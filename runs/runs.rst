@@ -1009,3 +1009,24 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0
      - 9,043
      - `release 1.6 sign-off <release_7.rst>`_
+   * - draws-3
+     - 012368c, tall-9's layout
+     - 20 seeded draws of sign-off's DRC beside signoff-14's, all clean, 227 of the 300 windows read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - `release 1.6 sign-off <release_7.rst>`_
+   * - ci-6
+     - 012368c, clean clone
+     - .ci/run with an empty ``HOME``: source checks, flow, equivalence, early sign-off, layout checks and fault runs,
+       passed in 18 min 46 s
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - `release 1.6 sign-off <release_7.rst>`_

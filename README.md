@@ -140,7 +140,8 @@ In release 1.6:
 - The spare bounds are met exactly (8 flip-flops and 40 gates). The LVT gate clusters stand at the tight endpoints of
   an earlier placement (tall-5), and hold 537 of the 768 tight endpoints of the final one, where a refit would hold
   744. 134 endpoints have less setup slack than any spare stage.
-- @DRAWSOPEN@
+- Twenty-one draws of sign-off's DRC read 227 of the die's 300 windows, all clean. 15 grid cells over standard-cell
+  rows and 67 over the SRAM columns hold no read window ([runs/release_7.rst](runs/release_7.rst) lists them).
 - Release 1.0's three undecided mutant proofs remain misses, and at sign-off's seed 3 the solver's clock gate,
   `angle_valid` and the covariance's `busy` survive undecided. The congestion map's capacity leaves out the supply
   straps and pins, so it is a guide and not the router's figure.
