@@ -9,11 +9,13 @@ ECO14_B        ?= build/eco14
 ECO15_B        ?= build/eco15
 ECO16_B        ?= build/eco16
 ECO17_B        ?= build/eco17
+ECO171_B       ?= build/eco171
 ECO_SRC        := $(ECO_B)/src
 ECO14_SRC      := $(ECO14_B)/src
 ECO15_SRC      := $(ECO15_B)/src
 ECO16_SRC      := $(ECO16_B)/src
 ECO17_SRC      := $(ECO17_B)/src
+ECO171_SRC     := $(ECO171_B)/src
 ECO_PATCHES    := eco/rtl.patch eco/tb.patch eco/cases.patch
 FROZEN_RTL     := rtl/aoa_pkg.sv $(filter-out rtl/aoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ECO_COPIED     := $(FROZEN_RTL) $(wildcard tb/*) $(shell find tests/cases -type f | sort)
@@ -21,6 +23,7 @@ ECO_RTL        := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(FROZEN_RTL))
 ECO15_RTL      := $(patsubst rtl/%,$(ECO15_SRC)/rtl/%,$(FROZEN_RTL))
 ECO16_RTL      := $(patsubst rtl/%,$(ECO16_SRC)/rtl/%,$(FROZEN_RTL))
 ECO17_RTL      := $(patsubst rtl/%,$(ECO17_SRC)/rtl/%,$(FROZEN_RTL)) $(ECO17_SRC)/rtl/aoa_sram_clock_gate.sv
+ECO171_RTL     := $(patsubst rtl/%,$(ECO171_SRC)/rtl/%,$(FROZEN_RTL)) $(ECO171_SRC)/rtl/aoa_sram_clock_gate.sv
 RTL_DIR        := $(ECO17_SRC)/rtl
 RTL_FILES      := $(ECO17_RTL)
 RTL_INCLUDE    := $(ECO17_SRC)/rtl
@@ -194,6 +197,31 @@ $(ECO17_RTL) $(TB_DIR)/aoa_tb.sv $(TB_DIR)/aoa_reset_tb.sv: $(ECO17_SRC)/patched
 
 .PHONY: eco17-src
 eco17-src: $(ECO17_SRC)/patched
+
+# RELEASE 1.7.1 SOURCES
+# Release 1.7.1 is a metal-only change on release 1.7's layout: a status hold-off of 31 cycles and metal revision 1.
+# Its patches apply after release 1.7's, in a copy of their own, which the checks of its layout and its synthesis
+# read. The flow above keeps building release 1.7's layout from release 1.7's copy.
+ECO171_PATCHES := $(ECO17_PATCHES) eco/rtl_holdoff.patch eco/tb_copy_window.patch eco/rtl_1_7_1.patch eco/tb_1_7_1.patch
+
+$(ECO171_B)/src.stamp: $(ECO_COPIED) $(ECO171_PATCHES) FORCE
+	@mkdir -p $(ECO171_B)
+	@{ cat $(ECO_COPIED) $(ECO171_PATCHES) | sha256sum; echo '$(ECO_COPIED) $(ECO171_PATCHES)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the release 1.7.1 sources changed"; fi
+
+$(ECO171_SRC)/patched: $(ECO171_B)/src.stamp $(ECO15_SRC)/patched
+	rm -rf $(ECO171_SRC)
+	mkdir -p $(ECO171_SRC)/tests
+	cp -r rtl tb $(ECO171_SRC)/
+	cp -r tests/cases $(ECO171_SRC)/tests/
+	for patch in $(ECO171_PATCHES); do patch -p1 -s -d $(ECO171_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(ECO171_RTL): $(ECO171_SRC)/patched
+	@test -f $@
+
+.PHONY: eco171-src
+eco171-src: $(ECO171_SRC)/patched
 
 # SYNTHESIS
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SDC_PERIOD) tools/tools.mk flow/config.mk
