@@ -128,7 +128,9 @@ are defined in the block specification under Framing, and each frame gives four 
 
 ``cir_ready`` is low while the block is in reset, and after the last tap of a frame while the other bank is still held
 by a measurement whose report words have not all entered the report FIFO. It comes from a flip-flop, and a tap is never
-accepted into a held bank.
+accepted into a held bank. The report FIFO holds eight words behind the output register, and a measurement is processed
+only when the FIFO has room for its four words, so with ``rpt_ready`` held low the block takes four frames before
+``cir_ready`` falls.
 
 Report stream
 -------------
