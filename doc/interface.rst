@@ -443,7 +443,8 @@ input rises (two synchronizer stages and the reset register). While a domain is 
 (``cir_ready`` and ``rpt_valid``, or ``ring_out_valid``) are 0. The ingest stream may offer a tap at any time, and the
 first one is taken in the first cycle in which ``cir_ready`` is high. The ring has no back-pressure, so the node drops
 the words on the first three ``ring_clk`` edges after ``ring_rst_n`` rises, and the first ring word may come on the
-fourth.
+fourth. Ring words taken on the first three ``ring_clk`` edges after ``ring_rst_n`` falls may be passed on or dropped,
+and an access among them changes neither the registers after the reset nor the core's active set.
 
 A core reset clears the banks' state, the path pipeline, the report FIFO, the sequence number, the status counters and
 the core's ``NOISE``, and loads the reset configuration into the active set. A frame in progress is not reported. The
@@ -451,7 +452,9 @@ taps that follow the reset up to the next ``cir_last`` are reported as a frame o
 the first of them, so it is long when more than 512 taps follow the reset and good when ``cir_last`` comes with the
 512th.
 A ring reset returns the staging and committed registers to their reset values, clears the ring-side status bits and
-the ring's copies of the core's status, and drops any word in the node.
+the ring's copies of the core's status, and drops any word in the node. ``ring_clk`` may stop only while ``ring_rst_n``
+is low, and ``ring_rst_n`` then stays low for at least 8 ``ring_clk`` cycles after the clock starts. The core keeps its
+active set meanwhile.
 
 ``NOISE`` in the windows after one reset alone:
 
