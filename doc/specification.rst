@@ -450,8 +450,8 @@ flip-flops behind it see the reset edge.
      - the same count on the ring clock; the core sees the ring reset through its own synchronizer well within it
 
 After ``rst_n`` alone the core runs on the reset configuration, shown by the status bit ``core_default``, until the next
-apply reaches it. A handshake is in flight until the ring has seen the acknowledge. One that was in flight when the
-reset began is completed after the reset ends, and that counts as the next apply.
+apply reaches it. A handshake whose acknowledge the ring has not yet seen when the reset begins is completed after the
+reset ends, and that counts as the next apply.
 After ``ring_rst_n`` alone the core keeps its active set. A ring reset during a handshake clears the request and the
 committed registers, and the core discards any copy it was taking, so a half-written configuration is never used.
 
