@@ -405,8 +405,8 @@ release 1.4's place. What the chip sees change is:
   168.6 ps, with a skew over all registers of 23.3, 20.2 and 19.1 ps. ``ring_clk`` has 135.0, 102.1 and 83.2 ps with a
   skew of 3.1, 2.9 and 3.0 ps (the clock figures of checks-2). The chip balances its clock to the pin by the mean of
   release 1.5.
-- latency in cycles: none. A measurement still takes 512 cycles and its last report word still comes 432 cycles after
-  its last tap, which at 1.2 GHz is 360 ns (432 ns in release 1.4).
+- latency in cycles: none. A measurement still takes 512 cycles and its last report word comes at most 432 cycles
+  after its last tap, with four valid entries, which at 1.2 GHz is 360 ns (432 ns in release 1.4).
 - ``REVISION`` reads 0x0110: function level 1 in bits 11:8, layout revision 1 in bits 7:4 and metal revision 0 in bits
   3:0. Release 1.4 reads 0x0001, so software that keys ``long_frame`` on a nonzero value or on the function level reads
   both right.

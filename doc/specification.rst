@@ -361,8 +361,8 @@ the calibration and the CORDIC, then fits, takes the square roots and the two an
    * - last report word
      - about 440
 
-The stated bound is 600 cycles from the last accepted tap to the last report word without back-pressure. The
-testbench measures it.
+The stated bound is 600 cycles from the last accepted tap to the last report word without back-pressure, counted from
+the ``clk`` edge that accepts the last tap to the edge that transfers the fourth report word. The testbench measures it.
 
 Banks and configuration copies
 ------------------------------
