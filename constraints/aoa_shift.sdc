@@ -12,7 +12,7 @@ set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # SHIFT
-# Scan shift holds scan_en high, which also turns the SRAMs off and opens every clock gate.
+# Scan shift holds scan_en high, which also turns the SRAMs off and opens every register clock gate.
 set_case_analysis 1 [get_ports scan_en]
 
 # DERATES

@@ -233,8 +233,8 @@ record of the first stitch, ``reports/scan_chains.tsv``, describes the placed de
 netlist.
 
 Shift runs at 100 MHz on both clocks. The tester must hold ``scan_en`` at 1 for the whole shift, which opens every
-clock gate and holds the SRAMs' chip enables off, and hold ``rst_n`` and ``ring_rst_n`` low. The scan ports of chains
-10 to 13 sit beside the ring pins, on the west edge up to release 1.5 and on the north edge in release 1.6.
+register clock gate and holds the SRAMs' chip enables off, and hold ``rst_n`` and ``ring_rst_n`` low. The scan ports
+of chains 10 to 13 sit beside the ring pins, on the west edge up to release 1.5 and on the north edge in release 1.6.
 ``scan_en`` must be 0 in function.
 
 Register ring

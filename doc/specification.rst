@@ -462,7 +462,7 @@ Full scan, with 24 chains of at most 600 flip-flops, one clock domain per chain,
 Chains 10 to 13 are on ``ring_clk`` and the other 20 on ``clk``. Flip-flops are swapped to ``SDFH`` cells after the
 floorplan and stitched by location after global placement, so that placement and its repair see the scan paths.
 ``SDFH`` has only an inverted output, so a chain inverts at each stage. The SRAM chip enables are held off while
-``scan_en`` is high. Clock gates have ``scan_en`` as their test enable.
+``scan_en`` is high. Register clock gates have ``scan_en`` as their test enable.
 
 The chains are stitched a second time on the built clock tree, ahead of the repair behind it (``make scan_order``),
 and the routed layout keeps the chains of this second stitch. A hop from ``QN`` to the next ``SI`` has almost no data
