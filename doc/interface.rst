@@ -459,8 +459,8 @@ active set meanwhile.
 ``NOISE`` in the windows after one reset alone:
 
 - After ``rst_n`` alone the ring keeps its copy, ``noise_valid`` included, until the next status transfer. The core
-  holds off that transfer for 15 ``clk`` cycles after its reset ends, and the ring needs about four ``ring_clk`` cycles
-  more to copy it, so for up to about 60 ns after ``rst_n`` rises a read can return the stale code with ``noise_valid``
+  holds off that transfer for 31 ``clk`` cycles after its reset ends, and the ring needs about four ``ring_clk`` cycles
+  more to copy it, so for up to about 70 ns after ``rst_n`` rises a read can return the stale code with ``noise_valid``
   at 1. The sequence numbers restart from 0, so a stale sequence number can equal a new one.
 - After ``ring_rst_n`` alone the ring's copy reads 0, ``noise_valid`` included, until the first status transfer after
   the reset, although the core may hold a good frame. That transfer updates the copy on about the seventh

@@ -396,9 +396,20 @@ deferred apply commits exactly the staging registers as they stood at the apply.
 
 Status (frame counters and the default-configuration flag) is carried from the core to the ring by a second four-phase
 handshake that runs continuously. The core captures its status into a snapshot register, and the ring copies it once the
-acknowledge has been synchronized. After a core reset the core holds the status acknowledge low for 15 cycles before it
-takes a new snapshot. A short core reset can otherwise change the snapshot while the ring, which has already seen the
-acknowledge, copies it. The hold-off covers that window while ``clk`` is at least 1.7 times as fast as ``ring_clk``.
+acknowledge has been synchronized. After a core reset the core holds the status acknowledge low for 31 cycles after
+it leaves reset (a 5-bit count, ``status_holdoff``) before it takes a new snapshot. A short core reset can otherwise
+change the snapshot while the ring, which has already seen the acknowledge, copies it. The hold-off covers that window
+while ``clk`` runs less than 18 times as fast as ``ring_clk``.
+
+We number the ``clk`` edges from the last one before ``rst_n`` falls (C0). A reset of the minimum length rises between
+C8 and C9. The acknowledge falls on C4, or on C5 when the synchronizer's first sample of the fall comes late. The core
+leaves reset on C11, its hold-off runs out after C42, and it loads the next snapshot on C43, at least 38 cycles after
+the acknowledge fell. A longer reset only widens that gap. On the ring side, the synchronizer can still take the
+acknowledge as high up to one ``clk`` period (the acknowledge's crossing bound) after it falls, and the ring copies the
+old snapshot at most two ``ring_clk`` periods after the first sample that sees it high. With one ``clk`` period more for
+the snapshot's own crossing bound, the last copy comes before the reload while 38 Tclk > 2 Tclk + 2 Tring, which gives
+the bound above. At the rated 0.833 ns and 10 ns (a ratio of 12) the reload comes at least 31.7 ns after the acknowledge
+falls, against at most 21.7 ns for the ring's last copy, a margin of 10.0 ns.
 
 A read addressed to the node replaces its data word with the read value, which ORs every register under its own
 address decode. The read select (a data word behind a read header addressed to this node) picks the read value for

@@ -709,11 +709,11 @@ Status hold-off test
 ~~~~~~~~~~~~~~~~~~~~
 
 ``status_holdoff`` checks what the ring shows of the core's status across a core reset. The interface specification
-(Resets) says that after ``rst_n`` alone the ring keeps its copy until the next status transfer, and that the core
-holds that transfer off for 15 cycles after its reset ends. The core leaves reset on the third ``clk`` edge after
-``rst_n`` rises, so no snapshot of the reset core is taken before the 18th edge, and its acknowledge must still pass
-the ring's two-flop synchronizer. A read whose data word the node takes up to one ring cycle after that edge must
-therefore return the copy from before the reset.
+(Resets) says that after ``rst_n`` alone the ring keeps its copy until the next status transfer, and that the core holds
+that transfer off for 31 cycles after its reset ends (the bench's ``STATUS_HOLDOFF_CYCLES``). The core leaves reset on
+the third ``clk`` edge after ``rst_n`` rises, so no snapshot of the reset core is taken before the 34th edge, and its
+acknowledge must still pass the ring's two-flop synchronizer. A read whose data word the node takes up to one ring cycle
+after that edge must therefore return the copy from before the reset.
 
 The test runs on the ``resets`` case, with no ingest gaps, ``rpt_ready`` high and no idle ring words. Each of its 24
 trials goes as follows:
@@ -722,8 +722,8 @@ trials goes as follows:
   set and ``core_default`` is 0. The bench waits until the ring's copy shows exactly these values, which all differ
   from the reset core's.
 - Reads of ``NOISE``, ``FRAMES`` and ``STATUS`` in turn run back to back, one on every second ring edge, from at least
-  eight ring cycles before the reset until past the window in which the ring may show its old copy (18 ``clk``
-  cycles and five ring cycles after ``rst_n`` rises, the bound that the locked NOISE checks already use).
+  eight ring cycles before the reset until past the window in which the ring may show its old copy (34 ``clk``
+  cycles and five ring cycles after ``rst_n`` rises, the bound that the locked NOISE checks also use).
 - ``rst_n`` falls at an offset after a whole number of status transfers (six ring cycles each) from the release of
   the reset before. The even trials hold it for its minimum length of 8 cycles and the odd ones for 48 cycles. The
   offset steps by half a ring cycle from 0 to 5.5 ring cycles, so that both lengths meet every part of a transfer.
@@ -736,9 +736,10 @@ accepted, and a trial in which no read showed them fails. The bench also fails a
 fall of ``rst_n`` and the bound. That check fired in a first draft that took the release time from a variable which
 the simulator had not yet updated, so every trial's window lay in the past.
 
-On the real copy the run passes with 58 reads inside the windows, on the same values as before the reset. We also ran
-the test after ``workload`` with seeds 1 to 10, which between them cover all seven ring periods of the bench, and at
-``+period_ns=1.0`` with seeds 1 to 3, and every run passed.
+In release 1.6's runs, with the bench's hold-off then at 15 cycles, the test passed on the real copy with 58 reads
+inside the windows, on the same values as before the reset. We also ran it after ``workload`` with seeds 1 to 10,
+which between them cover all seven ring periods of the bench, and at ``+period_ns=1.0`` with seeds 1 to 3, and every
+run passed.
 
 Surviving mutant
 ~~~~~~~~~~~~~~~~
@@ -754,13 +755,14 @@ stale a read may be but not how fresh. The locked NOISE checks restart their his
 soon as a reset begins, so they accept a copy of the reset core at any time after the fall of ``rst_n``. ``FRAMES``
 reads are held only to the number of frames taken. What the mutant breaks is the hold-off: when a core reset comes
 after a snapshot but before the ring has copied it, the mutant's register takes the reset core's status during the
-reset, and the ring shows it up to about 40 ns before the first snapshot after the hold-off could arrive.
+reset, and the ring shows it before the first snapshot after the hold-off could arrive (up to about 40 ns before it in
+release 1.6, whose hold-off is 15 cycles).
 
-We applied the mutant by hand to a scratch copy of ``build/eco16/src`` (``if (!snapshot_capture)`` at line 244 of
-``aoa_config_cdc.sv``) and built the bench on it as sign-off does. The run
-``+test=handshake_sweep +then=status_holdoff`` failed with 10 errors, in trials 7, 8, 13, 15 and 17 (offsets of 15
-to 40 ns, trial 8 at the minimum reset length). ``handshake_sweep`` itself passed, as it does on sign-off's mutant.
-The first and the last lines were:
+We applied the mutant by hand to a scratch copy of release 1.6's ``build/eco16/src`` (``if (!snapshot_capture)`` at line
+244 of ``aoa_config_cdc.sv``), with the bench then timing its windows from a hold-off of 15 cycles, and built the bench
+on it as sign-off does. The run ``+test=handshake_sweep +then=status_holdoff`` failed with 10 errors, in trials 7, 8,
+13, 15 and 17 (offsets of 15 to 40 ns, trial 8 at the minimum reset length). ``handshake_sweep`` itself passed, as it
+does on sign-off's mutant. The first and the last lines were:
 
 .. code-block:: text
 
