@@ -128,7 +128,9 @@ are defined in the block specification under Framing, and each frame gives four 
 
 ``cir_ready`` is low while the block is in reset, and after the last tap of a frame while the other bank is still held
 by a measurement whose report words have not all entered the report FIFO. It comes from a flip-flop, and a tap is never
-accepted into a held bank.
+accepted into a held bank. The report FIFO holds eight words behind the output register, and a measurement is processed
+only when the FIFO has room for its four words, so with ``rpt_ready`` held low the block takes four frames before
+``cir_ready`` falls.
 
 Report stream
 -------------
@@ -441,7 +443,8 @@ input rises (two synchronizer stages and the reset register). While a domain is 
 (``cir_ready`` and ``rpt_valid``, or ``ring_out_valid``) are 0. The ingest stream may offer a tap at any time, and the
 first one is taken in the first cycle in which ``cir_ready`` is high. The ring has no back-pressure, so the node drops
 the words on the first three ``ring_clk`` edges after ``ring_rst_n`` rises, and the first ring word may come on the
-fourth.
+fourth. Ring words taken on the first three ``ring_clk`` edges after ``ring_rst_n`` falls may be passed on or dropped,
+and an access among them changes neither the registers after the reset nor the core's active set.
 
 A core reset clears the banks' state, the path pipeline, the report FIFO, the sequence number, the status counters and
 the core's ``NOISE``, and loads the reset configuration into the active set. A frame in progress is not reported. The
@@ -449,13 +452,15 @@ taps that follow the reset up to the next ``cir_last`` are reported as a frame o
 the first of them, so it is long when more than 512 taps follow the reset and good when ``cir_last`` comes with the
 512th.
 A ring reset returns the staging and committed registers to their reset values, clears the ring-side status bits and
-the ring's copies of the core's status, and drops any word in the node.
+the ring's copies of the core's status, and drops any word in the node. ``ring_clk`` may stop only while ``ring_rst_n``
+is low, and ``ring_rst_n`` then stays low for at least 8 ``ring_clk`` cycles after the clock starts. The core keeps its
+active set meanwhile.
 
 ``NOISE`` in the windows after one reset alone:
 
 - After ``rst_n`` alone the ring keeps its copy, ``noise_valid`` included, until the next status transfer. The core
-  holds off that transfer for 15 ``clk`` cycles after its reset ends, and the ring needs about four ``ring_clk`` cycles
-  more to copy it, so for up to about 60 ns after ``rst_n`` rises a read can return the stale code with ``noise_valid``
+  holds off that transfer for 31 ``clk`` cycles after its reset ends, and the ring needs about four ``ring_clk`` cycles
+  more to copy it, so for up to about 70 ns after ``rst_n`` rises a read can return the stale code with ``noise_valid``
   at 1. The sequence numbers restart from 0, so a stale sequence number can equal a new one.
 - After ``ring_rst_n`` alone the ring's copy reads 0, ``noise_valid`` included, until the first status transfer after
   the reset, although the core may hold a good frame. That transfer updates the copy on about the seventh
