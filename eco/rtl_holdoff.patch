@@ -18,7 +18,7 @@ diff -ruN a/rtl/aoa_config_cdc.sv b/rtl/aoa_config_cdc.sv
 -  // it fall before a new snapshot is taken. A shorter gap could let the ring copy the snapshot as it changes.
 +  // After a core reset the acknowledge stays low for 31 more cycles, so that a ring copy of the old snapshot, which
 +  // can come up to two ring cycles after the acknowledge falls, has ended before a new snapshot is loaded. The count
-+  // covers that window while clk runs at most 18.5 times as fast as ring_clk.
++  // covers that window while clk runs less than 18 times as fast as ring_clk.
    always_ff @(posedge clk) begin
      if (rst) begin
 -      status_holdoff <= 4'd15;
