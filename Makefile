@@ -32,14 +32,18 @@ TB_DIR         := $(ECO17_SRC)/tb
 include flow/config.mk
 include tools/tools.mk
 
+# Release 1.7.1 is a metal-only change on the layout that build/flow holds, in a folder of its own.
+START_B    := build/flow
+METAL_B    := $(ECO171_B)/flow
+
 PYTHON     ?= python3
 PYTHON_EXE ?= python3
 B          ?= build/flow
 REPORTS    := $(B)/reports
 FLOORPLAN_DEF ?= $(B)/1_floorplan.def
 SIGNOFF    ?= signoff
-SIGNOFF_CONFIG := signoff/aoa_1_7.toml
-SIGNOFF_RUN    ?= build/signoff/aoa_1_7
+SIGNOFF_CONFIG := signoff/aoa_1_7_1.toml
+SIGNOFF_RUN    ?= build/signoff/aoa_1_7_1
 SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v $(SIGNOFF))))/../sdc.tcl)
 
 export TOP RTL_FILES RTL_INCLUDE SDC_FUNC SDC_SHIFT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
@@ -192,7 +196,7 @@ $(ECO17_SRC)/patched: $(ECO17_B)/src.stamp $(ECO15_SRC)/patched
 	for patch in $(ECO17_PATCHES); do patch -p1 -s -d $(ECO17_SRC) < $$patch || exit 1; done
 	touch $@
 
-$(ECO17_RTL) $(TB_DIR)/aoa_tb.sv $(TB_DIR)/aoa_reset_tb.sv: $(ECO17_SRC)/patched
+$(ECO17_RTL) $(ECO17_SRC)/tb/aoa_tb.sv $(ECO17_SRC)/tb/aoa_reset_tb.sv: $(ECO17_SRC)/patched
 	@test -f $@
 
 .PHONY: eco17-src
@@ -217,7 +221,7 @@ $(ECO171_SRC)/patched: $(ECO171_B)/src.stamp $(ECO15_SRC)/patched
 	for patch in $(ECO171_PATCHES); do patch -p1 -s -d $(ECO171_SRC) < $$patch || exit 1; done
 	touch $@
 
-$(ECO171_RTL): $(ECO171_SRC)/patched
+$(ECO171_RTL) $(ECO171_SRC)/tb/aoa_tb.sv $(ECO171_SRC)/tb/aoa_reset_tb.sv: $(ECO171_SRC)/patched
 	@test -f $@
 
 .PHONY: eco171-src
@@ -400,11 +404,24 @@ $(B)/eco.stamp: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(RESERVED_LAYERS) \
 	  $(RESERVED_EVERY) $(FILL_CELLS) $(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(IR_VOLTAGE))
 
+# Release 1.7.1's folder takes its final layout from the metal-only ECO instead.
+ifneq ($(B),$(METAL_B))
 $(B)/final.odb: $(B)/eco.stamp
 	STAGE_INPUT=$(B)/8_route_detail.odb STAGE_OUTPUT=$@ $(call layout,flow/eco.tcl,$(B)/eco.log)
 	@cat $(REPORTS)/eco_changes.txt
+endif
 
 eco: $(B)/final.odb
+
+# RELEASE 1.7.1: METAL-ONLY ECO
+# Release 1.7's routed database, rebuilt by the stages above, takes the five-bit status hold-off and metal revision 1
+# on its spares.
+METAL_START_DEF := 0517bff4f2780db5f1ebd0bec47af13a90d03a116cc6605193c7c3ab628cbd86
+METAL_EDIT      := flow/metal_holdoff.tcl
+METAL_SRC       := $(ECO171_SRC)
+METAL_RTL       := $(ECO171_RTL)
+METAL_NAME      := release 1.7.1
+include flow/metal.mk
 
 # DRC DRAWS
 # Sign-off's DRC reads a draw of 60 of the die's 300 windows a run. Seeded draws of DRC alone are run side by side,
@@ -912,18 +929,26 @@ power-groups: $(REPORTS)/power_groups.rst
 	@cat $<
 
 # SIGN-OFF
-# Release 1.7's layout from whatever the build folder lacks, the project's own checks on it and on its source with
-# the fault run of each, its drop at the workload's power, the sign-off command on every check, the SRAM clock
-# activity and the power table read from its run, and release 1.7's views, which record the run that judged their
-# layout. An empty build folder rebuilds everything from the committed files.
+# Release 1.7's layout from whatever the build folder lacks, with the project's own checks that only it can take and
+# the fault run of each, then release 1.7.1's metal-only change on it with the checks of the change. The project's own
+# checks of the routed layout and of the source then run on release 1.7.1's layout and sources, with its drop at the
+# workload's power, then the sign-off command on every check, the SRAM clock activity and the power table read from
+# its run, and release 1.7.1's views, which record the run that judged their layout. An empty build folder rebuilds
+# everything from the committed files.
+METAL_CHECKS := B=$(METAL_B) FLOORPLAN_DEF=$(START_B)/1_floorplan.def RTL_FILES="$(ECO171_RTL)" RTL_DIR=$(ECO171_SRC)/rtl \
+  RTL_INCLUDE=$(ECO171_SRC)/rtl TB_DIR=$(ECO171_SRC)/tb SIM_DIR=$(ECO171_B)/sim VIEWS=$(ECO171_B)/views \
+  SPARE_CHECK_ARGS=--bounds-as-figures
+
 signoff:
-	$(MAKE) eco17-src
-	$(MAKE) gds image check-layout check-layout-final check-rules clock-figures sram-window check-tests
-	$(MAKE) hold-cells hold-drop mode-slack spare-check congestion-map ir-workload ir-workload-fault
-	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
+	$(MAKE) eco17-src eco171-src
+	$(MAKE) gds check-layout check-tests hold-cells hold-drop congestion-map runs/congestion.png
+	$(MAKE) metal-eco metal-eco-fault metal-synth hold-cells-eco masks masks-fault
+	$(MAKE) $(METAL_CHECKS) runs/layout.png runs/spares.png check-layout-final check-rules clock-figures sram-window \
+	  mode-slack spare-check ir-workload ir-workload-fault
+	$(MAKE) $(METAL_CHECKS) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
-	$(MAKE) sram-activity sram-activity-fault power-groups
-	$(MAKE) views check-views-lef-fault check-views-timing-fault check-views-timing
+	$(MAKE) $(METAL_CHECKS) sram-activity sram-activity-fault power-groups
+	$(MAKE) $(METAL_CHECKS) views check-views-lef-fault check-views-timing-fault check-views-timing
 
 # The chains of the routed netlist are those of the second stitch, which the shift simulation reads.
 SCAN_RECORD ?= $(if $(wildcard $(B)/final.v),$(REPORTS)/scan_chains_cts.tsv,$(REPORTS)/scan_chains.tsv)
@@ -947,7 +972,7 @@ ir_workload = STAGE_INPUT=$(B)/final.odb STAGE_OUTPUT=$(POWER_DIR)/$(1).odb REPO
   $(call layout,flow/ir_workload.tcl,$(POWER_DIR)/ir_$(1).log)
 check_drop = $(PYTHON) scripts/check_drop.py --max-drop $(IR_DROP_MAX) --report
 
-$(POWER_DIR)/workload.vcd: $(B)/final.odb $(ECO17_SRC)/patched $(SIM_DIR)/cell_flavours.v \
+$(POWER_DIR)/workload.vcd: $(B)/final.odb $(TB_DIR)/aoa_tb.sv $(SIM_DIR)/cell_flavours.v \
   $(ACTIVITY_WINDOW) tb/fakeram_256x64.v tools/power.mk tools/sim.mk $(SDC_PERIOD)
 	@mkdir -p $(POWER_DIR)
 	$(call workload_activity,$(B)/final.v,$@,$(POWER_DIR)/workload_sim.log) || { tail -20 $(POWER_DIR)/workload_sim.log; exit 1; }

@@ -16,3 +16,30 @@ max = 0.8334
 figure = "energy_per_cycle_pj"
 value = "power_mw * period_ns"
 max = 36.5
+
+# A metal-only change: release 1.7's routed layout keeps every cell, fill cell and place, and its layers from V4 up.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["spare_c57_dff0"]
+reason = "the spare flip-flop that release 1.7.1 wires in as the fifth bit of the status hold-off becomes a sink of a clock leaf that release 1.7 built"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
