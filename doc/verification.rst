@@ -740,6 +740,127 @@ On the real copy the run passes with 58 reads inside the windows, on the same va
 the test after ``workload`` with seeds 1 to 10, which between them cover all seven ring periods of the bench, and at
 ``+period_ns=1.0`` with seeds 1 to 3, and every run passed.
 
+Status copy window test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.6.1 and 1.7.1 raise the status hold-off from 15 to 31 cycles (``eco/rtl_holdoff.patch``). With 15 cycles
+and ``clk`` at 0.833 ns, a core reset of minimum length that falls just after a status acknowledge lets the core load
+its first snapshot after the reset less than one ``clk`` period before the ring copies the snapshot of that
+acknowledge, so the 46 bits that the ring copies can mix the two snapshots. ``copy_window``
+(``eco/tb_copy_window.patch``, applied after the hold-off patch) checks that window. The bench already has twelve
+runs, so it runs after ``reset_ring`` (``+test=reset_ring +seed=4 +then=copy_window`` in ``eco/design_1_7_1.json``)
+and adds about 86 us of simulated time, so the run takes about half a second.
+
+A zero-delay simulation copies one clean word whichever edge comes first, so the test judges the edges, not the
+value. It sees only the ports and takes these rules of the transfer from the specification:
+
+- After ``ring_rst_n`` rises, the node leaves reset on the third ring edge, raises the status request on the fourth
+  and copies the first snapshot on the seventh. A transfer then completes every six ring cycles, so requests rise on
+  ring edges 4, 10, 16 and 22.
+- The core raises its acknowledge with a new snapshot on the third ``clk`` edge after the request rises, and an
+  apply's set is loaded on the seventh edge after its request.
+- The ring copies on the second ring edge after the first edge that samples the acknowledge high, and raises its
+  request again on the edge after the copy once it has seen the acknowledge low. A read on the edge of a copy returns
+  the copy from before it.
+- The core's registers take the reset on the fourth ``clk`` edge after ``rst_n`` falls, the core leaves reset on the
+  third edge after ``rst_n`` rises, and its first snapshot after the reset follows a fixed number of cycles later.
+
+That number is the hold-off, which is what the test checks, so it is not taken from the specification. The test
+infers it, and the copy edge, from the reads:
+
+- The first read after the reset that shows ``core_default`` at 1, and the read before it, bound the ring edge that
+  first copied the reset core to two edges.
+- For every hold-off from 0 to 63 cycles the bench predicts that edge in each trial from the rules above, and keeps
+  the hold-offs that fall within every bound. The offsets move the load across the ring edges, and the reads are
+  aligned to odd edges in half the phases and to even edges in the other half, so one hold-off is left. If none is
+  left, the test fails.
+
+Each of the 168 trials, at 14 ring phases and 12 offsets, goes as follows:
+
+- The low phases of ``ring_clk`` are lengthened by at most an eighth of a ``clk`` period each, so that ring edge 23
+  after the coming ring reset falls (k + 0.5)/14 of a ``clk`` period after a ``clk`` edge in phase k.
+- ``ring_rst_n`` is held low for 8 ring cycles, which restarts the status transfer on the schedule above.
+- An apply on ring edge 10 or 11 sets ``core_default`` to 0 in the core, and the copy on edge 19 carries it.
+- ``rst_n`` falls (j + 0.3) ``clk`` periods after the acknowledge of the request on edge 22, for j from 0 to 11, and
+  is held low for exactly 8 ``clk`` periods. The offsets span the ring cycle after the acknowledge, and at each phase
+  one of them lets ring edge 23 sample the acknowledge in the last ``clk`` cycle before the reset drops it.
+- ``STATUS`` is read on every second ring edge up to edge 35 or 36.
+
+Before each reset the bench holds the reads to the schedule (``core_default`` 0 up to edge 7, 1 from the copy on
+edge 7 to edge 19, 0 after it, and ``apply_busy`` clear), and a trial that shows another schedule fails, since its
+reset could not be placed against the acknowledge. In a trial in which ring edge 23 samples the acknowledge before
+the reset drops it, the ring copies on edge 25. The last snapshot load before that edge is the first load after the
+reset if it comes first, and the acknowledged snapshot otherwise. The test fails when that gap is less than one
+``clk`` period, and it reports the closest copy after a load over every copy that it places.
+
+We ran sign-off's ``design,bench`` on four copies. Release 1.7.1's is ``make eco171-src`` with
+``signoff run signoff/aoa_1_7_1.toml --only design,bench``. The other three are scratch copies under ``build/`` with
+a design file of their own each: release 1.7.1's copy with ``eco/rtl_holdoff.patch`` taken out again
+(``patch -R -p1``), which holds release 1.7's status transfer, and release 1.6's copy (``make eco16-src``) with
+``eco/tb_copy_window.patch``, with and without the hold-off patch before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - hold-off found
+     - trials failing
+     - closest copy after a load
+     - run
+   * - release 1.7.1
+     - 31
+     - 0 of 168
+     - 20.044 ns
+     - ``BENCH PASS``
+   * - release 1.7.1 without the hold-off patch
+     - 15
+     - 14 of 168
+     - 28 ps
+     - ``BENCH FAIL: 14 errors``
+   * - release 1.6 with the hold-off patch
+     - 31
+     - 0 of 168
+     - 20.044 ns
+     - ``BENCH PASS``
+   * - release 1.6
+     - 15
+     - 14 of 168
+     - 28 ps
+     - ``BENCH FAIL: 14 errors``
+
+With the old count every phase fails once, at offset 6, and the gap equals the phase. Both chains give the same
+lines, of which the first two and the last are:
+
+.. code-block:: text
+
+   ERROR 109615.675 ns: copy window trial 6, ring edge 28 ps after a clk edge, rst_n fell 5.254 ns after the
+   acknowledge rose: the ring copied on 28047.865 ns, 28 ps after the core reloaded its snapshot on 28047.837 ns
+   with a hold-off of 15 cycles
+   ERROR 109615.675 ns: copy window trial 18, ring edge 89 ps after a clk edge, rst_n fell 5.254 ns after the
+   acknowledge rose: the ring copied on 34114.442 ns, 89 ps after the core reloaded its snapshot on 34114.353 ns
+   with a hold-off of 15 cycles
+   ERROR 109615.675 ns: copy window trial 162, ring edge 804 ps after a clk edge, rst_n fell 5.254 ns after the
+   acknowledge rose: the ring copied on 106922.523 ns, 804 ps after the core reloaded its snapshot on
+   106921.719 ns with a hold-off of 15 cycles
+
+The other eleven runs pass on the old count, ``status_holdoff`` among them, so this is the only run that sees it. We
+also ran the test after ``workload`` at seeds 1, 2, 3, 5, 6 and 7 (``ring_clk`` from 9.979 to 10.021 ns). The mended
+copy passed at every seed with a hold-off of 31 and the closest copy 19.963 to 20.075 ns after a load, and the old
+count failed in 13 or 14 trials at every seed, with the closest copy 13 to 59 ps after a load. At
+``+period_ns=1.0``, release 1.4's clock, and at 0.9 both counts pass.
+
+The test has these limits:
+
+- The load is not seen at the ports. A core whose first snapshot after a reset did not follow a fixed count would
+  fail to fit, and would not be measured.
+- Only the order and the gap of edges are judged. The clk period stands in for the path from the snapshot register
+  to the ring's copy, and a copy just before a load, which takes the old snapshot whole, is not counted.
+- Every trial starts from a ring reset, so the ring's request is waiting when the core reset comes. Core resets in the
+  other parts of a transfer are swept by ``status_holdoff``.
+- ``ring_clk`` near 10 ns is checked at ``clk`` periods of 0.833, 0.9 and 1.0 ns only, and the ratio at which 31 cycles
+  would stop being enough is not swept.
+- We ran the test on the RTL only. Sign-off's gate-level runs repeat it on the netlists.
+
 Surviving mutant
 ~~~~~~~~~~~~~~~~
 
