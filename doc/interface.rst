@@ -367,13 +367,24 @@ revision, which a new layout sets back to 0. Bits 15:12 read 0.
      - 1
      - 3
      - 0
+   * - 1.6.1
+     - 0x0121
+     - 1
+     - 2
+     - 1
+   * - 1.7.1
+     - 0x0131
+     - 1
+     - 3
+     - 1
 
 Release 1.4 carries its function level only as a nonzero register, so software that keys ``long_frame`` on a nonzero
 ``REVISION`` or on a function level of 1 reads every release from 1.4 on right. Releases 1.5, 1.6 and 1.7 have the
 same function on three layouts and differ only in bits 7:4. Releases 1.5 and 1.7 are layouts for the first chip and
-release 1.6 for the second. A write to 0x06 is ignored and marked ``done``, as for every read-only register. The
-value replaces only the data word of a read addressed to this node, so a word that passes the node on its way to
-another keeps its bits.
+release 1.6 for the second. Releases 1.6.1 and 1.7.1 are metal-only changes on releases 1.6 and 1.7 with the status
+hold-off of 31 cycles (section Resets), and read metal revision 1. A write to 0x06 is ignored and marked ``done``, as
+for every read-only register. The value replaces only the data word of a read addressed to this node, so a word that
+passes the node on its way to another keeps its bits.
 
 Noise register
 ~~~~~~~~~~~~~~
