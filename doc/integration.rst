@@ -621,10 +621,10 @@ Release 1.7
 -----------
 
 Release 1.7 is release 1.5's function laid out again for the first chip, with each of the eight SRAMs clocked through
-a gate of its own that opens only in the cycles of that macro's accesses. ``make signoff`` on main builds it, and
-``make release RELEASE=1.7`` rebuilds it from its release commit, 07c2df1. The outline, the pins with their order
-and layers, the bump model and the reserved tracks are release 1.5's (the section Outline and pins and the pin list's
-first sections), so the chip's floorplan and its routing to the block do not change. The ports, the registers
+a gate of its own that opens only in the cycles of that macro's accesses. ``make signoff`` on main builds it as the
+base of release 1.7.1, and ``make release RELEASE=1.7`` rebuilds it from its release commit, 07c2df1. The outline,
+the pins with their order and layers, the bump model and the reserved tracks are release 1.5's (the section Outline
+and pins and the pin list's first sections), so the chip's floorplan and its routing to the block do not change. The ports, the registers
 and their behaviour, the clocks, the port budgets and the rules are release 1.5's too, and the report words are
 bit-exact with release 1.5's on every case. Release 1.6 stays the second chip's layout.
 
@@ -688,7 +688,7 @@ at least 1.53% of the 2% is left for the chip.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make signoff`` writes release 1.7's views into ``build/views/`` from ``build/flow/``, for 0.833 ns:
+``make release RELEASE=1.7`` writes release 1.7's views into ``build/release-1.7/src/build/views/``, for 0.833 ns:
 
 - ``aoa.lef``, the abstract;
 - ``aoa_ss.lib``, ``aoa_tt.lib`` and ``aoa_ff.lib``;
@@ -697,8 +697,32 @@ Hand-off views
 - ``aoa_func.sdc`` and ``aoa_shift.sdc``;
 - ``aoa.gds``, in which the SRAMs are empty cells.
 
-``aoa_views.txt`` names the sign-off run that judged the layout. ``make release RELEASE=1.7`` writes the same views
-into ``build/release-1.7/src/build/views/``.
+``aoa_views.txt`` names the sign-off run that judged the layout.
+
+Releases 1.6.1 and 1.7.1
+------------------------
+
+Releases 1.6.1 and 1.7.1 are metal-only changes on releases 1.6 and 1.7, for the second and the first chip. After a
+core reset the core now holds the status transfer off for 31 ``clk`` cycles, where releases 1.6 and 1.7 held it off
+for 15, which at 1.2 GHz could let the ring copy the status snapshot while the core reloaded it, so that a read of
+``STATUS``, ``FRAMES``, ``FRAME_ERRORS`` or ``NOISE`` returned a value that never existed. The interface
+specification gives the new window after ``rst_n`` in which a read returns the status from before the reset, about
+70 ns. Nothing else of the ports, the registers or the report words changes.
+
+Every cell, filler and place is the base release's, and so are the outline, the pins, their order and layers, the
+supply, the bump model and the routing over the block. What the chip sees change is:
+
+- ``REVISION``, which reads 0x0121 in release 1.6.1 and 0x0131 in release 1.7.1 (metal revision 1);
+- the GDS, in the masks M2, M3, M4, V1, V2 and V3 alone; M1, every layer from V4 up and every base layer are the base
+  release's, so the chip's own layers over the block need no change;
+- the scan chains: one spare flip-flop joins one chain (chain 8 in release 1.7.1, chain 2 in release 1.6.1), which
+  grows by one stage, so the chip's patterns must be made again from the changed layout's chain record,
+  ``build/eco171/flow/reports/scan_chains_cts.tsv`` or ``build/eco161/flow/reports/scan_chains_cts.tsv``;
+- the netlist, the SPEF and the timing views, which ``make signoff`` writes into ``build/eco171/views/`` or
+  ``build/eco161/views/`` from the changed layout, with the record of the sign-off run that judged it.
+
+The abstract's outline, pins and obstructions are the base release's. The spares that remain unused must still be left
+alone by any chip-level optimization.
 
 Not checked
 -----------

@@ -2433,3 +2433,84 @@ a scan input, over the 8 ps that the hold repair's margin leaves, which the hold
 Twenty-one draws of sign-off's DRC on gate-5's layout (signoff-16 and seeds 2 to 21, draws-4) were all clean and read
 219 of the die's 300 windows. Of the 81 unread, 69 lie over the SRAM strip, where the SRAMs have no layout, and 12
 over standard-cell rows, which the release record lists.
+
+Releases 1.6.1 and 1.7.1
+------------------------
+
+Releases 1.6.1 and 1.7.1 are metal-only changes on the routed databases of releases 1.6 and 1.7. Each carries the
+status hold-off of 31 cycles (section Configuration transfer) and metal revision 1, so ``REVISION`` reads 0x0121 and
+0x0131. Every cell, filler and place of the base layout is kept, and only wiring on M2 to M4 changes. The RTL change
+is ``eco/rtl_holdoff.patch`` with ``eco/rtl_1_6_1.patch`` or ``eco/rtl_1_7_1.patch`` for the revision, and the
+testbench adds ``eco/tb_copy_window.patch`` and the revision's patch. They apply after the base release's patches in a
+copy of their own, ``build/eco161/src`` and ``build/eco171/src``, which the checks of the changed layout and the
+synthesis for sign-off's equivalence check read. The base layout keeps building from the base release's copy.
+``make signoff`` on main builds release 1.7 and then release 1.7.1, and release 1.6.1's commit does the same for
+release 1.6 and release 1.6.1.
+
+Metal-only stage
+~~~~~~~~~~~~~~~~
+
+The stage ``make metal-eco`` (``flow/metal.mk``) starts from the base's routed database in ``build/flow`` and stops
+unless its DEF has the released sha256. Its steps write ``build/eco171/flow`` or ``build/eco161/flow``:
+
+.. list-table:: Steps of the metal-only change
+   :header-rows: 1
+
+   * - step
+     - script
+     - result
+   * - held nets
+     - ``scripts/eco_nets.py high``
+     - every net whose wiring reaches V4 or above, which the edit may neither take a pin from nor give one to
+   * - edit
+     - ``flow/metal_holdoff.tcl`` on ``flow/spare_edit.tcl``
+     - the spares wired in, the new flip-flop's leaf and stitch, the chain record and the changed nets (``1_edit.def``)
+   * - net check
+     - ``scripts/eco_nets.py check``
+     - every changed net with the layers of its wiring in the base; one routed anew may not have reached V4
+   * - route
+     - ``flow/metal_route.tcl``
+     - the changed nets on M2 to M4 in a scratch copy in which every other net is held (``3_routed.def``)
+   * - splice
+     - ``scripts/eco_nets.py splice``
+     - their wiring in the edited DEF, failing on a held net that lost or gained a shape (``4_spliced.def``)
+   * - final
+     - ``flow/metal_final.tcl``
+     - checks, extraction, timing and drop (``final.*``)
+
+A net whose wiring reaches V4 or above cannot take a new load, since the router takes up such a net's wiring and
+would change the masks from V4 up. The edit therefore reads every signal from a net below V4 that carries it, found by
+its function, and the new flip-flop joins a clock leaf that stays below V4.
+
+The edit
+~~~~~~~~
+
+No tool computes the patch, so the edit maps the RTL patch onto spares, and sign-off's equivalence check of the
+layout's netlist against the patched RTL's synthesis (``make metal-synth``) is its proof. The edit finds the hold-off
+counter from its four registers: the logic between their outputs and their ``D`` inputs. It evaluates every net of
+that logic over the sixteen counts and stops unless each load outside the counter reads a function of the count alone,
+which the RTL uses only to tell zero from not zero. Then:
+
+- a spare ``SDFHx1`` becomes ``status_holdoff[4]``, with D = OAI21(``status_holdoff[4]_n``, zero, ``rst_n`` of the core)
+  on a reset net of the right polarity, so it is set by the reset and clears when the low bits reach zero;
+- the wrap, NOR2(not zero, ``status_holdoff[4]_n``), is ORed into each low bit's ``D``, so the low bits load 15 as the
+  fifth bit clears;
+- while the fifth bit is set, each load outside the counter reads the value that its net has at a count of 15 (an AND
+  with ``status_holdoff[4]_n`` where that value is 0), so the capture sees a count that is not zero.
+
+The zero flag is a net of the counter where one exists below V4, else a gate on two of its nets. The five-bit count
+that results equals the RTL's ``status_holdoff`` in every state, not only in reachable ones. ``REVISION`` bit 0 gains
+the read of 0x06: an AND, on spare NAND and NOR gates, of the read select and of each address bit's match, taken from
+nets found by their function, ORed into the ``D`` of ``ring_out_data[0]`` ahead of the buffers of its held net.
+
+The new flip-flop takes the nearest unused spare whose clock, on the leaf below V4 of the same clock source whose
+buffer is nearest, arrives within that leaf's spread on placement estimates, since no cell may be added to mend skew.
+It is stitched next to a flip-flop of that leaf, behind the hop's hold cells, so its chain grows by one stage.
+
+Goals of releases 1.6.1 and 1.7.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of the base release stands, with sign-off's release bars, and ``signoff/aoa_1_6_1.toml`` and
+``signoff/aoa_1_7_1.toml`` add a [frozen] table: the base's ports, placement, base layers, pins, pin order, outline and
+clock tree, and its layers from V4 up, with the used spare flip-flop excepted from the clock tree. No cell may be added,
+removed, moved or resized.
