@@ -581,11 +581,12 @@ $(B)/eq/pass: $(B)/5_place_detail.odb tools/equivalence.yaml
 equivalence: $(B)/eq/pass
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks on release 1.5's patched copy, the flow to a placed design with scan, its equivalence with
-# the RTL, the early sign-off run on the placed DEF, the layout check, then the rest of the flow for the checks seen
-# failing, and the layout check of the routed layout and its chains; each step fails the run.
+# Sign-off's source checks on release 1.7.1's patched copy, the flow of release 1.7's layout to a placed design with
+# scan, its equivalence with release 1.7's RTL, the early sign-off run on the placed DEF, the layout check, then the
+# rest of the flow for the checks seen failing, and the layout check of the routed layout and its chains; each step
+# fails the run.
 ci:
-	$(MAKE) eco17-src
+	$(MAKE) eco17-src eco171-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place_detail
 	$(MAKE) equivalence

@@ -15,8 +15,8 @@ and at most 36.5 pJ a cycle on the workload. Release 1.6 stays the second chip's
 Building
 ~~~~~~~~
 
-``make signoff`` on main builds and signs off release 1.7 on the wide outline (``OUTLINE=wide``, the flow's default).
-Its sources are a patched copy, ``build/eco17/src``, which ``make eco17-src`` writes from ``rtl/``, ``tb/`` and
+Release 1.7's ``make signoff`` builds and signs off release 1.7 on the wide outline (``OUTLINE=wide``, the flow's
+default), and main's builds it as the base of release 1.7.1. Its sources are a patched copy, ``build/eco17/src``, which ``make eco17-src`` writes from ``rtl/``, ``tb/`` and
 ``tests/cases`` with the patches of releases 1.1, 1.4, 1.5 and 1.6 and then ``eco/rtl_1_7.patch`` and
 ``eco/tb_1_7.patch``. The testbench reads release 1.5's cases from ``build/eco15/src/tests/cases``, which the same
 target builds. After the sign-off command ``make signoff`` runs the SRAM clock activity check with its fault run and
