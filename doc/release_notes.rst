@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Releases 1.7.1 and 1.6.1
+------------------------
+
+Releases 1.7.1 and 1.6.1 are metal-only changes on releases 1.7 and 1.6, for the first and the second chip. After a
+core reset the core holds the status transfer off for 31 ``clk`` cycles instead of 15, so that the ring can no
+longer copy the status snapshot while the core reloads it. At 1.2 GHz the old count let the ring's copy edge come up
+to 0.8 ns after the reload, so a read of ``STATUS``, ``FRAMES``, ``FRAME_ERRORS`` or ``NOISE`` could return a value
+that never existed. ``REVISION`` reads 0x0131 and 0x0121 (metal revision 1). No other port, register or latency
+changes, and every cell, filler and place of the base layout is kept. They are judged by ``signoff/aoa_1_7_1.toml``
+and ``signoff/aoa_1_6_1.toml``, whose [frozen] tables hold the base's ports, placement, base layers, pins, pin order,
+outline and clock tree and its layers from V4 up, with the base release's goals.
+
+Building
+~~~~~~~~
+
+``make signoff`` on main rebuilds release 1.7's layout, checks its DEF against the released one, runs the change
+(``make metal-eco``) and signs off release 1.7.1. Release 1.6.1's commit does the same on release 1.6's layout; it
+lies on a branch from release 1.6's commit, since release 1.6's flow is not main's. The sources are patched copies,
+``build/eco171/src`` and ``build/eco161/src``, with ``eco/rtl_holdoff.patch``, ``eco/tb_copy_window.patch`` and the
+revision's patches after the base release's. The specification's section Releases 1.6.1 and 1.7.1 describes the
+stage and the edit, and ``runs/metal_2.rst`` the runs that decided them.
+
+The change
+~~~~~~~~~~
+
+- Function: ``status_holdoff`` has five bits and is loaded with 31 in reset, and ``REVISION``'s metal field is 1.
+- Spares: one ``SDFHx1`` becomes ``status_holdoff[4]``, on a clock leaf below V4 whose spread its arrival keeps, and
+  joins one chain, which grows by one stage. 13 gates in release 1.7.1 and 17 in release 1.6.1 make the count's
+  wrap, the capture's view of a nonzero count while the fifth bit is set, and the read of 0x06.
+- Wiring: 45 and 54 nets are routed anew on M2 to M4. No net whose wiring reaches V4 gains or loses a pin.
+- Masks: M2, M3, M4, V1, V2 and V3 change (``make masks``); M1, every layer from V4 up and every base layer are the
+  base release's.
+- Bench: ``copy_window`` sweeps minimum-length core resets over the ring cycle after a status acknowledge at 14 ring
+  phases and fails when the ring's copy edge comes less than one ``clk`` period after the core's last load. It failed
+  14 of 168 trials on the RTL of releases 1.6 and 1.7 and passes on the mended RTL.
+
 Release 1.7
 -----------
 

@@ -122,3 +122,19 @@ aoa_1_7,setup_slack_ns,0.020667
 aoa_1_7,synth_cells,51095
 aoa_1_7,timed_endpoints,45230
 aoa_1_7,wire_length_um,302969
+aoa_1_7_1,bench_measurement_cycles,512
+aoa_1_7_1,bench_report_latency_cycles,432
+aoa_1_7_1,cell_area_um2,9088.78
+aoa_1_7_1,core_area_um2,19005.5
+aoa_1_7_1,die_area_um2,28206.7
+aoa_1_7_1,energy_per_cycle_pj,34.7554
+aoa_1_7_1,excepted_endpoints,1512
+aoa_1_7_1,exceptions,12
+aoa_1_7_1,hold_slack_ns,0.010764
+aoa_1_7_1,max_delays_ns,10.833
+aoa_1_7_1,period_ns,0.833
+aoa_1_7_1,power_mw,41.7231
+aoa_1_7_1,setup_slack_ns,0.020666
+aoa_1_7_1,synth_cells,50898
+aoa_1_7_1,timed_endpoints,45234
+aoa_1_7_1,wire_length_um,303527
