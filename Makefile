@@ -692,9 +692,9 @@ proofs: $(ECO15_SRC)/patched $(ECO17_SRC)/patched
 
 # RELEASES
 # A release is rebuilt from its own commit, checked out in a build folder of its own, by make signoff as that
-# commit runs it.
+# commit runs it. Release 1.6.1's commit lies on a branch from release 1.6's, whose flow it keeps.
 # The routed DEF must come out as the released one, at the thread count that the flow pins.
-RELEASES            := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
+RELEASES            := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.6.1 1.7.1
 RELEASE_COMMIT_1.0  := a54137097834531b5a6766252119b7b3a0c32e79
 RELEASE_COMMIT_1.1  := 87f996306f5b1c6fcb3c6b8f239ada17763ed9e3
 RELEASE_COMMIT_1.2  := 5fcfc31513c5998c39434bb812dd5472a647e876
@@ -703,6 +703,8 @@ RELEASE_COMMIT_1.4  := cab535706c3d0fa7abc04dc246d4a036bb645117
 RELEASE_COMMIT_1.5  := 70b69bb24d3eba77b3b7fda92b918f670f4eed6d
 RELEASE_COMMIT_1.6  := f28736106582ea0aaebf3dad840cbe7baed06245
 RELEASE_COMMIT_1.7  := 07c2df16169654c690776aa52fdedb95abc4943c
+RELEASE_COMMIT_1.6.1 := 92bc6897fe7193d954ce74adb95b63b3db5410f3
+RELEASE_COMMIT_1.7.1 := 825431d6bbed6e7d4eab86552a34b7fc028d3bb0
 RELEASE_DEFS_1.0    := build/flow/final.def:9f47717e4f380ffecf0cec15fd9ed4e387b5eb84dfd1434acf66fdb6ea7eaa67
 RELEASE_DEFS_1.1    := $(RELEASE_DEFS_1.0) \
   build/eco/flow/final.def:7576216cd7e2d2ba4cc97bc1c548083f3fa75283f74177aefe22b830b2b54da6
@@ -713,6 +715,10 @@ RELEASE_DEFS_1.4    := $(RELEASE_DEFS_1.3) \
 RELEASE_DEFS_1.5    := build/flow/final.def:8f94c01c8558ee8f531a6e4cad4d2db7b4b152b5ba3fa4ab40d6cb9e9bc757ca
 RELEASE_DEFS_1.6    := build/flow/final.def:78817a4ea1bbfd2b274af164b1073fc2631cc0dbb2a35fc1d5c67d8eb2b25e88
 RELEASE_DEFS_1.7    := build/flow/final.def:0517bff4f2780db5f1ebd0bec47af13a90d03a116cc6605193c7c3ab628cbd86
+RELEASE_DEFS_1.6.1  := $(RELEASE_DEFS_1.6) \
+  build/eco161/flow/final.def:6e0f4fd0d3e0518a2bef29a0359bd94f16e5997a2dbdb4d9dd807a0f3f00eee5
+RELEASE_DEFS_1.7.1  := $(RELEASE_DEFS_1.7) \
+  build/eco171/flow/final.def:966177f114fc912f2fb6d1bebaf415faa1b821f9dad77841fe11d77d554157cf
 RELEASE            ?=
 RELEASE_B           = build/release-$(RELEASE)
 # The release's own make must read its own settings. This file exports the flow's settings, and a release's setting
