@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/report.tcl
 source $::env(LAYOUT_HOOKS)
 
 # LIBRARIES AND LAYOUT
-# The spliced DEF is the layout of release 1.4, read with both corners as the flow's stages read theirs.
+# The spliced DEF is the metal-only change's layout, read with both corners as the flow's stages read theirs.
 define_corners ss ff
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -34,17 +34,17 @@ set_wire_rc -clock -layer M5
 estimate_by_extraction_rules $::env(RC_RULES)
 
 # CHECKS
-# Placement is release 1.3's, so any fault here is in the start. The wiring must have no open, dead end or ring, and
+# Placement is the start's, so any fault here is in the start. The wiring must have no open, dead end or ring, and
 # the router's own check no marker.
 check_placement
 lassign [routed_faults $::env(REPORTS)/metal_eco_drc.rpt] faults markers
 puts "wiring faults: $faults, router markers: $markers"
 if {$faults || $markers} {
-  error "release 1.4's wiring has $faults faults and $markers router markers"
+  error "the changed wiring has $faults faults and $markers router markers"
 }
 
 # SPARES
-# A DEF carries no dont_touch, so the spares of the record and their tie nets are marked again, as release 1.3 left
+# A DEF carries no dont_touch, so the spares of the record and their tie nets are marked again, as the start left
 # them, before the stage checks count them.
 set spare_record [open $::env(REPORTS)/spares.tsv]
 gets $spare_record

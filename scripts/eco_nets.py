@@ -138,13 +138,13 @@ def command_high(arguments):
 
 
 # CHANGED NETS
-# Each changed net with the layers of its release 1.3 wiring. A net that is routed anew may not have reached V4 or
+# Each changed net with the layers of its wiring in the start. A net that is routed anew may not have reached V4 or
 # above, since that wiring would go; a branch keeps it.
 def command_check(arguments):
     layout = Layout(arguments.start)
     changed = read_changed(arguments.changed)
     faults = []
-    print(f"{'net':34} {'mode':7} release 1.3 layers")
+    print(f"{'net':34} {'mode':7} start layers")
     for name, mode in sorted(changed.items()):
         if name in layout.blocks:
             _, routing = split_block(layout.blocks[name])
@@ -234,7 +234,7 @@ def new_layers(name, old, new):
 
 # SPLICE
 # The changed nets' wiring from the routed scratch layout goes into the patched DEF. A branch net must keep every
-# shape of its release 1.3 wiring.
+# shape of its wiring in the start.
 def command_splice(arguments):
     layout = Layout(arguments.patched)
     routed = Layout(arguments.routed)
@@ -256,7 +256,7 @@ def command_splice(arguments):
             _, old = split_block(start.blocks[name])
             missing = lost_shapes(name, old, routing)
             if missing:
-                faults.append(f"{name} lost {len(missing)} shapes of its release 1.3 wiring, the first {missing[0]}")
+                faults.append(f"{name} lost {len(missing)} shapes of its wiring in the start, the first {missing[0]}")
         grown = new_layers(name, split_block(start.blocks[name])[1] if name in start.blocks else "", routing)
         if held(grown):
             faults.append(f"{name} gained wiring on {' '.join(held(grown))}")
@@ -303,7 +303,7 @@ def main():
     high = commands.add_parser("high", help="nets whose wiring reaches V4 or above")
     high.add_argument("--start", required=True)
     high.add_argument("--out", required=True)
-    check = commands.add_parser("check", help="changed nets and their release 1.3 layers")
+    check = commands.add_parser("check", help="changed nets and their start layers")
     check.add_argument("--start", required=True)
     check.add_argument("--changed", required=True)
     scratch = commands.add_parser("scratch", help="scratch layout with every unchanged net held")
