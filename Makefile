@@ -7,16 +7,19 @@ ECO_B          ?= build/eco
 ECO14_B        ?= build/eco14
 ECO15_B        ?= build/eco15
 ECO16_B        ?= build/eco16
+ECO161_B       ?= build/eco161
 ECO_SRC        := $(ECO_B)/src
 ECO14_SRC      := $(ECO14_B)/src
 ECO15_SRC      := $(ECO15_B)/src
 ECO16_SRC      := $(ECO16_B)/src
+ECO161_SRC     := $(ECO161_B)/src
 ECO_PATCHES    := eco/rtl.patch eco/tb.patch eco/cases.patch
 FROZEN_RTL     := rtl/aoa_pkg.sv $(filter-out rtl/aoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ECO_COPIED     := $(FROZEN_RTL) $(wildcard tb/*) $(shell find tests/cases -type f | sort)
 ECO_RTL        := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(FROZEN_RTL))
 ECO15_RTL      := $(patsubst rtl/%,$(ECO15_SRC)/rtl/%,$(FROZEN_RTL))
 ECO16_RTL      := $(patsubst rtl/%,$(ECO16_SRC)/rtl/%,$(FROZEN_RTL))
+ECO161_RTL     := $(patsubst rtl/%,$(ECO161_SRC)/rtl/%,$(FROZEN_RTL))
 RTL_DIR        := $(ECO16_SRC)/rtl
 RTL_FILES      := $(ECO16_RTL)
 RTL_INCLUDE    := $(ECO16_SRC)/rtl
@@ -25,14 +28,18 @@ TB_DIR         := $(ECO16_SRC)/tb
 include flow/config.mk
 include tools/tools.mk
 
+# Release 1.6.1 is a metal-only change on the layout that build/flow holds, in a folder of its own.
+START_B    := build/flow
+METAL_B    := $(ECO161_B)/flow
+
 PYTHON     ?= python3
 PYTHON_EXE ?= python3
 B          ?= build/flow
 REPORTS    := $(B)/reports
 FLOORPLAN_DEF ?= $(B)/1_floorplan.def
 SIGNOFF    ?= signoff
-SIGNOFF_CONFIG := signoff/aoa_1_6.toml
-SIGNOFF_RUN    ?= build/signoff/aoa_1_6
+SIGNOFF_CONFIG := signoff/aoa_1_6_1.toml
+SIGNOFF_RUN    ?= build/signoff/aoa_1_6_1
 SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v $(SIGNOFF))))/../sdc.tcl)
 
 export TOP RTL_FILES RTL_INCLUDE SDC_FUNC SDC_SHIFT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
@@ -161,11 +168,36 @@ $(ECO16_SRC)/patched: $(ECO16_B)/src.stamp $(ECO15_SRC)/patched
 	for patch in $(ECO16_PATCHES); do patch -p1 -s -d $(ECO16_SRC) < $$patch || exit 1; done
 	touch $@
 
-$(ECO16_RTL) $(TB_DIR)/aoa_tb.sv $(TB_DIR)/aoa_reset_tb.sv: $(ECO16_SRC)/patched
+$(ECO16_RTL) $(ECO16_SRC)/tb/aoa_tb.sv $(ECO16_SRC)/tb/aoa_reset_tb.sv: $(ECO16_SRC)/patched
 	@test -f $@
 
 .PHONY: eco16-src
 eco16-src: $(ECO16_SRC)/patched
+
+# RELEASE 1.6.1 SOURCES
+# Release 1.6.1 is a metal-only change on release 1.6's layout: a status hold-off of 31 cycles and metal revision 1.
+# Its patches apply after release 1.6's, in a copy of their own, which the checks of its layout and its synthesis
+# read. The flow above keeps building release 1.6's layout from release 1.6's copy.
+ECO161_PATCHES := $(ECO16_PATCHES) eco/rtl_holdoff.patch eco/tb_copy_window.patch eco/rtl_1_6_1.patch eco/tb_1_6_1.patch
+
+$(ECO161_B)/src.stamp: $(ECO_COPIED) $(ECO161_PATCHES) FORCE
+	@mkdir -p $(ECO161_B)
+	@{ cat $(ECO_COPIED) $(ECO161_PATCHES) | sha256sum; echo '$(ECO_COPIED) $(ECO161_PATCHES)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the release 1.6.1 sources changed"; fi
+
+$(ECO161_SRC)/patched: $(ECO161_B)/src.stamp $(ECO15_SRC)/patched
+	rm -rf $(ECO161_SRC)
+	mkdir -p $(ECO161_SRC)/tests
+	cp -r rtl tb $(ECO161_SRC)/
+	cp -r tests/cases $(ECO161_SRC)/tests/
+	for patch in $(ECO161_PATCHES); do patch -p1 -s -d $(ECO161_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(ECO161_RTL) $(ECO161_SRC)/tb/aoa_tb.sv $(ECO161_SRC)/tb/aoa_reset_tb.sv: $(ECO161_SRC)/patched
+	@test -f $@
+
+.PHONY: eco161-src
+eco161-src: $(ECO161_SRC)/patched
 
 # SYNTHESIS
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SDC_PERIOD) tools/tools.mk flow/config.mk
@@ -344,11 +376,24 @@ $(B)/eco.stamp: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(RESERVED_LAYERS) \
 	  $(RESERVED_EVERY) $(FILL_CELLS) $(BUMP_PITCH) $(BUMP_SIZE) $(SRAM_POWER_MW) $(IR_VOLTAGE))
 
+# Release 1.6.1's folder takes its final layout from the metal-only ECO instead.
+ifneq ($(B),$(METAL_B))
 $(B)/final.odb: $(B)/eco.stamp
 	STAGE_INPUT=$(B)/8_route_detail.odb STAGE_OUTPUT=$@ $(call layout,flow/eco.tcl,$(B)/eco.log)
 	@cat $(REPORTS)/eco_changes.txt
+endif
 
 eco: $(B)/final.odb
+
+# RELEASE 1.6.1: METAL-ONLY ECO
+# Release 1.6's routed database, rebuilt by the stages above, takes the five-bit status hold-off and metal revision 1
+# on its spares.
+METAL_START_DEF := 78817a4ea1bbfd2b274af164b1073fc2631cc0dbb2a35fc1d5c67d8eb2b25e88
+METAL_EDIT      := flow/metal_holdoff.tcl
+METAL_SRC       := $(ECO161_SRC)
+METAL_RTL       := $(ECO161_RTL)
+METAL_NAME      := release 1.6.1
+include flow/metal.mk
 
 # DRC DRAWS
 # Sign-off's DRC reads a draw of 60 of the die's 300 windows a run. Seeded draws of DRC alone are run side by side,
@@ -787,17 +832,24 @@ spare-check-fault: $(B)/final.odb scripts/check_spares.py scripts/damage_spares.
 check-tests: spare-check-fault
 
 # SIGN-OFF
-# Release 1.5's layout from whatever the build folder lacks, the project's own checks on it and on its source with
-# the fault run of each, its drop at the workload's power, the sign-off command on every check, and release 1.5's
-# views, which record the run that judged their layout. An empty build folder rebuilds everything from the committed
-# files.
+# Release 1.6's layout from whatever the build folder lacks, with the project's own checks that only it can take and
+# the fault run of each, then release 1.6.1's metal-only change on it with the checks of the change. The project's own
+# checks of the routed layout and of the source then run on release 1.6.1's layout and sources, with its drop at the
+# workload's power, then the sign-off command on every check, and release 1.6.1's views, which record the run that
+# judged their layout. An empty build folder rebuilds everything from the committed files.
+METAL_CHECKS := B=$(METAL_B) FLOORPLAN_DEF=$(START_B)/1_floorplan.def RTL_FILES="$(ECO161_RTL)" RTL_DIR=$(ECO161_SRC)/rtl \
+  RTL_INCLUDE=$(ECO161_SRC)/rtl TB_DIR=$(ECO161_SRC)/tb SIM_DIR=$(ECO161_B)/sim VIEWS=$(ECO161_B)/views \
+  SPARE_CHECK_ARGS=--bounds-as-figures
+
 signoff:
-	$(MAKE) eco16-src
-	$(MAKE) gds image check-layout check-layout-final check-rules clock-figures sram-window check-tests
-	$(MAKE) hold-cells hold-drop mode-slack spare-check congestion-map ir-workload ir-workload-fault
-	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
+	$(MAKE) eco16-src eco161-src
+	$(MAKE) gds check-layout check-tests hold-cells hold-drop congestion-map runs/congestion.png
+	$(MAKE) metal-eco metal-eco-fault metal-synth hold-cells-eco masks masks-fault
+	$(MAKE) $(METAL_CHECKS) runs/layout.png runs/spares.png check-layout-final check-rules clock-figures sram-window \
+	  mode-slack spare-check ir-workload ir-workload-fault
+	$(MAKE) $(METAL_CHECKS) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start random-start-fault
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
-	$(MAKE) views check-views-lef-fault check-views-timing-fault check-views-timing
+	$(MAKE) $(METAL_CHECKS) views check-views-lef-fault check-views-timing-fault check-views-timing
 
 # The chains of the routed netlist are those of the second stitch, which the shift simulation reads.
 SCAN_RECORD ?= $(if $(wildcard $(B)/final.v),$(REPORTS)/scan_chains_cts.tsv,$(REPORTS)/scan_chains.tsv)
@@ -821,7 +873,7 @@ ir_workload = STAGE_INPUT=$(B)/final.odb STAGE_OUTPUT=$(POWER_DIR)/$(1).odb REPO
   $(call layout,flow/ir_workload.tcl,$(POWER_DIR)/ir_$(1).log)
 check_drop = $(PYTHON) scripts/check_drop.py --max-drop $(IR_DROP_MAX) --report
 
-$(POWER_DIR)/workload.vcd: $(B)/final.odb $(ECO16_SRC)/patched $(SIM_DIR)/cell_flavours.v \
+$(POWER_DIR)/workload.vcd: $(B)/final.odb $(TB_DIR)/aoa_tb.sv $(SIM_DIR)/cell_flavours.v \
   $(ACTIVITY_WINDOW) tb/fakeram_256x64.v tools/power.mk tools/sim.mk $(SDC_PERIOD)
 	@mkdir -p $(POWER_DIR)
 	$(call workload_activity,$(B)/final.v,$@,$(POWER_DIR)/workload_sim.log) || { tail -20 $(POWER_DIR)/workload_sim.log; exit 1; }
