@@ -63,7 +63,7 @@
       "+test=backpressure +period_ns=0.833",
       "+test=config_mid +then=config_pipeline +period_ns=0.833",
       "+test=reset_core +seed=3 +then=long_frame_resets +period_ns=0.833",
-      "+test=reset_ring +seed=4 +period_ns=0.833",
+      "+test=reset_ring +seed=4 +then=copy_window +period_ns=0.833",
       "+test=reset_both +seed=5 +then=reset_512 +period_ns=0.833",
       "+test=handshake_sweep +then=status_holdoff +period_ns=0.833",
       "+test=framing +then=frame_kinds +period_ns=0.833",
