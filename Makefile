@@ -843,7 +843,7 @@ METAL_CHECKS := B=$(METAL_B) FLOORPLAN_DEF=$(START_B)/1_floorplan.def RTL_FILES=
 
 signoff:
 	$(MAKE) eco16-src eco161-src
-	$(MAKE) gds check-layout check-tests hold-cells hold-drop congestion-map runs/congestion.png
+	$(MAKE) gds check-layout check-tests hold-cells hold-drop congestion-map
 	$(MAKE) metal-eco metal-eco-fault metal-synth hold-cells-eco masks masks-fault
 	$(MAKE) $(METAL_CHECKS) runs/layout.png runs/spares.png check-layout-final check-rules clock-figures sram-window \
 	  mode-slack spare-check ir-workload ir-workload-fault
