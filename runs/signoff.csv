@@ -106,3 +106,19 @@ aoa_1_6,setup_slack_ns,0.03622
 aoa_1_6,synth_cells,50849
 aoa_1_6,timed_endpoints,45214
 aoa_1_6,wire_length_um,307968
+aoa_1_6_1,bench_measurement_cycles,512
+aoa_1_6_1,bench_report_latency_cycles,432
+aoa_1_6_1,cell_area_um2,9042.9
+aoa_1_6_1,core_area_um2,27468.3
+aoa_1_6_1,die_area_um2,28207
+aoa_1_6_1,energy_per_cycle_pj,50.7832
+aoa_1_6_1,excepted_endpoints,1512
+aoa_1_6_1,exceptions,12
+aoa_1_6_1,hold_slack_ns,0.018201
+aoa_1_6_1,max_delays_ns,10.833
+aoa_1_6_1,period_ns,0.833
+aoa_1_6_1,power_mw,60.9642
+aoa_1_6_1,setup_slack_ns,0.03622
+aoa_1_6_1,synth_cells,50739
+aoa_1_6_1,timed_endpoints,45218
+aoa_1_6_1,wire_length_um,308608

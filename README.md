@@ -9,6 +9,15 @@ buses on the south long edge and the ring on the west edge, and release 1.6 for 
 upright, with the same die area on a tall outline of 1:1.4 width to height, both wide buses on the south edge (now the
 short one), the ring and scan ports on the north edge, and `REVISION` at 0x0120.
 
+This commit is release 1.6.1, a metal-only change on release 1.6's routed layout for the second chip. After a core
+reset the core holds the status transfer off for 31 `clk` cycles instead of 15, so that the ring can no longer copy
+the status snapshot while the core reloads it, and `REVISION` reads 0x0121. `make signoff` rebuilds release 1.6's
+layout, checks its routed DEF against the released one, wires the change into its spares (`make metal-eco`, 18
+spares, 54 nets on M2 to M4) and signs off release 1.6.1 with `signoff/aoa_1_6_1.toml`, whose [frozen] table holds
+every cell and the layers from V4 up. Sign-off run signoff-17 gave SIGNOFF PASS aoa_1_6_1 on that layout (routed DEF
+sha256 6e0f4fd0...), with the figures of release 1.6 in the table below; the spare bounds after the change are
+figures (30.3 um, 7 flip-flops and 38 gates at the worst cell), and one chain is 512 stages long.
+
 ![release 1.6](runs/layout.png)
 
 The picture shows release 1.6. Release 1.5's layout is in [runs/layout_1_5.png](runs/layout_1_5.png), and the spare
