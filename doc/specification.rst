@@ -388,7 +388,9 @@ synchronized ring reset is not asserted, the core copies the committed registers
 then waits four core cycles (the synchronizer depth plus two). If the synchronized request stayed high and the
 synchronized ring reset stayed low in each of them, the holding register is loaded into the active set and the
 acknowledge is raised. Otherwise the copy is discarded and no acknowledge is given. The core lowers the acknowledge once
-the synchronized request is low.
+the synchronized request is low. A ring reset drops the request on the same ring edge as it clears the committed
+registers, so the four cycles are set against the core's own synchronizer and hold at any ratio of the clocks. The
+status hold-off below is the only count of ``clk`` cycles in the crossings that is set against ``ring_clk``.
 
 An apply while a handshake is in flight (request high, or acknowledge not yet seen low) is deferred and runs when the
 handshake ends. While an apply is deferred, ring writes to staging registers are refused and flagged, so that the

@@ -1284,3 +1284,123 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - not run
      - not recorded
      - `release 1.7 sign-off <release_8.rst>`_
+   * - window-1
+     - 234d495 with the copy window test
+     - ``copy_window`` from the ports on four copies: releases 1.7 and 1.6 with the hold-off of 15 failed 14 of 168 trials each (the closest copy 28 ps after a reload), and with 31 passed all (the closest 20.044 ns after)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - `metal-only changes <metal_2.rst>`_
+   * - metal-2
+     - 56db223, on release 1.7's layout (gate-5)
+     - release 1.7.1's metal-only change: 14 spares, 45 nets routed anew on M2 to M4, spliced DEF sha256 966177f1...; three earlier edits stopped on held nets and a stitch (the record); the flow's own timer after extraction
+     - +15.4
+     - 0
+     - +12.1
+     - not read
+     - 0 router markers
+     - 9,089
+     - `metal-only changes <metal_2.rst>`_
+   * - metal-3
+     - 815d556, on release 1.6's layout (tall-9)
+     - release 1.6.1's metal-only change: 18 spares, 54 nets routed anew on M2 to M4, spliced DEF sha256 6e0f4fd0...; three earlier edits stopped on the capture's reading of a counter output, an unknown cell and held nets
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router markers
+     - 9,043
+     - `metal-only changes <metal_2.rst>`_
+   * - partial-3
+     - 56db223, the layout of metal-2
+     - sign-off's equivalence, RTL, frozen, structure, crossings, slack, clocks, electrical, placement and routing checks, all passed
+     - +20.7
+     - 0
+     - +10.8
+     - not read
+     - not run
+     - 9,089
+     - `metal-only changes <metal_2.rst>`_
+   * - partial-4
+     - 815d556, the layout of metal-3
+     - the same checks on release 1.6.1, all passed
+     - +36.2
+     - 0
+     - +18.2
+     - not read
+     - not run
+     - 9,043
+     - `metal-only changes <metal_2.rst>`_
+   * - signoff-17
+     - 815d556, the layout of metal-3
+     - whole sign-off of release 1.6.1 with ``--record``, SIGNOFF PASS aoa_1_6_1, 28 passed
+     - +36.2
+     - 0
+     - +18.2
+     - not read
+     - 0 (60 windows)
+     - 9,043
+     - `release 1.7.1 and 1.6.1 <release_9.rst>`_
+   * - function-1
+     - 00eb272, the layout of metal-3
+     - sign-off's design, bench, gate simulation, coverage and mutants on release 1.6.1 with the copy window test, all passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - `release 1.7.1 and 1.6.1 <release_9.rst>`_
+   * - signoff-18
+     - 5182cf3, the layout of metal-2
+     - whole sign-off of release 1.7.1 with ``--record``, SIGNOFF PASS aoa_1_7_1, 29 passed
+     - +20.7
+     - 0
+     - +10.8
+     - not read
+     - 0 (60 windows)
+     - 9,089
+     - `release 1.7.1 and 1.6.1 <release_9.rst>`_
+   * - checks-6, views-5
+     - 825431d, the layout of metal-2
+     - every own check of ``make signoff`` on release 1.7.1 with its fault run, and the views with their checks, all passed; views within 0.86 ps at SS and 0.50 ps at FF
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 on each rule
+     - 9,089
+     - `release 1.7.1 and 1.6.1 <release_9.rst>`_
+   * - checks-7, views-6
+     - 92bc689, the layout of metal-3
+     - the same on release 1.6.1, all passed; views within 0.98 ps at SS and 0.54 ps at FF
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 on each rule
+     - 9,043
+     - `release 1.7.1 and 1.6.1 <release_9.rst>`_
+   * - release-9
+     - 825431d, the layout of metal-2
+     - ``--release`` on release 1.7.1: SIGNOFF PASS, 30 passed, lock and record passed, nothing open
+     - +20.7
+     - 0
+     - +10.8
+     - not read
+     - 0 (60 windows)
+     - 9,089
+     - `release 1.7.1 and 1.6.1 <release_9.rst>`_
+   * - draws-5
+     - 825431d, the layout of metal-2
+     - sign-off's DRC alone at seeds 2 to 7, each passed; with signoff-18's and release-9's draws, 24 of the 30 windows that hold changed wiring read
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not recorded
+     - `release 1.7.1 and 1.6.1 <release_9.rst>`_
