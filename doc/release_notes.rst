@@ -37,6 +37,44 @@ The change
   phases and fails when the ring's copy edge comes less than one ``clk`` period after the core's last load. It failed
   14 of 168 trials on the RTL of releases 1.6 and 1.7 and passes on the mended RTL.
 
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.7.1
+     - release 1.6.1
+   * - sign-off with the release bars
+     - SIGNOFF PASS, 30 passed, nothing open (release-9)
+     - SIGNOFF PASS, 30 passed, nothing open (release-10)
+   * - setup at SS, hold at SS and FF
+     - +20.7 ps, +27.6 ps and +10.8 ps
+     - +36.2 ps, +43.6 ps and +18.2 ps
+   * - power and energy per cycle on the workload at TT
+     - 41.72 mW, 34.76 pJ
+     - 60.96 mW, 50.78 pJ
+   * - drop at sign-off, and own with 3.6 mW per SRAM
+     - 0.36%, and 0.47% / 0.33%
+     - 0.62%, and 0.40% / 0.43%
+   * - coverage, mutants
+     - 99.6% and 98.6%, 30 of 30 and 20 of 20
+     - 99.6% and 98.6%, 30 of 30 and 20 of 20
+   * - cells added, removed, resized and moved; masks changed
+     - none; M2 to M4 and V1 to V3
+     - none; M2 to M4 and V1 to V3
+   * - longest scan chain
+     - 512
+     - 512
+   * - timing views against flat timing
+     - within 0.86 ps at SS and 0.50 ps at FF
+     - within 0.98 ps at SS and 0.54 ps at FF
+
+The spare bounds of release 1.3 hold as figures after a metal-only change, since a used spare leaves its cluster
+incomplete: 41.3 um to a complete cluster, 7 flip-flops and 35 gates within 25 um at the worst cell in release 1.7.1,
+and 30.3 um, 7 and 38 in release 1.6.1. REBUILD_NOTE
+
 Release 1.7
 -----------
 

@@ -2516,3 +2516,10 @@ Every target of the base release stands, with sign-off's release bars, and ``sig
 ``signoff/aoa_1_7_1.toml`` add a [frozen] table: the base's ports, placement, base layers, pins, pin order, outline and
 clock tree, and its layers from V4 up, with the used spare flip-flop excepted from the clock tree. No cell may be added,
 removed, moved or resized.
+
+Release 1.7.1 meets them on metal-2's layout (sign-off runs signoff-18 and release-9) and release 1.6.1 on metal-3's
+(signoff-17 and release-10), with the figures of their bases: setup at SS +20.7 and +36.2 ps, hold at FF +10.8 and
++18.2 ps, 34.76 and 50.78 pJ a cycle, no cell added, removed, moved or resized, and only M2 to M4 and V1 to V3
+changed. Release 1.7.1 uses 14 spares and routes 45 nets, release 1.6.1 18 spares and 54 nets. Release 1.3's spare
+bounds become figures of the spares that remain (``make spare-check`` with ``--bounds-as-figures``): 41.3 um, 7
+flip-flops and 35 gates at the worst cell in release 1.7.1, 30.3 um, 7 and 38 in release 1.6.1.

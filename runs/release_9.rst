@@ -28,7 +28,7 @@ Sign-off
      - SIGNOFF PASS aoa_1_7_1, 30 passed, lock and record passed, nothing open
    * - release-10
      - ``signoff run signoff/aoa_1_6_1.toml --release`` at 92bc689, in a worktree beside the project
-     - RELEASE_10_VERDICT
+     - SIGNOFF PASS aoa_1_6_1, 30 passed, lock and record passed, nothing open
 
 Lines of release-9's report:
 

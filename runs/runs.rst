@@ -1394,6 +1394,16 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - 0 (60 windows)
      - 9,089
      - `release 1.7.1 and 1.6.1 <release_9.rst>`_
+   * - release-10
+     - 92bc689, the layout of metal-3
+     - ``--release`` on release 1.6.1: SIGNOFF PASS, 30 passed, lock and record passed, nothing open
+     - +36.2
+     - 0
+     - +18.2
+     - not read
+     - 0 (60 windows)
+     - 9,043
+     - `release 1.7.1 and 1.6.1 <release_9.rst>`_
    * - draws-5
      - 825431d, the layout of metal-2
      - sign-off's DRC alone at seeds 2 to 7, each passed; with signoff-18's and release-9's draws, 24 of the 30 windows that hold changed wiring read
