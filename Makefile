@@ -584,14 +584,14 @@ equivalence: $(B)/eq/pass
 # Sign-off's source checks on release 1.7.1's patched copy, the flow of release 1.7's layout to a placed design with
 # scan, its equivalence with release 1.7's RTL, the early sign-off run on the placed DEF, the layout check, then the
 # rest of the flow for the checks seen failing, and the layout check of the routed layout and its chains; each step
-# fails the run.
+# fails the run. The pictures in runs/ are release 1.7.1's, which make signoff draws, so CI draws none.
 ci:
 	$(MAKE) eco17-src eco171-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place_detail
 	$(MAKE) equivalence
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/5_place_detail.def
-	$(MAKE) check-layout check-tests check-layout-final image
+	$(MAKE) check-layout check-tests check-layout-final
 
 # PICTURE
 # Cells need 0.2 um a pixel to show, and a palette keeps the file small.
