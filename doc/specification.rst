@@ -445,8 +445,9 @@ setup and 8 ps for hold on both clocks in both modes.
 domain. Every flip-flop is reset synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The
 synchronizer output drives a reset register whose output resets the logic one cycle later. The port handshake outputs
 ``cir_ready``, ``rpt_valid`` and ``ring_out_valid`` are forced low from the synchronizer output, so no port completes a
-transfer while the logic behind it is in reset. Each clock gate's enable is ORed with its domain's reset, so the
-flip-flops behind it see the reset edge.
+transfer while the logic behind it is in reset. Each register clock gate's enable is ORed with its domain's reset, so
+the flip-flops behind it see the reset edge. The SRAM clock gates of release 1.7 have no reset term, since no
+register sits behind them.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
