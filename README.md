@@ -52,7 +52,7 @@ clusters alone, with the spares that release 1.7.1 uses, are in [runs/spares.png
 | spare flip-flops and gates within 25 um of every functional cell | at least 8 and 40 before a metal-only change | 7 and 35 (8 and 40 in release 1.7) | 7 and 38 (8 and 40 in release 1.6) |
 
 The last eight rows are goals of releases 1.2, 1.3, 1.5 and 1.7 and are not part of the locked limits; the two rows
-before the timing views are release 1.6.1's and 1.7.1's own. Release 1.7.1's figures come from sign-off run
+after the static drop are those of releases 1.6.1 and 1.7.1. Release 1.7.1's figures come from sign-off run
 signoff-18 and the own checks of checks-6 on the layout of run metal-2 (routed DEF sha256 966177f1...), made by the
 metal-only stage at commit 825431d on release 1.7's layout (DEF sha256 0517bff4...), and its views from views-5. Its
 unused spares cost 2,086 cells (3.6% of placed cells), 265.5 um2 of cell area (2.9%) and 0.63 uW of leakage at TT.
@@ -65,8 +65,8 @@ change and [runs/release_9.rst](runs/release_9.rst) the release runs. The figure
 [runs/gate_1.rst](runs/gate_1.rst) and [runs/tall_1.rst](runs/tall_1.rst) record; the own checks measured them again
 on the changed layouts.
 
-The figures of releases 1.0 to 1.5 are in the [release notes](doc/release_notes.rst), and release 1.5's also in the
-specification's goals of release 1.5. The run table and the records are in [runs/](runs/runs.rst), and
+The figures of releases 1.0 to 1.5 are in the [release notes](doc/release_notes.rst), and those of releases 1.5, 1.6
+and 1.7 in the specification's goals of each release. The run table and the records are in [runs/](runs/runs.rst), and
 `runs/signoff.csv` holds the recorded figures.
 
 ## Releases
@@ -114,7 +114,9 @@ sign-off: a layout counts as signed off only when that command gives SIGNOFF PAS
   default): LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS, with a record of their source.
 - `make eco17-src` applies the patches of releases 1.1, 1.4, 1.5, 1.6 and 1.7 from `eco/` to a copy of `rtl/`, `tb/`
   and `tests/cases` in `build/eco17/src`, which the flow of release 1.7's layout reads, and `make eco171-src` adds
-  release 1.7.1's patches in `build/eco171/src`, which the checks of the changed layout and sign-off read. `OUTLINE=tall` in `flow/config.mk` draws the
+  release 1.7.1's patches in `build/eco171/src`, which the checks of the changed layout and sign-off read.
+  `flow/metal_eco.tcl` is release 1.4's edit, kept for the record; it runs only from release 1.4's commit cab5357,
+  outside main's build and CI. `OUTLINE=tall` in `flow/config.mk` draws the
   second chip's outline. `make proofs` runs the mutant proofs. The other targets run single stages and checks.
 - `python3 model/gen_cases.py` regenerates `tests/cases/`, and the model tests run by
   `python3 -m unittest discover -s tests -p 'test_model_*.py'`.
