@@ -73,7 +73,13 @@ Sign-off
 
 The spare bounds of release 1.3 hold as figures after a metal-only change, since a used spare leaves its cluster
 incomplete: 41.3 um to a complete cluster, 7 flip-flops and 35 gates within 25 um at the worst cell in release 1.7.1,
-and 30.3 um, 7 and 38 in release 1.6.1. REBUILD_NOTE
+and 30.3 um, 7 and 38 in release 1.6.1.
+
+Release 1.7.1 is commit 825431d and release 1.6.1 commit 92bc689. ``make release RELEASE=1.7.1`` rebuilt release
+1.7.1 from its commit in an empty folder to both released routed DEFs with SIGNOFF PASS and every own check passing
+(rebuild-22, 40 min 25 s), and ``make release RELEASE=1.6.1`` did the same for release 1.6.1 (rebuild-23, 41 min
+19 s). Releases 1.7 and 1.6 stay rebuildable from their own commits, and their layouts are the starts of these
+changes.
 
 Release 1.7
 -----------

@@ -113,14 +113,35 @@ DRC windows
 -----------
 
 Sign-off's DRC reads 60 of the die's 300 windows a run. For release 1.7.1, signoff-18, release-9 and seeded draws 2 to
-7 of the DRC alone (draws-5) were all clean and read 24 of the 30 windows that hold changed wiring
-(``make drc-windows`` with the change's wiring). The six not read are (5,6), (15,10), (17,6), (17,10), (18,6) and
-(19,8), by column and row of 9.91 x 9.49 um windows from the die's origin. DRAWS_161
+10 of the DRC alone (draws-5) were all clean and read 27 of the 30 windows that hold changed wiring
+(``scripts/drc_windows.py`` with the change's wiring from ``eco_nets.py wiring``). The three not read are (15,10),
+(17,10) and (19,8), by column and row of 9.91 x 9.49 um windows from the die's origin. For release 1.6.1,
+signoff-17, release-10 and draws 2 to 7 (draws-6) were all clean and read 19 of the 25 such windows; (8,11), (8,19),
+(9,19), (10,17), (10,18) and (10,19) were not read. The draws return to the same windows, and each of the last seeds added one window or
+none.
 
 Rebuilds
 --------
 
-REBUILDS
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - rebuild-22
+     - ``make release RELEASE=1.7.1``: commit 825431d checked out in ``build/release-1.7.1/src``, its own ``make
+       signoff`` from an empty build folder
+     - both routed DEFs as released (0517bff4... and 966177f1...), every own check and fault run passed, SIGNOFF PASS
+       aoa_1_7_1 (29 passed, lock not applicable in that folder), views checked, 40 min 25 s
+   * - rebuild-23
+     - ``make release RELEASE=1.6.1``: commit 92bc689 in ``build/release-1.6.1/src``
+     - both routed DEFs as released (78817a4e... and 6e0f4fd0...), every own check and fault run passed, SIGNOFF
+       PASS aoa_1_6_1 (29 passed), views checked, 41 min 19 s
+   * - ci-9
+     - ``.ci/run`` on a clean clone of 241afe2 with an empty HOME
+     - passed in 962 s, but the run's pictures of release 1.7's layout changed the committed ``runs/spares.png``,
+       which is release 1.7.1's; CI now draws no pictures (1df16f7)
 
 The router's own check of the whole routed layout found no marker and no wiring fault on either changed layout, and
 the mask comparison found only M2 to M4 and V1 to V3 changed.

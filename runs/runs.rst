@@ -1406,11 +1406,51 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - `release 1.7.1 and 1.6.1 <release_9.rst>`_
    * - draws-5
      - 825431d, the layout of metal-2
-     - sign-off's DRC alone at seeds 2 to 7, each passed; with signoff-18's and release-9's draws, 24 of the 30 windows that hold changed wiring read
+     - sign-off's DRC alone at seeds 2 to 10, each passed; with signoff-18's and release-9's draws, 27 of the 30 windows that hold changed wiring read
      - not run
      - not run
      - not run
      - not run
      - 0
+     - not recorded
+     - `release 1.7.1 and 1.6.1 <release_9.rst>`_
+   * - rebuild-22
+     - 825431d, by ``make release RELEASE=1.7.1``
+     - ``make signoff`` of release 1.7.1 in its own build folder: both routed DEFs as released, every own check and view check passed, SIGNOFF PASS aoa_1_7_1, 40 min 25 s
+     - +20.7
+     - 0
+     - +10.8
+     - not read
+     - 0 (60 windows)
+     - 9,089
+     - `release 1.7.1 and 1.6.1 <release_9.rst>`_
+   * - rebuild-23
+     - 92bc689, by ``make release RELEASE=1.6.1``
+     - the same for release 1.6.1: both routed DEFs as released, SIGNOFF PASS aoa_1_6_1, 41 min 19 s
+     - +36.2
+     - 0
+     - +18.2
+     - not read
+     - 0 (60 windows)
+     - 9,043
+     - `release 1.7.1 and 1.6.1 <release_9.rst>`_
+   * - draws-6
+     - 92bc689, the layout of metal-3
+     - sign-off's DRC alone at seeds 2 to 7, each passed; with signoff-17's and release-10's draws, 19 of the 25 windows that hold changed wiring read
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not recorded
+     - `release 1.7.1 and 1.6.1 <release_9.rst>`_
+   * - ci-9
+     - 241afe2
+     - .ci/run on a clean clone with an empty HOME: passed in 962 s; its pictures of release 1.7's layout changed the committed spare picture, so CI now draws none
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
      - not recorded
      - `release 1.7.1 and 1.6.1 <release_9.rst>`_
