@@ -117,8 +117,8 @@ Sign-off's DRC reads 60 of the die's 300 windows a run. For release 1.7.1, signo
 (``scripts/drc_windows.py`` with the change's wiring from ``eco_nets.py wiring``). The three not read are (15,10),
 (17,10) and (19,8), by column and row of 9.91 x 9.49 um windows from the die's origin. For release 1.6.1,
 signoff-17, release-10 and draws 2 to 7 (draws-6) were all clean and read 19 of the 25 such windows; (8,11), (8,19),
-(9,19), (10,17), (10,18) and (10,19) were not read. The draws return to the same windows, and each of the last seeds added one window or
-none.
+(9,19), (10,17), (10,18) and (10,19) were not read. The draws return to the same windows, and each of the last
+seeds added one window or none.
 
 Rebuilds
 --------
