@@ -142,6 +142,9 @@ Rebuilds
      - ``.ci/run`` on a clean clone of 241afe2 with an empty HOME
      - passed in 962 s, but the run's pictures of release 1.7's layout changed the committed ``runs/spares.png``,
        which is release 1.7.1's; CI now draws no pictures (1df16f7)
+   * - ci-10
+     - ``.ci/run`` on a clean clone of 01612b4 with an empty HOME
+     - passed in 896 s, the clone left clean; later commits change documents and records only
 
 The router's own check of the whole routed layout found no marker and no wiring fault on either changed layout, and
 the mask comparison found only M2 to M4 and V1 to V3 changed.

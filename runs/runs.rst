@@ -1454,3 +1454,13 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - not run
      - not recorded
      - `release 1.7.1 and 1.6.1 <release_9.rst>`_
+   * - ci-10
+     - 01612b4
+     - .ci/run on a clean clone with an empty HOME: passed in 896 s, the clone left clean
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not recorded
+     - `release 1.7.1 and 1.6.1 <release_9.rst>`_
