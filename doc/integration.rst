@@ -732,7 +732,7 @@ Not checked
   windows, all clean, and the other 110 were not read. 24 draws on release 1.4's layout read 222 windows, all clean,
   among them 25 of the 26 that hold the change's wiring. 21 draws on release 1.5's layout read 214 windows, all
   clean, and 69 of the 86 left lie over the SRAM strip.
-- On release 1.7.1's layout, sign-off's draws read 27 of the 30 windows that hold changed wiring, and on release
+- On release 1.7.1's layout, sign-off's draws read 28 of the 30 windows that hold changed wiring, and on release
   1.6.1's 19 of 25, all clean; the router's own check of each whole layout found no marker. The runs record names
   the windows not read.
 - The SRAMs have no layout, so DRC and LVS inside and at the edge of each SRAM are left to the chip.

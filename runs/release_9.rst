@@ -113,12 +113,11 @@ DRC windows
 -----------
 
 Sign-off's DRC reads 60 of the die's 300 windows a run. For release 1.7.1, signoff-18, release-9 and seeded draws 2 to
-10 of the DRC alone (draws-5) were all clean and read 27 of the 30 windows that hold changed wiring
-(``scripts/drc_windows.py`` with the change's wiring from ``eco_nets.py wiring``). The three not read are (15,10),
-(17,10) and (19,8), by column and row of 9.91 x 9.49 um windows from the die's origin. For release 1.6.1,
-signoff-17, release-10 and draws 2 to 7 (draws-6) were all clean and read 19 of the 25 such windows; (8,11), (8,19),
-(9,19), (10,17), (10,18) and (10,19) were not read. The draws return to the same windows, and each of the last
-seeds added one window or none.
+13 of the DRC alone (draws-5) were all clean and read 28 of the 30 windows that hold changed wiring
+(``scripts/drc_windows.py`` with the change's wiring from ``eco_nets.py wiring``). The two not read are (15,10) and
+(17,10), by column and row of 9.91 x 9.49 um windows from the die's origin. For release 1.6.1, signoff-17,
+release-10 and draws 2 to 10 (draws-6) were all clean and read 19 of the 25 such windows; (8,11), (8,19), (9,19),
+(10,17), (10,18) and (10,19) were not read, and draws 8 to 10 added none. The draws return to the same windows.
 
 Rebuilds
 --------

@@ -1406,7 +1406,7 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - `release 1.7.1 and 1.6.1 <release_9.rst>`_
    * - draws-5
      - 825431d, the layout of metal-2
-     - sign-off's DRC alone at seeds 2 to 10, each passed; with signoff-18's and release-9's draws, 27 of the 30 windows that hold changed wiring read
+     - sign-off's DRC alone at seeds 2 to 13, each passed; with signoff-18's and release-9's draws, 28 of the 30 windows that hold changed wiring read
      - not run
      - not run
      - not run
@@ -1436,7 +1436,7 @@ ideal clocks and estimated wires. Area is the standard-cell area without the mac
      - `release 1.7.1 and 1.6.1 <release_9.rst>`_
    * - draws-6
      - 92bc689, the layout of metal-3
-     - sign-off's DRC alone at seeds 2 to 7, each passed; with signoff-17's and release-10's draws, 19 of the 25 windows that hold changed wiring read
+     - sign-off's DRC alone at seeds 2 to 10, each passed; with signoff-17's and release-10's draws, 19 of the 25 windows that hold changed wiring read
      - not run
      - not run
      - not run

@@ -152,9 +152,9 @@ In releases 1.7.1 and 1.6.1:
   as fast as `ring_clk` (specification, Configuration transfer); no clock ratio near that bound was simulated.
 - After the change the spare bounds hold as figures, since used spares leave clusters incomplete: 41.3 um, 7
   flip-flops and 35 gates at the worst cell in release 1.7.1, 30.3 um, 7 and 38 in release 1.6.1.
-- Sign-off's DRC reads 60 of the 300 windows a run. On release 1.7.1, signoff-18, release-9 and seeded draws 2 to 10
-  (draws-5) were all clean and read 27 of the 30 windows that hold changed wiring, leaving (15,10), (17,10) and
-  (19,8); on release 1.6.1, signoff-17, release-10 and draws 2 to 7 (draws-6) read 19 of 25, leaving (8,11), (8,19),
+- Sign-off's DRC reads 60 of the 300 windows a run. On release 1.7.1, signoff-18, release-9 and seeded draws 2 to 13
+  (draws-5) were all clean and read 28 of the 30 windows that hold changed wiring, leaving (15,10) and (17,10); on
+  release 1.6.1, signoff-17, release-10 and draws 2 to 10 (draws-6) read 19 of 25, leaving (8,11), (8,19),
   (9,19), (10,17), (10,18) and (10,19), by column and row of 9.91 x 9.49 um windows from the die's origin. The
   router's own check of each whole changed layout found no marker.
 - The interface specification now gives about 70 ns after `rst_n` rises in which a read can return the status from
